@@ -1,0 +1,110 @@
+==================================
+dunlin-ra interface description
+==================================
+
+1. Ports
+========
+
+1.1 Top level
+-------------
+
+The top level's ports are listed below by interface.
+
+.. table:: dunlin_ra ports
+
+   ==============================  =====  ========  ==================================
+   Port                            Dir    Clock     Description
+   ==============================  =====  ========  ==================================
+   core_clk                        in               core clock, 1.0 GHz
+   core_rst_n                      in     async     core reset, active low
+   rxq_clk (q = 0 to 3)            in               recovered clock of quad q
+   rxq_rst_n                       in     async     reset of quad q's rx domain
+   rxq_data[263:0]                 in     rxq_clk   lane 4q+i on bits 66i+65 to 66i
+   host_col_data[1055:0]           out    core_clk  logical lane j on 66j+65 to 66j
+   host_col_valid                  out    core_clk  column valid
+   host_col_am                     out    core_clk  a marker was removed before this
+                                                    column
+   host_col_ready                  in     core_clk  host takes the column
+   mgmt_in_tdata[31:0]             in     core_clk  configuration packets
+   mgmt_in_tvalid, mgmt_in_tlast   in     core_clk
+   mgmt_in_tready                  out    core_clk
+   mgmt_out_tdata[31:0]            out    core_clk  responses
+   mgmt_out_tvalid, mgmt_out_tlast out    core_clk
+   mgmt_out_tready                 in     core_clk
+   scan_en, test_mode              in               scan controls
+   scan_in[57:0], scan_out[57:0]   in/out           scan chains
+   ==============================  =====  ========  ==================================
+
+Scan chain bits 8q to 8q+7 belong to quad q (bits 0 to 5 of a quad on rx_clk,
+6 and 7 on core_clk), bits 32 to 55 to the engine and bits 56 and 57 to the
+top logic.
+
+2. Management packets
+=====================
+
+Requests arrive on mgmt_in as AXI4-Stream packets of 32-bit words, and every
+request packet gets exactly one response packet on mgmt_out, in order.
+
+.. table:: Request and response header word
+
+   ========  =================================================================
+   Bits      Field
+   ========  =================================================================
+   31:28     opcode: 4'h1 write, 4'h2 read
+   27:24     status (responses only, 0 in requests)
+   23:16     reserved, 0
+   15:0      byte address, a multiple of 4
+   ========  =================================================================
+
+A write request is the header followed by one data word, with tlast on the data
+word. A read request is the header alone, with tlast. A write response is one
+header word. A read response is the header followed by the data word, with
+tlast on the last word. When the status is not 0, a read response carries no
+data word.
+
+.. table:: Response status
+
+   ======  =====================================================================
+   Status  Meaning
+   ======  =====================================================================
+   0       done
+   1       no register at this address; nothing is written
+   2       value refused (AM_SPACING or THRESHOLDS out of range); the register
+           keeps its value
+   3       malformed packet: unknown opcode, or a packet of the wrong length.
+           Every word up to tlast is taken and nothing is written.
+   ======  =====================================================================
+
+3. Registers
+============
+
+.. table:: Register map
+
+   =======  ===============  ======  ===========  ==================================
+   Address  Name             Access  Reset        Fields
+   =======  ===============  ======  ===========  ==================================
+   0x00     ID               RO      0xD1A00100   block identifier and version
+   0x04     CONTROL          WO      0            bit 0: 1 requests a realignment;
+                                                  reads 0
+   0x08     AM_SPACING       RW      0x00004000   [15:0] marker spacing in blocks
+   0x0C     THRESHOLDS       RW      0x00001808   [7:0] LOW, [15:8] HIGH
+   0x10     LANE_LOCK        RO                   [15:0] block lock, [31:16] marker
+                                                  lock, by physical lane
+   0x14     STATUS           RO                   [0] running, [7:4] rx_up by quad,
+                                                  [11:8] channel pending,
+                                                  [15:12] channel busy,
+                                                  [31:16] writing by lane
+   0x18     LANE_MAP_LO      RO                   lane_num of physical lanes 0 to 7,
+                                                  lane p at [4p+3:4p]
+   0x1C     LANE_MAP_HI      RO                   lanes 8 to 15
+   0x20     OVERFLOW_FLAGS   RW1C    0            [15:0] sticky overflow by lane
+   0x24     INSERT_COUNT     RO, WC  0            [15:0] inserted columns, saturating
+   0x28     DELETE_COUNT     RO, WC  0            [15:0] deleted columns, saturating
+   0x2C     REALIGN_COUNT    RO, WC  0            [15:0] entries into HOLD from RUN,
+                                                  saturating
+   0x40+4p  ERROR_COUNT p    RO, WC  0            [15:0] errors of physical lane p,
+                                                  saturating
+   =======  ===============  ======  ===========  ==================================
+
+RO registers ignore writes with status 0. WC counters clear on any write.
+Unused bits read 0.
