@@ -76,7 +76,10 @@ or none (data registers have none).
 
 * rxq_rst_n is synchronized inside quad q and resets only that quad's rx
   domain. Its synchronized state also crosses to core_clk inside the quad as
-  rx_up.
+  rx_up, and the core side forces the quad's lock, writing and marker flags
+  low while rx_up is 0. The rx registers take the synchronized reset three
+  rx_clk edges later, so rx_up has fallen in the core domain before a write
+  count or an error count is cleared and could be sampled torn.
 * core_rst_n is synchronized once in the top. The synchronized reset then
   passes one register in the top and one register at the input pin of each
   partition, so that every core-domain register of the engine, the four read
@@ -469,3 +472,428 @@ The spacing is a register in blocks that takes multiples of 256 from 256 to
 65,280 (16,384 after reset). Other values are refused with an error status
 and the register keeps its value. The quad holds the spacing as spacing / 256
 in 8 bits.
+
+10. Floorplan
+=============
+
+10.1 Outline and regions
+------------------------
+
+The block is a rectangle of 418 x 140 um (W/H 2.99, 58,520 um2). The
+partitions stand in one row in the order of the data flow. Quads 0 and 1 lie
+west of the engine and quads 2 and 3 east of it, so that lanes 0 to 7 and
+lanes 8 to 15 enter on either side of the keep-out and meet in the engine. The
+regions are given below in um from the south-west corner.
+
+.. table:: Regions (A0)
+
+   ===========================  ===============  ============  ===========
+   Region                       x                y             Size
+   ===========================  ===============  ============  ===========
+   u_quad0                      6 to 66          4 to 120      60 x 116
+   u_quad1                      74 to 134        4 to 120      60 x 116
+   u_engine                     142 to 232       10 to 136     90 x 126
+   corridor under the engine    142 to 232       0 to 10       90 x 10
+   north strip (host buffers)   142 to 232       136 to 140    90 x 4
+   top-logic column             240 to 276       0 to 136      36 x 136
+   keep-out                     240.8 to 260.8   0 to 25       20 x 25
+   u_quad2 (mirrored)           284 to 344       4 to 120      60 x 116
+   u_quad3 (mirrored)           352 to 412       4 to 120      60 x 116
+   ===========================  ===============  ============  ===========
+
+The keep-out is centered at x = 250.8 um, 60% of the width, on the south edge.
+It holds a placement blockage and routing blockages on M1 to M7, and only the
+M8 and M9 power straps cross it. Quads 2 and 3 are placed mirrored about their
+vertical axis (MY), so that every quad turns its column and rd_adv pins toward
+the engine.
+
+The five channels between neighboring regions (x = 66 to 74, 134 to 142, 232
+to 240, 276 to 284 and 344 to 352) are 8 um wide, against the limit of 14 um
+(10 um in B0). The west and east margins are 6 um wide and hold the buffers of
+the west and east pins. The band above the quads (y = 120 to 140) lies between
+the partitions and the die edge. It holds repeaters, and B0 takes 8.4 um of
+it.
+
+M7 is vertical and the engine owns M1 to M6, so no top net can cross the
+engine from west to east. Every such net (the core_clk trunk, the rx2 and rx3
+clocks and resets, scan of quads 2 and 3, and configuration and status of
+quads 0 and 1) runs in the corridor under the engine. East of the corridor the
+keep-out blocks y = 0 to 25 um, so these nets turn north in the channel east
+of the engine and pass above the keep-out before they continue east.
+
+10.2 Pins and layers
+--------------------
+
+Top-level pins are placed by interface as follows.
+
+.. table:: Top-level pin placement
+
+   ===================  ============  =============================================
+   Interface            Edge          Placement
+   ===================  ============  =============================================
+   Lane quad q          south         Under quad q. Lanes 0 to 7 west of the
+                                      keep-out (x = 6 to 134), lanes 8 to 15 east
+                                      of it (x = 284 to 412).
+   Host column, ready   north         Over the engine only (x = 142 to 232), each
+                                      pin directly above the engine's own pin and
+                                      on the same layer
+   Management           east          Below y = 120
+   Clocks, resets and   west          Below y = 120
+   scan pins
+   ===================  ============  =============================================
+
+Each host net drops straight through the north strip, where its port buffer
+stands. West and east pins and the quads stay below y = 120 um, so that B0
+keeps them in place.
+
+The partitions take their pins on the edges below.
+
+.. table:: Partition pin edges
+
+   =========  ======  ==========  ==============================================
+   Level      Edge    Layers      Pins
+   =========  ======  ==========  ==============================================
+   lane_quad  south   M5          rx_data, rx_clk, rx_rst_n, core_clk,
+                                  core_rst_n
+   lane_quad  east    M4          column, class, valid, avail, overflow and
+                                  lane status toward the engine, with rd_adv
+                                  and align_hold at mid height. Configuration
+                                  channel, rx_up and err_count low on the edge,
+                                  toward the corridor.
+   lane_quad  west    M4          scan and test
+   ra_engine  west    M4, M6      quad 1 on M4, quad 0 on M6, rd_adv and
+                                  align_hold at mid height
+   ra_engine  east    M4, M6      quad 2 on M4, quad 3 on M6, configuration and
+                                  events low on the edge
+   ra_engine  north   M5, M3      host_col_*, alternating between the layers,
+                                  with host_col_ready in the middle
+   ra_engine  south   M5          core_clk, core_rst_n, scan and test
+   =========  ======  ==========  ==============================================
+
+The far quad of each side takes M6, because its nets pass over the near quad.
+Each quad band of the engine lies at the height of the quad's own band, so
+that its nets run straight across at the top.
+
+Routing layers are assigned by level as follows.
+
+.. table:: Layers by level
+
+   ==========  ==============  ==========================================  ========
+   Level       Signal layers   Pin layers                                  Power
+   ==========  ==============  ==========================================  ========
+   lane_quad   M1 to M5        M4 (east, west), M5 (south)                 M1 to M5
+   ra_engine   M1 to M6        M4, M6 (east, west), M3, M5 (north, south)  M1 to M6
+   dunlin_ra   M1 to M7        horizontal layers (east, west), vertical    M1 to M9
+                               layers (north, south)
+   ==========  ==============  ==========================================  ========
+
+Inside a quad, the rx-domain logic lies along the south edge beside the lane
+inputs. The four memories stand in the north half with channels on their pin
+edges, and the read side lies between them and the east edge. Inside the
+engine, lanes 0 to 7 enter on the west edge and lanes 8 to 15 on the east
+edge. The crossbar spreads over the full width beneath the north edge, and the
+decision logic lies near the middle, between the rd_adv pins on both sides.
+
+10.3 Partition outlines
+-----------------------
+
+Each outline is derived from its cell area at its utilization target.
+Utilization counts cells, taps and macros over the core, which is the outline
+less a margin of 1.08 um (four rows) on every side. Cell area is estimated
+from the planned cell counts, taking 0.36 um2 for a scan flop (SDFHx1) and
+0.115 um2 for the mean of the other cells. These are first estimates, and the
+outlines are re-derived from the first synthesis.
+
+.. table:: Outline derivation (first estimates)
+
+   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
+   Level      Cells   Flops   Cell area  Macros     Target  Core        Outline      Core        Utilization
+                                                            needed                   planned
+   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
+   lane_quad  18,000  2,000   2,570 um2  1,124 um2  53%     6,970 um2   60 x 116 um  6,585 um2   56.1%
+   ra_engine  28,000  9,500   5,600 um2  none       50%     11,200 um2  90 x 126 um  10,878 um2  51.5%
+   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
+
+The quad's macros are four fakeregfile_128x64 of 8.36 x 33.6 um. The quad's
+flops are mostly the four header arrays (1,024), the previous words of the
+gearboxes (264) and the column register (273). The engine's flops are its
+nine 1,056-bit column stages at D = 2. Taps and end caps add about 0.5%.
+
+The heights are set by the outline. The quads end at y = 120 um, below the B0
+edge, and start at y = 4 um above the lane pins, so they are 116 um tall. The
+engine is the outline height less the corridor and the north strip,
+140 - 10 - 4 = 126 um. At this estimate the planned widths miss both targets,
+the quad by 3.1 points and the engine by 1.5. The targets would need a quad
+core 61.2 um wide (an outline of 63.4 x 116 um) and an engine core 90.4 um
+wide (92.6 x 126 um). The outlines of Section 10.1 stand until the first
+synthesis gives measured cell areas. The quads can then grow north up to
+y = 124 um without reaching the B0 edge, and the engine can grow east into the
+top-logic column.
+
+The top logic is estimated at 8,000 cells and about 1,100 um2. The top-logic
+column offers 4,400 um2 beside the keep-out and is about a quarter full. Its
+width is set by the keep-out (20 um) and room for the repeaters of the quad 2
+and 3 buses beside it. The north strip holds the 1,059 host port buffers on
+360 um2.
+
+10.4 B0
+-------
+
+B0 gives up 6% of the height along the whole north edge, 0.06 x 140 =
+8.4 um, so the outline becomes 418 x 131.6 um. The quads are reused unchanged
+in their places, and the corridor is unchanged. The engine keeps its south
+edge at y = 10 um and the north strip moves down with the edge, so the engine
+becomes 131.6 - 10 - 4 = 117.6 um tall.
+
+The engine is rebuilt from the frozen RTL at no more than 54%. Its core width
+is the A0 engine's placed cell area over 0.54 x 115.44 um (the core height),
+and the outline adds the two margins. At the first estimate (5,600 um2) the
+core is 89.8 um wide and the outline 92.0 um, and an engine 90 um wide would
+reach 55.2%. A wider engine takes its width from the top-logic column. Channels stay at 8 um, below
+the B0 limit of 10 um, and the corridor is 10 um.
+
+West, south and east pins keep their exact coordinates, since all of them lie
+below y = 120 um. The north pins move down by 8.4 um and keep their order.
+
+11. Power
+=========
+
+11.1 Grid
+---------
+
+Every grid is drawn by the project's own scripts. The levels are joined as
+follows.
+
+.. table:: Power grid by level
+
+   ==========  ================================================================
+   Level       Grid
+   ==========  ================================================================
+   lane_quad   M1 and M2 rails along the rows, straps up to M5. The vertical M5
+               straps are the quad's supply pins.
+   ra_engine   M1 and M2 rails along the rows, straps up to M6. The horizontal
+               M6 straps are the engine's supply pins.
+   dunlin_ra   Rails and straps in the channels and the top-logic column.
+               Horizontal M6 straps over each quad, joined by vias to every M5
+               pin strap beneath them. Vertical M7 straps over the whole block,
+               joined to the quads' new M6 straps and to the engine's M6 pins.
+               An M8 and M9 mesh sized for the bump current.
+   ==========  ================================================================
+
+M5 and M7 are both vertical, so the M6 straps over the quads are what joins
+them, in the same way for the mirrored quads. M7 stops at the keep-out, and
+only the M8 and M9 straps cross it.
+
+11.2 Bumps and sources
+----------------------
+
+The chip feeds the block through bumps with 16 um pads. The VDD bumps lie on a
+50 um grid, and the VSS bumps on their own 50 um grid offset from it by 25 um
+in both directions. The chip's bump map fixes their positions. The analysis
+takes the VDD pads at x = 25 + 50i, y = 25 + 50j and the VSS pads at
+x = 50 + 50i, y = 50 + 50j (in um), which gives 24 VDD and 16 VSS bumps in
+both outlines. VSS, with two rows of bumps, is expected to have the larger
+drop. An M9 strap of each rail runs under each column of its pads and an M8
+strap along each row. The static IR analysis takes its sources on the M9
+straps under each pad.
+
+11.3 IR drop budget
+-------------------
+
+Static drops add along the path from the bump to the cell, so the 3% per rail
+is shared between the levels. The top takes 2.5% from the bumps to the
+partition pins, and each partition 0.5% from its own pins to its cells. At the
+0.7 V typical supply these are 17.5 mV and 3.5 mV. Each memory is analyzed at
+2 mW.
+
+11.4 Power estimate
+-------------------
+
+Power is estimated on the final netlist of each level with extracted
+parasitics, at the activity of the testbench's workload run (Section 14),
+which sustains line rate. The top adds the power of each partition from that
+partition's own run. The figure is taken from the first routed run, and the
+IR analysis of each level uses it.
+
+12. Clock distribution and budgets between levels
+=================================================
+
+12.1 Clock distribution
+-----------------------
+
+core_clk enters on the west edge and runs on an M6 trunk over quads 0 and 1,
+through the corridor under the engine, north of the keep-out in the channel
+east of the engine, and on M6 over the top-logic column and quads 2 and 3. It
+has a tap at each partition's clock pin and at the top's own registers. Each
+tap is balanced against its partition's insertion delay, so that the registers
+at both ends of every path between levels see core_clk within 30 ps. Every
+such path starts and ends at a register next to the pin.
+
+Each rx clock runs from its west pin to its quad on a buffered route of its
+own. The rx2 and rx3 clocks pass through the corridor. An rx clock reaches
+only its own quad, and no path between levels runs on it.
+
+12.2 Port budgets between levels
+--------------------------------
+
+Each core_clk path between levels is shared between a launch part inside the
+launching level, the top-level wire, and a capture part inside the capturing
+level. The three parts add up to the 1,000 ps period, and each level's part
+includes its 30 ps of uncertainty. Where the top itself launches or captures,
+only the partition's part is fixed and the top has the rest. The parts and the
+port delays that each level's constraints state are given below.
+
+.. table:: Budgets between levels (ps)
+
+   ================================================  ======  ======  ====  =======  =====
+   Path                                              Launch  Output  Top   Capture  Input
+                                                             delay   wire           delay
+   ================================================  ======  ======  ====  =======  =====
+   quad col_*, avail, overflow, status to engine     200     800     500   300      700
+   engine rd_adv to quad                             450     550     350   200      800
+   engine align_hold to quad                         200     800     600   200      800
+   core reset and engine configuration from top                            300      700
+   engine events to top                              200     800
+   quad status, error counts, acknowledge to top     200     800
+   ================================================  ======  ======  ====  =======  =====
+
+The wire parts come from the distances in the floorplan. A repeated wire on
+M4 to M6 at the slow corner is estimated at 2 to 3 ps per um in ASAP7. This is
+an estimate, and the flat timing run judges it.
+
+* The column bus of u_quad3 runs from its R1 register at the quad's west edge
+  (x = 352 um) to E1 at the engine's east edge (x = 232 um), about 120 um.
+  Its 60 um over u_quad2 has no repeater, because the top places no cell over
+  a partition, and the 313 nets of each quad compete for tracks. The bus gets
+  500 ps against 240 to 360 ps for a repeated wire. The engine's 300 ps
+  include the four-way minimum of avail ahead of avail_q.
+* The decision lies near the middle of the engine (x = 187 um), about 120 um
+  from the rd_adv register of u_quad0 and 165 um from that of u_quad3. The
+  first 45 um lie inside the engine, within its 450 ps with the decision
+  itself. The top wire is then 76 um to u_quad0 and 120 um to u_quad3. The
+  350 ps allow 2.9 ps per um to the far quad, near the top of the estimate,
+  so the four rd_adv nets are routed first, on M6 and M7.
+* align_hold leaves and enters registers and is a level, so its wire gets the
+  rest of the period, 600 ps.
+
+The host and management ports have these budgets.
+
+* host_col_ready has 500 ps of input delay at the port and 30 ps in the north
+  strip, so the engine's input delay is 530 ps. After 30 ps of uncertainty,
+  440 ps remain for the load enables of O1 and its skid entry.
+* host_col_data, host_col_valid and host_col_am have 450 ps of output delay at
+  the port and 50 ps in the north strip, so the engine's output delay is
+  500 ps.
+* The lane inputs have 1.0 ns of input delay on their rx clock, since the PMA
+  quads abut. The pins stand directly under each quad's own pins, and the
+  quad states the same 1.0 ns.
+* The management stream has 550 ps of input and output delay at the top.
+* In shift, every scan and test port has 40% of the 10 ns shift period, at
+  every level.
+
+13. Scan and clock gating
+=========================
+
+Every flop is scanned except the two flops of each reset synchronizer, which
+have asynchronous resets and are bypassed in test_mode. Each chain holds the
+flops of one clock domain of one level, at most 500 of them. ASAP7 scan flops
+have only a QN output, so every flop inverts the chain and a chain's output is
+its input inverted once for each flop on it.
+
+The 58 chains are allocated as follows. The flop counts are first estimates
+at D = 2.
+
+.. table:: Scan chains
+
+   ============  =========  ======  =================  ==========  ==========
+   Level         Domain     Chains  Ports              Flops       Per chain
+   ============  =========  ======  =================  ==========  ==========
+   u_quad q      rx_clk     6       bits 8q to 8q+5    1,600       about 270
+   u_quad q      core_clk   2       bits 8q+6, 8q+7    400         about 200
+   u_engine      core_clk   24      bits 32 to 55      9,500       about 400
+   top           core_clk   2       bits 56, 57        700         about 350
+   ============  =========  ======  =================  ==========  ==========
+
+At D = 3 the engine gains one 1,056-bit stage, about 440 flops a chain, still
+within 500.
+
+Clock gates are ICGx1 cells behind the clock_gate wrapper, with their test
+enable on test_mode, so that every gate is open in shift. They gate the header
+arrays, the window stages and the counters.
+
+14. Verification plan
+=====================
+
+14.1 Testbench
+--------------
+
+One self-checking top-level testbench, written from this specification,
+tests all levels where they stand in the top. A reference model at column
+level serves as its scoreboard. The model takes the lane streams that the
+testbench drives and checks every host transfer for order and content by
+logical lane, for deletions and insertions only at eligible columns, and for
+host_col_am on the column after each stripped marker. The testbench has the
+runs below.
+
+.. table:: Testbench runs
+
+   ============  ===========================================================
+   Run           Content
+   ============  ===========================================================
+   workload      Sustained line rate, with the host cadence off by a few
+                 hundred ppm in each direction, and a drain burst at low skew
+                 that prints the figure column_rate. Its activity gives the
+                 power.
+   stalls        Runs of passes broken by one to four hold cycles, and random
+                 host_col_ready patterns.
+   long_frame    Long frames at the head under a fast host cadence.
+   skew          64 blocks of skew over many wraps, and align_hold released at
+                 several phases against the markers.
+   core_reset    A core reset alone in mid-traffic at several write-count
+                 phases, with an access in the first cycle after it.
+   config        Configuration writes back to back and around resets, with a
+                 quad held in reset and one without rx_clk.
+   rx_reset      An rx reset of one quad alone in mid-traffic, at nonzero
+                 error and write counts.
+   overflow      host_col_ready held low past the lossless time, then the
+                 flag, the counter and the recovery checked.
+   markers       Markers next to deletions and insertions, and an illegal
+                 spacing written and read back.
+   reset_min     Each reset at its minimum length, alone and together, from a
+                 random start and in each cycle of a transfer between clocks.
+   latency       Read-to-output latency at D = 2.
+   errors        Invalid headers and BIP errors, counter read-back,
+                 saturation and clear.
+   ============  ===========================================================
+
+The sign-off's mutant check runs from the first landing on which the
+testbench passes, and its coverage check from RTL freeze.
+
+14.2 Own checks
+---------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Their state is given below. Only the floorplan and settings check is built so
+far, and the others are planned.
+
+.. table:: Own checks
+
+   ===============================  ===========================================  ========
+   Check                            Judges                                       State
+   ===============================  ===========================================  ========
+   floorplan and settings           utilization, channels, keep-out, pin         built
+                                    sides, macro orientation, routing layers
+                                    and chains, on the placed design and the
+                                    flow's settings
+   scan shift                       a shift simulation through every chain       planned
+   four-state reset                 no control output unknown after reset, in    planned
+                                    Icarus
+   flat timing                      timing across all levels on the final        planned
+                                    layouts and parasitics
+   Vt mix                           SLVT at most 28% of cells                    planned
+   latency                          read-to-output latency against Section 5.1   planned
+   skew between levels              core_clk at both ends of every path          planned
+                                    between levels, against Section 12.1
+   B0 pins                          west, south and east pins identical to A0,   planned
+                                    north order unchanged
+   ===============================  ===========================================  ========

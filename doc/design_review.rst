@@ -1,0 +1,250 @@
+==========================
+dunlin-ra design review
+==========================
+
+The plan of dunlin-ra was reviewed against the requirements by working
+concrete cases through it: traffic patterns, resets, configuration changes,
+areas, budgets and the power and clock plans. Every fault that could be shown
+with a failing case is listed below with the fix that the specification now
+holds. Section numbers refer to the dunlin-ra specification.
+
+A fault is rated high when it delivers wrong data, misses a target or hangs
+the block, and medium when it gives a wrong status or count, or loses
+configuration, while the data stay correct.
+
+The table below is the review record. Rows R1 to R15 come from the first
+reading of the plan, rows C1 to C7 from a second reading. Where the cover is a
+testbench run, the run is named as in Section 14 of the specification.
+
+.. list-table:: Review record
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The decision passes in cycles 100 to 103 and then holds for three
+       cycles while host_col_ready is low. The columns read in cycles 101 to
+       103 still arrive through A, R0 and R1, four columns meet three places,
+       and the column of cycle 103 is lost in all sixteen lanes.
+     - high
+     - The input register, a three-column skid and the window form one
+       elastic queue of 4 + D places. A read is issued only while a place is
+       free for it, counting the columns in A, R0 and R1 (5.1, 5.3).
+     - stalls, with runs of passes broken by one to four hold cycles.
+       workload, figure column_rate.
+   * - R2
+     - Fill 20, a 75-column frame at the head and the host ready every cycle.
+       Fill falls by 0.61 a cycle, and at fill 6 a read fetches a column that
+       the slowest lane has not written. A 128-block-old entry is output with
+       valid high.
+     - high
+     - Reads are issued on credits and only while unread is at least 1, so
+       only columns that all sixteen lanes have written are read, at any fill
+       (5.2, 5.3). This replaces the rule that the head leaves only at fill
+       5 + D.
+     - long_frame
+   * - R3
+     - Lane 6 at count 120 and lane 5 at 130 mod 128 = 2. The quad reports 2,
+       the engine takes fill 24 when it is 14, and deletes eligible heads
+       until reads overtake lane 6.
+     - high
+     - Each lane's distance is (wcount - rd_count) mod 256 on an 8-bit count,
+       a distance of 128 or more counts as 0, and avail is the smallest over
+       the quad (4).
+     - skew, with 64 blocks of skew over many wraps of the leading lane.
+   * - R4
+     - A core reset alone with the slowest lane at count 100 and the fastest
+       at 150. Reading restarts at address 0, and the first 22 columns pair
+       blocks 128 apart and go out at full rate.
+     - high
+     - The engine leaves reset in HOLD with align_hold at 1. Every lane stops
+       writing and holds its count at 0, restarts at count 0 on its next
+       marker after align_hold falls, and reading starts once all sixteen
+       lanes write (2.3, 3.4, 6.1).
+     - core_reset, at several write-count phases and with an access in the
+       first cycle after the reset.
+   * - R5
+     - The marker spacing is written twice and rx2_rst_n is pulsed. Quad 2
+       returns to its reset spacing while the toggle shows no change, and
+       never locks. Two writes closer than one rx period are lost, and a
+       capture during a change can tear the value.
+     - high
+     - One configuration channel per quad, with request and acknowledge and a
+       pending flag. Writes are always accepted, the latest value is sent
+       when the previous handshake completes, and rx_up rising or a core
+       reset sets pending (7.1). This replaces holding mgmt_in_tready low.
+     - config, rx_reset, core_reset
+   * - R6
+     - A lane's Gray error count stands at 37 when rx1_rst_n is asserted. The
+       top adds (0 - 37) mod 64 = 27 errors to lanes 4 to 7 that never
+       happened.
+     - medium
+     - Counts of a domain in reset are ignored, and the first count after
+       rx_up rises is a new reference and is not added (2.3, 7.2). The order
+       of rx_up and the count at the reset is row C7.
+     - rx_reset, errors
+   * - R7
+     - Spacing 1,000. A lane that starts one marker later writes its marker at
+       address 0 while another lane is at 104, and no head is ever a full
+       marker column.
+     - medium
+     - The spacing takes multiples of 256 from 256 to 65,280. Other values are
+       refused with status 2 and the register keeps its value (9). Every run
+       uses 1,024.
+     - markers, which writes an illegal spacing and reads back the old value.
+   * - R8
+     - Skew 64 and host_col_ready low inside a frame. Fill rises 0.39 a cycle,
+       and after about 120 cycles above HIGH the early lane overwrites an
+       unread entry, which is output with valid high.
+     - medium
+     - Each read side flags overflow at 124 entries, and the engine stops
+       output, counts the event for the lane and realigns (4, 6.1). HIGH is
+       at most 56, and the lossless ready-low time is stated (8).
+     - overflow, which holds ready low past that time and checks the flag,
+       the counter and the recovery.
+   * - R9
+     - A marker column is stripped at fill 30 and the idle column behind it is
+       deleted, so the host never sees host_col_am. At low fill the same idle
+       column is inserted and the flag shows twice.
+     - medium
+     - A strip sets the flag, which rides on the next column that enters X1,
+       passed or inserted (5.4).
+     - markers, with markers next to deletions and insertions.
+   * - R10
+     - With host_col_ready registered at O1, the output learns of a transfer
+       one edge late and repeats a column at the end of each run of ready.
+       With an X1 that cannot hold, ready 1, 0, 0 loses a column.
+     - medium
+     - host_col_ready drives the load enables of O1 and its skid entry
+       directly, only the registered skid-full state reaches the decision,
+       and X1 holds while the skid is full (5.5). The engine has 440 ps for
+       the load enables (12.2).
+     - stalls, with random ready patterns. Setup slack of host_col_ready in
+       the placed engine.
+   * - R11
+     - Host pins spread from x = 142 to 262 um put about 424 nets across
+       x = 214 um inside the 4 um north strip, where about 190 horizontal
+       tracks remain.
+     - high
+     - Host pins stand over the engine only, directly above its own north
+       pins, on alternating vertical layers (10.2).
+     - Top-level global route without overflow, in A0 and B0.
+   * - R12
+     - Nine column registers at D = 2 are about 9,500 scan flops (3,460 um2).
+       With the crossbar and selects, an engine of 72 x 126 um is above 50%,
+       and above 54% in B0.
+     - high
+     - The engine is sized from its register count at 90 x 126 um, and the
+       B0 width is derived from the A0 engine's placed cell area (10.3,
+       10.4).
+     - Utilization of the engine after the first synthesis and placement, in
+       A0 and B0.
+   * - R13
+     - VDD and VSS bumps on one checkerboard of 50 um pitch are 70.7 um apart
+       on each rail, and the estimated drop of the top grid alone is above
+       5%.
+     - high
+     - Each rail's bumps lie on their own 50 um grid, the sources are on the
+       M9 straps under each 16 um pad, the M8 and M9 mesh is sized for the
+       current, and the 3% is shared as 2.5% at the top and 0.5% in each
+       partition (11).
+     - The IR drop check at every level, with the workload's power.
+   * - R14
+     - M5 and M7 are both vertical, so the top's M7 straps meet the quads' M5
+       pins only by chance, and differently in the mirrored quads. The quads
+       would fail the grid check.
+     - medium
+     - Horizontal M6 straps over each quad are joined to the quads' M5 pins
+       and to M7 (11.1).
+     - The grid and macro checks at the top.
+   * - R15
+     - M7 is vertical and the engine owns M1 to M6, so the core_clk trunk and
+       the rx2 and rx3 clocks could cross the engine only in the 4 um strips,
+       which the host bus fills.
+     - medium
+     - A 10 um corridor under the engine carries every east-west top net,
+       with the trunk on M6 over the quads (10.1, 12.1).
+     - Top-level global route without overflow, and a count of the nets in
+       the corridor.
+   * - C1
+     - D = 2, the host stalls and then drains one column per cycle. The fill
+       register misses the four latest reads, so the head leaves at fill 7
+       when only three columns are known to be written, and its read fetches
+       a column that was never written.
+     - high
+     - Fill is defined once, as written minus consumed. Unread is corrected
+       for the rd_adv not yet reflected in avail, and a read is issued only
+       while unread is at least 1 (5.2, 5.3).
+     - long_frame, stalls
+   * - C2
+     - One quad in reset or without a recovered clock blocks the whole
+       management stream, because the decoder holds mgmt_in_tready low until
+       all four quads have acknowledged.
+     - high
+     - Writes are always accepted. Each channel has a pending flag and sends
+       the latest value when its previous handshake completes or its quad
+       leaves reset (7.1).
+     - config, with a quad held in reset and one without rx_clk.
+   * - C3
+     - Read-to-output latency is about 15 cycles at line rate against the 9
+       allowed, because the head leaves only at fill 5 + D and a column waits
+       for 4 + D departures, 2.56 cycles apart.
+     - high
+     - Reads are issued on credits whenever a written column and a free place
+       exist, the queue is elastic, and the head leaves without a later
+       column behind it. Latency is 4 + D cycles, 6 at D = 2 (5.1, 5.3).
+     - latency
+   * - C4
+     - After a core reset alone the quads keep configuration that the
+       register file has lost, so AM_SPACING reads 16,384 while the quads
+       lock at the old spacing.
+     - medium
+     - After every core reset every channel is pending, and the engine
+       realigns only after every live quad has acknowledged (2.3, 6.2).
+     - core_reset, config
+   * - C5
+     - A write count restarting at 0 changes several bits of its Gray code at
+       once. The crossing can capture a torn value and report a false
+       overflow.
+     - medium
+     - align_hold is a level handshake. Counts are ignored while writing is
+       0, and a count is held at 0 for three rx cycles before its first
+       increment (3.4, 4).
+     - core_reset, reset_min
+   * - C6
+     - Spacing 256. align_hold falls one rx cycle before lane 3's marker
+       reaches it, so lane 3 starts on its next marker, 256 blocks after the
+       other lanes. Their counts alias modulo 256 and they have passed the
+       124-entry limit before RUN.
+     - medium
+     - RELEASE returns to HOLD when the last lane's writing rises more than
+       256 core cycles after the first (6.1). A correct start spreads over at
+       most 64 blocks (164 core cycles) plus about 4 cycles of synchronizers,
+       and a lane one marker late starts at least 192 blocks (492 core
+       cycles) after the first. The retry releases about 270 cycles after a
+       marker, at least 220 cycles away from the next one, so it succeeds.
+     - skew, with align_hold released at several phases against the markers.
+   * - C7
+     - An rx reset of quad 1 in RUN. Lane 5's write count is 64 (Gray 0x60)
+       and rd_count is 2. The reset clears writing and the count on the same
+       rx_clk edge, the count's synchronizer takes Gray 0x40 (127) one core
+       cycle before writing = 0 arrives, d = 125, and a false overflow is
+       flagged and counted. The error count meets the same race with rx_up,
+       which gives back the 27 false errors of R6.
+     - medium
+     - rx_up follows the reset synchronizer's asynchronous assertion, the
+       core side forces writing and the lock flags low while rx_up is 0, and
+       the rx registers take the reset three rx_clk edges later, so no count
+       changes before the core side ignores it (2.3).
+     - rx_reset, reset_min, with the reset asserted in each core cycle of a
+       count change.
+
+Two points were noted without a change. The decision-loop distances are about
+120 and 165 um from the middle of the engine, which still leaves about half
+the cycle, and they set the port budgets of Section 12. The drain burst that
+fills the FIFO above 64 data columns runs only at low skew, because at skew 64
+it would reach the overflow limit.

@@ -1,0 +1,46 @@
+// ============================================================================
+// lane_header_array.sv  Sync header store, 128 x 2 gated flops
+// ============================================================================
+
+module lane_header_array (
+  // write side, rx_clk
+  input  logic       write_clk,
+  input  logic       write_enable,
+  input  logic [6:0] write_address,
+  input  logic [1:0] write_data,
+  input  logic       test_mode,
+
+  // read side, core_clk
+  input  logic [6:0] read_address,
+  output logic [1:0] read_data
+);
+
+  logic [255:0] entries;
+
+  // Entries, one clock gate each
+  for (genvar e = 0; e < 128; e++) begin : g_entry
+    logic       gated_clk;
+    logic [1:0] header;
+
+    clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && write_address == 7'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      header <= write_data;
+    end
+
+    assign entries[2*e +: 2] = header;
+  end
+
+  // Read mux
+  // The read address comes from core_clk while entries change on rx_clk. The
+  // read side addresses only entries whose write count has passed through the
+  // write-count synchronizers, so the selected entry is stable for several
+  // core cycles before it is sampled.
+  assign read_data = entries[2*read_address +: 2];
+
+endmodule

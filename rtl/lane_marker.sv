@@ -1,0 +1,108 @@
+// ============================================================================
+// lane_marker.sv  Alignment marker lock and BIP3 check
+// ============================================================================
+
+module lane_marker (
+  input  logic        rx_clk,
+  input  logic        rx_reset_n,
+  input  logic        block_lock,
+  input  logic        marker_hit,
+  input  logic [3:0]  marker_lane,
+  input  logic [65:0] block,
+  input  logic [7:0]  spacing,
+  output logic        am_lock,
+  output logic [3:0]  lane_num,
+  output logic        marker_found,
+  output logic        bip_error
+);
+
+  logic        candidate;
+  logic [3:0]  candidate_lane;
+  logic [15:0] position;
+  logic [1:0]  miss_count;
+  logic        bip_armed;
+  logic [7:0]  bip;
+  logic [7:0]  block_parity;
+  logic        hunting;
+  logic        at_marker;
+  logic        restart;
+
+  // Block parity, with the sync header in bits 3 and 4
+  for (genvar k = 0; k < 8; k++) begin : g_parity
+    logic [7:0] column;
+
+    for (genvar m = 0; m < 8; m++) begin : g_byte
+      assign column[m] = block[8*m + k + 2];
+    end
+
+    if (k == 3 || k == 4) begin : g_header
+      assign block_parity[k] = ^column ^ block[0] ^ block[1];
+    end else begin : g_payload
+      assign block_parity[k] = ^column;
+    end
+  end
+
+  // Expected marker position
+  assign hunting      = !am_lock && !candidate;
+  assign at_marker    = position == {spacing - 8'd1, 8'hFF};
+  assign restart      = (hunting && marker_hit) || (!hunting && at_marker);
+  assign marker_found = am_lock && at_marker && marker_hit && marker_lane == lane_num;
+  assign bip_error    = marker_found && bip_armed && bip != block[33:26];
+
+  // Position and parity are loaded on every restart before they are used
+  always_ff @(posedge rx_clk) begin
+    if (restart) begin
+      position <= '0;
+      bip      <= block_parity;
+    end else begin
+      position <= position + 16'd1;
+      bip      <= bip ^ block_parity;
+    end
+  end
+
+  // Lock states
+  // lane_num changes only as am_lock rises, so the core side can sample it
+  // whenever its synchronized am_lock has been high for two cycles.
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      am_lock        <= 1'b0;
+      candidate      <= 1'b0;
+      candidate_lane <= '0;
+      lane_num       <= '0;
+      miss_count     <= '0;
+      bip_armed      <= 1'b0;
+    end else if (!block_lock) begin
+      am_lock   <= 1'b0;
+      candidate <= 1'b0;
+    end else if (hunting) begin
+      if (marker_hit) begin
+        candidate      <= 1'b1;
+        candidate_lane <= marker_lane;
+      end
+    end else if (candidate) begin
+      if (at_marker) begin
+        if (marker_hit && marker_lane == candidate_lane) begin
+          candidate  <= 1'b0;
+          am_lock    <= 1'b1;
+          lane_num   <= candidate_lane;
+          miss_count <= '0;
+          bip_armed  <= 1'b0;
+        end else if (marker_hit) begin
+          candidate_lane <= marker_lane;
+        end else begin
+          candidate <= 1'b0;
+        end
+      end
+    end else if (at_marker) begin
+      if (marker_hit && marker_lane == lane_num) begin
+        miss_count <= '0;
+        bip_armed  <= 1'b1;
+      end else if (miss_count == 2'd3) begin
+        am_lock <= 1'b0;
+      end else begin
+        miss_count <= miss_count + 2'd1;
+      end
+    end
+  end
+
+endmodule

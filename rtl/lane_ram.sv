@@ -1,0 +1,31 @@
+// ============================================================================
+// lane_ram.sv  Deskew memory wrapper, 128 x 64 two-clock
+// ============================================================================
+
+module lane_ram (
+  // write port
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+
+  // read port
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
