@@ -303,8 +303,10 @@ The engine keeps these counts, all modulo 256.
    ===========  ================================================================
    R            columns read (rd_adv issued) since the realignment
    K            columns consumed: passed, deleted or stripped at the head
-   avail_q      the smallest avail of the four quads, registered at the engine
-                input. In cycle c it reflects every rd_adv up to cycle c-3.
+   avail_q      the smallest avail of the four quads, as registered at the
+                engine input (the engine may register comparisons of the four
+                values instead of their minimum). In cycle c it reflects every
+                rd_adv up to cycle c-3.
    unread       written and not yet read: avail_q - rd_adv(c-1) - rd_adv(c-2)
    fill         written and not yet consumed: unread + (R - K)
    ===========  ================================================================
