@@ -788,7 +788,8 @@ The host and management ports have these budgets.
   500 ps.
 * The lane inputs have 1.0 ns of input delay on their rx clock, since the PMA
   quads abut. The pins stand directly under each quad's own pins, and the
-  quad states the same 1.0 ns.
+  quad's input delay is 1.1 ns, which leaves 100 ps for the top's port buffer
+  and the short wire to the quad's south edge.
 * The management stream has 550 ps of input and output delay at the top.
 * In shift, every scan and test port has 40% of the 10 ns shift period, at
   every level.

@@ -1,0 +1,95 @@
+# ============================================================================
+# ra_engine_func.sdc  Engine partition constraints, functional mode
+# ============================================================================
+# Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds scan_en and test_mode low. The flow sets
+# SCAN_CONTROLS_FREE to 1 so that the shift paths are repaired at the
+# functional clock, which also closes the slower shift mode.
+if {![info exists ::env(SCAN_CONTROLS_FREE)] || !$::env(SCAN_CONTROLS_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================================
+# Environment
+# ============================================================================
+
+# The Liberty views are written with CLOCK_PORTS_UNDRIVEN set to 1, because
+# the timing model would otherwise add the driver's delay to every arc.
+if {[info exists ::env(CLOCK_PORTS_UNDRIVEN)] && $::env(CLOCK_PORTS_UNDRIVEN)} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Delays count from the mean clock arrival at the registers, so they are
+# sourced again once the clock tree is built.
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+
+# Reset, already synchronized and pipelined in the top
+set_input_delay {*}$core_arrival -max 700 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0   [get_ports core_rst_n]
+
+# Columns and status from the lane quads
+set quad_inputs [get_ports {q*_col_* q*_avail* q*_overflow* q*_block_lock* q*_am_lock* q*_lane_num* q*_writing*}]
+set_input_delay {*}$core_arrival -max 700 $quad_inputs
+set_input_delay {*}$core_arrival -min 0   $quad_inputs
+
+# Read advance to the lane quads
+set_output_delay {*}$core_arrival -max 550 [get_ports q*_rd_adv]
+set_output_delay {*}$core_arrival -min 0   [get_ports q*_rd_adv]
+
+# Alignment hold to the lane quads
+set_output_delay {*}$core_arrival -max 800 [get_ports q*_align_hold]
+set_output_delay {*}$core_arrival -min 0   [get_ports q*_align_hold]
+
+# Configuration from the top
+set config_inputs [get_ports {cfg_low* cfg_high* cfg_ready realign_cmd}]
+set_input_delay {*}$core_arrival -max 700 $config_inputs
+set_input_delay {*}$core_arrival -min 0   $config_inputs
+
+# Events to the top
+set event_outputs [get_ports {running ev_*}]
+set_output_delay {*}$core_arrival -max 800 $event_outputs
+set_output_delay {*}$core_arrival -min 0   $event_outputs
+
+# Host column
+set_input_delay  {*}$core_arrival -max 530 [get_ports host_col_ready]
+set_input_delay  {*}$core_arrival -min 0   [get_ports host_col_ready]
+set host_outputs [get_ports {host_col_data* host_col_valid host_col_am}]
+set_output_delay {*}$core_arrival -max 500 $host_outputs
+set_output_delay {*}$core_arrival -min 0   $host_outputs
+
+# Scan, at 40% of the period, which only the flow times in this mode
+set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$core_arrival -max 400 $scan_inputs
+set_input_delay  {*}$core_arrival -min 0   $scan_inputs
+set_output_delay {*}$core_arrival -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0   [get_ports scan_out*]

@@ -1,0 +1,36 @@
+{
+  "top": "ra_engine",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/engine_*.sv",
+    "rtl/ra_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "dunlin_ra_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/sync_cell.sv",
+      "rtl/lane_*.sv",
+      "rtl/quad_*.sv",
+      "rtl/top_*.sv",
+      "rtl/dunlin_ra.sv",
+      "tb/ra_model_pkg.sv",
+      "tb/dunlin_ra_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_engine",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/ra_engine/config.mk", "sdc": ["constraints/ra_engine_func.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
