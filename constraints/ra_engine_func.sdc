@@ -87,9 +87,20 @@ set host_outputs [get_ports {host_col_data* host_col_valid host_col_am}]
 set_output_delay {*}$core_arrival -max 500 $host_outputs
 set_output_delay {*}$core_arrival -min 0   $host_outputs
 
+# The scan controls are static in the functional mode, where sign-off holds
+# them by case analysis. Where the flow leaves them free, they get the whole
+# cycle instead of the tester's 40%, since shift times them at 10 ns.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+  set scan_control_core 0
+} else {
+  set scan_control_core 400
+}
+
 # Scan, at 40% of the period, which only the flow times in this mode
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core_arrival -max 400 $scan_inputs
-set_input_delay  {*}$core_arrival -min 0   $scan_inputs
+set_input_delay  {*}$core_arrival -max 400 [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min 0   [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -max $scan_control_core [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
+
 set_output_delay {*}$core_arrival -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0   [get_ports scan_out*]

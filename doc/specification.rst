@@ -481,47 +481,50 @@ in 8 bits.
 10.1 Outline and regions
 ------------------------
 
-The block is a rectangle of 418 x 140 um (W/H 2.99, 58,520 um2). The
+The block is a rectangle of 437 x 150 um (W/H 2.91, 65,550 um2). The
 partitions stand in one row in the order of the data flow. Quads 0 and 1 lie
 west of the engine and quads 2 and 3 east of it, so that lanes 0 to 7 and
 lanes 8 to 15 enter on either side of the keep-out and meet in the engine. The
-regions are given below in um from the south-west corner.
+regions are given below in um from the south-west corner. Their sizes follow
+from the first synthesis and placement of each partition (Section 10.3).
 
 .. table:: Regions (A0)
 
    ===========================  ===============  ============  ===========
    Region                       x                y             Size
    ===========================  ===============  ============  ===========
-   u_quad0                      6 to 66          4 to 120      60 x 116
-   u_quad1                      74 to 134        4 to 120      60 x 116
-   u_engine                     142 to 232       10 to 136     90 x 126
-   corridor under the engine    142 to 232       0 to 10       90 x 10
-   north strip (host buffers)   142 to 232       136 to 140    90 x 4
-   top-logic column             240 to 276       0 to 136      36 x 136
-   keep-out                     240.8 to 260.8   0 to 25       20 x 25
-   u_quad2 (mirrored)           284 to 344       4 to 120      60 x 116
-   u_quad3 (mirrored)           352 to 412       4 to 120      60 x 116
+   u_quad0                      6 to 63          4 to 130      57 x 126
+   u_quad1                      71 to 128        4 to 130      57 x 126
+   u_engine                     136 to 244       10 to 146     108 x 136
+   corridor under the engine    136 to 244       0 to 10       108 x 10
+   north strip (host buffers)   136 to 244       146 to 150    108 x 4
+   top-logic column             252 to 301       0 to 150      49 x 150
+   keep-out                     252.2 to 272.2   0 to 25       20 x 25
+   u_quad2 (mirrored)           309 to 366       4 to 130      57 x 126
+   u_quad3 (mirrored)           374 to 431       4 to 130      57 x 126
    ===========================  ===============  ============  ===========
 
-The keep-out is centered at x = 250.8 um, 60% of the width, on the south edge.
+The keep-out is centered at x = 262.2 um, 60% of the width, on the south edge.
 It holds a placement blockage and routing blockages on M1 to M7, and only the
 M8 and M9 power straps cross it. Quads 2 and 3 are placed mirrored about their
 vertical axis (MY), so that every quad turns its column and rd_adv pins toward
 the engine.
 
-The five channels between neighboring regions (x = 66 to 74, 134 to 142, 232
-to 240, 276 to 284 and 344 to 352) are 8 um wide, against the limit of 14 um
+The five channels between neighboring regions (x = 63 to 71, 128 to 136, 244
+to 252, 301 to 309 and 366 to 374) are 8 um wide, against the limit of 14 um
 (10 um in B0). The west and east margins are 6 um wide and hold the buffers of
-the west and east pins. The band above the quads (y = 120 to 140) lies between
-the partitions and the die edge. It holds repeaters, and B0 takes 8.4 um of
-it.
+the west and east pins. The band above the quads (y = 130 to 150) lies between
+the partitions and the die edge. It holds repeaters, and B0 takes 9 um of it.
 
 M7 is vertical and the engine owns M1 to M6, so no top net can cross the
 engine from west to east. Every such net (the core_clk trunk, the rx2 and rx3
 clocks and resets, scan of quads 2 and 3, and configuration and status of
 quads 0 and 1) runs in the corridor under the engine. East of the corridor the
-keep-out blocks y = 0 to 25 um, so these nets turn north in the channel east
-of the engine and pass above the keep-out before they continue east.
+keep-out blocks y = 0 to 25 um, so these nets turn north in the 8 um channel
+east of the engine (x = 244 to 252) and pass above the keep-out before they
+continue east. The width of the top-logic column follows from this rule: with
+the keep-out at 60% of the width, its west edge stays east of that channel only
+if the column is at least 49 um wide.
 
 10.2 Pins and layers
 --------------------
@@ -534,18 +537,18 @@ Top-level pins are placed by interface as follows.
    Interface            Edge          Placement
    ===================  ============  =============================================
    Lane quad q          south         Under quad q. Lanes 0 to 7 west of the
-                                      keep-out (x = 6 to 134), lanes 8 to 15 east
-                                      of it (x = 284 to 412).
-   Host column, ready   north         Over the engine only (x = 142 to 232), each
+                                      keep-out (x = 6 to 128), lanes 8 to 15 east
+                                      of it (x = 309 to 431).
+   Host column, ready   north         Over the engine only (x = 136 to 244), each
                                       pin directly above the engine's own pin and
                                       on the same layer
-   Management           east          Below y = 120
-   Clocks, resets and   west          Below y = 120
+   Management           east          Below y = 130
+   Clocks, resets and   west          Below y = 130
    scan pins
    ===================  ============  =============================================
 
 Each host net drops straight through the north strip, where its port buffer
-stands. West and east pins and the quads stay below y = 120 um, so that B0
+stands. West and east pins and the quads stay below y = 130 um, so that B0
 keeps them in place.
 
 The partitions take their pins on the edges below.
@@ -601,61 +604,52 @@ decision logic lies near the middle, between the rd_adv pins on both sides.
 
 Each outline is derived from its cell area at its utilization target.
 Utilization counts cells, taps and macros over the core, which is the outline
-less a margin of 1.08 um (four rows) on every side. Cell area is estimated
-from the planned cell counts, taking 0.36 um2 for a scan flop (SDFHx1) and
-0.115 um2 for the mean of the other cells. These are first estimates, and the
-outlines are re-derived from the first synthesis.
+less a margin of 1.08 um on every side. The cell areas below were measured
+after detailed placement of the first synthesis, with scan flops swapped in
+and timing repaired (run 2026-12-24 partition placement, recorded in runs/).
+The plan's first estimates were 18,000 cells for a quad and 28,000 for the
+engine in outlines of 60 x 116 um and 90 x 126 um.
 
-.. table:: Outline derivation (first estimates)
+.. table:: Outline derivation (measured at placement)
 
-   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
-   Level      Cells   Flops   Cell area  Macros     Target  Core        Outline      Core        Utilization
-                                                            needed                   planned
-   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
-   lane_quad  18,000  2,000   2,570 um2  1,124 um2  53%     6,970 um2   60 x 116 um  6,585 um2   56.1%
-   ra_engine  28,000  9,500   5,600 um2  none       50%     11,200 um2  90 x 126 um  10,878 um2  51.5%
-   =========  ======  ======  =========  =========  ======  ==========  ===========  ==========  ===========
+   =========  =========  =========  ======  ==========  ===========  ==========  ===========
+   Level      Cell area  Macros     Target  Core        Outline      Core        Utilization
+              (placed)                      needed                   area
+   =========  =========  =========  ======  ==========  ===========  ==========  ===========
+   lane_quad  2,462 um2  1,124 um2  53%     6,766 um2   57 x 126 um  6,791 um2   52.8%
+   ra_engine  6,999 um2  none       50%     13,998 um2  108 x 136 um 14,166 um2  49.4%
+   =========  =========  =========  ======  ==========  ===========  ==========  ===========
 
-The quad's macros are four fakeregfile_128x64 of 8.36 x 33.6 um. The quad's
-flops are mostly the four header arrays (1,024), the previous words of the
-gearboxes (264) and the column register (273). The engine's flops are its
-nine 1,056-bit column stages at D = 2. Taps and end caps add about 0.5%.
+The engine came out 25% larger than the plan's estimate, because its nine
+1,056-bit column stages, the crossbar and the output stage add up to about
+7,000 um2 after repair. The quad came out near its estimate. The block height
+of 150 um follows from these areas and the outline ratio of about three: the
+quads are 126 um tall (y = 4 to 130) and the engine is the height less the
+corridor and the north strip, 150 - 10 - 4 = 136 um.
 
-The heights are set by the outline. The quads end at y = 120 um, below the B0
-edge, and start at y = 4 um above the lane pins, so they are 116 um tall. The
-engine is the outline height less the corridor and the north strip,
-140 - 10 - 4 = 126 um. At this estimate the planned widths miss both targets,
-the quad by 3.1 points and the engine by 1.5. The targets would need a quad
-core 61.2 um wide (an outline of 63.4 x 116 um) and an engine core 90.4 um
-wide (92.6 x 126 um). The outlines of Section 10.1 stand until the first
-synthesis gives measured cell areas. The quads can then grow north up to
-y = 124 um without reaching the B0 edge, and the engine can grow east into the
-top-logic column.
-
-The top logic is estimated at 8,000 cells and about 1,100 um2. The top-logic
-column offers 4,400 um2 beside the keep-out and is about a quarter full. Its
-width is set by the keep-out (20 um) and room for the repeaters of the quad 2
-and 3 buses beside it. The north strip holds the 1,059 host port buffers on
-360 um2.
+The top logic measures about 4,050 cells and 900 um2 at synthesis. The
+top-logic column offers about 6,800 um2 beside the keep-out, which leaves room
+for the repeaters of the quad 2 and 3 buses and of the corridor nets. The north
+strip holds the 1,059 host port buffers on about 360 um2.
 
 10.4 B0
 -------
 
-B0 gives up 6% of the height along the whole north edge, 0.06 x 140 =
-8.4 um, so the outline becomes 418 x 131.6 um. The quads are reused unchanged
-in their places, and the corridor is unchanged. The engine keeps its south
-edge at y = 10 um and the north strip moves down with the edge, so the engine
-becomes 131.6 - 10 - 4 = 117.6 um tall.
+B0 gives up 6% of the height along the whole north edge, 0.06 x 150 =
+9 um, so the outline becomes 437 x 141 um. The quads are reused unchanged in
+their places, and the corridor is unchanged. The engine keeps its south edge
+at y = 10 um and the north strip moves down with the edge, so the engine
+becomes 141 - 10 - 4 = 127 um tall.
 
 The engine is rebuilt from the frozen RTL at no more than 54%. Its core width
-is the A0 engine's placed cell area over 0.54 x 115.44 um (the core height),
-and the outline adds the two margins. At the first estimate (5,600 um2) the
-core is 89.8 um wide and the outline 92.0 um, and an engine 90 um wide would
-reach 55.2%. A wider engine takes its width from the top-logic column. Channels stay at 8 um, below
-the B0 limit of 10 um, and the corridor is 10 um.
+is the A0 engine's placed cell area over 0.54 x 124.84 um (the core height),
+and the outline adds the two margins. At the A0 area of 6,999 um2 the core
+must be at least 103.8 um wide. An engine of the A0 width, 108 x 127 um,
+reaches 53.0%, so B0 keeps the engine's west and east edges and the 8 um
+channels, below the B0 limit of 10 um.
 
 West, south and east pins keep their exact coordinates, since all of them lie
-below y = 120 um. The north pins move down by 8.4 um and keep their order.
+below y = 130 um. The north pins move down by 9 um and keep their order.
 
 11. Power
 =========
@@ -693,7 +687,7 @@ The chip feeds the block through bumps with 16 um pads. The VDD bumps lie on a
 50 um grid, and the VSS bumps on their own 50 um grid offset from it by 25 um
 in both directions. The chip's bump map fixes their positions. The analysis
 takes the VDD pads at x = 25 + 50i, y = 25 + 50j and the VSS pads at
-x = 50 + 50i, y = 50 + 50j (in um), which gives 24 VDD and 16 VSS bumps in
+x = 50 + 50i, y = 50 + 50j (in um), which gives 27 VDD and 16 VSS bumps in
 both outlines. VSS, with two rows of bumps, is expected to have the larger
 drop. An M9 strap of each rail runs under each column of its pads and an M8
 strap along each row. The static IR analysis takes its sources on the M9
@@ -764,16 +758,16 @@ M4 to M6 at the slow corner is estimated at 2 to 3 ps per um in ASAP7. This is
 an estimate, and the flat timing run judges it.
 
 * The column bus of u_quad3 runs from its R1 register at the quad's west edge
-  (x = 352 um) to E1 at the engine's east edge (x = 232 um), about 120 um.
-  Its 60 um over u_quad2 has no repeater, because the top places no cell over
+  (x = 374 um) to E1 at the engine's east edge (x = 244 um), about 130 um.
+  Its 57 um over u_quad2 has no repeater, because the top places no cell over
   a partition, and the 313 nets of each quad compete for tracks. The bus gets
-  500 ps against 240 to 360 ps for a repeated wire. The engine's 300 ps
-  include the four-way minimum of avail ahead of avail_q.
-* The decision lies near the middle of the engine (x = 187 um), about 120 um
-  from the rd_adv register of u_quad0 and 165 um from that of u_quad3. The
-  first 45 um lie inside the engine, within its 450 ps with the decision
-  itself. The top wire is then 76 um to u_quad0 and 120 um to u_quad3. The
-  350 ps allow 2.9 ps per um to the far quad, near the top of the estimate,
+  500 ps against 260 to 390 ps for a repeated wire. The engine's 300 ps
+  include the comparison of avail against the thresholds.
+* The decision lies near the middle of the engine (x = 190 um), about 127 um
+  from the rd_adv register of u_quad0 and 184 um from that of u_quad3. The
+  first 54 um lie inside the engine, within its 450 ps with the decision
+  itself. The top wire is then 73 um to u_quad0 and 130 um to u_quad3. The
+  350 ps allow 2.7 ps per um to the far quad, near the top of the estimate,
   so the four rd_adv nets are routed first, on M6 and M7.
 * align_hold leaves and enters registers and is a level, so its wire gets the
   rest of the period, 600 ps.
