@@ -110,11 +110,21 @@ module engine_decision #(
     end
   end
 
-  // Fill in the next cycle is min(avail) + occupancy - rd_adv(c-1) - consume,
+  // avail is registered at the input, so in cycle c it reflects the reads of
+  // cycles up to c-3. Fill in the next cycle is
+  // min(avail) + occupancy - rd_adv(c-1) - rd_adv(c-2) - consume,
   // because this cycle's read adds to R - K and leaves unread alike. Each quad
   // is compared on its own, so the minimum over the quads needs no adder, and
   // only consume and rd_adv select among the prepared results.
-  assign held                  = occupancy - {2'd0, read_delay[0]};
+  logic [31:0] avail_q;
+  logic [1:0]  recent_reads;
+
+  always_ff @(posedge core_clk) begin
+    avail_q <= quad_avail;
+  end
+
+  assign recent_reads          = {1'b0, read_delay[0]} + {1'b0, read_delay[1]};
+  assign held                  = occupancy - {1'd0, recent_reads};
   assign high_threshold        = $signed({2'b00, high}) - $signed({7'd0, held});
   assign low_threshold         = $signed({2'b00, low}) - $signed({7'd0, held});
   assign low_threshold_consume = low_threshold + 10'sd1;
@@ -123,7 +133,7 @@ module engine_decision #(
     logic [7:0]        avail;
     logic signed [9:0] avail_signed;
 
-    assign avail        = quad_avail[8*quad +: 8];
+    assign avail        = avail_q[8*quad +: 8];
     assign avail_signed = $signed({2'b00, avail});
 
     assign high_if_keep[quad]    = avail_signed >= high_threshold;
@@ -131,9 +141,9 @@ module engine_decision #(
     assign low_if_keep[quad]     = avail_signed <= low_threshold;
     assign low_if_consume[quad]  = avail_signed <= low_threshold_consume;
 
-    // unread >= 1 after this cycle's read and the previous one
-    assign unread_if_keep[quad]  = read_delay[0] ? (avail >= 8'd2) : (avail != 8'd0);
-    assign unread_if_read[quad]  = read_delay[0] ? (avail >= 8'd3) : (avail >= 8'd2);
+    // unread >= 1 after this cycle's read and the two before it
+    assign unread_if_keep[quad]  = avail > {6'd0, recent_reads};
+    assign unread_if_read[quad]  = avail > ({6'd0, recent_reads} + 8'd1);
   end
 
   always_ff @(posedge core_clk) begin

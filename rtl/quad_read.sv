@@ -50,7 +50,13 @@ module quad_read (
   // Stage A
   // ==========================================================================
 
+  // rd_adv arrives late in the cycle, so it only loads read_enable. The read
+  // count takes the registered read one edge later, and the address and the
+  // fill distance use the count that already includes it.
   logic [7:0] rd_count;
+  logic [7:0] rd_count_next;
+
+  assign rd_count_next = rd_count + {7'd0, read_enable};
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -62,14 +68,14 @@ module quad_read (
       read_enable <= rd_adv;
       if (hold) begin
         rd_count <= '0;
-      end else if (rd_adv) begin
-        rd_count <= rd_count + 8'd1;
+      end else begin
+        rd_count <= rd_count_next;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_address <= rd_count[6:0];
+    read_address <= rd_count_next[6:0];
   end
 
   // ==========================================================================
@@ -126,7 +132,7 @@ module quad_read (
   logic [6:0] smallest;
 
   for (genvar i = 0; i < 4; i++) begin : g_distance
-    assign distance[i] = wcount[8*i +: 8] - rd_count;
+    assign distance[i] = wcount[8*i +: 8] - rd_count_next;
     assign ahead[i]    = (writing[i] && !distance[i][7]) ? distance[i][6:0] : 7'd0;
   end
 

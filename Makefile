@@ -1,0 +1,77 @@
+# ==============================================================================
+# Makefile  Partition flow targets, one per stage and level
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build
+LEVELS    := lane_quad ra_engine
+NUM_CORES := 4
+
+# The platform overwrites DONT_USE_CELLS from a config, so the list is given on
+# make's command line. DFFHQx4 has no scan twin and is kept out of synthesis.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+         PROJECT_ROOT=$(CURDIR) \
+         WORK_HOME=$(abspath $(BUILD))/$(1) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(DONT_USE)" \
+         $(2)
+
+results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+.PHONY: synth floorplan place
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+
+synth-%:
+	$(call orfs,$*,synth)
+
+floorplan-%:
+	$(call orfs,$*,floorplan)
+
+global-place-%:
+	$(call orfs,$*,$(call results,$*)/3_3_place_gp.odb)
+
+place-%:
+	$(call orfs,$*,place)
+
+# Restart from a stage: its results and everything after them are removed.
+clean-synth-%:
+	$(call orfs,$*,clean_synth clean_floorplan clean_place)
+
+clean-floorplan-%:
+	$(call orfs,$*,clean_floorplan clean_place)
+
+clean-place-%:
+	$(call orfs,$*,clean_place)
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+report-global-place-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/scripts/placed_report.tcl \
+	  REPORT_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=report_global_place)
+
+report-place-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/scripts/placed_report.tcl \
+	  REPORT_ODB=3_place.odb RUN_LOG_NAME_STEM=report_detail_place)
+
+# Picture of the placed partition, from a DEF of its placement
+picture-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	  ODB_FILE=$(call results,$*)/3_place.odb DEF_FILE=$(call results,$*)/3_place.def)
+	python3 scripts/layout_picture.py --def $(call results,$*)/3_place.def \
+	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(abspath $(BUILD))/$*/$*_placed.png
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_LEF)/fakeregfile_128x64.lef

@@ -1,0 +1,39 @@
+# ==============================================================================
+# config.mk  Engine partition flow settings
+# ==============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common/config.mk
+
+export DESIGN_NAME     = ra_engine
+export DESIGN_NICKNAME = ra_engine
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+COMMON_RTL           = clock_gate reset_sync sync_cell
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/engine_*.sv) \
+                         $(foreach module,$(COMMON_RTL) ra_engine,$(PROJECT_ROOT)/rtl/$(module).sv))
+export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/ra_engine_func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export DIE_AREA  = 0 0 108 136
+export CORE_AREA = 1.08 1.08 106.92 134.92
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export FOOTPRINT_TCL = $(FLOW_DIR)/ra_engine/pins.tcl
+export PDN_TCL       = $(FLOW_DIR)/ra_engine/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY = 0.58
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export SCAN_CHAINS = core_clk 0 23
