@@ -7,9 +7,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dunlin_ra_tb",
     "files": [
@@ -24,13 +32,31 @@
     ],
     "inc": [],
     "instance": "dut.u_engine",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=11",
+      "+test=stalls +seed=12",
+      "+test=drain +seed=13",
+      "+test=skew +seed=14",
+      "+test=errors +seed=15",
+      "+test=resets +seed=16"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/ra_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/ra_engine/config.mk", "sdc": ["constraints/ra_engine_func.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ra_engine/config.mk",
+    "sdc": [
+      "constraints/ra_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

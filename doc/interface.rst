@@ -56,8 +56,9 @@ request packet gets exactly one response packet on mgmt_out, in order.
    15:0      byte address, a multiple of 4
    ========  =================================================================
 
-A write request is the header followed by one data word, with tlast on the data
-word. A read request is the header alone, with tlast. A write response is one
+Bits 27 to 16 of a request header are ignored. Every response header echoes
+the opcode and address of its request's first word. A write request is the
+header followed by one data word, with tlast on the data word. A read request is the header alone, with tlast. A write response is one
 header word. A read response is the header followed by the data word, with
 tlast on the last word. When the status is not 0, a read response carries no
 data word.
@@ -107,4 +108,31 @@ data word.
    =======  ===============  ======  ===========  ==================================
 
 RO registers ignore writes with status 0. WC counters clear on any write.
-Unused bits read 0.
+Unused bits read 0, and bits outside a register's fields are ignored on a
+write. An address that is not a multiple of 4 gets status 1.
+
+Where requests meet on one register, the outcomes are these.
+
+.. table:: Colliding requests
+
+   ===========================================  ==================================
+   Case                                         Outcome
+   ===========================================  ==================================
+   counter increment in the cycle of a clear    the counter holds that increment
+   counter increment in the cycle of a read     the read returns the value before
+                                                the increment
+   overflow event in the cycle of a write 1     the flag stays set
+   to OVERFLOW_FLAGS
+   AM_SPACING write while a channel is busy     accepted; the channel sends the
+                                                newest value once its handshake
+                                                completes, and intermediate values
+                                                may never reach the quad
+   refused AM_SPACING write                     nothing changes, no channel is set
+                                                pending
+   THRESHOLDS write while running               takes effect in the engine within
+                                                three cycles
+   CONTROL realignment while in HOLD            no effect
+   ===========================================  ==================================
+
+OVERFLOW_FLAGS takes the engine's overflow events. The engine raises one for
+each lane whose overflow flag is set when it leaves RUN for an overflow.

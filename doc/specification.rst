@@ -172,8 +172,8 @@ B[57:50], and the complement of BIP3 in B[65:58].
 
 BIP3 bit k is the even parity of the bits at positions S_k of every block from
 the previous marker (included) to the current marker (excluded), where
-S_k = {k+2, k+10, ..., k+58} for k = 0 to 2 and 5 to 7, and S_3 and S_4 also
-include positions 0 and 1. The first marker after marker lock is gained is not
+S_k = {k+2, k+10, ..., k+58}, and S_3 and S_4 each also include both sync
+header positions 0 and 1. The first marker after marker lock is gained is not
 checked.
 
 3.2 Gearbox and block lock

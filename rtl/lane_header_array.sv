@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_header_array.sv  Sync header store, 128 x 2 gated flops
+// lane_header_array.sv  Sync header store, 128 x 2 flops behind a clock gate
 // ============================================================================
 
 module lane_header_array (
@@ -16,21 +16,24 @@ module lane_header_array (
 );
 
   logic [255:0] entries;
+  logic         gated_clk;
 
-  // Entries, one clock gate each
+  // One clock gate for the lane's array, open only in write cycles
+  clock_gate u_gate (
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // Entries
   for (genvar e = 0; e < 128; e++) begin : g_entry
-    logic       gated_clk;
     logic [1:0] header;
 
-    clock_gate u_gate (
-      .clk         (write_clk),
-      .enable      (write_enable && write_address == 7'(e)),
-      .test_enable (test_mode),
-      .gated_clk   (gated_clk)
-    );
-
     always_ff @(posedge gated_clk) begin
-      header <= write_data;
+      if (write_address == 7'(e)) begin
+        header <= write_data;
+      end
     end
 
     assign entries[2*e +: 2] = header;

@@ -1,0 +1,1632 @@
+// ============================================================================
+// dunlin_ra_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module dunlin_ra_tb;
+
+  import ra_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int QUADS = 4;
+
+  localparam int ADDR_ID             = 'h00;
+  localparam int ADDR_CONTROL        = 'h04;
+  localparam int ADDR_AM_SPACING     = 'h08;
+  localparam int ADDR_THRESHOLDS     = 'h0C;
+  localparam int ADDR_LANE_LOCK      = 'h10;
+  localparam int ADDR_STATUS         = 'h14;
+  localparam int ADDR_LANE_MAP_LO    = 'h18;
+  localparam int ADDR_LANE_MAP_HI    = 'h1C;
+  localparam int ADDR_OVERFLOW_FLAGS = 'h20;
+  localparam int ADDR_INSERT_COUNT   = 'h24;
+  localparam int ADDR_DELETE_COUNT   = 'h28;
+  localparam int ADDR_REALIGN_COUNT  = 'h2C;
+  localparam int ADDR_ERROR_COUNT    = 'h40;
+
+  localparam bit [3:0] OP_WRITE = 4'h1;
+  localparam bit [3:0] OP_READ  = 4'h2;
+
+  localparam int STATUS_DONE      = 0;
+  localparam int STATUS_NO_REG    = 1;
+  localparam int STATUS_REFUSED   = 2;
+  localparam int STATUS_MALFORMED = 3;
+
+  localparam bit [31:0] ID_VALUE = 32'hD1A0_0100;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RX_RESET_CYCLES   = 16;
+  localparam int MGMT_TIMEOUT      = 400;
+  localparam int WATCHDOG_CYCLES   = 120000;
+
+  // The port-level latency bound adds to the specification's 9 cycles from
+  // memory read the parts that the ports also see: up to 6 rx cycles of
+  // gearbox, lock pipeline and write (15.4 ns), 3 cycles of Gray count
+  // synchronizer, 2 of avail registers, 1 of read issue and 1 of sampling
+  // phase, then rounds up by four cycles.
+  localparam real LATENCY_LIMIT = 36.0;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string test_name;
+  int    seed;
+  real   core_period;
+  real   rx_nominal;
+
+  initial begin
+    test_name   = "workload";
+    seed        = 1;
+    core_period = 1.0;
+    rx_nominal  = 2.56;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic          core_clk;
+  logic          core_rst_n;
+  logic [3:0]    rx_clk;
+  logic [3:0]    rx_rst_n;
+  logic [263:0]  rx_data [QUADS];
+
+  logic [1055:0] host_col_data;
+  logic          host_col_valid;
+  logic          host_col_am;
+  logic          host_col_ready;
+
+  logic [31:0]   mgmt_in_tdata;
+  logic          mgmt_in_tvalid;
+  logic          mgmt_in_tlast;
+  logic          mgmt_in_tready;
+  logic [31:0]   mgmt_out_tdata;
+  logic          mgmt_out_tvalid;
+  logic          mgmt_out_tlast;
+  logic          mgmt_out_tready;
+
+  logic [57:0]   scan_out;
+
+  dunlin_ra dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx0_clk         (rx_clk[0]),
+    .rx0_rst_n       (rx_rst_n[0]),
+    .rx0_data        (rx_data[0]),
+    .rx1_clk         (rx_clk[1]),
+    .rx1_rst_n       (rx_rst_n[1]),
+    .rx1_data        (rx_data[1]),
+    .rx2_clk         (rx_clk[2]),
+    .rx2_rst_n       (rx_rst_n[2]),
+    .rx2_data        (rx_data[2]),
+    .rx3_clk         (rx_clk[3]),
+    .rx3_rst_n       (rx_rst_n[3]),
+    .rx3_data        (rx_data[3]),
+    .host_col_data   (host_col_data),
+    .host_col_valid  (host_col_valid),
+    .host_col_am     (host_col_am),
+    .host_col_ready  (host_col_ready),
+    .mgmt_in_tdata   (mgmt_in_tdata),
+    .mgmt_in_tvalid  (mgmt_in_tvalid),
+    .mgmt_in_tlast   (mgmt_in_tlast),
+    .mgmt_in_tready  (mgmt_in_tready),
+    .mgmt_out_tdata  (mgmt_out_tdata),
+    .mgmt_out_tvalid (mgmt_out_tvalid),
+    .mgmt_out_tlast  (mgmt_out_tlast),
+    .mgmt_out_tready (mgmt_out_tready),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (58'd0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure and progress
+  // ==========================================================================
+
+  longint core_cycles;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (at %0.3f ns, test %s, seed %0d)", message, $realtime, test_name, seed);
+    $fatal(1, "check failed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Line configuration
+  // ==========================================================================
+
+  int  logical_of [LANES];
+  int  skew       [LANES];
+  int  offset     [LANES];
+  real rx_period  [QUADS];
+  real rx_phase   [QUADS];
+  bit  rx_running [QUADS];
+  int  lane_done  [LANES];
+  bit  line_ready;
+  real rx_release_at [QUADS];
+
+  column_stream  stream;
+  column_checker model;
+
+  real arrival_time [STORE_DEPTH];
+  int  arrival_tag  [STORE_DEPTH];
+
+  function automatic void choose_permutation();
+    int order [LANES];
+    int pick;
+    int swap;
+    for (int j = 0; j < LANES; j++) begin
+      order[j] = j;
+    end
+    for (int j = LANES - 1; j > 0; j--) begin
+      pick        = $urandom_range(j);
+      swap        = order[j];
+      order[j]    = order[pick];
+      order[pick] = swap;
+    end
+    for (int p = 0; p < LANES; p++) begin
+      logical_of[p] = order[p];
+    end
+  endfunction
+
+  // skews between low and high, with both ends present
+  function automatic void choose_skews(int low, int high);
+    int low_lane;
+    int high_lane;
+    for (int p = 0; p < LANES; p++) begin
+      skew[p] = $urandom_range(high, low);
+    end
+    low_lane  = $urandom_range(LANES - 1);
+    high_lane = (low_lane + 1 + $urandom_range(LANES - 2)) % LANES;
+    skew[low_lane]  = low;
+    skew[high_lane] = high;
+  endfunction
+
+  function automatic void configure_line(int skew_low, int skew_high, real line_ppm);
+    choose_permutation();
+    choose_skews(skew_low, skew_high);
+    for (int p = 0; p < LANES; p++) begin
+      offset[p] = $urandom_range(65);
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      rx_period[q]  = rx_nominal * (1.0 + (line_ppm + $urandom_range(10) - 5.0) * 1.0e-6);
+      rx_phase[q]   = rx_nominal * $urandom_range(999) / 1000.0;
+      rx_running[q] = 1'b1;
+    end
+    for (int s = 0; s < STORE_DEPTH; s++) begin
+      arrival_tag[s] = -1;
+    end
+    stream  = new(400 + $urandom_range(60));
+    model = new(stream);
+    note($sformatf("line: ppm %0.1f, first marker %0d", line_ppm, stream.marker_offset));
+    for (int p = 0; p < LANES; p++) begin
+      note($sformatf("physical lane %0d: logical %0d, skew %0d blocks, bit offset %0d",
+                     p, logical_of[p], skew[p], offset[p]));
+    end
+    line_ready = 1'b1;
+  endfunction
+
+  function automatic int slowest_done();
+    int value;
+    value = lane_done[0];
+    for (int p = 1; p < LANES; p++) begin
+      if (lane_done[p] < value) begin
+        value = lane_done[p];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int earliest_lane();
+    int lane;
+    lane = 0;
+    for (int p = 1; p < LANES; p++) begin
+      if (skew[p] < skew[lane]) begin
+        lane = p;
+      end
+    end
+    return lane;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    core_clk    = 1'b0;
+    core_cycles = 0;
+    #1;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      core_cycles++;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // one word per lane at every rx edge
+  function automatic bit [263:0] quad_word(int q, longint edge_count, real sample_time);
+    bit [263:0] word;
+    bit [131:0] pair;
+    block_t     current;
+    block_t     previous;
+    int         p;
+    int         index;
+    int         done;
+    int         slot;
+    for (int i = 0; i < 4; i++) begin
+      p     = 4 * q + i;
+      index = int'(edge_count) + 64 - skew[p];
+      stream.ensure(index);
+      current  = stream.block(index, logical_of[p]);
+      previous = (index > 0) ? stream.block(index - 1, logical_of[p]) : idle_block();
+      pair     = {current, previous};
+      word[66 * i +: 66] = pair[66 - offset[p] +: 66];
+
+      // arrival of the block that this word completes
+      done = (offset[p] == 0) ? index : index - 1;
+      lane_done[p] = done;
+      if (done >= 0) begin
+        slot = done % STORE_DEPTH;
+        if (arrival_tag[slot] != done) begin
+          arrival_tag[slot]  = done;
+          arrival_time[slot] = sample_time;
+        end else if (sample_time > arrival_time[slot]) begin
+          arrival_time[slot] = sample_time;
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  for (genvar q = 0; q < QUADS; q++) begin : rx_quad
+    initial begin
+      real    next_edge;
+      longint edge_count;
+      rx_clk[q]        = 1'b0;
+      rx_data[q]       = '0;
+      rx_release_at[q] = 0.0;
+      wait (line_ready);
+      next_edge = $realtime + 1.0 + rx_phase[q];
+      edge_count      = 0;
+      forever begin
+        #(next_edge - $realtime);
+        if (rx_running[q]) begin
+          rx_clk[q] = 1'b1;
+        end
+        next_edge = next_edge + rx_period[q] / 2.0;
+        #(next_edge - $realtime);
+        rx_clk[q] = 1'b0;
+        if (rx_running[q]) begin
+          rx_data[q] = quad_word(q, edge_count, next_edge + rx_period[q] / 2.0);
+        end
+        edge_count++;
+        next_edge = next_edge + rx_period[q] / 2.0;
+        if (rx_release_at[q] > 0.0 && $realtime >= rx_release_at[q]) begin
+          rx_rst_n[q]      = 1'b1;
+          rx_release_at[q] = 0.0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Host model and output checks
+  // ==========================================================================
+
+  typedef enum int {
+    HOST_LOW,
+    HOST_HIGH,
+    HOST_CADENCE,
+    HOST_RANDOM,
+    HOST_BURSTS
+  } host_mode_t;
+
+  host_mode_t host_mode;
+  real        host_rate;
+  real        host_credit;
+  int         host_percent;
+  int         burst_high;
+  int         burst_low;
+  int         burst_hold;
+
+  longint transfers;
+  longint ready_idle;
+  bit     ready_next;
+  bit     held_valid;
+  logic [1055:0] held_data;
+  logic   held_am;
+  int     release_edges;
+  bit     measure_latency;
+  real    latency_max;
+  int     latency_count;
+  int     latency_from;
+  int     latency_to;
+  bit     window_armed;
+  int     window_length;
+  int     window_cycles;
+  int     window_transfers;
+
+  function automatic void set_host(host_mode_t mode, real parameter_value = 0.0);
+    host_mode = mode;
+    case (mode)
+      HOST_CADENCE: begin
+        host_rate   = core_period / rx_nominal * (1.0 + parameter_value * 1.0e-6);
+        host_credit = 0.0;
+      end
+      HOST_RANDOM: begin
+        host_percent = int'(parameter_value);
+      end
+      HOST_BURSTS: begin
+        burst_high = 0;
+        burst_low  = 0;
+        burst_hold = 1;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic bit next_ready(bit transferred);
+    case (host_mode)
+      HOST_LOW: begin
+        return 1'b0;
+      end
+      HOST_HIGH: begin
+        return 1'b1;
+      end
+      HOST_CADENCE: begin
+        if (transferred) begin
+          host_credit -= 1.0;
+        end
+        host_credit += host_rate;
+        if (host_credit > 2.0) begin
+          host_credit = 2.0;
+        end
+        return host_credit >= 1.0;
+      end
+      HOST_RANDOM: begin
+        return $urandom_range(99) < host_percent;
+      end
+      default: begin
+        // runs of ready broken by one to four low cycles
+        if (burst_high > 0) begin
+          burst_high--;
+          return 1'b1;
+        end
+        if (burst_low > 0) begin
+          burst_low--;
+          return 1'b0;
+        end
+        burst_high = $urandom_range(12, 3);
+        burst_low  = burst_hold - 1;
+        burst_hold = (burst_hold % 4) + 1;
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  initial begin
+    host_col_ready  = 1'b0;
+    ready_next      = 1'b0;
+    host_mode       = HOST_LOW;
+    transfers       = 0;
+    ready_idle      = 0;
+    held_valid      = 1'b0;
+    release_edges   = 0;
+    measure_latency = 1'b0;
+    latency_max     = 0.0;
+    latency_count   = 0;
+    window_armed    = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    real latency;
+    bit  transferred;
+    transferred = 1'b0;
+    if (core_rst_n !== 1'b1) begin
+      if (host_col_valid !== 1'b0 || mgmt_in_tready !== 1'b0 || mgmt_out_tvalid !== 1'b0) begin
+        fail($sformatf("in core reset: host_col_valid %b, mgmt_in_tready %b, mgmt_out_tvalid %b",
+                       host_col_valid, mgmt_in_tready, mgmt_out_tvalid));
+      end
+      held_valid    = 1'b0;
+      release_edges = 0;
+    end else begin
+      // the logic leaves reset four edges after the pin
+      if (release_edges < 4) begin
+        release_edges++;
+        if (release_edges <= 3 && (mgmt_in_tready !== 1'b0 || host_col_valid !== 1'b0)) begin
+          fail($sformatf("edge %0d after core_rst_n release: mgmt_in_tready %b, host_col_valid %b",
+                         release_edges, mgmt_in_tready, host_col_valid));
+        end
+      end
+      if (host_col_valid !== 1'b0 && host_col_valid !== 1'b1) begin
+        fail("host_col_valid is unknown out of reset");
+      end
+
+      // a waiting column stays unchanged
+      if (held_valid && (host_col_valid !== 1'b1 || host_col_data !== held_data || host_col_am !== held_am)) begin
+        fail("a valid column changed on the host port before it was taken");
+      end
+
+      if (host_col_valid && host_col_ready) begin
+        transferred = 1'b1;
+        transfers++;
+        if (!model.accept(host_col_data, host_col_am)) begin
+          fail($sformatf("host transfer %0d (host_col_am %b): %s", transfers, host_col_am, model.reason));
+        end
+        if (measure_latency && !model.last_inserted && model.last_index >= latency_from &&
+            model.last_index <= latency_to) begin
+          latency = ($realtime - arrival_time[model.last_index % STORE_DEPTH]) / core_period;
+          latency_count++;
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+        end
+      end else if (host_col_ready && !host_col_valid) begin
+        ready_idle++;
+      end
+      // transfers per cycle over a window of ready cycles
+      if (window_armed && host_col_ready) begin
+        window_cycles++;
+        window_transfers += transferred;
+        if (window_cycles == window_length) begin
+          window_armed = 1'b0;
+        end
+      end
+      held_valid = host_col_valid && !host_col_ready;
+      held_data  = host_col_data;
+      held_am    = host_col_am;
+    end
+    ready_next = next_ready(transferred);
+  end
+
+  // Inputs change on the falling edge. Verilator lets the design see a
+  // nonblocking write made by a bench process on the same rising edge.
+  always @(negedge core_clk) begin
+    host_col_ready  = ready_next;
+    mgmt_out_tready = out_ready_next;
+  end
+
+  // ==========================================================================
+  // Management stream
+  // ==========================================================================
+
+  bit [31:0] response_words   [$];
+  int        response_lengths [$];
+  int        response_partial;
+  int        outstanding;
+  int        out_ready_percent;
+  bit        out_ready_next;
+
+  initial begin
+    mgmt_in_tdata     = '0;
+    mgmt_in_tvalid    = 1'b0;
+    mgmt_in_tlast     = 1'b0;
+    mgmt_out_tready   = 1'b0;
+    response_partial  = 0;
+    outstanding       = 0;
+    out_ready_percent = 100;
+    out_ready_next    = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && mgmt_out_tvalid === 1'b1 && mgmt_out_tready) begin
+      if (outstanding == 0) begin
+        fail($sformatf("response word %h with no request outstanding", mgmt_out_tdata));
+      end
+      response_words.push_back(mgmt_out_tdata);
+      response_partial++;
+      if (mgmt_out_tlast) begin
+        response_lengths.push_back(response_partial);
+        response_partial = 0;
+        outstanding--;
+      end
+    end
+    out_ready_next = ($urandom_range(99) < out_ready_percent);
+  end
+
+  // a core reset drops whatever is in flight
+  function automatic void flush_management();
+    response_words.delete();
+    response_lengths.delete();
+    response_partial = 0;
+    outstanding      = 0;
+  endfunction
+
+  task automatic mgmt_send(input bit [31:0] words [$]);
+    int waited;
+    for (int i = 0; i < words.size(); i++) begin
+      if (i > 0 || core_clk) begin
+        @(negedge core_clk);
+      end
+      mgmt_in_tdata  = words[i];
+      mgmt_in_tlast  = (i == words.size() - 1);
+      mgmt_in_tvalid = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > MGMT_TIMEOUT) begin
+          fail($sformatf("mgmt_in_tready stayed low for %0d cycles on word %0d of a request (header %h)",
+                         MGMT_TIMEOUT, i, words[0]));
+        end
+      end while (mgmt_in_tready !== 1'b1 || core_rst_n !== 1'b1);
+    end
+    outstanding++;
+    @(negedge core_clk);
+    mgmt_in_tvalid = 1'b0;
+    mgmt_in_tlast  = 1'b0;
+  endtask
+
+  task automatic mgmt_receive(input bit [31:0] request, output bit [31:0] words [$]);
+    int waited;
+    int length;
+    waited = 0;
+    while (response_lengths.size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > MGMT_TIMEOUT) begin
+        fail($sformatf("no response within %0d cycles to request %h", MGMT_TIMEOUT, request));
+      end
+    end
+    length = response_lengths.pop_front();
+    words.delete();
+    repeat (length) begin
+      words.push_back(response_words.pop_front());
+    end
+  endtask
+
+  function automatic bit [31:0] header(bit [3:0] opcode, int address);
+    return {opcode, 4'h0, 8'h00, address[15:0]};
+  endfunction
+
+  // well-formed response: echo, status, length
+  function automatic int check_response(bit [31:0] request, bit [31:0] words [$]);
+    bit [3:0] status;
+    int expected_length;
+    status = words[0][27:24];
+    if (words[0][31:28] != request[31:28] || words[0][15:0] != request[15:0]) begin
+      fail($sformatf("response header %h does not echo request %h", words[0], request));
+    end
+    if (words[0][23:16] != 8'h00) begin
+      fail($sformatf("response header %h has reserved bits set", words[0]));
+    end
+    expected_length = (request[31:28] == OP_READ && status == 0) ? 2 : 1;
+    if (words.size() != expected_length) begin
+      fail($sformatf("response to %h has %0d words with status %0d, expected %0d",
+                     request, words.size(), status, expected_length));
+    end
+    return status;
+  endfunction
+
+  task automatic reg_read(input int address, output bit [31:0] value, output int status);
+    bit [31:0] request;
+    bit [31:0] words [$];
+    request = header(OP_READ, address);
+    mgmt_send('{request});
+    mgmt_receive(request, words);
+    status = check_response(request, words);
+    value  = (status == 0) ? words[1] : 32'h0;
+  endtask
+
+  task automatic reg_write(input int address, input bit [31:0] value, output int status);
+    bit [31:0] request;
+    bit [31:0] words [$];
+    request = header(OP_WRITE, address);
+    mgmt_send('{request, value});
+    mgmt_receive(request, words);
+    status = check_response(request, words);
+  endtask
+
+  task automatic read_done(input int address, output bit [31:0] value);
+    int status;
+    reg_read(address, value, status);
+    if (status != STATUS_DONE) begin
+      fail($sformatf("read of %h returned status %0d", address, status));
+    end
+  endtask
+
+  task automatic expect_read(input int address, input bit [31:0] expected,
+                             input bit [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    bit [31:0] value;
+    read_done(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h%s reads %h, expected %h (mask %h)", address, what, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_write(input int address, input bit [31:0] value, input int expected_status);
+    int status;
+    reg_write(address, value, status);
+    if (status != expected_status) begin
+      fail($sformatf("write of %h to %h returned status %0d, expected %0d",
+                     value, address, status, expected_status));
+    end
+  endtask
+
+  // packet of any shape, expected to be refused as malformed
+  task automatic expect_malformed(input bit [31:0] words [$]);
+    bit [31:0] response [$];
+    mgmt_send(words);
+    mgmt_receive(words[0], response);
+    if (response.size() != 1 || response[0][27:24] != STATUS_MALFORMED || response[0][23:16] != 0) begin
+      fail($sformatf("malformed request %h (%0d words) answered %h in %0d words",
+                     words[0], words.size(), response[0], response.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // host ready from the next cycle on, transfers counted over a window
+  task automatic ready_window(input int length, output int count);
+    window_length    = length;
+    window_cycles    = 0;
+    window_transfers = 0;
+    window_armed     = 1'b1;
+    set_host(HOST_HIGH);
+    while (window_armed) begin
+      @(posedge core_clk);
+    end
+    count = window_transfers;
+  endtask
+
+  task automatic wait_delivered(int index, int timeout = 20000);
+    int waited;
+    waited = 0;
+    while (slowest_done() < index) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("stream column %0d not delivered within %0d cycles", index, timeout));
+      end
+    end
+  endtask
+
+  function automatic bit headers_pending();
+    for (int j = 0; j < LANES; j++) begin
+      if (stream.header_pending[j] != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void expect_realign();
+    model.expect_realign(slowest_done() - 8);
+  endfunction
+
+  // output restarted after a marker and ran on
+  task automatic wait_aligned(input string what, input int timeout = 16000);
+    int     waited;
+    longint start;
+    waited = 0;
+    while (model.armed) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: output did not restart within %0d cycles after the realignment", what, timeout));
+      end
+    end
+    start = transfers;
+    while (transfers < start + 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout + 2000) begin
+        fail($sformatf("%s: output stopped after the realignment", what));
+      end
+    end
+    note($sformatf("%s: aligned at marker %0d after %0d cycles", what, model.origin, waited));
+  endtask
+
+  task automatic wait_channels_idle(input bit [3:0] quads, input int timeout = 400);
+    bit [31:0] value;
+    int waited;
+    waited = 0;
+    forever begin
+      read_done(ADDR_STATUS, value);
+      if ((value[11:8] & quads) == 0 && (value[15:12] & quads) == 0) begin
+        return;
+      end
+      wait_cycles(8);
+      waited += 16;
+      if (waited > timeout) begin
+        fail($sformatf("configuration channels still pending or busy (STATUS %h)", value));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    flush_management();
+    mgmt_in_tvalid = 1'b0;
+    #(core_period * 0.05);
+    if (host_col_valid !== 1'b0 || mgmt_in_tready !== 1'b0 || mgmt_out_tvalid !== 1'b0) begin
+      fail("host_col_valid, mgmt_in_tready or mgmt_out_tvalid not forced low as core_rst_n asserted");
+    end
+  endtask
+
+  // the host is ready in the first cycle after the release
+  function automatic void release_with_host_ready();
+    set_host(HOST_HIGH);
+    ready_next     = 1'b1;
+    host_col_ready = 1'b1;
+    core_rst_n     = 1'b1;
+  endfunction
+
+  // minimum length, released on a falling edge so that the next cycle is
+  // the first one out of reset
+  task automatic core_reset_pulse(int cycles = CORE_RESET_CYCLES);
+    #(core_period * 0.3);
+    core_reset_assert();
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    release_with_host_ready();
+  endtask
+
+  task automatic rx_reset_pulse(int q, int cycles = RX_RESET_CYCLES);
+    rx_rst_n[q] = 1'b0;
+    #(rx_period[q] * cycles + 0.01);
+    rx_rst_n[q] = 1'b1;
+  endtask
+
+  // all resets together, each at its own minimum length, released in a
+  // random order; returns in the first cycle after core_rst_n rises
+  task automatic resets_together();
+    int core_length;
+    #(core_period * 0.3);
+    core_reset_assert();
+    for (int q = 0; q < QUADS; q++) begin
+      #($urandom_range(300) / 100.0);
+      rx_rst_n[q] = 1'b0;
+    end
+    for (int q = 0; q < QUADS; q++) begin
+      rx_release_at[q] = $realtime + rx_period[q] * RX_RESET_CYCLES + $urandom_range(1500) / 100.0;
+    end
+    core_length = CORE_RESET_CYCLES + $urandom_range(10);
+    repeat (core_length) @(posedge core_clk);
+    @(negedge core_clk);
+    release_with_host_ready();
+  endtask
+
+  // first access after the core reset ends: a spacing write, ready high
+  task automatic first_access_spacing();
+    set_host(HOST_HIGH);
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+  endtask
+
+  task automatic bring_up(input real host_ppm = 200.0);
+    rx_rst_n   = 4'h0;
+    core_rst_n = 1'b0;
+    wait (line_ready);
+    @(posedge core_clk);
+    resets_together();
+    first_access_spacing();
+    expect_read(ADDR_AM_SPACING, SPACING);
+    set_host(HOST_CADENCE, host_ppm);
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  task automatic read_error_counts(output int counts [LANES]);
+    bit [31:0] value;
+    for (int p = 0; p < LANES; p++) begin
+      read_done(ADDR_ERROR_COUNT + 4 * p, value);
+      if (value[31:16] != 0) begin
+        fail($sformatf("ERROR_COUNT %0d has unused bits set (%h)", p, value));
+      end
+      counts[p] = value[15:0];
+    end
+  endtask
+
+  task automatic expect_error_counts(input int expected [LANES], input string what);
+    int counts [LANES];
+    read_error_counts(counts);
+    for (int p = 0; p < LANES; p++) begin
+      if (counts[p] != expected[p]) begin
+        fail($sformatf("%s: ERROR_COUNT of physical lane %0d is %0d, expected %0d",
+                       what, p, counts[p], expected[p]));
+      end
+    end
+  endtask
+
+  task automatic expect_lane_map();
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] map;
+    read_done(ADDR_LANE_MAP_LO, low);
+    read_done(ADDR_LANE_MAP_HI, high);
+    map = {high, low};
+    for (int p = 0; p < LANES; p++) begin
+      if (map[4 * p +: 4] != logical_of[p]) begin
+        fail($sformatf("LANE_MAP gives logical lane %0d for physical lane %0d, which carries lane %0d",
+                       map[4 * p +: 4], p, logical_of[p]));
+      end
+    end
+  endtask
+
+  // locked, running, nothing pending, no overflow
+  task automatic expect_steady(input string what);
+    bit [31:0] value;
+    expect_read(ADDR_LANE_LOCK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, {" (", what, ")"});
+    read_done(ADDR_STATUS, value);
+    if (value[0] != 1'b1 || value[7:4] != 4'hF || value[11:8] != 0 || value[15:12] != 0 ||
+        value[31:16] != 16'hFFFF || value[3:1] != 0) begin
+      fail($sformatf("%s: STATUS reads %h, expected running, all quads up, channels idle, all lanes writing",
+                     what, value));
+    end
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, {" (", what, ")"});
+    expect_lane_map();
+  endtask
+
+  task automatic read_count(input int address, output int value);
+    bit [31:0] word;
+    read_done(address, word);
+    if (word[31:16] != 0) begin
+      fail($sformatf("register %h has unused bits set (%h)", address, word));
+    end
+    value = word[15:0];
+  endtask
+
+  // ==========================================================================
+  // Stream helpers
+  // ==========================================================================
+
+  // a non-eligible packet whose first columns keep clear of markers
+  function automatic int plan_packet(int length, int clear, int lead = 80);
+    int start;
+    int marker;
+    start  = stream.generated + lead;
+    marker = stream.next_marker(start);
+    if (marker - start < clear + 4) begin
+      start = marker + 4;
+    end
+    stream.force_packet(start, length);
+    return start;
+  endfunction
+
+  function automatic void idle_traffic();
+    stream.weight_packet   = 0;
+    stream.weight_idle     = 1;
+    stream.weight_sequence = 0;
+    stream.weight_mixed    = 0;
+    stream.idle_max        = 40;
+  endfunction
+
+  function automatic void mixed_traffic();
+    stream.weight_packet   = 4;
+    stream.weight_idle     = 3;
+    stream.weight_sequence = 1;
+    stream.weight_mixed    = 1;
+    stream.idle_max        = 12;
+  endfunction
+
+  function automatic void zero_counts(output int counts [LANES]);
+    foreach (counts[p]) begin
+      counts[p] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  // status codes, refused values and access types, while the lanes lock
+  task automatic register_map_checks();
+    bit [31:0] value;
+    bit [31:0] words [$];
+    int        status;
+    int        unmapped [7];
+
+    // two spacing writes back to back, answered in order
+    mgmt_send('{header(OP_WRITE, ADDR_AM_SPACING), 32'd512});
+    mgmt_send('{header(OP_WRITE, ADDR_AM_SPACING), SPACING});
+    mgmt_receive(header(OP_WRITE, ADDR_AM_SPACING), words);
+    if (check_response(header(OP_WRITE, ADDR_AM_SPACING), words) != STATUS_DONE) begin
+      fail("first of two back-to-back AM_SPACING writes refused");
+    end
+    mgmt_receive(header(OP_WRITE, ADDR_AM_SPACING), words);
+    if (check_response(header(OP_WRITE, ADDR_AM_SPACING), words) != STATUS_DONE) begin
+      fail("second of two back-to-back AM_SPACING writes refused");
+    end
+    expect_read(ADDR_AM_SPACING, SPACING);
+
+    // reset values
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808);
+    expect_read(ADDR_CONTROL, 32'h0);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0);
+    expect_read(ADDR_INSERT_COUNT, 32'h0);
+    expect_read(ADDR_DELETE_COUNT, 32'h0);
+    expect_read(ADDR_REALIGN_COUNT, 32'h0);
+
+    // refused spacings keep the register
+    expect_write(ADDR_AM_SPACING, 0, STATUS_REFUSED);
+    expect_write(ADDR_AM_SPACING, 255, STATUS_REFUSED);
+    expect_write(ADDR_AM_SPACING, 1000, STATUS_REFUSED);
+    expect_write(ADDR_AM_SPACING, 1025, STATUS_REFUSED);
+    expect_write(ADDR_AM_SPACING, 65281, STATUS_REFUSED);
+    expect_write(ADDR_AM_SPACING, 65535, STATUS_REFUSED);
+    expect_read(ADDR_AM_SPACING, SPACING, 32'hFFFF_FFFF, " after refused spacings");
+
+    // thresholds need 0 <= LOW < HIGH <= 56
+    expect_write(ADDR_THRESHOLDS, 32'h0000_3908, STATUS_REFUSED);
+    expect_write(ADDR_THRESHOLDS, 32'h0000_1818, STATUS_REFUSED);
+    expect_write(ADDR_THRESHOLDS, 32'h0000_0818, STATUS_REFUSED);
+    expect_write(ADDR_THRESHOLDS, 32'h0000_0000, STATUS_REFUSED);
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808, 32'hFFFF_FFFF, " after refused thresholds");
+    expect_write(ADDR_THRESHOLDS, 32'h0000_3800, STATUS_DONE);
+    expect_read(ADDR_THRESHOLDS, 32'h0000_3800);
+    expect_write(ADDR_THRESHOLDS, 32'h0000_0100, STATUS_DONE);
+    expect_read(ADDR_THRESHOLDS, 32'h0000_0100);
+    expect_write(ADDR_THRESHOLDS, 32'h0000_1808, STATUS_DONE);
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808);
+
+    // read-only registers ignore writes
+    expect_write(ADDR_ID, 32'h1234_5678, STATUS_DONE);
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, " after a write");
+    expect_write(ADDR_CONTROL, 32'h0, STATUS_DONE);
+    expect_read(ADDR_CONTROL, 32'h0);
+
+    // no register
+    unmapped = '{'h30, 'h34, 'h38, 'h3C, 'h80, 'h100, 'hFFFC};
+    foreach (unmapped[a]) begin
+      reg_read(unmapped[a], value, status);
+      if (status != STATUS_NO_REG) begin
+        fail($sformatf("read of unmapped address %h returned status %0d", unmapped[a], status));
+      end
+      expect_write(unmapped[a], 32'hFFFF_FFFF, STATUS_NO_REG);
+    end
+
+    // malformed packets take every word and write nothing
+    expect_malformed('{32'h0000_0008});
+    expect_malformed('{32'h3000_0008, 32'h0000_0100});
+    expect_malformed('{32'hF000_0000});
+    expect_malformed('{header(OP_READ, ADDR_ID), 32'h0000_0000});
+    expect_malformed('{header(OP_WRITE, ADDR_AM_SPACING)});
+    expect_malformed('{header(OP_WRITE, ADDR_AM_SPACING), 32'd2048, 32'd2048});
+    expect_malformed('{header(OP_WRITE, ADDR_THRESHOLDS), 32'h0000_2010, 32'h0000_2010, 32'h0});
+    expect_read(ADDR_AM_SPACING, SPACING, 32'hFFFF_FFFF, " after malformed writes");
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808, 32'hFFFF_FFFF, " after malformed writes");
+
+    // clears at zero
+    expect_write(ADDR_OVERFLOW_FLAGS, 32'hFFFF_FFFF, STATUS_DONE);
+    expect_write(ADDR_INSERT_COUNT, 32'h0, STATUS_DONE);
+    expect_write(ADDR_DELETE_COUNT, 32'h1, STATUS_DONE);
+    expect_write(ADDR_REALIGN_COUNT, 32'hFFFF, STATUS_DONE);
+    expect_write(ADDR_ERROR_COUNT + 4 * 15, 32'h0, STATUS_DONE);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0);
+  endtask
+
+  // checks that need a running port
+  task automatic register_run_checks();
+    bit [31:0] words [$];
+    int        insert_count;
+
+    // read-only status ignores writes
+    expect_write(ADDR_LANE_MAP_LO, 32'h0, STATUS_DONE);
+    expect_write(ADDR_LANE_MAP_HI, 32'hFFFF_FFFF, STATUS_DONE);
+    expect_write(ADDR_LANE_LOCK, 32'h0, STATUS_DONE);
+    expect_write(ADDR_STATUS, 32'h0, STATUS_DONE);
+    expect_steady("after writes to read-only registers");
+
+    // counters clear on any write; the host is held low briefly so that
+    // no insertion lands between the clear and the read
+    read_count(ADDR_INSERT_COUNT, insert_count);
+    if (insert_count == 0) begin
+      fail("INSERT_COUNT is 0 after insertions were seen at the port");
+    end
+    set_host(HOST_LOW);
+    wait_cycles(4);
+    expect_write(ADDR_INSERT_COUNT, 32'h0000_0000, STATUS_DONE);
+    expect_write(ADDR_DELETE_COUNT, 32'hFFFF_FFFF, STATUS_DONE);
+    expect_write(ADDR_REALIGN_COUNT, 32'h0000_0001, STATUS_DONE);
+    expect_read(ADDR_INSERT_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
+    expect_read(ADDR_DELETE_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
+    expect_read(ADDR_REALIGN_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
+    set_host(HOST_CADENCE, 300.0);
+
+    // reads queued back to back answer in order
+    mgmt_send('{header(OP_READ, ADDR_ID)});
+    mgmt_send('{header(OP_READ, ADDR_THRESHOLDS)});
+    mgmt_send('{header(OP_READ, 'h44)});
+    mgmt_receive(header(OP_READ, ADDR_ID), words);
+    if (check_response(header(OP_READ, ADDR_ID), words) != 0 || words[1] != ID_VALUE) begin
+      fail("first of three queued reads answered wrongly");
+    end
+    mgmt_receive(header(OP_READ, ADDR_THRESHOLDS), words);
+    if (check_response(header(OP_READ, ADDR_THRESHOLDS), words) != 0 || words[1] != 32'h1808) begin
+      fail("second of three queued reads answered wrongly");
+    end
+    mgmt_receive(header(OP_READ, 'h44), words);
+    void'(check_response(header(OP_READ, 'h44), words));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // line rate, host a few hundred ppm off both ways, drain burst
+  task automatic test_workload();
+    int  insert_start;
+    int  delete_start;
+    int  insert_slow;
+    int  delete_slow;
+    int  insert_end;
+    int  delete_end;
+    int  realigns;
+    int  start;
+    int  burst;
+    int  zero [LANES];
+    real rate;
+
+    configure_line(0, 4, real'($urandom_range(160)) - 80.0);
+    bring_up(400.0);
+    wait_aligned("bring-up");
+
+    // host faster than the line from the start of output
+    wait_cycles(1200);
+    read_count(ADDR_INSERT_COUNT, insert_start);
+    read_count(ADDR_DELETE_COUNT, delete_start);
+    note($sformatf("fast host: %0d insertions, %0d deletions", insert_start, delete_start));
+    if (insert_start == 0) begin
+      fail("host faster than the line, but INSERT_COUNT is 0");
+    end
+    if (delete_start != 0) begin
+      fail("host faster than the line with fill low, but DELETE_COUNT rose");
+    end
+    expect_steady("fast host");
+
+    // host stopped, then slower than the line
+    set_host(HOST_LOW);
+    wait_cycles(70);
+    set_host(HOST_CADENCE, -400.0);
+    wait_cycles(300);
+    read_count(ADDR_INSERT_COUNT, insert_slow);
+    read_count(ADDR_DELETE_COUNT, delete_slow);
+    if (delete_slow <= delete_start) begin
+      fail("host held low with eligible columns at fill HIGH, but DELETE_COUNT did not rise");
+    end
+    wait_cycles(1500);
+    read_count(ADDR_INSERT_COUNT, insert_end);
+    note($sformatf("slow host: %0d deletions, then %0d insertions", delete_slow - delete_start,
+                   insert_end - insert_slow));
+    if (insert_end != insert_slow) begin
+      fail("host slower than the line with fill near HIGH, but INSERT_COUNT rose");
+    end
+
+    // drain burst over a long packet, idles ahead of it deleted
+    idle_traffic();
+    start = plan_packet(260, 200);
+    wait_delivered(start + 4);
+    mixed_traffic();
+    set_host(HOST_LOW);
+    wait_cycles(200);
+    ready_window(64, burst);
+    rate = real'(burst) / 64.0;
+    $display("FIGURE column_rate %0.4f", rate);
+    if (rate < 1.0) begin
+      fail($sformatf("column_rate %0.4f below 1.0 in the drain burst", rate));
+    end
+    set_host(HOST_CADENCE, 400.0);
+    wait_cycles(600);
+
+    // counters against the model
+    read_count(ADDR_INSERT_COUNT, insert_end);
+    read_count(ADDR_DELETE_COUNT, delete_end);
+    note($sformatf("registers: %0d insertions, %0d deletions; port: %0d, %0d", insert_end, delete_end,
+                   model.inserted, model.deleted));
+    if ((insert_end - delete_end) - (model.inserted - model.deleted) > 4 ||
+        (model.inserted - model.deleted) - (insert_end - delete_end) > 4) begin
+      fail("INSERT_COUNT minus DELETE_COUNT differs from the columns added and removed at the port");
+    end
+    read_count(ADDR_REALIGN_COUNT, realigns);
+    if (realigns != 0) begin
+      fail($sformatf("REALIGN_COUNT is %0d in undisturbed traffic", realigns));
+    end
+    zero_counts(zero);
+    expect_error_counts(zero, "workload");
+    expect_steady("end of workload");
+  endtask
+
+  // register map while locking, then host ready in runs broken by holds,
+  // random ready, and markers next to insertions and deletions
+  task automatic test_stalls();
+    int marker;
+
+    configure_line(0, 40, real'($urandom_range(200)) - 100.0);
+    stream.marker_pad = 6;
+    rx_rst_n   = 4'h0;
+    core_rst_n = 1'b0;
+    wait (line_ready);
+    @(posedge core_clk);
+    resets_together();
+    out_ready_percent = 70;
+    expect_read(ADDR_ID, ID_VALUE);
+    register_map_checks();
+    set_host(HOST_CADENCE, 300.0);
+    wait_aligned("bring-up");
+
+    // runs of passes broken by one to four hold cycles, fill rebuilt between
+    for (int round = 0; round < 8; round++) begin
+      set_host(HOST_LOW);
+      wait_cycles(50 + $urandom_range(20));
+      set_host(HOST_BURSTS);
+      wait_cycles(100);
+    end
+
+    // random ready
+    set_host(HOST_RANDOM, 30);
+    wait_cycles(200);
+    set_host(HOST_RANDOM, 55);
+    wait_cycles(200);
+    set_host(HOST_RANDOM, 90);
+    wait_cycles(200);
+
+    // the first column after the realignment's marker is copied at low fill
+    if (model.flag_before_copy == 0) begin
+      fail("no marker flag was carried by an inserted copy at low fill");
+    end
+
+    // idles up to a marker and a packet after its pad: at fill HIGH the
+    // idles behind the marker are deleted and the flag waits for the packet
+    marker = stream.next_marker(stream.generated + 100);
+    wait_delivered(marker - 260);
+    idle_traffic();
+    stream.force_packet(marker + stream.marker_pad + 1, 60);
+    set_host(HOST_CADENCE, 300.0);
+    wait_delivered(marker - 40);
+    mixed_traffic();
+    set_host(HOST_LOW);
+    wait_delivered(marker + 40);
+    set_host(HOST_BURSTS);
+    wait_cycles(300);
+    if (model.flag_after_delete == 0) begin
+      fail("no marker flag was carried past a deleted column at high fill");
+    end
+
+    set_host(HOST_CADENCE, 300.0);
+    register_run_checks();
+    out_ready_percent = 100;
+    expect_steady("end of stalls");
+  endtask
+
+  // over-read, read-to-output latency, long frame under a fast host
+  task automatic test_drain();
+    int     start;
+    int     burst;
+    int     waited;
+    longint idle_before;
+
+    configure_line(0, 4, real'($urandom_range(100)) - 50.0);
+    bring_up(300.0);
+    wait_aligned("bring-up");
+
+    // latency deep inside a long packet, ready always high
+    set_host(HOST_HIGH);
+    start = plan_packet(300, 0);
+    latency_from    = start + 40;
+    latency_to      = start + 290;
+    measure_latency = 1'b1;
+    wait_delivered(start + 295);
+    wait_cycles(60);
+    measure_latency = 1'b0;
+    $display("FIGURE latency_cycles %0.2f", latency_max);
+    if (latency_count < 200) begin
+      fail($sformatf("latency measured on %0d columns only", latency_count));
+    end
+    if (latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("latency from the last block's arrival to the host port is %0.2f cycles, limit %0.1f",
+                     latency_max, LATENCY_LIMIT));
+    end
+
+    // stall, then drain one column per cycle, at the default thresholds and
+    // at LOW 0, HIGH 56
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        expect_write(ADDR_THRESHOLDS, 32'h0000_3800, STATUS_DONE);
+      end
+      set_host(HOST_CADENCE, 300.0);
+      start = plan_packet(250, 150);
+      wait_delivered(start + 10);
+      set_host(HOST_LOW);
+      wait_cycles(130);
+      ready_window(40, burst);
+      if (burst < 40) begin
+        fail($sformatf("drain gave %0d transfers in 40 ready cycles with a full FIFO", burst));
+      end
+      idle_before = ready_idle;
+      waited = 0;
+      while (ready_idle == idle_before) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 400) begin
+          fail("host_col_valid never dropped with the host faster than the line");
+        end
+      end
+      wait_cycles(100);
+    end
+    expect_write(ADDR_THRESHOLDS, 32'h0000_1808, STATUS_DONE);
+
+    // fast host over short frames
+    set_host(HOST_CADENCE, 600.0);
+    wait_cycles(500);
+    expect_steady("end of drain");
+  endtask
+
+  // skew 64 over wraps, lossless stop, overflow, recovery, and commanded
+  // realignments with write counts near the overflow window
+  task automatic test_skew();
+    int        start;
+    int        earliest;
+    int        hits;
+    int        counts [LANES];
+    int        targets [2];
+    int        count;
+    int        realigns;
+    bit [31:0] flags;
+    bit [31:0] lowest;
+
+    configure_line(0, 64, real'($urandom_range(200)) - 100.0);
+    bring_up(200.0);
+    wait_aligned("bring-up");
+    earliest = earliest_lane();
+
+    // wraps of the write counts with the leading lane ahead
+    set_host(HOST_RANDOM, 50);
+    wait_cycles(600);
+    set_host(HOST_CADENCE, -200.0);
+    wait_cycles(600);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, " at skew 64");
+
+    // stop at fill HIGH over idles; the packet reaches the head and the
+    // host stays stopped 80 of the 92 lossless cycles
+    idle_traffic();
+    start = plan_packet(300, 200, 160);
+    wait_delivered(start - 70);
+    set_host(HOST_LOW);
+    wait_delivered(start + 24);
+    mixed_traffic();
+    wait_cycles(80);
+    set_host(HOST_CADENCE, 300.0);
+    wait_cycles(600);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, " after a stop within the lossless time");
+    read_count(ADDR_REALIGN_COUNT, realigns);
+    if (realigns != 0) begin
+      fail("realignment after a stop within the lossless time");
+    end
+
+    // a stop past the lossless time overflows
+    idle_traffic();
+    start = plan_packet(400, 300, 160);
+    wait_delivered(start - 70);
+    set_host(HOST_LOW);
+    wait_delivered(start + 24);
+    mixed_traffic();
+    expect_realign();
+    wait_cycles(250);
+    set_host(HOST_CADENCE, 300.0);
+    wait_aligned("overflow recovery", 16000);
+
+    read_done(ADDR_OVERFLOW_FLAGS, flags);
+    read_error_counts(counts);
+    note($sformatf("overflow flags %h", flags));
+    if (flags[31:16] != 0) begin
+      fail($sformatf("OVERFLOW_FLAGS has unused bits set (%h)", flags));
+    end
+    hits = 0;
+    for (int p = 0; p < LANES; p++) begin
+      if (flags[p] && skew[p] > skew[earliest] + 6) begin
+        fail($sformatf("overflow flagged on lane %0d, %0d blocks behind the earliest lane",
+                       p, skew[p] - skew[earliest]));
+      end
+      if (counts[p] > 1 || (counts[p] == 1 && !flags[p])) begin
+        fail($sformatf("lane %0d: error count %0d with overflow flag %0b after one overflow",
+                       p, counts[p], flags[p]));
+      end
+      hits += counts[p];
+    end
+    if (hits == 0) begin
+      fail("the overflow realigned the port, but no lane counted an overflow event");
+    end
+    read_count(ADDR_REALIGN_COUNT, realigns);
+    if (realigns != 1) begin
+      fail($sformatf("REALIGN_COUNT is %0d after one overflow", realigns));
+    end
+
+    // write one to clear
+    expect_write(ADDR_OVERFLOW_FLAGS, 32'h0, STATUS_DONE);
+    expect_read(ADDR_OVERFLOW_FLAGS, flags, 32'hFFFF_FFFF, " after writing zero");
+    lowest = flags & (~flags + 1);
+    expect_write(ADDR_OVERFLOW_FLAGS, lowest, STATUS_DONE);
+    expect_read(ADDR_OVERFLOW_FLAGS, flags & ~lowest, 32'hFFFF_FFFF, " after clearing one flag");
+    expect_write(ADDR_OVERFLOW_FLAGS, 32'h0000_FFFF, STATUS_DONE);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, " after clearing all flags");
+
+    // commanded realignments as the write counts pass the overflow window
+    targets = '{126, 170};
+    foreach (targets[round]) begin
+      wait_cycles(300);
+      do begin
+        @(posedge core_clk);
+        count = (lane_done[earliest] - model.origin + 1) % 256;
+      end while (count != targets[round]);
+      expect_realign();
+      expect_write(ADDR_CONTROL, 32'h1, STATUS_DONE);
+      wait_aligned($sformatf("realignment at write count %0d", targets[round]));
+      expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, " after a commanded realignment");
+    end
+    read_count(ADDR_REALIGN_COUNT, realigns);
+    if (realigns != 3) begin
+      fail($sformatf("REALIGN_COUNT is %0d after an overflow and two commanded realignments", realigns));
+    end
+    expect_error_counts(counts, "after commanded realignments");
+    wait_cycles(200);
+    expect_steady("end of skew");
+  endtask
+
+  // BIP errors, invalid headers, clear, reference after an rx reset, a quad
+  // held in reset and a quad without a clock
+  task automatic test_errors();
+    int        expected [LANES];
+    int        counts [LANES];
+    int        outside [$];
+    int        quad;
+    int        marker;
+    int        lane_a;
+    int        lane_b;
+    int        lane_c;
+    int        lane;
+    bit [31:0] value;
+
+    configure_line(0, 30, real'($urandom_range(200)) - 100.0);
+    bring_up(300.0);
+    wait_aligned("bring-up");
+    zero_counts(expected);
+    expect_error_counts(expected, "before injection");
+
+    // invalid headers on one quad and one other lane, BIP errors at the
+    // next marker on two more
+    quad = ($urandom_range(1) == 1) ? 3 : 0;
+    for (int p = 0; p < LANES; p++) begin
+      if (p / 4 != quad) begin
+        outside.push_back(p);
+      end
+    end
+    outside.shuffle();
+    lane_a = outside[0];
+    lane_b = outside[1];
+    lane_c = outside[2];
+    stream.bip_pending[logical_of[lane_a]]    = 1;
+    stream.bip_pending[logical_of[lane_b]]    = 1;
+    stream.header_pending[logical_of[lane_c]] = 5;
+    stream.header_pending[logical_of[4 * quad + 0]] = 37;
+    stream.header_pending[logical_of[4 * quad + 1]] = 21;
+    stream.header_pending[logical_of[4 * quad + 2]] = 50;
+    stream.header_pending[logical_of[4 * quad + 3]] = 6;
+    marker = stream.next_marker(stream.generated);
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_cycles(200);
+    read_error_counts(counts);
+    for (int i = 0; i < 4; i++) begin
+      lane = 4 * quad + i;
+      if (counts[lane] != stream.header_injected[logical_of[lane]]) begin
+        fail($sformatf("ERROR_COUNT of lane %0d is %0d after %0d invalid headers", lane, counts[lane],
+                       stream.header_injected[logical_of[lane]]));
+      end
+    end
+
+    // rx reset of that quad at nonzero running counts adds nothing
+    expect_realign();
+    rx_reset_pulse(quad);
+    @(posedge core_clk);
+    read_done(ADDR_STATUS, value);
+    wait_aligned($sformatf("rx reset of quad %0d", quad), 16000);
+    wait_delivered(marker + 10);
+    wait_cycles(100);
+    for (int p = 0; p < LANES; p++) begin
+      expected[p] = stream.bip_injected[logical_of[p]] + stream.header_injected[logical_of[p]];
+    end
+    expect_error_counts(expected, "after injection and an rx reset");
+
+    // clear one lane by a write
+    expect_write(ADDR_ERROR_COUNT + 4 * lane_c, 32'hFFFF_FFFF, STATUS_DONE);
+    expected[lane_c] = 0;
+    expect_error_counts(expected, "after a clear");
+
+    // counting resumes from the new reference
+    lane = 4 * quad + $urandom_range(3);
+    stream.header_pending[logical_of[lane]] = 3;
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_cycles(200);
+    expected[lane] += 3;
+    expect_error_counts(expected, "after errors following the rx reset");
+
+    // quad 2 held in reset, then quad 1's clock stopped
+    expect_realign();
+    rx_rst_n[2] = 1'b0;
+    wait_cycles(100);
+    rx_running[1] = 1'b0;
+    wait_cycles(50);
+    read_done(ADDR_STATUS, value);
+    if (value[6] != 1'b0 || value[0] != 1'b0) begin
+      fail($sformatf("STATUS %h with quad 2 in reset: rx_up of quad 2 and running must be 0", value));
+    end
+    read_done(ADDR_LANE_LOCK, value);
+    if (value[11:8] != 0) begin
+      fail($sformatf("LANE_LOCK %h shows block lock on quad 2 while it is in reset", value));
+    end
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    expect_read(ADDR_AM_SPACING, SPACING);
+    read_error_counts(counts);
+    read_done(ADDR_INSERT_COUNT, value);
+    read_done(ADDR_REALIGN_COUNT, value);
+    wait_cycles(200);
+    read_done(ADDR_STATUS, value);
+    if (value[9] == 1'b0 && value[13] == 1'b0) begin
+      fail($sformatf("STATUS %h: the channel to quad 1, which has no clock, is neither pending nor busy", value));
+    end
+    if (value[8] || value[12] || value[11] || value[15]) begin
+      fail($sformatf("STATUS %h: channels to the live quads 0 and 3 did not settle", value));
+    end
+    expect_read(ADDR_ID, ID_VALUE);
+
+    // recovery: quad 1 reset while its clock is stopped, then both released
+    rx_rst_n[1] = 1'b0;
+    wait_cycles(20);
+    rx_running[1] = 1'b1;
+    #(rx_period[1] * RX_RESET_CYCLES + 0.01);
+    rx_rst_n[1] = 1'b1;
+    rx_rst_n[2] = 1'b1;
+    @(posedge core_clk);
+    read_done(ADDR_STATUS, value);
+    wait_channels_idle(4'hF, 600);
+    wait_aligned("quads 1 and 2 back", 16000);
+    expect_error_counts(expected, "after quads 1 and 2 return");
+    expect_steady("end of errors");
+  endtask
+
+  // core reset alone, reload of the quads, rx reset after it, and resets at
+  // their minimum length across configuration transfers and together
+  task automatic test_resets();
+    bit [31:0] value;
+    int        zero [LANES];
+
+    configure_line(0, 50, real'($urandom_range(200)) - 100.0);
+    bring_up(300.0);
+    wait_aligned("bring-up");
+    zero_counts(zero);
+
+    // core reset alone: the register file returns to its reset values and
+    // the quads take them again
+    wait_cycles($urandom_range(600));
+    expect_realign();
+    core_reset_pulse();
+    set_host(HOST_HIGH);
+    expect_read(ADDR_AM_SPACING, 32'h0000_4000, 32'hFFFF_FFFF, " after a core reset");
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808, 32'hFFFF_FFFF, " after a core reset");
+    expect_read(ADDR_INSERT_COUNT, 32'h0, 32'hFFFF_FFFF, " after a core reset");
+    expect_read(ADDR_REALIGN_COUNT, 32'h0, 32'hFFFF_FFFF, " after a core reset");
+    wait_channels_idle(4'hF);
+    set_host(HOST_CADENCE, 300.0);
+
+    // spacing written twice, channels settle, output restarts
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    wait_aligned("core reset alone", 20000);
+    expect_steady("after a core reset");
+
+    // rx reset of one quad: it must relock at the reloaded spacing
+    expect_realign();
+    rx_reset_pulse(3);
+    @(posedge core_clk);
+    read_done(ADDR_STATUS, value);
+    wait_aligned("rx reset of quad 3 after a core reset", 12000);
+
+    // core reset alone at another write-count phase, spacing written in
+    // the first cycle after it
+    wait_cycles(300 + $urandom_range(400));
+    expect_realign();
+    core_reset_pulse();
+    first_access_spacing();
+    set_host(HOST_CADENCE, 300.0);
+    wait_aligned("second core reset alone", 12000);
+    expect_error_counts(zero, "after core resets");
+
+    // rx reset in each cycle of a spacing transfer
+    expect_realign();
+    for (int k = 0; k < 14; k++) begin
+      expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+      wait_cycles(k);
+      rx_reset_pulse(k % QUADS);
+      @(posedge core_clk);
+      read_done(ADDR_STATUS, value);
+      wait_cycles(40);
+    end
+
+    // core reset in each cycle of a spacing transfer
+    for (int k = 0; k < 14; k++) begin
+      set_host(HOST_CADENCE, 300.0);
+      wait_cycles(k);
+      core_reset_pulse();
+      first_access_spacing();
+    end
+
+    // all resets together from mid-traffic states
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles($urandom_range(300, 20));
+      resets_together();
+      first_access_spacing();
+    end
+
+    // every quad must hold the register file's spacing
+    set_host(HOST_CADENCE, 300.0);
+    wait_channels_idle(4'hF, 600);
+    wait_aligned("after the reset sweep", 16000);
+    wait_cycles(500);
+    expect_error_counts(zero, "after the reset sweep");
+    expect_steady("end of resets");
+  endtask
+
+  // ==========================================================================
+  // Sequence and watchdog
+  // ==========================================================================
+
+  initial begin
+    rx_rst_n   = 4'h0;
+    core_rst_n = 1'b0;
+    line_ready = 1'b0;
+    #0.1;
+    case (test_name)
+      "workload": test_workload();
+      "stalls":   test_stalls();
+      "drain":    test_drain();
+      "skew":     test_skew();
+      "errors":   test_errors();
+      "resets":   test_resets();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("transfers %0d, insertions %0d, deletions %0d seen at the port", transfers,
+             model.inserted, model.deleted);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #(WATCHDOG_CYCLES * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, WATCHDOG_CYCLES));
+  end
+
+endmodule
