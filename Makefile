@@ -75,3 +75,29 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_LEF)/fakeregfile_128x64.lef
+
+# ==============================================================================
+# Target checks
+# ==============================================================================
+
+CHECK_WORK    ?= $(abspath $(BUILD))/check
+check_targets  = CHECK_LEVEL=$(1) CHECK_ODB=$(2) openroad -exit -no_init scripts/check_targets.tcl
+
+.PHONY: check-targets check-targets-bad
+check-targets: $(addprefix check-targets-,$(LEVELS))
+
+check-targets-%:
+	$(call check_targets,$*,$(call results,$*)/3_place.odb)
+
+# A placed quad with one pin on the wrong edge and one chain split must fail
+# the pin and chain checks, and nothing else counts as the expected failure.
+check-targets-bad:
+	mkdir -p $(CHECK_WORK)
+	BAD_SOURCE=$(call results,lane_quad)/3_place.odb BAD_ODB=$(CHECK_WORK)/lane_quad_bad.odb \
+	  openroad -exit -no_init tests/cases/check_targets_bad.tcl
+	$(call check_targets,lane_quad,$(CHECK_WORK)/lane_quad_bad.odb) > $(CHECK_WORK)/lane_quad_bad.log; \
+	  status=$$?; cat $(CHECK_WORK)/lane_quad_bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL pins: rd_adv on north' $(CHECK_WORK)/lane_quad_bad.log && \
+	  grep -q '^FAIL chains: chain [0-9]* breaks' $(CHECK_WORK)/lane_quad_bad.log && \
+	  echo "check-targets-bad: the misplaced pin and the split chain fail as expected"

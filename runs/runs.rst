@@ -1,0 +1,23 @@
+=================
+dunlin-ra runs
+=================
+
+Each run that decided something has a record of its own in this folder. The
+table below lists them in order, with the figures at the last stage reached.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, scan flops,
+clock gates and the uncertainties, with placement parasitics, and the memory
+view is typical only, so partition figures are estimates.
+
+.. table:: Runs
+
+   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
+   Run   Commit       Level      Stage       WNS ps   TNS ps    Hold   Overflow  DRC    Utilization    Record
+   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
+   P1    4250e2b      lane_quad  placement   -44.5    -112.8    n/a    n/a       n/a    54.4% (60x116)  p1_first_placement.rst
+   P1    4250e2b      ra_engine  placement   -94.9    -232.0    n/a    n/a       n/a    64.4% (90x126)  p1_first_placement.rst
+   P2    c4f7151      lane_quad  placement   +0.5     0.0       n/a    n/a       n/a    53.1% (57x126)  p2_rederived_outlines.rst
+   P2    c4f7151      ra_engine  placement   +0.7     0.0       n/a    n/a       n/a    48.9% (108x136) p2_rederived_outlines.rst
+   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
+
+Hold, overflow and DRC are judged only after the clock tree and routing,
+which these runs did not reach.
