@@ -101,3 +101,28 @@ check-targets-bad:
 	  grep -q '^FAIL pins: rd_adv on north' $(CHECK_WORK)/lane_quad_bad.log && \
 	  grep -q '^FAIL chains: chain [0-9]* breaks' $(CHECK_WORK)/lane_quad_bad.log && \
 	  echo "check-targets-bad: the misplaced pin and the split chain fail as expected"
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# Every run of signoff gets its own folder, since a run empties its folder.
+
+SIGNOFF_CORES ?= 4
+signoff_run    = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(abspath $(BUILD))/signoff/$(2)
+
+bench-%:
+	$(call signoff_run,$*,bench-$*) --only lock,design,bench
+
+mutants-%:
+	$(call signoff_run,$*,mutants-$*) --only mutants
+
+early-lane_quad early-ra_engine: early-%:
+	$(call signoff_run,$*,early-$*) --early $(call results,$*)/3_place.odb
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

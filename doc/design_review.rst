@@ -46,7 +46,7 @@ testbench run, the run is named as in Section 14 of the specification.
        only columns that all sixteen lanes have written are read, at any fill
        (5.2, 5.3). This replaces the rule that the head leaves only at fill
        5 + D.
-     - long_frame
+     - drain
    * - R3
      - Lane 6 at count 120 and lane 5 at 130 mod 128 = 2. The quad reports 2,
        the engine takes fill 24 when it is 14, and deletes eligible heads
@@ -65,7 +65,7 @@ testbench run, the run is named as in Section 14 of the specification.
        writing and holds its count at 0, restarts at count 0 on its next
        marker after align_hold falls, and reading starts once all sixteen
        lanes write (2.3, 3.4, 6.1).
-     - core_reset, at several write-count phases and with an access in the
+     - resets, at two write-count phases and with an access in the
        first cycle after the reset.
    * - R5
      - The marker spacing is written twice and rx2_rst_n is pulsed. Quad 2
@@ -77,7 +77,7 @@ testbench run, the run is named as in Section 14 of the specification.
        pending flag. Writes are always accepted, the latest value is sent
        when the previous handshake completes, and rx_up rising or a core
        reset sets pending (7.1). This replaces holding mgmt_in_tready low.
-     - config, rx_reset, core_reset
+     - stalls, errors, resets
    * - R6
      - A lane's Gray error count stands at 37 when rx1_rst_n is asserted. The
        top adds (0 - 37) mod 64 = 27 errors to lanes 4 to 7 that never
@@ -86,7 +86,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - Counts of a domain in reset are ignored, and the first count after
        rx_up rises is a new reference and is not added (2.3, 7.2). The order
        of rx_up and the count at the reset is row C7.
-     - rx_reset, errors
+     - errors
    * - R7
      - Spacing 1,000. A lane that starts one marker later writes its marker at
        address 0 while another lane is at 104, and no head is ever a full
@@ -95,7 +95,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - The spacing takes multiples of 256 from 256 to 65,280. Other values are
        refused with status 2 and the register keeps its value (9). Every run
        uses 1,024.
-     - markers, which writes an illegal spacing and reads back the old value.
+     - stalls, which writes an illegal spacing and reads back the old value.
    * - R8
      - Skew 64 and host_col_ready low inside a frame. Fill rises 0.39 a cycle,
        and after about 120 cycles above HIGH the early lane overwrites an
@@ -104,7 +104,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - Each read side flags overflow at 124 entries, and the engine stops
        output, counts the event for the lane and realigns (4, 6.1). HIGH is
        at most 56, and the lossless ready-low time is stated (8).
-     - overflow, which holds ready low past that time and checks the flag,
+     - skew, which holds ready low past that time and checks the flag,
        the counter and the recovery.
    * - R9
      - A marker column is stripped at fill 30 and the idle column behind it is
@@ -113,7 +113,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - medium
      - A strip sets the flag, which rides on the next column that enters X1,
        passed or inserted (5.4).
-     - markers, with markers next to deletions and insertions.
+     - stalls, with markers next to deletions and insertions.
    * - R10
      - With host_col_ready registered at O1, the output learns of a transfer
        one edge late and repeats a column at the end of each run of ready.
@@ -179,7 +179,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - Fill is defined once, as written minus consumed. Unread is corrected
        for the rd_adv not yet reflected in avail, and a read is issued only
        while unread is at least 1 (5.2, 5.3).
-     - long_frame, stalls
+     - drain, stalls
    * - C2
      - One quad in reset or without a recovered clock blocks the whole
        management stream, because the decoder holds mgmt_in_tready low until
@@ -188,7 +188,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - Writes are always accepted. Each channel has a pending flag and sends
        the latest value when its previous handshake completes or its quad
        leaves reset (7.1).
-     - config, with a quad held in reset and one without rx_clk.
+     - errors, with a quad held in reset and one without rx_clk.
    * - C3
      - Read-to-output latency is about 15 cycles at line rate against the 9
        allowed, because the head leaves only at fill 5 + D and a column waits
@@ -197,7 +197,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - Reads are issued on credits whenever a written column and a free place
        exist, the queue is elastic, and the head leaves without a later
        column behind it. Latency is 4 + D cycles, 6 at D = 2 (5.1, 5.3).
-     - latency
+     - drain
    * - C4
      - After a core reset alone the quads keep configuration that the
        register file has lost, so AM_SPACING reads 16,384 while the quads
@@ -205,7 +205,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - medium
      - After every core reset every channel is pending, and the engine
        realigns only after every live quad has acknowledged (2.3, 6.2).
-     - core_reset, config
+     - resets
    * - C5
      - A write count restarting at 0 changes several bits of its Gray code at
        once. The crossing can capture a torn value and report a false
@@ -214,7 +214,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - align_hold is a level handshake. Counts are ignored while writing is
        0, and a count is held at 0 for three rx cycles before its first
        increment (3.4, 4).
-     - core_reset, reset_min
+     - resets
    * - C6
      - Spacing 256. align_hold falls one rx cycle before lane 3's marker
        reaches it, so lane 3 starts on its next marker, 256 blocks after the
@@ -227,7 +227,7 @@ testbench run, the run is named as in Section 14 of the specification.
        and a lane one marker late starts at least 192 blocks (492 core
        cycles) after the first. The retry releases about 270 cycles after a
        marker, at least 220 cycles away from the next one, so it succeeds.
-     - skew, with align_hold released at several phases against the markers.
+     - skew, with realignments commanded at several write-count phases.
    * - C7
      - An rx reset of quad 1 in RUN. Lane 5's write count is 64 (Gray 0x60)
        and rd_count is 2. The reset clears writing and the count on the same
@@ -240,11 +240,12 @@ testbench run, the run is named as in Section 14 of the specification.
        core side forces writing and the lock flags low while rx_up is 0, and
        the rx registers take the reset three rx_clk edges later, so no count
        changes before the core side ignores it (2.3).
-     - rx_reset, reset_min, with the reset asserted in each core cycle of a
-       count change.
+     - errors, resets, with rx resets alone in mid-traffic. A torn sample
+       cannot be shown in RTL simulation, where all bits change together,
+       so the order of rx_up and the count's reset rests on the RTL.
 
 Two points were noted without a change. The decision-loop distances are about
-120 and 165 um from the middle of the engine, which still leaves about half
+127 and 184 um from the middle of the engine, which still leaves about half
 the cycle, and they set the port budgets of Section 12. The drain burst that
 fills the FIFO above 64 data columns runs only at low skew, because at skew 64
 it would reach the overflow limit.

@@ -834,34 +834,45 @@ runs below.
 
 .. table:: Testbench runs
 
-   ============  ===========================================================
-   Run           Content
-   ============  ===========================================================
-   workload      Sustained line rate, with the host cadence off by a few
-                 hundred ppm in each direction, and a drain burst at low skew
-                 that prints the figure column_rate. Its activity gives the
-                 power.
-   stalls        Runs of passes broken by one to four hold cycles, and random
-                 host_col_ready patterns.
-   long_frame    Long frames at the head under a fast host cadence.
-   skew          64 blocks of skew over many wraps, and align_hold released at
-                 several phases against the markers.
-   core_reset    A core reset alone in mid-traffic at several write-count
-                 phases, with an access in the first cycle after it.
-   config        Configuration writes back to back and around resets, with a
-                 quad held in reset and one without rx_clk.
-   rx_reset      An rx reset of one quad alone in mid-traffic, at nonzero
-                 error and write counts.
-   overflow      host_col_ready held low past the lossless time, then the
-                 flag, the counter and the recovery checked.
-   markers       Markers next to deletions and insertions, and an illegal
-                 spacing written and read back.
-   reset_min     Each reset at its minimum length, alone and together, from a
-                 random start and in each cycle of a transfer between clocks.
-   latency       Read-to-output latency at D = 2.
-   errors        Invalid headers and BIP errors, counter read-back,
-                 saturation and clear.
-   ============  ===========================================================
+   ========  ================================================================
+   Run       Content
+   ========  ================================================================
+   workload  Sustained line rate with the host cadence 400 ppm fast and
+             then slow, insertions and deletions against INSERT_COUNT and
+             DELETE_COUNT, and a drain burst at low skew that prints the
+             figure column_rate. Its activity gives the power.
+   stalls    Register map, status codes and refused values while the lanes
+             lock, malformed packets, two AM_SPACING writes back to back,
+             mgmt_out back-pressure, runs of passes broken by one to four
+             hold cycles, random host_col_ready, and the marker flag on an
+             inserted copy and past deleted columns.
+   drain     A stall and then a drain at one column per cycle with no
+             unwritten or stale column, read-to-output latency at line rate
+             with host_col_ready high, and long frames under a fast host at
+             LOW = 0, HIGH = 56 and at the defaults.
+   skew      64 blocks of skew over many write-count wraps, a host stop
+             inside the lossless time, a stop past it with the overflow
+             flag, the error count and the recovery, and realignments
+             commanded while write counts pass 126 and 170.
+   errors    Invalid headers and BIP errors with exact counts, clear by
+             write, an rx reset of one quad alone at nonzero counts, one quad
+             held in reset and another without rx_clk while the management
+             stream goes on, and their recovery.
+   resets    A core reset alone in mid-traffic at two phases with an access
+             in the first cycle after it, the quads reloaded from the
+             register file, rx resets and core resets at their minimum
+             length in each cycle of a configuration transfer, and all
+             resets together.
+   ========  ================================================================
+
+Every run also brings the block up with all resets together at their
+minimum length, and checks that host_col_valid, mgmt_in_tready and
+mgmt_out_tvalid stay low through a core reset. Three things are not tested
+by the runs: saturation of the 16-bit counters (about 700,000 cycles at the
+allowed error rate), a counter clear in the same cycle as an increment, and
+the scan mode. The read-to-output latency cannot be seen at the ports, so the
+drain run bounds it from the arrival of a lane's last block (36 cycles), and
+the limit of Section 5.1 stands on the RTL's pipeline.
 
 The sign-off's mutant check runs from the first landing on which the
 testbench passes, and its coverage check from RTL freeze.

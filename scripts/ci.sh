@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh  Continuous integration steps and their summary
+# ==============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+# Run one step, its output to a log, and count the result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Flow of the partitions, in the background
+# ------------------------------------------------------------------------------
+( step place-lane_quad make clean-synth-lane_quad place-lane_quad ) > "$logs/flow-lane_quad.summary" &
+flow_quad=$!
+( step place-ra_engine make clean-synth-ra_engine place-ra_engine ) > "$logs/flow-ra_engine.summary" &
+flow_engine=$!
+
+# ------------------------------------------------------------------------------
+# Specification's limits, design and bench, then mutants
+# ------------------------------------------------------------------------------
+for level in dunlin_ra ra_engine lane_quad; do
+  step bench-$level make bench-$level
+done
+for level in dunlin_ra ra_engine lane_quad; do
+  step mutants-$level make mutants-$level
+done
+
+# ------------------------------------------------------------------------------
+# Top synthesis and its constraints
+# ------------------------------------------------------------------------------
+step early-dunlin_ra make early-dunlin_ra
+
+# ------------------------------------------------------------------------------
+# Placed partitions: constraints, floorplan and scan targets
+# ------------------------------------------------------------------------------
+wait $flow_quad $flow_engine
+for level in lane_quad ra_engine; do
+  summary=$(cat "$logs/flow-$level.summary")
+  echo "$summary"
+  case $summary in
+    PASS*) passed=$((passed + 1)) ;;
+    *)     failed=$((failed + 1)); failures="$failures place-$level" ;;
+  esac
+done
+for level in lane_quad ra_engine; do
+  step early-$level make early-$level
+  step check-targets-$level make check-targets-$level
+done
+step check-targets-bad make check-targets-bad
+
+echo
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
