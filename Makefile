@@ -25,10 +25,14 @@ results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
 # Stages
 # ==============================================================================
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final views
 synth:     $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
+cts:       $(addprefix cts-,$(LEVELS))
+route:     $(addprefix route-,$(LEVELS))
+final:     $(addprefix final-,$(LEVELS))
+views:     $(addprefix views-,$(LEVELS))
 
 synth-%:
 	$(call orfs,$*,synth)
@@ -42,15 +46,52 @@ global-place-%:
 place-%:
 	$(call orfs,$*,place)
 
+cts-%:
+	$(call orfs,$*,cts)
+
+# Global route alone, to judge overflow and timing before detailed routing
+global-route-%:
+	$(call orfs,$*,$(call results,$*)/5_1_grt.odb)
+
+route-%:
+	$(call orfs,$*,route)
+
+# Fill, the final report with extraction, and the GDS
+final-%:
+	$(call orfs,$*,finish)
+
+gds-%:
+	$(call orfs,$*,gds)
+
+# Views for the top, one openroad session a corner, and the GDS beside them
+views_dir = $(abspath $(BUILD))/$(1)/final
+view_run  = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+              VIEW_CORNER=$(2) VIEW_DIR=$(call views_dir,$(1)) RUN_LOG_NAME_STEM=views_$(2))
+
+views-%:
+	$(call view_run,$*,SS)
+	$(call view_run,$*,TT)
+	$(call view_run,$*,FF)
+	cp $(call results,$*)/6_final.gds $(call views_dir,$*)/$*.gds
+
 # Restart from a stage: its results and everything after them are removed.
 clean-synth-%:
-	$(call orfs,$*,clean_synth clean_floorplan clean_place)
+	$(call orfs,$*,clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish)
 
 clean-floorplan-%:
-	$(call orfs,$*,clean_floorplan clean_place)
+	$(call orfs,$*,clean_floorplan clean_place clean_cts clean_route clean_finish)
 
 clean-place-%:
-	$(call orfs,$*,clean_place)
+	$(call orfs,$*,clean_place clean_cts clean_route clean_finish)
+
+clean-cts-%:
+	$(call orfs,$*,clean_cts clean_route clean_finish)
+
+clean-route-%:
+	$(call orfs,$*,clean_route clean_finish)
+
+clean-final-%:
+	$(call orfs,$*,clean_finish)
 
 # ==============================================================================
 # Reports
@@ -103,6 +144,12 @@ check-targets-bad:
 	  echo "check-targets-bad: the misplaced pin and the split chain fail as expected"
 
 # ==============================================================================
+# Top level
+# ==============================================================================
+
+include flow/dunlin_ra/targets.mk
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 # Every run of signoff gets its own folder, since a run empties its folder.
@@ -118,6 +165,10 @@ mutants-%:
 
 early-lane_quad early-ra_engine: early-%:
 	$(call signoff_run,$*,early-$*) --early $(call results,$*)/3_place.odb
+
+# The top is judged on its synthesized netlist, with the partitions as blocks
+early-dunlin_ra:
+	$(call signoff_run,dunlin_ra,early-dunlin_ra) --early $(call results,dunlin_ra)/1_2_yosys.v
 
 # ==============================================================================
 # Continuous integration

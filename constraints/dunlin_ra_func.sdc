@@ -97,24 +97,26 @@ set_output_delay {*}$core_arrival -max 400 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_arrival -min 0   [get_ports $core_scan_outputs]
 
 # The scan controls are static in the functional mode, where sign-off holds
-# them by case analysis. Where the flow leaves them free, they get the whole
-# cycle instead of the tester's 40%, since shift times them at 10 ns.
+# them by case analysis and shift times them at 10 ns. The tester's 40% holds
+# here on every clock. Where the flow leaves them free, they take core_clk
+# alone with the whole cycle, and their paths into the rx domains get the
+# bound of the quads' own crossings, so that no rx edge is timed against a
+# core edge a few picoseconds away.
 if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
-  set scan_control_core 0
-  set scan_control_rx   0
+  set_input_delay {*}$core_arrival -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en test_mode}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] \
+    -to [get_clocks {rx0_clk rx1_clk rx2_clk rx3_clk}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}] \
+    -to [get_clocks {rx0_clk rx1_clk rx2_clk rx3_clk}]
 } else {
-  set scan_control_core 400
-  set scan_control_rx   1024
+  set_input_delay {*}$core_arrival -max 400 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
+  foreach quad {0 1 2 3} {
+    set_input_delay {*}$rx_arrival($quad) -max 1024 [get_ports {scan_en test_mode}] -add_delay
+    set_input_delay {*}$rx_arrival($quad) -min 0    [get_ports {scan_en test_mode}] -add_delay
+  }
 }
-
-# scan_en and test_mode reach every domain
-set_input_delay {*}$core_arrival -max $scan_control_core [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
-foreach quad {0 1 2 3} {
-  set_input_delay {*}$rx_arrival($quad) -max $scan_control_rx [get_ports {scan_en test_mode}] -add_delay
-  set_input_delay {*}$rx_arrival($quad) -min 0    [get_ports {scan_en test_mode}] -add_delay
-}
-
 
 # ============================================================================
 # Crossings and asynchronous inputs

@@ -252,7 +252,7 @@ synchronized) the distance is d = (wcount - rd_count) mod 256.
 * A distance of 128 or more means that the lane is behind the read count, and
   counts as 0 (the lap rule).
 * avail is the smallest distance over the four lanes, and 0 if any lane has
-  writing = 0. It is registered once and reflects every rd_adv registered at
+  writing = 0. It never exceeds 127 and is sent in 7 bits. It is registered once and reflects every rd_adv registered at
   the previous edge: avail at edge c+2 includes the read of decision c.
 * overflow[i] is 1 while lane i has writing = 1 and 124 <= d <= 127. Since
   wcount moves by at most one in 2.56 core cycles, d cannot pass this window

@@ -77,7 +77,7 @@ module dunlin_ra (
   logic [263:0] quad_col_data   [4];
   logic [7:0]   quad_col_class  [4];
   logic [3:0]   quad_col_valid;
-  logic [7:0]   quad_avail      [4];
+  logic [6:0]   quad_avail      [4];
   logic [3:0]   quad_overflow   [4];
   logic [3:0]   quad_rd_adv;
   logic [3:0]   quad_align_hold;

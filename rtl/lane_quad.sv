@@ -18,7 +18,7 @@ module lane_quad (
   output logic [263:0] col_data,
   output logic [7:0]   col_class,
   output logic         col_valid,
-  output logic [7:0]   avail,
+  output logic [6:0]   avail,
   output logic [3:0]   overflow,
 
   // lane status

@@ -13,7 +13,7 @@ module quad_read (
   output logic [263:0] col_data,
   output logic [7:0]   col_class,
   output logic         col_valid,
-  output logic [7:0]   avail,
+  output logic [6:0]   avail,
   output logic [3:0]   overflow,
 
   // lanes, synchronized and decoded
@@ -145,7 +145,7 @@ module quad_read (
       avail    <= '0;
       overflow <= '0;
     end else begin
-      avail <= {1'b0, smallest};
+      avail <= smallest;
       for (int i = 0; i < 4; i++) begin
         overflow[i] <= writing[i] && distance[i][7:2] == 6'b011111;
       end

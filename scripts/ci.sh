@@ -47,11 +47,6 @@ for level in dunlin_ra ra_engine lane_quad; do
 done
 
 # ------------------------------------------------------------------------------
-# Top synthesis and its constraints
-# ------------------------------------------------------------------------------
-step early-dunlin_ra make early-dunlin_ra
-
-# ------------------------------------------------------------------------------
 # Placed partitions: constraints, floorplan and scan targets
 # ------------------------------------------------------------------------------
 wait $flow_quad $flow_engine
@@ -68,6 +63,12 @@ for level in lane_quad ra_engine; do
   step check-targets-$level make check-targets-$level
 done
 step check-targets-bad make check-targets-bad
+
+# ------------------------------------------------------------------------------
+# Top synthesis on the partitions' placed views, and its constraints
+# ------------------------------------------------------------------------------
+step synth-dunlin_ra make abstracts synth-dunlin_ra
+step early-dunlin_ra make early-dunlin_ra
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

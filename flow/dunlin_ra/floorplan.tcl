@@ -1,0 +1,50 @@
+# ==============================================================================
+# floorplan.tcl  Partitions, keep-out and top-level pins
+# ==============================================================================
+
+# The partitions are placed here rather than in the macro placement step,
+# so that the pins can follow the partitions' own pins. The macro placer
+# then finds every partition fixed.
+source $::env(FLOW_DIR)/dunlin_ra/macros.tcl
+
+# ------------------------------------------------------------------------------
+# Keep-out
+# ------------------------------------------------------------------------------
+# Only the M8 and M9 power straps cross it.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set box   [lmap value $::env(KEEPOUT_AREA) { expr { round($value * $dbu) } }]
+
+odb::dbBlockage_create $block {*}$box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+}
+
+# Rows are cut at the keep-out, so that no tap, end cap or rail lands in it.
+lassign $box left bottom right top
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if { [$row_box yMax] <= $bottom || [$row_box yMin] >= $top ||
+       [$row_box xMax] <= $left || [$row_box xMin] >= $right } {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set step   [$row getSpacing]
+  lassign [$row getOrigin] x y
+  set end         [expr { $x + [$row getSiteCount] * $step }]
+  set east_x      [expr { $x + (($right - $x + $step - 1) / $step) * $step }]
+  set west_sites  [expr { ($left - $x) / $step }]
+  set east_sites  [expr { ($end - $east_x) / $step }]
+  odb::dbRow_destroy $row
+  if { $west_sites > 0 } {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $step
+  }
+  if { $east_sites > 0 } {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $step
+  }
+}
+
+source $::env(FLOW_DIR)/dunlin_ra/pins.tcl

@@ -15,9 +15,32 @@ The design is described in doc/specification.rst (the plan, floorplan and
 clocking) and doc/interface.rst (ports, packets and registers). The review of
 the plan is doc/design_review.rst.
 
+![lane_quad placed (run P2)](runs/lane_quad_placed.png)
+
 ## Status
 
-The design is not signed off.
+The design is not signed off. The RTL, the testbench and both partitions
+through detailed placement are in place; the clock trees, routing, GDS and the
+whole sign-off run are not yet done, and the top level is floorplanned only.
+
+The table below holds the targets against the measured figures. Each figure
+names the commit and the run that made it; the runs are recorded in runs/.
+Partition timing rests on placement parasitics and on the typical-only memory
+view, so it is an estimate.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| core_clk setup at SS, lane_quad placed | WNS within 5% of the period (-50 ps) | +0.5 ps | c4f7151, P2 |
+| rx_clk setup at SS, lane_quad placed | WNS within 5% | +1,243.5 ps | c4f7151, P2 |
+| core_clk setup at SS, ra_engine placed | WNS within 5% | +0.7 ps | c4f7151, P2 |
+| lane_quad utilization | 53% | 53.1% | c4f7151, P2 |
+| ra_engine utilization | 50% | 48.9% | c4f7151, P2 |
+| SLVT share, lane_quad / ra_engine | at most 28% | 27.2% / 20.4% | c4f7151, P2 |
+| bench_column_rate | at least 1.0 | 1.0 | b34d84a, bench |
+| read-to-output latency at LOOKAHEAD 2 | at most 9 cycles | 6 cycles by design (Section 5.1), not measured at the ports | |
+| testbench runs | 12 at most, under 40 s | 6 runs, 36.5 s with the build | b34d84a, bench |
+| mutants caught, all / control | 85% / 70% | top 83% / pass, lane_quad 80% / pass, ra_engine 80% / pass | b34d84a, mutants |
+| static IR drop, clock skew, DRC, LVS, hold | specification's limits | not yet run | |
 
 ## Tools
 
