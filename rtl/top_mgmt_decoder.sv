@@ -132,10 +132,10 @@ module top_mgmt_decoder (
           end
         end
         STATE_DATA: begin
-          state <= head_last ? STATE_HEADER : STATE_DRAIN;
+          state <= state_t'(head_last ? STATE_HEADER : STATE_DRAIN);
         end
         default: begin
-          state <= head_last ? STATE_HEADER : STATE_DRAIN;
+          state <= state_t'(head_last ? STATE_HEADER : STATE_DRAIN);
         end
       endcase
     end
@@ -192,9 +192,18 @@ module top_mgmt_decoder (
   always_ff @(posedge core_clk) begin
     if (response_load) begin
       out_tdata <= {response_opcode, 2'd0, response_status, 8'd0, response_address};
-      out_tlast <= !response_has_data;
     end else if (out_take && second_pending) begin
       out_tdata <= read_word;
+    end
+  end
+
+  // tlast is framing, so it leaves reset defined like tvalid
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_tlast <= 1'b0;
+    end else if (response_load) begin
+      out_tlast <= !response_has_data;
+    end else if (out_take && second_pending) begin
       out_tlast <= 1'b1;
     end
   end

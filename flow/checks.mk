@@ -1,0 +1,97 @@
+# ==============================================================================
+# checks.mk  Project checks beside sign-off, each with a failing case
+# ==============================================================================
+# Each check-NAME-bad target passes only when its check fails on the bad
+# input, and for the reason that the input was made to show.
+
+OWN_WORK    ?= $(abspath $(BUILD))/own
+CHECK_STAGE ?= 3_place
+SLVT_LIMIT  ?= 28
+
+own_db = $(call results,$(1))/$(CHECK_STAGE).odb
+
+.PHONY: own-checks own-checks-bad
+own-checks: check-scan-shift check-vt-mix check-reset-x check-latency
+own-checks-bad: check-scan-shift-bad check-vt-mix-bad check-reset-x-bad check-latency-bad
+
+# ==============================================================================
+# Scan shift through every chain
+# ==============================================================================
+
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift: $(addprefix check-scan-shift-,$(LEVELS))
+
+check-scan-shift-%:
+	scripts/check_scan_shift.sh $* $(call own_db,$*) $(OWN_WORK)/scan-$*
+
+# The first flop on scan_in[0] and the last flop of the netlist trade scan
+# inputs, which breaks chain 0 and one more.
+check-scan-shift-bad:
+	mkdir -p $(OWN_WORK)
+	scripts/check_scan_shift.sh lane_quad $(call own_db,lane_quad) $(OWN_WORK)/scan-bad \
+	  tests/cases/scan_shift_bad.py > $(OWN_WORK)/scan-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/scan-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^swapped SI nets scan_in\[0\] and ' $(OWN_WORK)/scan-bad.log && \
+	  grep -q '^FAIL chain 0 on rx_clk: ' $(OWN_WORK)/scan-bad.log && \
+	  grep -q '^SCAN FAIL: [0-9]* of [0-9]* chains' $(OWN_WORK)/scan-bad.log && \
+	  echo "check-scan-shift-bad: the two broken chains fail as expected"
+
+# ==============================================================================
+# SLVT share
+# ==============================================================================
+
+vt_mix = CHECK_ODB=$(1) CHECK_SLVT_PERCENT=$(2) openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
+
+.PHONY: check-vt-mix check-vt-mix-bad
+check-vt-mix: $(addprefix check-vt-mix-,$(LEVELS))
+
+check-vt-mix-%:
+	$(call vt_mix,$(call own_db,$*),$(SLVT_LIMIT))
+
+check-vt-mix-bad:
+	mkdir -p $(OWN_WORK)
+	$(call vt_mix,$(call own_db,lane_quad),10) > $(OWN_WORK)/vt-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/vt-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^VT FAIL: SLVT [0-9]* of [0-9]* cells, .* (limit 10%' $(OWN_WORK)/vt-bad.log && \
+	  echo "check-vt-mix-bad: the 10% limit fails as expected"
+
+# ==============================================================================
+# Four-state reset simulation
+# ==============================================================================
+
+.PHONY: check-reset-x check-reset-x-bad
+check-reset-x:
+	scripts/check_reset_x.sh rtl $(OWN_WORK)/reset
+
+# A copy of the RTL whose alignment state register has lost its reset
+check-reset-x-bad:
+	rm -rf $(OWN_WORK)/reset-bad-rtl
+	mkdir -p $(OWN_WORK)/reset-bad-rtl
+	cp rtl/*.sv $(OWN_WORK)/reset-bad-rtl/
+	sed -i '/^ *state <= HOLD;$$/d' $(OWN_WORK)/reset-bad-rtl/engine_align.sv
+	! cmp -s rtl/engine_align.sv $(OWN_WORK)/reset-bad-rtl/engine_align.sv
+	scripts/check_reset_x.sh $(OWN_WORK)/reset-bad-rtl $(OWN_WORK)/reset-bad > $(OWN_WORK)/reset-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/reset-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL u_engine.running: unknown' $(OWN_WORK)/reset-bad.log && \
+	  echo "check-reset-x-bad: the unreset state register fails as expected"
+
+# ==============================================================================
+# Latency from memory read to the host port
+# ==============================================================================
+
+LATENCY_LIMIT ?= 9
+
+.PHONY: check-latency check-latency-bad
+check-latency:
+	scripts/check_latency.sh $(OWN_WORK)/latency $(LATENCY_LIMIT)
+
+check-latency-bad:
+	mkdir -p $(OWN_WORK)
+	scripts/check_latency.sh $(OWN_WORK)/latency-bad 5 > $(OWN_WORK)/latency-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/latency-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL latency: up to [0-9]* cycles from memory read to the port, limit 5$$' $(OWN_WORK)/latency-bad.log && \
+	  echo "check-latency-bad: the limit of 5 fails as expected"
