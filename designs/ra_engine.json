@@ -38,7 +38,9 @@
       "+test=drain +seed=13",
       "+test=skew +seed=14",
       "+test=errors +seed=15",
-      "+test=resets +seed=16"
+      "+test=resets +seed=16",
+      "+test=lanes +seed=17",
+      "+test=markers +seed=18"
     ]
   },
   "spec": "doc/specification.rst",

@@ -197,7 +197,8 @@ follows its own complement rule is a candidate. When the next block at the
 marker spacing is again a marker of lane j, the lane gains marker lock and
 reports lane_num = j. In lock, the block at each expected position is checked.
 Four mismatches in a row drop marker lock. A BIP3 mismatch at a marker in lock
-is an error event. Marker lock drops with block lock.
+is an error event. In lock, the BIP3 accumulation restarts at every expected
+position, whether a marker of the lane was found there or not. Marker lock drops with block lock.
 
 The marker spacing comes from the quad's configuration register (Section 7).
 It is a multiple of 256 blocks, so that every marker lands on write count 0
@@ -858,11 +859,23 @@ runs below.
              write, an rx reset of one quad alone at nonzero counts, one quad
              held in reset and another without rx_clk while the management
              stream goes on, and their recovery.
-   resets    A core reset alone in mid-traffic at two phases with an access
+   resets    A core reset alone in mid-traffic at 300, 600 and 900 blocks
+             after a marker with an access
              in the first cycle after it, the quads reloaded from the
              register file, rx resets and core resets at their minimum
              length in each cycle of a configuration transfer, and all
              resets together.
+   lanes     Relocks through the lane maps j to (j + k) mod 16 for k = 6 to
+             15 (the other runs take k = 0 to 5), so that every logical lane
+             meets every physical lane, a BIP error and invalid headers on
+             every lane with exact counts, and block lock kept at 15 invalid
+             headers in 64 and lost at 31.
+   markers   Marker lock kept at three missed markers and lost at four, on
+             one lane and on all, a lane's own marker placed mid-stream
+             (one realignment, no error), blocks breaking one complement rule
+             passed as data, columns that miss eligibility in one lane, and
+             fill held exact by pausing the rx clocks to test deletion at
+             HIGH, repetition at LOW and the threshold writes.
    ========  ================================================================
 
 Every run also brings the block up with all resets together at their

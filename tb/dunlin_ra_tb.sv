@@ -43,6 +43,14 @@ module dunlin_ra_tb;
   localparam int MGMT_TIMEOUT      = 400;
   localparam int WATCHDOG_CYCLES   = 120000;
 
+  // Marker lock is seen in LANE_LOCK a few blocks after the confirming
+  // marker arrives: lane pipeline, synchronizers, status capture and read.
+  localparam int LOCK_MARGIN = 32;
+
+  // Logical lane order behind the cyclic shifts. Sixteen shifts of one
+  // order put every logical lane on every physical lane once.
+  localparam int LANE_ORDER [16] = '{5, 12, 0, 9, 14, 3, 7, 10, 1, 15, 6, 11, 2, 8, 13, 4};
+
   // The port-level latency bound adds to the specification's 9 cycles from
   // memory read the parts that the ports also see: up to 6 rx cycles of
   // gearbox, lock pipeline and write (15.4 ns), 3 cycles of Gray count
@@ -58,12 +66,14 @@ module dunlin_ra_tb;
   int    seed;
   real   core_period;
   real   rx_nominal;
+  int    spacing;
 
   initial begin
     test_name   = "workload";
     seed        = 1;
     core_period = 1.0;
     rx_nominal  = 2.56;
+    spacing     = SPACING;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -154,6 +164,8 @@ module dunlin_ra_tb;
   real rx_period  [QUADS];
   real rx_phase   [QUADS];
   bit  rx_running [QUADS];
+  bit  rx_paused  [QUADS];
+  int  lane_set;
   int  lane_done  [LANES];
   bit  line_ready;
   real rx_release_at [QUADS];
@@ -164,21 +176,27 @@ module dunlin_ra_tb;
   real arrival_time [STORE_DEPTH];
   int  arrival_tag  [STORE_DEPTH];
 
-  function automatic void choose_permutation();
-    int order [LANES];
-    int pick;
-    int swap;
-    for (int j = 0; j < LANES; j++) begin
-      order[j] = j;
-    end
-    for (int j = LANES - 1; j > 0; j--) begin
-      pick        = $urandom_range(j);
-      swap        = order[j];
-      order[j]    = order[pick];
-      order[pick] = swap;
-    end
+  // Lane set k shifts the logical order by k places. It also gives one lane
+  // of each quad a bit offset of 64 or 65, a different lane for each k, so
+  // that every lane meets the two offsets past the last full shift stage.
+  function automatic void choose_lanes(int k);
+    int quad;
+    int index;
+    lane_set = k;
     for (int p = 0; p < LANES; p++) begin
-      logical_of[p] = order[p];
+      quad          = p / 4;
+      index         = p % 4;
+      logical_of[p] = LANE_ORDER[(p + k) % LANES];
+      if (index == (k + quad) % 4) begin
+        offset[p] = 64 + (k / 4) % 2;
+      end else begin
+        offset[p] = $urandom_range(63);
+      end
+    end
+    if (stream != null) begin
+      for (int p = 0; p < LANES; p++) begin
+        stream.near_order[p] = logical_of[p];
+      end
     end
   endfunction
 
@@ -195,28 +213,32 @@ module dunlin_ra_tb;
     skew[high_lane] = high;
   endfunction
 
-  function automatic void configure_line(int skew_low, int skew_high, real line_ppm);
-    choose_permutation();
+  function automatic void configure_line(int skew_low, int skew_high, real line_ppm, int k);
+    choose_lanes(k);
     choose_skews(skew_low, skew_high);
-    for (int p = 0; p < LANES; p++) begin
-      offset[p] = $urandom_range(65);
-    end
     for (int q = 0; q < QUADS; q++) begin
       rx_period[q]  = rx_nominal * (1.0 + (line_ppm + $urandom_range(10) - 5.0) * 1.0e-6);
       rx_phase[q]   = rx_nominal * $urandom_range(999) / 1000.0;
       rx_running[q] = 1'b1;
+      rx_paused[q]  = 1'b0;
     end
     for (int s = 0; s < STORE_DEPTH; s++) begin
       arrival_tag[s] = -1;
     end
-    stream  = new(400 + $urandom_range(60));
+    stream  = new(400 + $urandom_range(60), spacing);
     model = new(stream);
-    note($sformatf("line: ppm %0.1f, first marker %0d", line_ppm, stream.marker_offset));
+    choose_lanes(k);
+    note($sformatf("line: ppm %0.1f, first marker %0d, spacing %0d", line_ppm, stream.marker_offset,
+                   spacing));
+    report_lanes();
+    line_ready = 1'b1;
+  endfunction
+
+  function automatic void report_lanes();
     for (int p = 0; p < LANES; p++) begin
       note($sformatf("physical lane %0d: logical %0d, skew %0d blocks, bit offset %0d",
                      p, logical_of[p], skew[p], offset[p]));
     end
-    line_ready = 1'b1;
   endfunction
 
   function automatic int slowest_done();
@@ -225,6 +247,17 @@ module dunlin_ra_tb;
     for (int p = 1; p < LANES; p++) begin
       if (lane_done[p] < value) begin
         value = lane_done[p];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int quad_done(int q);
+    int value;
+    value = lane_done[4 * q];
+    for (int i = 1; i < 4; i++) begin
+      if (lane_done[4 * q + i] < value) begin
+        value = lane_done[4 * q + i];
       end
     end
     return value;
@@ -304,6 +337,11 @@ module dunlin_ra_tb;
       next_edge = $realtime + 1.0 + rx_phase[q];
       edge_count      = 0;
       forever begin
+        // a paused clock resumes where the line left off
+        if (rx_paused[q]) begin
+          wait (!rx_paused[q]);
+          next_edge = $realtime + rx_period[q] / 2.0;
+        end
         #(next_edge - $realtime);
         if (rx_running[q]) begin
           rx_clk[q] = 1'b1;
@@ -360,6 +398,13 @@ module dunlin_ra_tb;
   int     window_length;
   int     window_cycles;
   int     window_transfers;
+  bit     repeat_armed;
+  bit     repeat_after_change;
+  bit     repeat_previous;
+  int     repeat_changes;
+  int     repeat_count;
+  logic [1055:0] repeat_last;
+  logic [1055:0] last_transfer;
 
   function automatic void set_host(host_mode_t mode, real parameter_value = 0.0);
     host_mode = mode;
@@ -432,6 +477,7 @@ module dunlin_ra_tb;
     latency_max     = 0.0;
     latency_count   = 0;
     window_armed    = 1'b0;
+    repeat_armed    = 1'b0;
   end
 
   always @(posedge core_clk) begin
@@ -477,6 +523,21 @@ module dunlin_ra_tb;
             latency_max = latency;
           end
         end
+
+        // transfers up to the first column that repeats the one before it
+        if (repeat_armed) begin
+          repeat_count++;
+          if (repeat_previous && host_col_data == repeat_last) begin
+            if (!repeat_after_change || repeat_changes > 0) begin
+              repeat_armed = 1'b0;
+            end
+          end else if (repeat_previous) begin
+            repeat_changes++;
+          end
+          repeat_previous = 1'b1;
+          repeat_last     = host_col_data;
+        end
+        last_transfer = host_col_data;
       end else if (host_col_ready && !host_col_valid) begin
         ready_idle++;
       end
@@ -712,8 +773,12 @@ module dunlin_ra_tb;
     return 1'b0;
   endfunction
 
+  // realignments caused since REALIGN_COUNT was last cleared or reset
+  int realigns;
+
   function automatic void expect_realign();
     model.expect_realign(slowest_done() - 8);
+    realigns++;
   endfunction
 
   // output restarted after a marker and ran on
@@ -756,12 +821,23 @@ module dunlin_ra_tb;
     end
   endtask
 
+  // the slowest lane this many blocks past a marker
+  task automatic wait_phase(int blocks);
+    while ((slowest_done() - stream.marker_offset) % stream.spacing != blocks) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
 
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
+    realigns   = 0;
+    if (model != null) begin
+      model.restart(slowest_done() - 8);
+    end
     flush_management();
     mgmt_in_tvalid = 1'b0;
     #(core_period * 0.05);
@@ -816,7 +892,7 @@ module dunlin_ra_tb;
   // first access after the core reset ends: a spacing write, ready high
   task automatic first_access_spacing();
     set_host(HOST_HIGH);
-    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    expect_write(ADDR_AM_SPACING, spacing, STATUS_DONE);
   endtask
 
   task automatic bring_up(input real host_ppm = 200.0);
@@ -826,8 +902,9 @@ module dunlin_ra_tb;
     @(posedge core_clk);
     resets_together();
     first_access_spacing();
-    expect_read(ADDR_AM_SPACING, SPACING);
+    expect_read(ADDR_AM_SPACING, spacing);
     set_host(HOST_CADENCE, host_ppm);
+    watch_lock("bring-up");
   endtask
 
   // ==========================================================================
@@ -894,6 +971,59 @@ module dunlin_ra_tb;
     value = word[15:0];
   endtask
 
+  task automatic expect_realigns(input string what);
+    int value;
+    read_count(ADDR_REALIGN_COUNT, value);
+    if (value != realigns) begin
+      fail($sformatf("%s: REALIGN_COUNT is %0d, but the bench caused %0d realignments", what, value, realigns));
+    end
+  endtask
+
+  // all lanes locked and no realignment the bench did not cause
+  task automatic expect_locked(input string what);
+    expect_read(ADDR_LANE_LOCK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, {" (", what, ")"});
+    expect_realigns(what);
+  endtask
+
+  // Polls LANE_LOCK until every lane has block and marker lock. A lane seen
+  // in block lock without marker lock must gain marker lock at the second
+  // marker after that poll, because the first marker after block lock is the
+  // candidate and the next one confirms it.
+  task automatic watch_lock(input string what, input int timeout = 30000);
+    bit [31:0] value;
+    int        issued [LANES];
+    int        bound [LANES];
+    longint    start;
+    start = core_cycles;
+    foreach (bound[p]) begin
+      bound[p] = -1;
+    end
+    forever begin
+      foreach (issued[p]) begin
+        issued[p] = lane_done[p];
+      end
+      read_done(ADDR_LANE_LOCK, value);
+      for (int p = 0; p < LANES; p++) begin
+        if (!value[p] || value[16 + p]) begin
+          bound[p] = -1;
+        end else if (bound[p] < 0) begin
+          bound[p] = stream.next_marker(lane_done[p] + 1) + stream.spacing + LOCK_MARGIN;
+        end else if (issued[p] > bound[p]) begin
+          fail($sformatf("%s: lane %0d has block lock but no marker lock %0d blocks after the second marker since block lock",
+                         what, p, issued[p] - bound[p] + LOCK_MARGIN));
+        end
+      end
+      if (value == 32'hFFFF_FFFF) begin
+        break;
+      end
+      if (core_cycles - start > timeout) begin
+        fail($sformatf("%s: LANE_LOCK is %h after %0d cycles", what, value, timeout));
+      end
+      wait_cycles(4);
+    end
+    note($sformatf("%s: all lanes locked after %0d cycles", what, core_cycles - start));
+  endtask
+
   // ==========================================================================
   // Stream helpers
   // ==========================================================================
@@ -916,6 +1046,7 @@ module dunlin_ra_tb;
     stream.weight_idle     = 1;
     stream.weight_sequence = 0;
     stream.weight_mixed    = 0;
+    stream.weight_near     = 0;
     stream.idle_max        = 40;
   endfunction
 
@@ -924,7 +1055,18 @@ module dunlin_ra_tb;
     stream.weight_idle     = 3;
     stream.weight_sequence = 1;
     stream.weight_mixed    = 1;
+    stream.weight_near     = 1;
     stream.idle_max        = 12;
+  endfunction
+
+  // short idle runs between columns that miss eligibility in one lane
+  function automatic void near_traffic();
+    stream.weight_packet   = 0;
+    stream.weight_idle     = 3;
+    stream.weight_sequence = 0;
+    stream.weight_mixed    = 0;
+    stream.weight_near     = 2;
+    stream.idle_max        = 4;
   endfunction
 
   function automatic void zero_counts(output int counts [LANES]);
@@ -1019,6 +1161,7 @@ module dunlin_ra_tb;
     expect_write(ADDR_INSERT_COUNT, 32'h0, STATUS_DONE);
     expect_write(ADDR_DELETE_COUNT, 32'h1, STATUS_DONE);
     expect_write(ADDR_REALIGN_COUNT, 32'hFFFF, STATUS_DONE);
+    realigns = 0;
     expect_write(ADDR_ERROR_COUNT + 4 * 15, 32'h0, STATUS_DONE);
     expect_read(ADDR_OVERFLOW_FLAGS, 32'h0);
   endtask
@@ -1046,6 +1189,7 @@ module dunlin_ra_tb;
     expect_write(ADDR_INSERT_COUNT, 32'h0000_0000, STATUS_DONE);
     expect_write(ADDR_DELETE_COUNT, 32'hFFFF_FFFF, STATUS_DONE);
     expect_write(ADDR_REALIGN_COUNT, 32'h0000_0001, STATUS_DONE);
+    realigns = 0;
     expect_read(ADDR_INSERT_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
     expect_read(ADDR_DELETE_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
     expect_read(ADDR_REALIGN_COUNT, 32'h0, 32'hFFFF_FFFF, " after a clear");
@@ -1085,7 +1229,7 @@ module dunlin_ra_tb;
     int  zero [LANES];
     real rate;
 
-    configure_line(0, 4, real'($urandom_range(160)) - 80.0);
+    configure_line(0, 4, real'($urandom_range(160)) - 80.0, 0);
     bring_up(400.0);
     wait_aligned("bring-up");
 
@@ -1152,6 +1296,7 @@ module dunlin_ra_tb;
     zero_counts(zero);
     expect_error_counts(zero, "workload");
     expect_steady("end of workload");
+    expect_realigns("end of workload");
   endtask
 
   // register map while locking, then host ready in runs broken by holds,
@@ -1159,7 +1304,7 @@ module dunlin_ra_tb;
   task automatic test_stalls();
     int marker;
 
-    configure_line(0, 40, real'($urandom_range(200)) - 100.0);
+    configure_line(0, 40, real'($urandom_range(200)) - 100.0, 1);
     stream.marker_pad = 6;
     rx_rst_n   = 4'h0;
     core_rst_n = 1'b0;
@@ -1214,6 +1359,7 @@ module dunlin_ra_tb;
     register_run_checks();
     out_ready_percent = 100;
     expect_steady("end of stalls");
+    expect_realigns("end of stalls");
   endtask
 
   // over-read, read-to-output latency, long frame under a fast host
@@ -1223,7 +1369,7 @@ module dunlin_ra_tb;
     int     waited;
     longint idle_before;
 
-    configure_line(0, 4, real'($urandom_range(100)) - 50.0);
+    configure_line(0, 4, real'($urandom_range(100)) - 50.0, 2);
     bring_up(300.0);
     wait_aligned("bring-up");
 
@@ -1277,6 +1423,7 @@ module dunlin_ra_tb;
     set_host(HOST_CADENCE, 600.0);
     wait_cycles(500);
     expect_steady("end of drain");
+    expect_realigns("end of drain");
   endtask
 
   // skew 64 over wraps, lossless stop, overflow, recovery, and commanded
@@ -1292,7 +1439,7 @@ module dunlin_ra_tb;
     bit [31:0] flags;
     bit [31:0] lowest;
 
-    configure_line(0, 64, real'($urandom_range(200)) - 100.0);
+    configure_line(0, 64, real'($urandom_range(200)) - 100.0, 3);
     bring_up(200.0);
     wait_aligned("bring-up");
     earliest = earliest_lane();
@@ -1388,6 +1535,7 @@ module dunlin_ra_tb;
     expect_error_counts(counts, "after commanded realignments");
     wait_cycles(200);
     expect_steady("end of skew");
+    expect_realigns("end of skew");
   endtask
 
   // BIP errors, invalid headers, clear, reference after an rx reset, a quad
@@ -1404,7 +1552,7 @@ module dunlin_ra_tb;
     int        lane;
     bit [31:0] value;
 
-    configure_line(0, 30, real'($urandom_range(200)) - 100.0);
+    configure_line(0, 30, real'($urandom_range(200)) - 100.0, 4);
     bring_up(300.0);
     wait_aligned("bring-up");
     zero_counts(expected);
@@ -1448,6 +1596,7 @@ module dunlin_ra_tb;
     rx_reset_pulse(quad);
     @(posedge core_clk);
     read_done(ADDR_STATUS, value);
+    watch_lock($sformatf("rx reset of quad %0d", quad));
     wait_aligned($sformatf("rx reset of quad %0d", quad), 16000);
     wait_delivered(marker + 10);
     wait_cycles(100);
@@ -1514,6 +1663,7 @@ module dunlin_ra_tb;
     wait_aligned("quads 1 and 2 back", 16000);
     expect_error_counts(expected, "after quads 1 and 2 return");
     expect_steady("end of errors");
+    expect_realigns("end of errors");
   endtask
 
   // core reset alone, reload of the quads, rx reset after it, and resets at
@@ -1522,14 +1672,14 @@ module dunlin_ra_tb;
     bit [31:0] value;
     int        zero [LANES];
 
-    configure_line(0, 50, real'($urandom_range(200)) - 100.0);
+    configure_line(0, 50, real'($urandom_range(200)) - 100.0, 5);
     bring_up(300.0);
     wait_aligned("bring-up");
     zero_counts(zero);
 
     // core reset alone: the register file returns to its reset values and
     // the quads take them again
-    wait_cycles($urandom_range(600));
+    wait_phase(300);
     expect_realign();
     core_reset_pulse();
     set_host(HOST_HIGH);
@@ -1552,16 +1702,24 @@ module dunlin_ra_tb;
     rx_reset_pulse(3);
     @(posedge core_clk);
     read_done(ADDR_STATUS, value);
+    watch_lock("rx reset of quad 3");
     wait_aligned("rx reset of quad 3 after a core reset", 12000);
 
-    // core reset alone at another write-count phase, spacing written in
-    // the first cycle after it
-    wait_cycles(300 + $urandom_range(400));
+    // core resets alone at two more write-count phases, spacing written in
+    // the first cycle after each
+    wait_phase(600);
     expect_realign();
     core_reset_pulse();
     first_access_spacing();
     set_host(HOST_CADENCE, 300.0);
     wait_aligned("second core reset alone", 12000);
+    expect_locked("after the second core reset");
+    wait_phase(900);
+    expect_realign();
+    core_reset_pulse();
+    first_access_spacing();
+    set_host(HOST_CADENCE, 300.0);
+    wait_aligned("third core reset alone", 12000);
     expect_error_counts(zero, "after core resets");
 
     // rx reset in each cycle of a spacing transfer
@@ -1597,6 +1755,329 @@ module dunlin_ra_tb;
     wait_cycles(500);
     expect_error_counts(zero, "after the reset sweep");
     expect_steady("end of resets");
+    expect_realigns("end of resets");
+  endtask
+
+
+  // ==========================================================================
+  // Lane sets, servo at rest and marker faults
+  // ==========================================================================
+
+  // all quads in rx reset together; the lanes move to another lane set
+  // while the rx registers are held
+  task automatic relock_lanes(int k);
+    real longest;
+    expect_realign();
+    longest = 0.0;
+    for (int q = 0; q < QUADS; q++) begin
+      rx_rst_n[q] = 1'b0;
+      if (rx_period[q] > longest) begin
+        longest = rx_period[q];
+      end
+    end
+    #(longest * 8);
+    choose_lanes(k);
+    note($sformatf("lane set %0d", k));
+    report_lanes();
+    #(longest * (RX_RESET_CYCLES - 8) + 0.01);
+    rx_rst_n = 4'hF;
+    watch_lock($sformatf("lane set %0d", k));
+    wait_aligned($sformatf("lane set %0d", k));
+    expect_lane_map();
+  endtask
+
+  // Eligibility is decided over all sixteen lanes. Columns that miss it in
+  // one lane go through at fill HIGH, where the idles around them are
+  // deleted, and at fill LOW, where the idles are copied.
+  task automatic near_columns();
+    int first;
+    near_traffic();
+    first = stream.near_next;
+    set_host(HOST_RANDOM, 30);
+    while (stream.near_next < first + 2 * LANES) begin
+      wait_cycles(20);
+    end
+    wait_cycles(150);
+    set_host(HOST_HIGH);
+    first = stream.near_next;
+    while (stream.near_next < first + 2 * LANES) begin
+      wait_cycles(20);
+    end
+    wait_cycles(150);
+    mixed_traffic();
+    set_host(HOST_CADENCE, 300.0);
+    note($sformatf("near-eligible columns: %0d insertions, %0d deletions at the port", model.inserted,
+                   model.deleted));
+  endtask
+
+  // With every rx clock paused the written count stands still and fill is
+  // exact. Deletions then stop at HIGH - 1, and a drain passes columns until
+  // fill is LOW and then repeats the head. The lagging quad pauses first, so
+  // that its avail is the smallest.
+  task automatic servo_at_rest(int lagging, int low, int high, int lowered_high, int lowered_low);
+    int start;
+    int target;
+    int deletions_start;
+    int deletions_end;
+    bit waiting;
+
+    expect_write(ADDR_THRESHOLDS, {16'd0, 8'(high), 8'(low)}, STATUS_DONE);
+    start = stream.next_marker(stream.generated + 40) + 4;
+    stream.force_ordered(start, 200);
+    wait_delivered(start + 60);
+    set_host(HOST_LOW);
+    wait_delivered(start + 140);
+
+    rx_paused[lagging] = 1'b1;
+    wait_cycles(4);
+    target  = quad_done(lagging) + 3;
+    waiting = 1'b1;
+    while (waiting) begin
+      @(posedge core_clk);
+      waiting = 1'b0;
+      for (int q = 0; q < QUADS; q++) begin
+        if (!rx_paused[q] && quad_done(q) >= target) begin
+          rx_paused[q] = 1'b1;
+        end
+        waiting |= !rx_paused[q];
+      end
+    end
+    wait_cycles(60);
+
+    // lower HIGH: exactly the difference is deleted
+    read_count(ADDR_DELETE_COUNT, deletions_start);
+    expect_write(ADDR_THRESHOLDS, {16'd0, 8'(lowered_high), 8'(low)}, STATUS_DONE);
+    wait_cycles(30);
+    read_count(ADDR_DELETE_COUNT, deletions_end);
+    if (deletions_end - deletions_start != high - lowered_high) begin
+      fail($sformatf("line paused at fill HIGH - 1 = %0d, lagging quad %0d: HIGH lowered to %0d deleted %0d columns, expected %0d",
+                     high - 1, lagging, lowered_high, deletions_end - deletions_start, high - lowered_high));
+    end
+
+    // drain: the three held columns, passes down to fill LOW, then copies
+    repeat_armed        = 1'b1;
+    repeat_after_change = 1'b0;
+    repeat_previous     = 1'b0;
+    repeat_changes      = 0;
+    repeat_count        = 0;
+    set_host(HOST_HIGH);
+    wait_cycles(3 * lowered_high + 40);
+    if (repeat_armed || repeat_count != lowered_high - low + 4) begin
+      fail($sformatf("line paused at fill %0d, lagging quad %0d: the first repeated column was transfer %0d, expected %0d (3 held, %0d passed down to LOW = %0d, then the copy)",
+                     lowered_high - 1, lagging, repeat_armed ? -1 : repeat_count, lowered_high - low + 4,
+                     lowered_high - 1 - low, low));
+    end
+
+    // lower LOW: exactly the difference passes before the copies resume
+    repeat_armed        = 1'b1;
+    repeat_after_change = 1'b1;
+    repeat_previous     = 1'b1;
+    repeat_last         = last_transfer;
+    repeat_changes      = 0;
+    repeat_count        = 0;
+    expect_write(ADDR_THRESHOLDS, {16'd0, 8'(lowered_high), 8'(lowered_low)}, STATUS_DONE);
+    wait_cycles(40);
+    if (repeat_armed || repeat_changes != low - lowered_low) begin
+      fail($sformatf("line paused at fill LOW = %0d, lagging quad %0d: LOW lowered to %0d let %0d new columns pass, expected %0d",
+                     low, lagging, lowered_low, repeat_changes, low - lowered_low));
+    end
+    note($sformatf("servo at rest, lagging quad %0d: LOW %0d, HIGH %0d, lowered to %0d and %0d", lagging, low,
+                   high, lowered_low, lowered_high));
+
+    // line back, defaults
+    repeat_armed = 1'b0;
+    set_host(HOST_CADENCE, 300.0);
+    rx_paused = '{default: 1'b0};
+    expect_write(ADDR_THRESHOLDS, 32'h0000_1808, STATUS_DONE);
+    wait_cycles(200);
+  endtask
+
+  // one BIP error and one to three invalid headers on every lane
+  task automatic errors_on_every_lane(ref int expected [LANES]);
+    int marker;
+    int extra [LANES];
+    for (int j = 0; j < LANES; j++) begin
+      extra[j]                 = stream.bip_injected[j] + stream.header_injected[j];
+      stream.bip_pending[j]    = 1;
+      stream.header_pending[j] = 1 + $urandom_range(2);
+      stream.header_gap[j]     = 5;
+    end
+    marker = stream.next_marker(stream.generated);
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_delivered(marker + 20);
+    wait_cycles(60);
+    for (int p = 0; p < LANES; p++) begin
+      expected[p] += stream.bip_injected[logical_of[p]] + stream.header_injected[logical_of[p]] -
+                     extra[logical_of[p]];
+    end
+    expect_error_counts(expected, "after a BIP error and invalid headers on every lane");
+  endtask
+
+  // markers in lock over many spacings with nothing disturbed
+  task automatic undisturbed(int markers, input string what);
+    wait_delivered(stream.next_marker(slowest_done()) + markers * stream.spacing + 40, markers * 3000 + 4000);
+    expect_steady(what);
+    expect_realigns(what);
+  endtask
+
+  // every lane set in turn, near-eligible columns, the servo at rest, and
+  // error events on all lanes
+  task automatic test_lanes();
+    int expected [LANES];
+
+    spacing = 256;
+    configure_line(0, 6, real'($urandom_range(200)) - 100.0, 6);
+    mixed_traffic();
+    bring_up(300.0);
+    wait_aligned("bring-up");
+    for (int k = 7; k < LANES; k++) begin
+      wait_cycles(100);
+      relock_lanes(k);
+    end
+    zero_counts(expected);
+    expect_error_counts(expected, "after the lane sets");
+
+    near_columns();
+    expect_locked("after near-eligible columns");
+    servo_at_rest(0, 8, 24, 20, 5);
+    servo_at_rest(1, 4, 30, 27, 2);
+    servo_at_rest(2, 12, 36, 30, 10);
+    servo_at_rest(3, 6, 18, 15, 1);
+    errors_on_every_lane(expected);
+    undisturbed(6, "end of lanes");
+    expect_error_counts(expected, "end of lanes");
+  endtask
+
+  // wrong, spurious and broken markers, and invalid-header bursts
+  task automatic test_markers();
+    int        expected [LANES];
+    int        counts [LANES];
+    int        marker;
+    int        lane;
+    int        logical;
+    int        target;
+    int        lanes [$];
+    bit [31:0] value;
+
+    spacing = 256;
+    configure_line(0, 8, real'($urandom_range(200)) - 100.0, 11);
+    mixed_traffic();
+    bring_up(300.0);
+    wait_aligned("bring-up");
+    zero_counts(expected);
+    for (int p = 0; p < LANES; p++) begin
+      lanes.push_back(p);
+    end
+    lanes.shuffle();
+
+    // three markers of other lanes in a row keep marker lock on every lane
+    marker = stream.next_marker(stream.generated + 4);
+    for (int j = 0; j < LANES; j++) begin
+      stream.marker_swap[j] = 3;
+    end
+    for (int m = 0; m < 4; m++) begin
+      wait_delivered(marker + m * stream.spacing + 40);
+      expect_locked($sformatf("%0d markers of other lanes", m < 3 ? m + 1 : 3));
+    end
+    expect_error_counts(expected, "after three wrong markers");
+
+    // four in a row on one lane drop its marker lock
+    lane    = lanes[0];
+    logical = logical_of[lane];
+    marker  = stream.next_marker(stream.generated + 4);
+    stream.marker_swap[logical] = 4;
+    expect_realign();
+    wait_delivered(marker + 3 * stream.spacing + 40);
+    read_done(ADDR_LANE_LOCK, value);
+    if (value != (32'hFFFF_FFFF & ~(32'h1_0000 << lane))) begin
+      fail($sformatf("LANE_LOCK %h after four wrong markers on lane %0d: only its marker lock must drop", value, lane));
+    end
+    watch_lock("four wrong markers");
+    wait_aligned("four wrong markers");
+    expect_locked("after four wrong markers");
+
+    // and on every lane at once, all lanes hunt again
+    marker = stream.next_marker(stream.generated + 4);
+    for (int j = 0; j < LANES; j++) begin
+      stream.marker_swap[j] = 4;
+    end
+    expect_realign();
+    wait_delivered(marker + 3 * stream.spacing + 40);
+    expect_read(ADDR_LANE_LOCK, 32'h0000_FFFF, 32'hFFFF_FFFF, " after four wrong markers on every lane");
+    watch_lock("four wrong markers on every lane");
+    wait_aligned("four wrong markers on every lane");
+    expect_locked("after four wrong markers on every lane");
+    expect_error_counts(expected, "after four wrong markers");
+
+    // fifteen invalid headers within 64 blocks keep block lock
+    lane    = lanes[1];
+    logical = logical_of[lane];
+    stream.header_gap[logical]     = 3;
+    stream.header_pending[logical] = 15;
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_cycles(100);
+    expected[lane] += 15;
+    expect_locked("after 15 invalid headers within 64 blocks");
+    expect_error_counts(expected, "after 15 invalid headers within 64 blocks");
+
+    // 31 in a row put 16 in one group of 64 and drop block lock, here on
+    // every lane at once
+    for (int j = 0; j < LANES; j++) begin
+      stream.header_gap[j]     = 0;
+      stream.header_pending[j] = 31;
+    end
+    expect_realign();
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    target = stream.generated;
+    wait_delivered(target + 4);
+    read_done(ADDR_LANE_LOCK, value);
+    if (value != 0) begin
+      fail($sformatf("LANE_LOCK %h after 31 invalid headers in a row on every lane", value));
+    end
+    watch_lock("block lock lost");
+    wait_aligned("block lock lost");
+    read_error_counts(counts);
+    for (int p = 0; p < LANES; p++) begin
+      if (counts[p] < expected[p] + 16 || counts[p] > expected[p] + 31) begin
+        fail($sformatf("lane %0d counted %0d errors for 31 invalid headers that dropped block lock, expected 16 to 31",
+                       p, counts[p] - expected[p]));
+      end
+    end
+    expected = counts;
+    expect_locked("after block lock was lost");
+
+    // a marker of the lane's own number between markers faults the head
+    for (int round = 0; round < 2; round++) begin
+      lane    = lanes[3 + round];
+      logical = logical_of[lane];
+      target  = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+      stream.spurious_rule[logical] = 0;
+      stream.spurious_wait[logical] = target - stream.generated - 1;
+      expect_realign();
+      wait_delivered(target + 10);
+      wait_aligned($sformatf("marker-shaped block on lane %0d", lane));
+      expect_locked($sformatf("after a marker-shaped block on lane %0d", lane));
+    end
+    expect_error_counts(expected, "after marker-shaped blocks");
+
+    // one complement rule broken: class other, passed as data
+    for (int rule = 1; rule <= 4; rule++) begin
+      logical = logical_of[lanes[4 + rule]];
+      stream.spurious_rule[logical] = rule;
+      stream.spurious_wait[logical] = 20 + 30 * rule;
+    end
+    wait_delivered(stream.generated + 160);
+    wait_cycles(100);
+    expect_locked("after blocks that break one complement rule");
+
+    undisturbed(6, "end of markers");
+    expect_error_counts(expected, "end of markers");
   endtask
 
   // ==========================================================================
@@ -1615,7 +2096,9 @@ module dunlin_ra_tb;
       "skew":     test_skew();
       "errors":   test_errors();
       "resets":   test_resets();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "lanes":    test_lanes();
+      "markers":  test_markers();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycles);
     $display("transfers %0d, insertions %0d, deletions %0d seen at the port", transfers,

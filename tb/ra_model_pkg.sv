@@ -152,7 +152,9 @@ package ra_model_pkg;
     SEGMENT_PACKET,
     SEGMENT_IDLE,
     SEGMENT_SEQUENCE,
-    SEGMENT_MIXED
+    SEGMENT_MIXED,
+    SEGMENT_NEAR,
+    SEGMENT_ORDERED
   } segment_t;
 
   class column_stream;
@@ -162,20 +164,27 @@ package ra_model_pkg;
     bit      eligible [STORE_DEPTH];
     int      generated;
     int      marker_offset;
+    int      spacing;
 
     // traffic mix
     int weight_packet;
     int weight_idle;
     int weight_sequence;
     int weight_mixed;
+    int weight_near;
     int packet_min;
     int packet_max;
     int idle_max;
     int marker_pad;
 
-    // forced long packet
-    int forced_start;
-    int forced_length;
+    // forced long packet or run of distinct sequence columns
+    int       forced_start;
+    int       forced_length;
+    segment_t forced_segment;
+
+    // near-eligible columns take their odd lane from the physical order
+    int near_order [LANES];
+    int near_next;
 
     // error injection by logical lane
     int bip_pending     [LANES];
@@ -185,6 +194,11 @@ package ra_model_pkg;
     int bip_injected    [LANES];
     int header_injected [LANES];
 
+    // marker-shaped blocks by logical lane
+    int marker_swap     [LANES];
+    int spurious_wait   [LANES];
+    int spurious_rule   [LANES];
+
     bit [7:0] bip_running [LANES];
     segment_t segment;
     int       segment_left;
@@ -192,22 +206,30 @@ package ra_model_pkg;
     bit [23:0] sequence_payload;
     int        salt;
 
-    function new(int first_marker);
+    function new(int first_marker, int marker_spacing = SPACING);
       salt            = $urandom;
       generated       = 0;
       marker_offset   = first_marker;
+      spacing         = marker_spacing;
       weight_packet   = 4;
       weight_idle     = 3;
       weight_sequence = 1;
       weight_mixed    = 1;
+      weight_near     = 1;
       packet_min      = 2;
       packet_max      = 40;
       idle_max        = 12;
       marker_pad      = 0;
       forced_start    = -1;
       forced_length   = 0;
+      forced_segment  = SEGMENT_PACKET;
       segment_left    = 0;
+      near_next       = 0;
       for (int j = 0; j < LANES; j++) begin
+        near_order[j]      = j;
+        marker_swap[j]     = 0;
+        spurious_wait[j]   = -1;
+        spurious_rule[j]   = 0;
         bip_pending[j]     = 0;
         header_pending[j]  = 0;
         header_gap[j]      = 8;
@@ -219,14 +241,14 @@ package ra_model_pkg;
     endfunction
 
     function bit is_marker_index(int index);
-      return index >= marker_offset && ((index - marker_offset) % SPACING) == 0;
+      return index >= marker_offset && ((index - marker_offset) % spacing) == 0;
     endfunction
 
     function int next_marker(int index);
       if (index <= marker_offset) begin
         return marker_offset;
       end
-      return marker_offset + ((index - marker_offset + SPACING - 1) / SPACING) * SPACING;
+      return marker_offset + ((index - marker_offset + spacing - 1) / spacing) * spacing;
     endfunction
 
     function column_t column(int index);
@@ -246,8 +268,17 @@ package ra_model_pkg;
     endfunction
 
     function void force_packet(int start, int length);
-      forced_start  = start;
-      forced_length = length;
+      forced_start   = start;
+      forced_length  = length;
+      forced_segment = SEGMENT_PACKET;
+    endfunction
+
+    // eligible columns that differ from each other, so that every copy and
+    // every deletion shows at the port
+    function void force_ordered(int start, int length);
+      forced_start   = start;
+      forced_length  = length;
+      forced_segment = SEGMENT_ORDERED;
     endfunction
 
     function void ensure(int index);
@@ -263,7 +294,7 @@ package ra_model_pkg;
       int pick;
       int room;
       if (forced_start >= 0 && index >= forced_start) begin
-        segment        = SEGMENT_PACKET;
+        segment        = forced_segment;
         segment_length = forced_length;
         segment_left   = forced_length;
         forced_start   = -1;
@@ -278,12 +309,12 @@ package ra_model_pkg;
         return;
       end
       if (marker_pad > 0 && (next_marker(index) - index <= marker_pad ||
-          (index > marker_offset && index - (next_marker(index) - SPACING) <= marker_pad))) begin
+          (index > marker_offset && index - (next_marker(index) - spacing) <= marker_pad))) begin
         segment      = SEGMENT_IDLE;
         segment_left = 1;
         return;
       end
-      total = weight_packet + weight_idle + weight_sequence + weight_mixed;
+      total = weight_packet + weight_idle + weight_sequence + weight_mixed + weight_near;
       pick  = $urandom_range(total - 1);
       if (pick < weight_packet) begin
         segment      = SEGMENT_PACKET;
@@ -295,8 +326,11 @@ package ra_model_pkg;
         segment          = SEGMENT_SEQUENCE;
         segment_left     = $urandom_range(4, 1);
         sequence_payload = 24'($urandom);
-      end else begin
+      end else if (pick < weight_packet + weight_idle + weight_sequence + weight_mixed) begin
         segment      = SEGMENT_MIXED;
+        segment_left = 1;
+      end else begin
+        segment      = SEGMENT_NEAR;
         segment_left = 1;
       end
       if (forced_start >= 0) begin
@@ -322,6 +356,7 @@ package ra_model_pkg;
       int position;
       int split;
       int odd_lane;
+      int bit_index;
       position = segment_length - segment_left;
       case (segment)
         SEGMENT_PACKET: begin
@@ -348,6 +383,29 @@ package ra_model_pkg;
             c[66 * j +: 66] = sequence_block(sequence_payload);
           end
         end
+        SEGMENT_ORDERED: begin
+          for (int j = 0; j < LANES; j++) begin
+            c[66 * j +: 66] = sequence_block({8'hA5 ^ 8'(salt), 16'(index)});
+          end
+        end
+        SEGMENT_NEAR: begin
+          // all lanes alike but one, which walks over the physical lanes
+          odd_lane = near_order[near_next % LANES];
+          if ((near_next / LANES) % 2 == 0) begin
+            sequence_payload = 24'($urandom);
+            for (int j = 0; j < LANES; j++) begin
+              c[66 * j +: 66] = sequence_block(sequence_payload);
+            end
+            c[66 * odd_lane +: 66] = sequence_block(sequence_payload ^ (24'd1 << $urandom_range(23)));
+          end else begin
+            for (int j = 0; j < LANES; j++) begin
+              c[66 * j +: 66] = idle_block();
+            end
+            bit_index    = 66 * odd_lane + 10 + $urandom_range(55);
+            c[bit_index] = 1'b1;
+          end
+          near_next++;
+        end
         default: begin
           // one lane disagrees, so the column is not eligible
           odd_lane = $urandom_range(LANES - 1);
@@ -372,6 +430,7 @@ package ra_model_pkg;
       block_t b;
       bit [7:0] error;
       int slot;
+      int flip;
       slot = index % STORE_DEPTH;
 
       // marker column
@@ -384,6 +443,10 @@ package ra_model_pkg;
             bip_injected[j]++;
           end
           b = marker_block(j, bip_running[j] ^ error);
+          if (marker_swap[j] > 0) begin
+            b = marker_block((j + 1 + $urandom_range(LANES - 2)) % LANES, bip_running[j]);
+            marker_swap[j]--;
+          end
           c[66 * j +: 66] = b;
           bip_running[j] = bip_of(b);
         end
@@ -401,6 +464,21 @@ package ra_model_pkg;
         choose_segment(index);
       end
       c = segment_column(index);
+
+      // marker-shaped data blocks; rule 0 keeps all four complement rules
+      for (int j = 0; j < LANES; j++) begin
+        if (spurious_wait[j] > 0) begin
+          spurious_wait[j]--;
+        end else if (spurious_wait[j] == 0) begin
+          b = marker_block(j, 8'($urandom));
+          if (spurious_rule[j] > 0) begin
+            flip    = 26 + 8 * spurious_rule[j] + $urandom_range(7);
+            b[flip] = !b[flip];
+          end
+          c[66 * j +: 66] = b;
+          spurious_wait[j] = -1;
+        end
+      end
 
       // invalid headers
       for (int j = 0; j < LANES; j++) begin
@@ -473,6 +551,12 @@ package ra_model_pkg;
     function void expect_realign(int floor);
       armed       = 1'b1;
       floor_index = floor;
+    endfunction
+
+    // after a core reset nothing of the old stream may follow
+    function void restart(int floor);
+      tracks.delete();
+      expect_realign(floor);
     endfunction
 
     function string describe(int index, column_t o);
@@ -584,7 +668,7 @@ package ra_model_pkg;
 
       // a realignment restarts after a marker, with the flag set
       if (armed && am) begin
-        for (int m = stream.next_marker(floor_index); m < stream.generated; m += SPACING) begin
+        for (int m = stream.next_marker(floor_index); m < stream.generated; m += stream.spacing) begin
           t.pos         = m;
           t.last        = 0;
           t.last_valid  = 1'b0;
@@ -598,7 +682,9 @@ package ra_model_pkg;
         end
       end
 
-      // merge equal tracks
+      // Merge equal tracks. A restart track that only repeats a running one
+      // is an ordinary marker strip, so the running one is kept and the
+      // realignment is still awaited.
       tracks.delete();
       foreach (next[i]) begin
         seen = 1'b0;
@@ -606,9 +692,6 @@ package ra_model_pkg;
           if (tracks[j].pos == next[i].pos && tracks[j].last == next[i].last &&
               tracks[j].last_valid == next[i].last_valid) begin
             seen = 1'b1;
-            if (next[i].from_marker) begin
-              tracks[j] = next[i];
-            end
           end
         end
         if (!seen) begin
