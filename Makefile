@@ -159,7 +159,7 @@ SIGNOFF_CORES ?= 4
 signoff_run    = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(abspath $(BUILD))/signoff/$(2)
 
 bench-%:
-	$(call signoff_run,$*,bench-$*) --only lock,design,bench
+	$(call signoff_run,$*,bench-$*) --only lock,design,bench,coverage
 
 mutants-%:
 	$(call signoff_run,$*,mutants-$*) --only mutants

@@ -37,7 +37,7 @@ flow_quad=$!
 flow_engine=$!
 
 # ------------------------------------------------------------------------------
-# Specification's limits, design and bench, then mutants
+# Specification's limits, design, bench and coverage, then mutants
 # ------------------------------------------------------------------------------
 for level in dunlin_ra ra_engine lane_quad; do
   step bench-$level make bench-$level
