@@ -35,12 +35,25 @@ view, so it is an estimate.
 | core_clk setup at SS, ra_engine placed | WNS within 5% | +0.7 ps | c4f7151, P2 |
 | lane_quad utilization | 53% | 53.1% | c4f7151, P2 |
 | ra_engine utilization | 50% | 48.9% | c4f7151, P2 |
-| SLVT share, lane_quad / ra_engine | at most 28% | 27.2% / 20.4% | c4f7151, P2 |
-| bench_column_rate | at least 1.0 | 1.0 | b34d84a, bench |
-| read-to-output latency at LOOKAHEAD 2 | at most 9 cycles | 6 cycles by design (Section 5.1), not measured at the ports | |
-| testbench runs | 12 at most, under 40 s | 6 runs, 36.5 s with the build | b34d84a, bench |
-| mutants caught, all / control | 85% / 70% | top 83% / pass, lane_quad 80% / pass, ra_engine 80% / pass | b34d84a, mutants |
-| static IR drop, clock skew, DRC, LVS, hold | specification's limits | not yet run | |
+| SLVT share, lane_quad / ra_engine | at most 28% | 27.1% / 20.4% | 274532f, own check on P2 |
+| read-to-output latency at LOOKAHEAD 2 | at most 9 cycles | 6 cycles for all 2,127 columns measured | 274532f, own latency check |
+| bench_column_rate | at least 1.0 | 1.0 | 3b33e42, bench |
+| testbench runs | 12 at most, under 40 s | 8 runs, 3.6 s of simulation | 3b33e42, bench |
+| mutants caught, all / control | 85% / 70% | top 90% / 95%, lane_quad 90% / 100%, ra_engine 97% / 90% | 3b33e42, mutants |
+| coverage, lines / branches | 90% / 90% | top 98.9% / 98.1%; lane_quad and ra_engine pass | 3b33e42, coverage |
+| scan chains | at most 500 flops, one clock | lane_quad 8 chains of 269 to 366, ra_engine 24 of 413 to 414; every chain shifts | 274532f, own scan check on P2 |
+| static IR drop, clock skew, DRC, LVS, hold, flat timing | specification's limits | not yet run | |
+
+## Building
+
+`make place-lane_quad place-ra_engine` builds the partitions from the RTL
+through detailed placement in build/ (OpenROAD-flow-scripts, four threads
+each), and `make abstracts place-dunlin_ra` the top on their views. Other
+targets: `bench-LEVEL` and `mutants-LEVEL` (sign-off's function checks),
+`early-LEVEL` (sign-off's constraint checks before routing),
+`check-targets-LEVEL` (floorplan and scan targets), and `own-checks` (scan
+shift through every chain, four-state reset, latency and Vt mix). Each own
+check has a `-bad` target that shows it failing on a bad input.
 
 ## Tools
 
