@@ -196,7 +196,7 @@ testbench run, the run is named as in Section 14 of the specification.
      - high
      - Reads are issued on credits whenever a written column and a free place
        exist, the queue is elastic, and the head leaves without a later
-       column behind it. Latency is 4 + D cycles, 6 at D = 2 (5.1, 5.3).
+       column behind it. Latency is 4 + D cycles, 5 at the chosen D = 1 (5.1, 5.3).
      - drain
    * - C4
      - After a core reset alone the quads keep configuration that the

@@ -39,6 +39,83 @@ Scan chain bits 8q to 8q+7 belong to quad q (bits 0 to 5 of a quad on rx_clk,
 6 and 7 on core_clk), bits 32 to 55 to the engine and bits 56 and 57 to the
 top logic.
 
+1.2 Lane partition
+------------------
+
+Each lane_quad has the ports below. Core-domain outputs leave registers, and
+core-domain inputs from the engine enter registers, next to the pins.
+
+.. table:: lane_quad ports
+
+   ==================  =====  ========  =============================================
+   Port                Dir    Clock     Description
+   ==================  =====  ========  =============================================
+   rx_clk              in               the quad's recovered clock
+   rx_rst_n            in     async     rx reset, synchronized inside
+   rx_data[263:0]      in     rx_clk    lane i on bits 66i+65 to 66i
+   core_clk            in               core clock
+   core_rst_n          in     core_clk  core reset from the top's reset pipeline
+   rd_adv              in     core_clk  read the next column (stage A)
+   align_hold          in     core_clk  hold writing and clear the read count
+   col_data[263:0]     out    core_clk  column register R1, lane i on 66i+65 to 66i
+   col_class[7:0]      out    core_clk  class of lane i on bits 2i+1 to 2i
+   col_valid           out    core_clk  R1 holds a column read by rd_adv
+   avail[6:0]          out    core_clk  smallest distance over the four lanes
+   overflow[3:0]       out    core_clk  lane i at 124 to 127 entries
+   block_lock[3:0]     out    core_clk  synchronized block lock
+   am_lock[3:0]        out    core_clk  synchronized marker lock
+   lane_num[15:0]      out    core_clk  logical lane of lane i on 4i+3 to 4i
+   writing[3:0]        out    core_clk  lane i writes since its restart marker
+   rx_up               out    core_clk  the rx domain is out of reset
+   err_count[23:0]     out    core_clk  running error count of lane i, 6 bits
+   cfg_spacing[7:0]    in     held      marker spacing / 256
+   cfg_req             in     toggle    configuration request
+   cfg_ack             out    core_clk  configuration acknowledge toggle
+   test_mode, scan_en  in               scan controls
+   scan_in[7:0]        in               chains 0 to 5 on rx_clk, 6 and 7 on core_clk
+   scan_out[7:0]       out
+   ==================  =====  ========  =============================================
+
+1.3 Engine partition
+--------------------
+
+The engine's ports are below, with qN standing for each of q0 to q3. All
+are on core_clk.
+
+.. table:: ra_engine ports
+
+   ======================  =====  ===============================================
+   Port                    Dir    Description
+   ======================  =====  ===============================================
+   core_clk, core_rst_n    in     core clock and the pipelined core reset
+   qN_col_data[263:0]      in     column from quad N
+   qN_col_class[7:0]       in     classes of quad N's lanes
+   qN_col_valid            in     quad N's column valid
+   qN_avail[6:0]           in     quad N's avail
+   qN_overflow[3:0]        in     quad N's overflow flags
+   qN_block_lock[3:0]      in     quad N's lock and lane status
+   qN_am_lock[3:0]         in
+   qN_lane_num[15:0]       in
+   qN_writing[3:0]         in
+   qN_rd_adv               out    read advance to quad N (the decision)
+   qN_align_hold           out    alignment hold to quad N
+   cfg_low[7:0]            in     LOW threshold
+   cfg_high[7:0]           in     HIGH threshold
+   cfg_ready               in     every live quad holds the configuration
+   realign_cmd             in     one-cycle realignment command
+   running                 out    the engine is in RUN
+   ev_insert, ev_delete    out    one-cycle events for the counters
+   ev_realign              out    RUN left for HOLD
+   ev_overflow[15:0]       out    overflow event by physical lane
+   host_col_data[1055:0]   out    host column (O1)
+   host_col_valid          out
+   host_col_am             out
+   host_col_ready          in     loads O1 and its skid entry directly
+   test_mode, scan_en      in     scan controls
+   scan_in[23:0]           in     24 chains on core_clk
+   scan_out[23:0]          out
+   ======================  =====  ===============================================
+
 2. Management packets
 =====================
 

@@ -285,7 +285,8 @@ c. LOOKAHEAD (D, 1 to 3) is the number of window registers.
 
 A column read from memory at edge c+2 reaches the output port at edge c+6+D,
 which is 4 + D cycles from memory read to output when it does not wait. At
-D = 2 this is 6 cycles, within the 9 allowed.
+the chosen D = 1 this is 5 cycles. The limit is 9 cycles at the planned D = 2
+and one more for each further column, so it is taken as 8 at D = 1.
 
 The input register, the skid and the window form one elastic queue of 4 + D
 places. A column moves forward whenever the place ahead is empty or is being
@@ -482,7 +483,7 @@ in 8 bits.
 10.1 Outline and regions
 ------------------------
 
-The block is a rectangle of 437 x 150 um (W/H 2.91, 65,550 um2). The
+The block is a rectangle of 420 x 150 um (W/H 2.80, 63,000 um2). The
 partitions stand in one row in the order of the data flow. Quads 0 and 1 lie
 west of the engine and quads 2 and 3 east of it, so that lanes 0 to 7 and
 lanes 8 to 15 enter on either side of the keep-out and meet in the engine. The
@@ -496,23 +497,23 @@ from the first synthesis and placement of each partition (Section 10.3).
    ===========================  ===============  ============  ===========
    u_quad0                      6 to 63          4 to 130      57 x 126
    u_quad1                      71 to 128        4 to 130      57 x 126
-   u_engine                     136 to 244       10 to 146     108 x 136
-   corridor under the engine    136 to 244       0 to 10       108 x 10
-   north strip (host buffers)   136 to 244       146 to 150    108 x 4
-   top-logic column             252 to 301       0 to 150      49 x 150
-   keep-out                     252.2 to 272.2   0 to 25       20 x 25
-   u_quad2 (mirrored)           309 to 366       4 to 130      57 x 126
-   u_quad3 (mirrored)           374 to 431       4 to 130      57 x 126
+   u_engine                     136 to 234       10 to 146     98 x 136
+   corridor under the engine    136 to 234       0 to 10       98 x 10
+   north strip (host buffers)   136 to 234       146 to 150    98 x 4
+   top-logic column             242 to 284       0 to 150      42 x 150
+   keep-out                     242 to 262       0 to 25       20 x 25
+   u_quad2 (mirrored)           292 to 349       4 to 130      57 x 126
+   u_quad3 (mirrored)           357 to 414       4 to 130      57 x 126
    ===========================  ===============  ============  ===========
 
-The keep-out is centered at x = 262.2 um, 60% of the width, on the south edge.
+The keep-out is centered at x = 252 um, 60% of the width, on the south edge.
 It holds a placement blockage and routing blockages on M1 to M7, and only the
 M8 and M9 power straps cross it. Quads 2 and 3 are placed mirrored about their
 vertical axis (MY), so that every quad turns its column and rd_adv pins toward
 the engine.
 
-The five channels between neighboring regions (x = 63 to 71, 128 to 136, 244
-to 252, 301 to 309 and 366 to 374) are 8 um wide, against the limit of 14 um
+The five channels between neighboring regions (x = 63 to 71, 128 to 136, 234
+to 242, 284 to 292 and 349 to 357) are 8 um wide, against the limit of 14 um
 (10 um in B0). The west and east margins are 6 um wide and hold the buffers of
 the west and east pins. The band above the quads (y = 130 to 150) lies between
 the partitions and the die edge. It holds repeaters, and B0 takes 9 um of it.
@@ -522,10 +523,10 @@ engine from west to east. Every such net (the core_clk trunk, the rx2 and rx3
 clocks and resets, scan of quads 2 and 3, and configuration and status of
 quads 0 and 1) runs in the corridor under the engine. East of the corridor the
 keep-out blocks y = 0 to 25 um, so these nets turn north in the 8 um channel
-east of the engine (x = 244 to 252) and pass above the keep-out before they
+east of the engine (x = 234 to 242) and pass above the keep-out before they
 continue east. The width of the top-logic column follows from this rule: with
 the keep-out at 60% of the width, its west edge stays east of that channel only
-if the column is at least 49 um wide.
+if the column is at least 42 um wide.
 
 10.2 Pins and layers
 --------------------
@@ -539,8 +540,8 @@ Top-level pins are placed by interface as follows.
    ===================  ============  =============================================
    Lane quad q          south         Under quad q. Lanes 0 to 7 west of the
                                       keep-out (x = 6 to 128), lanes 8 to 15 east
-                                      of it (x = 309 to 431).
-   Host column, ready   north         Over the engine only (x = 136 to 244), each
+                                      of it (x = 292 to 414).
+   Host column, ready   north         Over the engine only (x = 136 to 234), each
                                       pin directly above the engine's own pin and
                                       on the same layer
    Management           east          Below y = 130
@@ -606,8 +607,8 @@ decision logic lies near the middle, between the rd_adv pins on both sides.
 Each outline is derived from its cell area at its utilization target.
 Utilization counts cells, taps and macros over the core, which is the outline
 less a margin of 1.08 um on every side. The cell areas below were measured
-after detailed placement of the first synthesis, with scan flops swapped in
-and timing repaired (run 2026-12-24 partition placement, recorded in runs/).
+after detailed placement, with scan flops swapped in and timing repaired
+(runs P2 for lane_quad and P3 for ra_engine, recorded in runs/).
 The plan's first estimates were 18,000 cells for a quad and 28,000 for the
 engine in outlines of 60 x 116 um and 90 x 126 um.
 
@@ -618,12 +619,18 @@ engine in outlines of 60 x 116 um and 90 x 126 um.
               (placed)                      needed                   area
    =========  =========  =========  ======  ==========  ===========  ==========  ===========
    lane_quad  2,462 um2  1,124 um2  53%     6,766 um2   57 x 126 um  6,791 um2   52.8%
-   ra_engine  6,999 um2  none       50%     13,998 um2  108 x 136 um 14,166 um2  49.4%
+   ra_engine  6,447 um2  none       50%     12,894 um2  98 x 136 um  12,827 um2  50.2%
    =========  =========  =========  ======  ==========  ===========  ==========  ===========
 
-The engine came out 25% larger than the plan's estimate, because its nine
+The planned sizes are corrected to the first synthesis (run P1): a quad is
+about 15,900 cells with its four memories, the engine about 42,900 cells at
+LOOKAHEAD 1 (48,600 at 2 and 50,400 at 3), and the top logic about 4,100
+cells. Every LOOKAHEAD leaves the engine above the plan's 28,000 cells and
+5,600 um2, and LOOKAHEAD 1 comes nearest in cells, in area and in the block's
+total of placed cells, so it is the chosen depth. The engine came out 15%
+larger in area than the plan's estimate at LOOKAHEAD 1, because its eight
 1,056-bit column stages, the crossbar and the output stage add up to about
-7,000 um2 after repair. The quad came out near its estimate. The block height
+6,400 um2 after repair. The quad came out near its estimate. The block height
 of 150 um follows from these areas and the outline ratio of about three: the
 quads are 126 um tall (y = 4 to 130) and the engine is the height less the
 corridor and the north strip, 150 - 10 - 4 = 136 um.
@@ -637,17 +644,19 @@ strip holds the 1,059 host port buffers on about 360 um2.
 -------
 
 B0 gives up 6% of the height along the whole north edge, 0.06 x 150 =
-9 um, so the outline becomes 437 x 141 um. The quads are reused unchanged in
+9 um, so the outline becomes 420 x 141 um. The quads are reused unchanged in
 their places, and the corridor is unchanged. The engine keeps its south edge
 at y = 10 um and the north strip moves down with the edge, so the engine
 becomes 141 - 10 - 4 = 127 um tall.
 
 The engine is rebuilt from the frozen RTL at no more than 54%. Its core width
 is the A0 engine's placed cell area over 0.54 x 124.84 um (the core height),
-and the outline adds the two margins. At the A0 area of 6,999 um2 the core
-must be at least 103.8 um wide. An engine of the A0 width, 108 x 127 um,
-reaches 53.0%, so B0 keeps the engine's west and east edges and the 8 um
-channels, below the B0 limit of 10 um.
+and the outline adds the two margins. At the A0 area of 6,447 um2 the core
+must be at least 95.6 um wide, and an engine of the A0 width, 98 x 127 um,
+would reach 53.8%, close to the limit. B0 therefore takes 2 um of the channel
+east of the engine, which becomes 6 um wide, below the B0 limit of 10 um: the
+B0 engine is 100 x 127 um (x = 136 to 236) and reaches 52.7%. Its west edge
+and the corridor stay in place.
 
 West, south and east pins keep their exact coordinates, since all of them lie
 below y = 130 um. The north pins move down by 9 um and keep their order.
@@ -759,16 +768,16 @@ M4 to M6 at the slow corner is estimated at 2 to 3 ps per um in ASAP7. This is
 an estimate, and the flat timing run judges it.
 
 * The column bus of u_quad3 runs from its R1 register at the quad's west edge
-  (x = 374 um) to E1 at the engine's east edge (x = 244 um), about 130 um.
+  (x = 357 um) to E1 at the engine's east edge (x = 234 um), about 123 um.
   Its 57 um over u_quad2 has no repeater, because the top places no cell over
   a partition, and the 313 nets of each quad compete for tracks. The bus gets
-  500 ps against 260 to 390 ps for a repeated wire. The engine's 300 ps
+  500 ps against 250 to 370 ps for a repeated wire. The engine's 300 ps
   include the comparison of avail against the thresholds.
-* The decision lies near the middle of the engine (x = 190 um), about 127 um
-  from the rd_adv register of u_quad0 and 184 um from that of u_quad3. The
-  first 54 um lie inside the engine, within its 450 ps with the decision
-  itself. The top wire is then 73 um to u_quad0 and 130 um to u_quad3. The
-  350 ps allow 2.7 ps per um to the far quad, near the top of the estimate,
+* The decision lies near the middle of the engine (x = 185 um), about 122 um
+  from the rd_adv register of u_quad0 and 172 um from that of u_quad3. The
+  first 49 um lie inside the engine, within its 450 ps with the decision
+  itself. The top wire is then 73 um to u_quad0 and 123 um to u_quad3. The
+  350 ps allow 2.8 ps per um to the far quad, near the top of the estimate,
   so the four rd_adv nets are routed first, on M6 and M7.
 * align_hold leaves and enters registers and is a level, so its wire gets the
   rest of the period, 600 ps.
@@ -798,22 +807,22 @@ flops of one clock domain of one level, at most 500 of them. ASAP7 scan flops
 have only a QN output, so every flop inverts the chain and a chain's output is
 its input inverted once for each flop on it.
 
-The 58 chains are allocated as follows. The flop counts are first estimates
-at D = 2.
+The 58 chains are allocated as follows. The flop counts are those of the
+placed partitions (runs P2 and P3) and of the top's synthesis.
 
 .. table:: Scan chains
 
    ============  =========  ======  =================  ==========  ==========
    Level         Domain     Chains  Ports              Flops       Per chain
    ============  =========  ======  =================  ==========  ==========
-   u_quad q      rx_clk     6       bits 8q to 8q+5    1,600       about 270
-   u_quad q      core_clk   2       bits 8q+6, 8q+7    400         about 200
-   u_engine      core_clk   24      bits 32 to 55      9,500       about 400
-   top           core_clk   2       bits 56, 57        700         about 350
+   u_quad q      rx_clk     6       bits 8q to 8q+5    2,196       366
+   u_quad q      core_clk   2       bits 8q+6, 8q+7    539         269, 270
+   u_engine      core_clk   24      bits 32 to 55      8,794       366, 367
+   top           core_clk   2       bits 56, 57        863         about 430
    ============  =========  ======  =================  ==========  ==========
 
-At D = 3 the engine gains one 1,056-bit stage, about 440 flops a chain, still
-within 500.
+At D = 3 the engine would gain two 1,056-bit stages, about 455 flops a
+chain, still within 500.
 
 Clock gates are ICGx1 cells behind the clock_gate wrapper, with their test
 enable on test_mode, so that every gate is open in shift. They gate the header

@@ -82,7 +82,9 @@ check-reset-x-bad:
 # Latency from memory read to the host port
 # ==============================================================================
 
-LATENCY_LIMIT ?= 9
+# The limit is 9 cycles at LOOKAHEAD 2 and one more for each further column,
+# so the engine's LOOKAHEAD of 1 is held to 8.
+LATENCY_LIMIT ?= 8
 
 .PHONY: check-latency check-latency-bad
 check-latency:

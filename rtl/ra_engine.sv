@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ra_engine #(
-  parameter int LOOKAHEAD = 2
+  parameter int LOOKAHEAD = 1
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -9,7 +9,7 @@
 # memory macros by master
 set targets {
   lane_quad { outline {57 126}  utilization 53 top_layer M5 macros {fakeregfile_128x64 4} }
-  ra_engine { outline {108 136} utilization 50 top_layer M6 macros {} }
+  ra_engine { outline {98 136} utilization 50 top_layer M6 macros {} }
 }
 
 # Port patterns, edge and pin layers, first match taken

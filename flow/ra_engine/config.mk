@@ -19,8 +19,8 @@ export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/ra_engine_func.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 108 136
-export CORE_AREA = 1.08 1.08 106.92 134.92
+export DIE_AREA  = 0 0 98 136
+export CORE_AREA = 1.08 1.08 96.92 134.92
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -37,3 +37,12 @@ export PLACE_DENSITY = 0.58
 # Scan
 # ------------------------------------------------------------------------------
 export SCAN_CHAINS = core_clk 0 23
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Most of the engine's 10,000 flops end a scan chain at SI, straight from the
+# previous flop's QN. At 10 ps of margin nearly all of them need delay, which
+# exceeds the resizer's buffer budget, so the engine keeps only the 6 ps that
+# flat timing at the top takes off hold.
+export HOLD_SLACK_MARGIN = 6

@@ -51,9 +51,9 @@ foreach {first second} $north {
     lappend odd $second
   }
 }
-set step  [expr { 106.0 / [llength $north] }]
-place_pin_row north M5 1.0 107.0 $even
-place_pin_row north M3 [expr { 1.0 + $step }] [expr { 107.0 + $step }] $odd
+set step  [expr { 96.0 / [llength $north] }]
+place_pin_row north M5 1.0 97.0 $even
+place_pin_row north M3 [expr { 1.0 + $step }] [expr { 97.0 + $step }] $odd
 
 # ------------------------------------------------------------------------------
 # South edge: clock, reset and test access
