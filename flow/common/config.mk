@@ -15,6 +15,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # corners and derated by 10% in the constraints.
 MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 MEMORY_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MEMORY_MASTERS = fakeregfile_128x64
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -60,6 +61,35 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/common/detail_place_post.tcl
 
-# The flow's SDC_FILE is not kept past synthesis, so the placement checks
-# read the constraints under a name of their own.
+# The flow's SDC_FILE is not kept past synthesis, so the placement checks and
+# the second read after the clock tree take the constraints under a name of
+# their own.
 export CHECK_SDC_FILE = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Timing is repaired after the tree only once the constraints have been read
+# again, since the port budgets count from the tree's mean arrival.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
+
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
+# the margin covers that and the extraction's difference.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/stage_report.tcl
+
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/common/fill_pre.tcl
+
+# ------------------------------------------------------------------------------
+# Final report and views
+# ------------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report_post.tcl
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

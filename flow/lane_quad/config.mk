@@ -26,6 +26,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA  = 0 0 57 126
 export CORE_AREA = 1.08 1.08 55.92 124.92
 
+# The channels west of the memories hold no rows. Rows there would bring rails
+# and their M2 to M5 via stacks under each strap, a wall across the channel
+# that the memory pins' M4 nets cannot pass (DRT-0255).
+export MACRO_ROWS_HALO_X = 6
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
@@ -39,6 +44,11 @@ export PDN_TCL             = $(FLOW_DIR)/lane_quad/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lane_quad/global_route_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -26,12 +26,28 @@ if { [llength $memories] != 4 } {
 }
 
 # Every memory has a 5 um channel on its west (pin) edge for the write and
-# read nets and their hold buffers. The row is flush with the top of the core,
-# on a row boundary, so no short rows remain above it.
+# read nets, which the row halo keeps free of cells. The row is flush with the
+# top of the core, on a row boundary, so no short rows remain above it.
 set channel [expr { round(5.0 * $dbu / $site_width) * $site_width }]
 set width   [[[lindex $memories 0] getMaster] getWidth]
 set height  [[[lindex $memories 0] getMaster] getHeight]
 set y [expr { [$core yMin] + (([$core yMax] - $height - [$core yMin]) / $row_height) * $row_height }]
+
+# The memory pins are M4 stubs on the west edge. Off the M4 tracks they can be
+# reached only by vias up to M5 along one column, where the router finds no
+# way out of the crowded edge (DRT-0255). The row therefore steps down to the
+# first row boundary that puts every pin centre on an M4 track. The halo
+# removes the rows left above it.
+set layer  [[[ord::get_db] getTech] findLayer M4]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set origin [lindex $tracks 0]
+set pitch  [expr { [lindex $tracks 1] - $origin }]
+set pin    [lindex [[lindex [[[lindex $memories 0] getMaster] getMTerms] 0] getMPins] 0]
+set box    [lindex [$pin getGeometry] 0]
+set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+while { ($y + $centre - $origin) % $pitch != 0 } {
+  set y [expr { $y - $row_height }]
+}
 set x [expr { [$core xMin] + $channel }]
 
 foreach memory $memories {

@@ -1,0 +1,169 @@
+# ==============================================================================
+# cts_post.tcl  Memory clocks on the tree, port budgets, timing repair
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Memory clock pins
+# ------------------------------------------------------------------------------
+# Each memory clock pin gets a buffer of its own beside it, fed from the same
+# net as the nearest leaf buffer of its clock's register tree. The memory is
+# then clocked with the registers, one buffer from the tree. A register file
+# clock pin loads 25 fF, which on a leaf net would slow its registers' edges.
+
+# Leaf nets below a clock net: those that clock any cell other than a buffer,
+# a clock gate or a macro, reached through the tree's buffers.
+proc tree_leaves { root } {
+  set leaves  {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks   0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if { [string match BUF* [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        incr sinks
+      }
+    }
+    if { $sinks > 0 } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set index 0
+foreach memory_clock $::memory_clocks {
+  lassign $memory_clock inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set root  [$block findNet $root_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # nearest leaf driver
+  set best     "NULL"
+  set distance 0
+  foreach leaf [tree_leaves $root] {
+    set driver [$leaf getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set leaf_distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "NULL" || $leaf_distance < $distance } {
+      set best     $driver
+      set distance $leaf_distance
+    }
+  }
+
+  # Without a buffer above the leaf, the pin goes back on its own net.
+  if { $best == "NULL" || ![string match BUF* [[[$best getInst] getMaster] getName]] } {
+    $iterm connect $root
+    utl::warn FLW 961 "$inst_name/$pin_name has no tree buffer and stays on $root_name."
+    continue
+  }
+
+  set leaf_buffer [$best getInst]
+  foreach input [$leaf_buffer getITerms] {
+    if { [$input isInputSignal] } {
+      set feed [$input getNet]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer_$index]
+  set net    [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if { [$buffer_iterm isInputSignal] } {
+      $buffer_iterm connect $feed
+    } elseif { [$buffer_iterm isOutputSignal] } {
+      $buffer_iterm connect $net
+    }
+  }
+  $iterm connect $net
+
+  # West of the pin, in the memory's channel; legalized below
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr { $pin_x - 2 * $dbu }] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 "$inst_name/$pin_name on [$buffer getName], fed from [$feed getName]\
+    beside [$leaf_buffer getName]."
+  incr index
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The constraints are read again with the tree in place, so that every port
+# delay counts from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+source $::env(CHECK_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Scan inputs are joined to their chains after the port buffers are placed, so
+# they reach the first flop unbuffered. Each gets its buffer here, at its
+# first load, which gives hold repair a driver to delay.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach port [all_inputs -no_clocks] {
+  set bterm [sta::sta_to_db_port $port]
+  set net   [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set loads      [$net getITerms]
+  set first      [[lindex $loads 0] getInst]
+  set unbuffered 0
+  foreach load $loads {
+    if { ![string match BUF* [[[$load getInst] getMaster] getName]] } {
+      set unbuffered 1
+    }
+  }
+  if { !$unbuffered } {
+    continue
+  }
+
+  set name     [string map {[ _ ] _} [$bterm getName]]
+  set buffer   [odb::dbInst_create $block $port_buffer input_buffer_$name]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 964 "[$bterm getName] buffered by [$buffer getName]."
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+if { [check_placement -verbose] > 0 } {
+  utl::error FLW 963 "Placement after the clock tree is not legal."
+}
+global_connect
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/stage_report.tcl

@@ -32,16 +32,16 @@ view, so it is an estimate.
 |---|---|---|---|
 | core_clk setup at SS, lane_quad placed | WNS within 5% of the period (-50 ps) | +0.5 ps | c4f7151, P2 |
 | rx_clk setup at SS, lane_quad placed | WNS within 5% | +1,243.5 ps | c4f7151, P2 |
-| core_clk setup at SS, ra_engine placed | WNS within 5% | +0.7 ps | c4f7151, P2 |
+| core_clk setup at SS, ra_engine placed | WNS within 5% | +1.1 ps | 99c2185, P3 |
 | lane_quad utilization | 53% | 53.1% | c4f7151, P2 |
-| ra_engine utilization | 50% | 48.9% | c4f7151, P2 |
-| SLVT share, lane_quad / ra_engine | at most 28% | 27.1% / 20.4% | 274532f, own check on P2 |
-| read-to-output latency at LOOKAHEAD 2 | at most 9 cycles | 6 cycles for all 2,127 columns measured | 274532f, own latency check |
+| ra_engine utilization | 50% | 50.2% | 99c2185, P3 |
+| SLVT share, lane_quad / ra_engine | at most 28% | 27.1% (274532f, own check on P2) / 21.0% (99c2185, P3) | |
+| read-to-output latency | at most 9 cycles at LOOKAHEAD 2, so 8 at the chosen LOOKAHEAD 1 | 6 cycles at LOOKAHEAD 2 for all 2,127 columns measured; 5 by design at LOOKAHEAD 1 | 274532f, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 3b33e42, bench |
 | testbench runs | 12 at most, under 40 s | 8 runs, 3.6 s of simulation | 3b33e42, bench |
-| mutants caught, all / control | 85% / 70% | top 90% / 95%, lane_quad 90% / 100%, ra_engine 97% / 90% | 3b33e42, mutants |
+| mutants caught, all / control | 85% / 70% | met at every level (top and ra_engine re-run at LOOKAHEAD 1) | 3b33e42 and 99c2185, mutants |
 | coverage, lines / branches | 90% / 90% | top 98.9% / 98.1%; lane_quad and ra_engine pass | 3b33e42, coverage |
-| scan chains | at most 500 flops, one clock | lane_quad 8 chains of 269 to 366, ra_engine 24 of 413 to 414; every chain shifts | 274532f, own scan check on P2 |
+| scan chains | at most 500 flops, one clock | lane_quad 8 chains of 269 to 366, ra_engine 24 of 366 to 367 (P3); every chain shifts in the scan check on P2 | 274532f, 99c2185 |
 | static IR drop, clock skew, DRC, LVS, hold, flat timing | specification's limits | not yet run | |
 
 ## Building
