@@ -903,25 +903,26 @@ testbench passes, and its coverage check from RTL freeze.
 ---------------
 
 The project's own scripts cover what the sign-off command does not measure.
-Their state is given below. Only the floorplan and settings check is built so
-far, and the others are planned.
+Each has a bad input that it is seen to fail on. Their state is given below.
 
 .. table:: Own checks
 
    ===============================  ===========================================  ========
    Check                            Judges                                       State
    ===============================  ===========================================  ========
-   floorplan and settings           utilization, channels, keep-out, pin         built
-                                    sides, macro orientation, routing layers
-                                    and chains, on the placed design and the
-                                    flow's settings
-   scan shift                       a shift simulation through every chain       planned
-   four-state reset                 no control output unknown after reset, in    planned
-                                    Icarus
+   floorplan and settings           outline, utilization, pin edges and          built
+                                    layers, memory orientation and channels,
+                                    routing layers and chains, on the placed
+                                    design and the flow's settings
+   scan shift                       a shift simulation through every chain of    built
+                                    each partition
+   four-state reset                 no control output unknown after reset, in    built
+                                    Icarus, on the RTL
+   latency                          read-to-output latency against Section 5.1,  built
+                                    on the RTL
+   Vt mix                           SLVT at most 28% of cells                    built
    flat timing                      timing across all levels on the final        planned
                                     layouts and parasitics
-   Vt mix                           SLVT at most 28% of cells                    planned
-   latency                          read-to-output latency against Section 5.1   planned
    skew between levels              core_clk at both ends of every path          planned
                                     between levels, against Section 12.1
    B0 pins                          west, south and east pins identical to A0,   planned
