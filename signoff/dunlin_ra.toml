@@ -91,3 +91,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan; scan_en and test_mode are low in the functional mode, and test_mode only opens the clock gates and bypasses the reset synchronizers"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+# Sources on the M9 straps under the bumps' 16 um pads, five points a pad along
+# the strap. VDD pads stand at x = 25 + 50i, y = 25 + 50j and VSS pads 25 um
+# further in both directions (um).
+
+[power]
+sources.VDD = [
+  ["M9", 25.0, 19.0], ["M9", 25.0, 22.0], ["M9", 25.0, 25.0], ["M9", 25.0, 28.0], ["M9", 25.0, 31.0],
+  ["M9", 75.0, 19.0], ["M9", 75.0, 22.0], ["M9", 75.0, 25.0], ["M9", 75.0, 28.0], ["M9", 75.0, 31.0],
+  ["M9", 125.0, 19.0], ["M9", 125.0, 22.0], ["M9", 125.0, 25.0], ["M9", 125.0, 28.0], ["M9", 125.0, 31.0],
+  ["M9", 175.0, 19.0], ["M9", 175.0, 22.0], ["M9", 175.0, 25.0], ["M9", 175.0, 28.0], ["M9", 175.0, 31.0],
+  ["M9", 225.0, 19.0], ["M9", 225.0, 22.0], ["M9", 225.0, 25.0], ["M9", 225.0, 28.0], ["M9", 225.0, 31.0],
+  ["M9", 275.0, 19.0], ["M9", 275.0, 22.0], ["M9", 275.0, 25.0], ["M9", 275.0, 28.0], ["M9", 275.0, 31.0],
+  ["M9", 325.0, 19.0], ["M9", 325.0, 22.0], ["M9", 325.0, 25.0], ["M9", 325.0, 28.0], ["M9", 325.0, 31.0],
+  ["M9", 375.0, 19.0], ["M9", 375.0, 22.0], ["M9", 375.0, 25.0], ["M9", 375.0, 28.0], ["M9", 375.0, 31.0],
+  ["M9", 425.0, 19.0], ["M9", 425.0, 22.0], ["M9", 425.0, 25.0], ["M9", 425.0, 28.0], ["M9", 425.0, 31.0],
+  ["M9", 25.0, 69.0], ["M9", 25.0, 72.0], ["M9", 25.0, 75.0], ["M9", 25.0, 78.0], ["M9", 25.0, 81.0],
+  ["M9", 75.0, 69.0], ["M9", 75.0, 72.0], ["M9", 75.0, 75.0], ["M9", 75.0, 78.0], ["M9", 75.0, 81.0],
+  ["M9", 125.0, 69.0], ["M9", 125.0, 72.0], ["M9", 125.0, 75.0], ["M9", 125.0, 78.0], ["M9", 125.0, 81.0],
+  ["M9", 175.0, 69.0], ["M9", 175.0, 72.0], ["M9", 175.0, 75.0], ["M9", 175.0, 78.0], ["M9", 175.0, 81.0],
+  ["M9", 225.0, 69.0], ["M9", 225.0, 72.0], ["M9", 225.0, 75.0], ["M9", 225.0, 78.0], ["M9", 225.0, 81.0],
+  ["M9", 275.0, 69.0], ["M9", 275.0, 72.0], ["M9", 275.0, 75.0], ["M9", 275.0, 78.0], ["M9", 275.0, 81.0],
+  ["M9", 325.0, 69.0], ["M9", 325.0, 72.0], ["M9", 325.0, 75.0], ["M9", 325.0, 78.0], ["M9", 325.0, 81.0],
+  ["M9", 375.0, 69.0], ["M9", 375.0, 72.0], ["M9", 375.0, 75.0], ["M9", 375.0, 78.0], ["M9", 375.0, 81.0],
+  ["M9", 425.0, 69.0], ["M9", 425.0, 72.0], ["M9", 425.0, 75.0], ["M9", 425.0, 78.0], ["M9", 425.0, 81.0],
+  ["M9", 25.0, 119.0], ["M9", 25.0, 122.0], ["M9", 25.0, 125.0], ["M9", 25.0, 128.0], ["M9", 25.0, 131.0],
+  ["M9", 75.0, 119.0], ["M9", 75.0, 122.0], ["M9", 75.0, 125.0], ["M9", 75.0, 128.0], ["M9", 75.0, 131.0],
+  ["M9", 125.0, 119.0], ["M9", 125.0, 122.0], ["M9", 125.0, 125.0], ["M9", 125.0, 128.0], ["M9", 125.0, 131.0],
+  ["M9", 175.0, 119.0], ["M9", 175.0, 122.0], ["M9", 175.0, 125.0], ["M9", 175.0, 128.0], ["M9", 175.0, 131.0],
+  ["M9", 225.0, 119.0], ["M9", 225.0, 122.0], ["M9", 225.0, 125.0], ["M9", 225.0, 128.0], ["M9", 225.0, 131.0],
+  ["M9", 275.0, 119.0], ["M9", 275.0, 122.0], ["M9", 275.0, 125.0], ["M9", 275.0, 128.0], ["M9", 275.0, 131.0],
+  ["M9", 325.0, 119.0], ["M9", 325.0, 122.0], ["M9", 325.0, 125.0], ["M9", 325.0, 128.0], ["M9", 325.0, 131.0],
+  ["M9", 375.0, 119.0], ["M9", 375.0, 122.0], ["M9", 375.0, 125.0], ["M9", 375.0, 128.0], ["M9", 375.0, 131.0],
+  ["M9", 425.0, 119.0], ["M9", 425.0, 122.0], ["M9", 425.0, 125.0], ["M9", 425.0, 128.0], ["M9", 425.0, 131.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 44.0], ["M9", 50.0, 47.0], ["M9", 50.0, 50.0], ["M9", 50.0, 53.0], ["M9", 50.0, 56.0],
+  ["M9", 100.0, 44.0], ["M9", 100.0, 47.0], ["M9", 100.0, 50.0], ["M9", 100.0, 53.0], ["M9", 100.0, 56.0],
+  ["M9", 150.0, 44.0], ["M9", 150.0, 47.0], ["M9", 150.0, 50.0], ["M9", 150.0, 53.0], ["M9", 150.0, 56.0],
+  ["M9", 200.0, 44.0], ["M9", 200.0, 47.0], ["M9", 200.0, 50.0], ["M9", 200.0, 53.0], ["M9", 200.0, 56.0],
+  ["M9", 250.0, 44.0], ["M9", 250.0, 47.0], ["M9", 250.0, 50.0], ["M9", 250.0, 53.0], ["M9", 250.0, 56.0],
+  ["M9", 300.0, 44.0], ["M9", 300.0, 47.0], ["M9", 300.0, 50.0], ["M9", 300.0, 53.0], ["M9", 300.0, 56.0],
+  ["M9", 350.0, 44.0], ["M9", 350.0, 47.0], ["M9", 350.0, 50.0], ["M9", 350.0, 53.0], ["M9", 350.0, 56.0],
+  ["M9", 400.0, 44.0], ["M9", 400.0, 47.0], ["M9", 400.0, 50.0], ["M9", 400.0, 53.0], ["M9", 400.0, 56.0],
+  ["M9", 50.0, 94.0], ["M9", 50.0, 97.0], ["M9", 50.0, 100.0], ["M9", 50.0, 103.0], ["M9", 50.0, 106.0],
+  ["M9", 100.0, 94.0], ["M9", 100.0, 97.0], ["M9", 100.0, 100.0], ["M9", 100.0, 103.0], ["M9", 100.0, 106.0],
+  ["M9", 150.0, 94.0], ["M9", 150.0, 97.0], ["M9", 150.0, 100.0], ["M9", 150.0, 103.0], ["M9", 150.0, 106.0],
+  ["M9", 200.0, 94.0], ["M9", 200.0, 97.0], ["M9", 200.0, 100.0], ["M9", 200.0, 103.0], ["M9", 200.0, 106.0],
+  ["M9", 250.0, 94.0], ["M9", 250.0, 97.0], ["M9", 250.0, 100.0], ["M9", 250.0, 103.0], ["M9", 250.0, 106.0],
+  ["M9", 300.0, 94.0], ["M9", 300.0, 97.0], ["M9", 300.0, 100.0], ["M9", 300.0, 103.0], ["M9", 300.0, 106.0],
+  ["M9", 350.0, 94.0], ["M9", 350.0, 97.0], ["M9", 350.0, 100.0], ["M9", 350.0, 103.0], ["M9", 350.0, 106.0],
+  ["M9", 400.0, 94.0], ["M9", 400.0, 97.0], ["M9", 400.0, 100.0], ["M9", 400.0, 103.0], ["M9", 400.0, 106.0],
+]

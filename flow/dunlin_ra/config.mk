@@ -16,34 +16,70 @@ export DESIGN_NICKNAME = dunlin_ra
 COMMON_RTL           = clock_gate reset_sync sync_cell
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top_*.sv)) \
                        $(foreach module,$(COMMON_RTL) dunlin_ra,$(PROJECT_ROOT)/rtl/$(module).sv)
-export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/dunlin_ra_func.sdc
+export TOP_SDC_FILE ?= $(PROJECT_ROOT)/constraints/dunlin_ra_func.sdc
+export SDC_FILE     ?= $(FLOW_DIR)/dunlin_ra/constraints.sdc
+
+# The flow's constraints source the project's, so the period is not in them.
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# scan_en and test_mode are held low by case analysis, as in the functional
+# mode of sign-off. Left free once the tree is built, each counts from a
+# register's clock arrival under a bound that ignores clock latency, which
+# shows 1.5 ns of false setup miss into the quads' rx domains.
+export SCAN_CONTROLS_FREE = 0
 
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
-# Views of placed partitions carry ideal clocks and estimated wires, so every
-# top-level timing figure built on them is an estimate.
+# The routed partitions' final views are read once both exist. Until then
+# the views of their placements stand in, with ideal clocks and estimated
+# wires, so every top-level timing figure built on them is an estimate.
 ABSTRACT_HOME ?= $(abspath $(WORK_HOME)/..)
 PARTITIONS     = lane_quad ra_engine
+final_view     = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/final/$(level)$(1))
 abstract       = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/abstract/$(level)$(1))
+FINAL_VIEWS   := $(call final_view,.lef) $(call final_view,.gds) \
+                 $(foreach corner,SS TT FF,$(call final_view,_$(corner).lib))
 
+ifeq ($(words $(wildcard $(FINAL_VIEWS))),$(words $(FINAL_VIEWS)))
+export PARTITION_VIEWS = final
+export ADDITIONAL_LEFS = $(call final_view,.lef)
+export ADDITIONAL_LIBS = $(call final_view,_SS.lib)
+export ADDITIONAL_GDS  = $(call final_view,.gds)
+FAST_VIEWS             = $(call final_view,_FF.lib)
+TYPICAL_VIEWS          = $(call final_view,_TT.lib)
+else
+export PARTITION_VIEWS = abstract
 export ADDITIONAL_LEFS = $(call abstract,.lef)
 export ADDITIONAL_LIBS = $(call abstract,_slow.lib)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(call abstract,_fast.lib)
+FAST_VIEWS             = $(call abstract,_fast.lib)
+TYPICAL_VIEWS          = $(call abstract,_slow.lib)
+endif
+
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_VIEWS)
+
+# The partitions' own register files have no layout, nor have the partitions
+# until their final views exist.
+ifeq ($(PARTITION_VIEWS),final)
+export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = fake.*|lane_quad|ra_engine
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 437 150
-export CORE_AREA = 0.54 0.54 436.428 149.31
+export DIE_AREA  = 0 0 420 150
+export CORE_AREA = 0.54 0.54 419.418 149.31
 
 # Partitions by lower-left corner (um) and orientation, quads in instance
 # name order, and areas as x1 y1 x2 y2 (um). Quads 2 and 3 are mirrored to
 # face the engine.
-export QUAD_PLACES  = 6 4 R0  71 4 R0  309 4 MY  374 4 MY
+export QUAD_PLACES  = 6 4 R0  71 4 R0  292 4 MY  357 4 MY
 export ENGINE_PLACE = 136 10 R0
-export KEEPOUT_AREA = 252.2 0 272.2 25
-export COLUMN_AREA  = 252 0 301 150
+export KEEPOUT_AREA = 242 0 262 25
+export COLUMN_AREA  = 242 0 284 150
 
 # The engine owns M1 to M6 and the quads M1 to M5, so east-west nets cross
 # the quads on M6 and pass the engine in the corridor beneath it.
@@ -73,3 +109,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dunlin_ra/global_place_post.tcl
 # Scan
 # ------------------------------------------------------------------------------
 export SCAN_CHAINS = core_clk 56 57
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree builder clocks the top's registers alone. The post-tree step lays
+# the core_clk trunk and the rx clock routes, and pads each partition tap
+# against the insertion delay in the partition's view.
+export PRE_CTS_TCL  = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/dunlin_ra/final_report_pre.tcl

@@ -23,9 +23,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 
 # One M9 strap of each rail under each column of its bumps and one M8 strap
 # along each row. VDD bumps stand at 25 + 50i um and VSS bumps 25 um further
-# in both directions; the offsets count from the core's corner.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 23.66
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 23.66
+# in both directions. Offsets count from the core's corner to a strap's
+# center, and each pair starts with VDD.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.46 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.46 -starts_with POWER
 
 # The default via arrays above M5 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -37,10 +37,15 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%:
 # ==============================================================================
 # Top stages
 # ==============================================================================
-# synth-, floorplan-, global-place- and place-dunlin_ra take their recipes
-# from the partition rules and need the views first.
+# The stages take their recipes from the partition rules. The top reads the
+# partitions' final views once both exist, and the views of their placements
+# until then.
+final_files      = $(addprefix $(abspath $(BUILD))/$(1)/final/$(1),.lef .gds _SS.lib _TT.lib _FF.lib)
+FINAL_VIEW_FILES := $(foreach level,$(PARTITIONS),$(call final_files,$(level)))
 
+ifneq ($(words $(wildcard $(FINAL_VIEW_FILES))),$(words $(FINAL_VIEW_FILES)))
 $(addsuffix -$(TOP),synth floorplan global-place place): | $(ABSTRACT_FILES)
+endif
 
 $(ABSTRACT_FILES):
 	@echo "$@ is missing: run make abstracts first." >&2
@@ -50,7 +55,7 @@ $(ABSTRACT_FILES):
 # Top reports
 # ==============================================================================
 
-.PHONY: report-$(TOP) route-check-$(TOP)
+.PHONY: report-$(TOP) route-check-$(TOP) picture-$(TOP) picture-routed-$(TOP)
 
 # Top logic column, cell mix and timing at the slow corner
 report-$(TOP):
@@ -69,3 +74,8 @@ picture-$(TOP):
 	python3 scripts/layout_picture.py --def $(call results,$(TOP))/3_place.def \
 	  $(foreach lef,$(PICTURE_LEFS) $(filter %.lef,$(ABSTRACT_FILES)),--lef $(lef)) \
 	  --width 2400 --out $(abspath $(BUILD))/$(TOP)/$(TOP)_placed.png
+
+# Picture of the routed top, from its GDS with the partitions merged
+picture-routed-$(TOP):
+	python3 flow/$(TOP)/routed_picture.py --gds $(call results,$(TOP))/6_final.gds \
+	  --width 2400 --out $(abspath $(BUILD))/$(TOP)/$(TOP)_routed.png

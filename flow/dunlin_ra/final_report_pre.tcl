@@ -1,0 +1,8 @@
+# ==============================================================================
+# final_report_pre.tcl  M8 and M9 resistance for the drop analysis
+# ==============================================================================
+
+# Sheet resistance (ohm per square) of the extraction rules. The platform
+# leaves both layers at zero, which stops the drop analysis (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

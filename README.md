@@ -20,8 +20,9 @@ the plan is doc/design_review.rst.
 ## Status
 
 The design is not signed off. The RTL, the testbench and both partitions
-through detailed placement are in place; the clock trees, routing, GDS and the
-whole sign-off run are not yet done, and the top level is floorplanned only.
+through detailed placement are in place. Neither partition is routed yet, so
+no whole sign-off run exists at any level; the top has been taken once to a
+GDS on the partitions' placement views (run T1), with timing misses.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it; the runs are recorded in runs/.
@@ -42,7 +43,8 @@ view, so it is an estimate.
 | mutants caught, all / control | 85% / 70% | met at every level (top and ra_engine re-run at LOOKAHEAD 1) | 3b33e42 and 99c2185, mutants |
 | coverage, lines / branches | 90% / 90% | top 98.9% / 98.1%; lane_quad and ra_engine pass | 3b33e42, coverage |
 | scan chains | at most 500 flops, one clock | lane_quad 8 chains of 269 to 366, ra_engine 24 of 366 to 367 (P3); every chain shifts in the scan check on P2 | 274532f, 99c2185 |
-| static IR drop, clock skew, DRC, LVS, hold, flat timing | specification's limits | not yet run | |
+| top level, first pass to GDS on placement views (estimate, previous floorplan) | setup and hold met, no DRC | setup -127.1 ps, hold -51.7 ps, 2 router violations | T1 |
+| static IR drop, clock skew, DRC, LVS, flat timing (sign-off figures) | specification's limits | not yet run: no partition is routed | |
 
 ## Building
 
