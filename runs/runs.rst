@@ -19,7 +19,7 @@ view is typical only, so partition figures are estimates.
    P2    c4f7151      ra_engine  placement   +0.7     0.0       n/a    n/a       n/a    48.9% (108x136) p2_rederived_outlines.rst
    P3    99c2185      ra_engine  placement   +1.1     0.0       n/a    n/a       n/a    50.2% (98x136)  p3_lookahead_one.rst
    P4    6b1694b      lane_quad  placement   +0.5     0.0       n/a    n/a       n/a    53.1% (57x126)  p4_backend_settings.rst
-   T1    next         dunlin_ra  final       -127.1   -821      -51.7  0         2      n/a             t1_top_first_pass.rst
+   T1    493a863       dunlin_ra  final       -127.1   -821      -51.7  0         2      n/a             t1_top_first_pass.rst
    ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
