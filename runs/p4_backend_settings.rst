@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 P4: lane_quad with the clock-tree and routing settings
-=====================================================
+======================================================
 
 The back-end settings (clock tree hooks, no rows in the memory channels, the
 memory row on M4 tracks, shared tie cells for the write masks, supply straps

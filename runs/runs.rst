@@ -10,17 +10,18 @@ view is typical only, so partition figures are estimates.
 
 .. table:: Runs
 
-   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
-   Run   Commit       Level      Stage       WNS ps   TNS ps    Hold   Overflow  DRC    Utilization    Record
-   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
-   P1    4250e2b      lane_quad  placement   -44.5    -112.8    n/a    n/a       n/a    54.4% (60x116)  p1_first_placement.rst
-   P1    4250e2b      ra_engine  placement   -94.9    -232.0    n/a    n/a       n/a    64.4% (90x126)  p1_first_placement.rst
-   P2    c4f7151      lane_quad  placement   +0.5     0.0       n/a    n/a       n/a    53.1% (57x126)  p2_rederived_outlines.rst
-   P2    c4f7151      ra_engine  placement   +0.7     0.0       n/a    n/a       n/a    48.9% (108x136) p2_rederived_outlines.rst
-   P3    99c2185      ra_engine  placement   +1.1     0.0       n/a    n/a       n/a    50.2% (98x136)  p3_lookahead_one.rst
-   P4    6b1694b      lane_quad  placement   +0.5     0.0       n/a    n/a       n/a    53.1% (57x126)  p4_backend_settings.rst
-   T1    493a863       dunlin_ra  final       -127.1   -821      -51.7  0         2      n/a             t1_top_first_pass.rst
-   ====  ===========  =========  ==========  =======  ========  =====  ========  =====  =============  ==============================
+   ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
+   Run  Commit   Level      Stage      WNS ps  TNS ps  Hold ps  Overflow  DRC  Utilization      Record
+   ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
+   P1   4250e2b  lane_quad  placement  -44.5   -112.8  n/a      n/a       n/a  54.4% (60x116)   p1_first_placement.rst
+   P1   4250e2b  ra_engine  placement  -94.9   -232.0  n/a      n/a       n/a  64.4% (90x126)   p1_first_placement.rst
+   P2   c4f7151  lane_quad  placement  +0.5    0.0     n/a      n/a       n/a  53.1% (57x126)   p2_rederived_outlines.rst
+   P2   c4f7151  ra_engine  placement  +0.7    0.0     n/a      n/a       n/a  48.9% (108x136)  p2_rederived_outlines.rst
+   P3   99c2185  ra_engine  placement  +1.1    0.0     n/a      n/a       n/a  50.2% (98x136)   p3_lookahead_one.rst
+   P4   6b1694b  lane_quad  placement  +0.5    0.0     n/a      n/a       n/a  53.1% (57x126)   p4_backend_settings.rst
+   T1   493a863  dunlin_ra  final      -127.1  -821    -51.7    0         2    n/a              t1_top_first_pass.rst
+   ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
-which these runs did not reach.
+which the placement runs did not reach. T1's figures rest on the partitions'
+placement views and are estimates.
