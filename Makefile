@@ -5,7 +5,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build
 LEVELS    := lane_quad ra_engine
-NUM_CORES := 4
+# Threads per level, pinned: a run repeats exactly only at the same count.
+NUM_CORES_lane_quad := 6
+NUM_CORES_ra_engine := 8
+NUM_CORES_dunlin_ra := 8
 
 # The platform overwrites DONT_USE_CELLS from a config, so the list is given on
 # make's command line. DFFHQx4 has no scan twin and is kept out of synthesis.
@@ -15,7 +18,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
          PROJECT_ROOT=$(CURDIR) \
          WORK_HOME=$(abspath $(BUILD))/$(1) \
-         NUM_CORES=$(NUM_CORES) \
+         NUM_CORES=$(NUM_CORES_$(1)) \
          DONT_USE_CELLS="$(DONT_USE)" \
          $(2)
 
@@ -112,6 +115,11 @@ picture-%:
 	python3 scripts/layout_picture.py --def $(call results,$*)/3_place.def \
 	  $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) --out $(abspath $(BUILD))/$*/$*_placed.png
 
+# Picture of a routed level from its GDS, with the partitions merged at the top
+picture-routed-%:
+	python3 scripts/routed_picture.py --gds $(call results,$*)/6_final.gds \
+	  --width $(if $(filter $(TOP),$*),2400,1200) --out $(abspath $(BUILD))/$*/$*_routed.png
+
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -124,11 +132,11 @@ PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 CHECK_WORK    ?= $(abspath $(BUILD))/check
 check_targets  = CHECK_LEVEL=$(1) CHECK_ODB=$(2) openroad -exit -no_init scripts/check_targets.tcl
 
-.PHONY: check-targets check-targets-bad
-check-targets: $(addprefix check-targets-,$(LEVELS))
+.PHONY: check-targets check-targets-bad check-targets-top-bad
+check-targets: $(addprefix check-targets-,$(LEVELS) dunlin_ra)
 
 check-targets-%:
-	$(call check_targets,$*,$(call results,$*)/3_place.odb)
+	$(call check_targets,$*,$(call own_db,$*))
 
 # A placed quad with one pin on the wrong edge and one chain split must fail
 # the pin and chain checks, and nothing else counts as the expected failure.
@@ -142,6 +150,40 @@ check-targets-bad:
 	  grep -q '^FAIL pins: rd_adv on north' $(CHECK_WORK)/lane_quad_bad.log && \
 	  grep -q '^FAIL chains: chain [0-9]* breaks' $(CHECK_WORK)/lane_quad_bad.log && \
 	  echo "check-targets-bad: the misplaced pin and the split chain fail as expected"
+
+# A placed top with quad 1 moved 4 um into its channel, one column flop moved
+# into the keep-out, the scan_out[0] nets of quads 0 and 2 swapped and the
+# first flops of chains 56 and 57 swapped must fail with exactly these seven
+# findings. Failures that the source database shows already are set aside, so
+# both runs list every failure and must reach the last check.
+top_bad = $(CHECK_WORK)/$(TOP)_bad
+
+check-targets-top-bad:
+	mkdir -p $(CHECK_WORK)
+	BAD_SOURCE=$(call own_db,$(TOP)) BAD_ODB=$(top_bad).odb \
+	  openroad -exit -no_init tests/cases/check_targets_top_bad.tcl
+	CHECK_ALL_FAILURES=1 $(call check_targets,$(TOP),$(call own_db,$(TOP))) > $(top_bad)_source.log || true
+	CHECK_ALL_FAILURES=1 $(call check_targets,$(TOP),$(top_bad).odb) > $(top_bad).log; \
+	  status=$$?; \
+	  grep '^FAIL' $(top_bad)_source.log | sort > $(top_bad)_source.fail; \
+	  grep '^FAIL' $(top_bad).log | sort > $(top_bad).fail; \
+	  comm -13 $(top_bad)_source.fail $(top_bad).fail > $(top_bad)_new.fail; \
+	  comm -23 $(top_bad)_source.fail $(top_bad).fail > $(top_bad)_gone.fail; \
+	  echo "New failures on the bad top:"; cat $(top_bad)_new.fail; \
+	  echo "Failures of the source gone from the bad top:"; cat $(top_bad)_gone.fail; \
+	  test $$status -ne 0 && \
+	  grep -q '^\(PASS\|FAIL\) chains:' $(top_bad)_source.log && \
+	  grep -q '^\(PASS\|FAIL\) chains:' $(top_bad).log && \
+	  test ! -s $(top_bad)_gone.fail && \
+	  test $$(wc -l < $(top_bad)_new.fail) -eq 7 && \
+	  grep -q '^FAIL partitions: u_quad1 at ' $(top_bad)_new.fail && \
+	  grep -q '^FAIL channels: u_quad1 to u_engine is ' $(top_bad)_new.fail && \
+	  grep -q '^FAIL keepout: .* lies in the keep-out$$' $(top_bad)_new.fail && \
+	  grep -qF 'FAIL wiring: u_quad0/scan_out[0] reaches scan_out[16], expected scan_out[0]' $(top_bad)_new.fail && \
+	  grep -qF 'FAIL wiring: u_quad2/scan_out[0] reaches scan_out[0], expected scan_out[16]' $(top_bad)_new.fail && \
+	  grep -qF 'FAIL chains: chain 56 ends on scan_out[57]' $(top_bad)_new.fail && \
+	  grep -qF 'FAIL chains: chain 57 ends on scan_out[56]' $(top_bad)_new.fail && \
+	  echo "check-targets-top-bad: the moved quad, the cell in the keep-out and the crossed scan paths fail as expected"
 
 # ==============================================================================
 # Top level
@@ -170,6 +212,18 @@ early-lane_quad early-ra_engine: early-%:
 # The top is judged on its synthesized netlist, with the partitions as blocks
 early-dunlin_ra:
 	$(call signoff_run,dunlin_ra,early-dunlin_ra) --early $(call results,dunlin_ra)/1_2_yosys.v
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# A whole run of the command, both modes, on a level's final layout
+
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
+signoff-%:
+	$(call signoff_run,$*,full-$*)
 
 # ==============================================================================
 # Continuous integration

@@ -50,8 +50,18 @@ set_timing_derate -late  -net_delay  1.05
 
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
+
+# The top holds no rx register, so each rx clock has no mean arrival here.
+# The lane data travels from the PMA quad with its clock, so once the tree is
+# built the rx budgets count from the rx clock at the quad's pin instead of
+# the ideal clock at the west port. Read flat, the quads' own registers give
+# the mean arrival, and the pin is left alone.
 foreach quad {0 1 2 3} {
   set rx_arrival($quad) [at_mean_arrival rx${quad}_clk]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built
+      && [llength $rx_arrival($quad)] == 2} {
+    lappend rx_arrival($quad) -reference_pin [get_pins u_quad${quad}/rx_clk]
+  }
 }
 
 # Lane quads, from the abutting PMA quads

@@ -48,8 +48,15 @@ set_timing_derate -late  -net_delay  1.05
 
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
+
+# As in the functional mode, rx budgets count from the rx clock at the quad's
+# pin, since the top holds no rx register.
 foreach quad {0 1 2 3} {
   set rx_arrival($quad) [at_mean_arrival rx${quad}_clk]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built
+      && [llength $rx_arrival($quad)] == 2} {
+    lappend rx_arrival($quad) -reference_pin [get_pins u_quad${quad}/rx_clk]
+  }
 }
 
 # Lane quads

@@ -12,14 +12,14 @@ own_db = $(call results,$(1))/$(CHECK_STAGE).odb
 
 .PHONY: own-checks own-checks-bad
 own-checks: check-scan-shift check-vt-mix check-reset-x check-latency
-own-checks-bad: check-scan-shift-bad check-vt-mix-bad check-reset-x-bad check-latency-bad
+own-checks-bad: check-scan-shift-bad check-scan-shift-top-bad check-vt-mix-bad check-reset-x-bad check-latency-bad
 
 # ==============================================================================
 # Scan shift through every chain
 # ==============================================================================
 
-.PHONY: check-scan-shift check-scan-shift-bad
-check-scan-shift: $(addprefix check-scan-shift-,$(LEVELS))
+.PHONY: check-scan-shift check-scan-shift-bad check-scan-shift-top-bad
+check-scan-shift: $(addprefix check-scan-shift-,$(LEVELS) dunlin_ra)
 
 check-scan-shift-%:
 	scripts/check_scan_shift.sh $* $(call own_db,$*) $(OWN_WORK)/scan-$*
@@ -37,6 +37,23 @@ check-scan-shift-bad:
 	  grep -q '^SCAN FAIL: [0-9]* of [0-9]* chains' $(OWN_WORK)/scan-bad.log && \
 	  echo "check-scan-shift-bad: the two broken chains fail as expected"
 
+# The top shifts only chains 56 and 57, with the partitions as empty modules.
+# The bad top of the target checks has the first flops of the two chains
+# trading scan inputs, so each returns the other's pattern.
+check-scan-shift-top-bad:
+	mkdir -p $(OWN_WORK)
+	BAD_SOURCE=$(call own_db,$(TOP)) BAD_ODB=$(OWN_WORK)/$(TOP)_bad.odb \
+	  openroad -exit -no_init tests/cases/check_targets_top_bad.tcl
+	scripts/check_scan_shift.sh $(TOP) $(OWN_WORK)/$(TOP)_bad.odb $(OWN_WORK)/scan-top-bad \
+	  > $(OWN_WORK)/scan-top-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/scan-top-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^partition bits 0 to 55: not shifted here' $(OWN_WORK)/scan-top-bad.log && \
+	  grep -q '^FAIL chain 56 on core_clk: .* gives scan_in\[57\] back' $(OWN_WORK)/scan-top-bad.log && \
+	  grep -q '^FAIL chain 57 on core_clk: .* gives scan_in\[56\] back' $(OWN_WORK)/scan-top-bad.log && \
+	  grep -q '^SCAN FAIL: 2 of 2 chains' $(OWN_WORK)/scan-top-bad.log && \
+	  echo "check-scan-shift-top-bad: the two crossed top chains fail as expected"
+
 # ==============================================================================
 # SLVT share
 # ==============================================================================
@@ -44,7 +61,7 @@ check-scan-shift-bad:
 vt_mix = CHECK_ODB=$(1) CHECK_SLVT_PERCENT=$(2) openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
 
 .PHONY: check-vt-mix check-vt-mix-bad
-check-vt-mix: $(addprefix check-vt-mix-,$(LEVELS))
+check-vt-mix: $(addprefix check-vt-mix-,$(LEVELS) dunlin_ra)
 
 check-vt-mix-%:
 	$(call vt_mix,$(call own_db,$*),$(SLVT_LIMIT))

@@ -115,10 +115,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if { ![dict exists $widths scan_in] || [dict get $widths scan_in] != $chains } {
-  error "SCAN_CHAINS names $chains chains for the scan_in ports of [$block getName]"
-}
-
 set connections {}
 dict for {name direction} $directions {
   set width [dict get $widths $name]
@@ -142,3 +138,82 @@ puts $harness [join [lsort $connections] ",\n"]
 puts $harness "  );"
 puts $harness "endmodule"
 close $harness
+
+# ==============================================================================
+# Partitions at the top
+# ==============================================================================
+# At the top, the scan bits missing from SCAN_CHAINS pass to the partitions,
+# which stand here as empty modules. Their chains are shifted at partition
+# level, so each such bit must lead straight to a partition pin.
+proc partition_pin { net } {
+  for { set queue [list $net] } { [llength $queue] > 0 } { set queue [lrange $queue 1 end] } {
+    set net [lindex $queue 0]
+    foreach iterm [expr { $net == "NULL" ? {} : [$net getITerms] }] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set scan_width [expr { [dict exists $widths scan_in] ? [dict get $widths scan_in] : 0 }]
+set passed     {}
+for { set bit 0 } { $bit < $scan_width } { incr bit } {
+  set own 0
+  foreach {clock first last} $chain_setting {
+    set own [expr { $own || ($bit >= $first && $bit <= $last) }]
+  }
+  if { $own } {
+    continue
+  }
+  set pin [partition_pin [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+  if { $pin == "" } {
+    error "scan_in\[$bit\] is in no chain of SCAN_CHAINS and reaches no partition"
+  }
+  lappend passed $bit
+}
+if { $scan_width == 0 || $scan_width != $chains + [llength $passed] } {
+  error "SCAN_CHAINS names $chains chains for the $scan_width scan_in ports of [$block getName]"
+}
+if { $passed != {} } {
+  puts "partition bits [lindex $passed 0] to [lindex $passed end]: not shifted here. Each partition shifts\
+        its own chains at its own level, and check_targets follows these bits from the top ports to the\
+        partition pins and back."
+}
+
+# A partition is a block with scan ports. Memories keep their models.
+set stubs   [open $out/partitions.v w]
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ni $masters && [$master findMTerm "scan_in\[0\]"] != "NULL" } {
+    lappend masters [$master getName]
+    set ports [dict create]
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set name [$mterm getName]
+      set bit  -1
+      regexp {^(.*)\[([0-9]+)\]$} $name -> name bit
+      set direction [string tolower [$mterm getIoType]]
+      if { ![dict exists $ports $name] || $bit + 1 > [lindex [dict get $ports $name] 1] } {
+        dict set ports $name [list $direction [expr { $bit + 1 }]]
+      }
+    }
+    set lines {}
+    dict for {name port} $ports {
+      lassign $port direction size
+      lappend lines [format "  %-6s %-10s %s" $direction [expr { $size > 0 ? "\[[expr { $size - 1 }]:0\]" : "" }] $name]
+    }
+    puts $stubs "module [$master getName] ("
+    puts $stubs [join $lines ",\n"]
+    puts $stubs ");"
+    puts $stubs "endmodule\n"
+  }
+}
+close $stubs

@@ -6,27 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 logs=build/ci
-rm -rf "$logs"
-mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
-
-# Run one step, its output to a log, and count the result
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
 # Flow of the partitions, in the background
@@ -51,12 +31,7 @@ done
 # ------------------------------------------------------------------------------
 wait $flow_quad $flow_engine
 for level in lane_quad ra_engine; do
-  summary=$(cat "$logs/flow-$level.summary")
-  echo "$summary"
-  case $summary in
-    PASS*) passed=$((passed + 1)) ;;
-    *)     failed=$((failed + 1)); failures="$failures place-$level" ;;
-  esac
+  collect "$logs/flow-$level.summary"
 done
 for level in lane_quad ra_engine; do
   step early-$level make early-$level
@@ -70,7 +45,4 @@ step check-targets-bad make check-targets-bad
 step synth-dunlin_ra make abstracts synth-dunlin_ra
 step early-dunlin_ra make early-dunlin_ra
 
-echo
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish ci

@@ -16,8 +16,7 @@ export DESIGN_NICKNAME = dunlin_ra
 COMMON_RTL           = clock_gate reset_sync sync_cell
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top_*.sv)) \
                        $(foreach module,$(COMMON_RTL) dunlin_ra,$(PROJECT_ROOT)/rtl/$(module).sv)
-export TOP_SDC_FILE ?= $(PROJECT_ROOT)/constraints/dunlin_ra_func.sdc
-export SDC_FILE     ?= $(FLOW_DIR)/dunlin_ra/constraints.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/dunlin_ra_func.sdc
 
 # The flow's constraints source the project's, so the period is not in them.
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -86,9 +85,10 @@ export COLUMN_AREA  = 242 0 284 150
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-export FOOTPRINT_TCL    = $(FLOW_DIR)/dunlin_ra/floorplan.tcl
-export PDN_TCL          = $(FLOW_DIR)/dunlin_ra/pdn.tcl
-export MACRO_PLACE_HALO = 1 1
+export FOOTPRINT_TCL      = $(FLOW_DIR)/dunlin_ra/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/dunlin_ra/floorplan_post.tcl
+export PDN_TCL            = $(FLOW_DIR)/dunlin_ra/pdn.tcl
+export MACRO_PLACE_HALO   = 1 1
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -55,7 +55,7 @@ $(ABSTRACT_FILES):
 # Top reports
 # ==============================================================================
 
-.PHONY: report-$(TOP) route-check-$(TOP) picture-$(TOP) picture-routed-$(TOP)
+.PHONY: report-$(TOP) route-check-$(TOP) picture-$(TOP)
 
 # Top logic column, cell mix and timing at the slow corner
 report-$(TOP):
@@ -74,8 +74,3 @@ picture-$(TOP):
 	python3 scripts/layout_picture.py --def $(call results,$(TOP))/3_place.def \
 	  $(foreach lef,$(PICTURE_LEFS) $(filter %.lef,$(ABSTRACT_FILES)),--lef $(lef)) \
 	  --width 2400 --out $(abspath $(BUILD))/$(TOP)/$(TOP)_placed.png
-
-# Picture of the routed top, from its GDS with the partitions merged
-picture-routed-$(TOP):
-	python3 flow/$(TOP)/routed_picture.py --gds $(call results,$(TOP))/6_final.gds \
-	  --width 2400 --out $(abspath $(BUILD))/$(TOP)/$(TOP)_routed.png

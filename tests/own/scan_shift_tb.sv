@@ -15,7 +15,9 @@ module scan_shift_tb;
   // Chain table
   // ==========================================================================
 
+  // The top shifts only its own chains, so chain numbers may start above 0.
   int chains;
+  int index    [MAX_CHAINS];
   int length   [MAX_CHAINS];
   bit on_rx    [MAX_CHAINS];
   int bits;
@@ -23,7 +25,7 @@ module scan_shift_tb;
   initial begin
     string  file;
     int     handle;
-    integer index;
+    integer chain;
     integer clock;
     integer size;
     chains = 0;
@@ -37,21 +39,22 @@ module scan_shift_tb;
       $display("SCAN FAIL: cannot open %s", file);
       $finish;
     end
-    while ($fscanf(handle, "%d %d %d\n", index, clock, size) == 3) begin
-      if (index !== chains || index >= MAX_CHAINS || $isunknown(size) || size < 1 ||
-          (clock !== 0 && clock !== 1)) begin
-        $display("SCAN FAIL: bad line %0d %0d %0d in %s", index, clock, size, file);
+    while ($fscanf(handle, "%d %d %d\n", chain, clock, size) == 3) begin
+      if ((chains > 0 && chain <= index[chains - 1]) || chain < 0 || chain >= MAX_CHAINS ||
+          $isunknown(size) || size < 1 || (clock !== 0 && clock !== 1)) begin
+        $display("SCAN FAIL: bad line %0d %0d %0d in %s", chain, clock, size, file);
         $finish;
       end
-      length[index] = size;
-      on_rx[index]  = (clock == 1);
+      index[chains]  = chain;
+      length[chain]  = size;
+      on_rx[chain]   = (clock == 1);
       chains++;
       if (size + EXTRA_BITS > bits) begin
         bits = size + EXTRA_BITS;
       end
     end
     if (!$feof(handle)) begin
-      $display("SCAN FAIL: unreadable line after chain %0d in %s", chains - 1, file);
+      $display("SCAN FAIL: unreadable line after %0d chains in %s", chains, file);
       $finish;
     end
     $fclose(handle);
@@ -73,7 +76,9 @@ module scan_shift_tb;
     #0.1;
     seed = 7;
     void'($urandom(seed));
-    for (int chain = 0; chain < chains; chain++) begin
+    for (int n = 0; n < chains; n++) begin
+      int chain;
+      chain = index[n];
       for (int k = 0; k < bits; k++) begin
         if (k < 32) begin
           pattern[chain][k] = (k % 9 == chain % 9);
@@ -111,9 +116,9 @@ module scan_shift_tb;
   // after each rising edge. The rx clock runs a quarter period behind.
   task automatic shift(input bit rx);
     for (int k = 0; k < bits; k++) begin
-      for (int chain = 0; chain < chains; chain++) begin
-        if (on_rx[chain] == rx) begin
-          scan_in[chain] = pattern[chain][k];
+      for (int n = 0; n < chains; n++) begin
+        if (on_rx[index[n]] == rx) begin
+          scan_in[index[n]] = pattern[index[n]][k];
         end
       end
       #(PERIOD / 2.0);
@@ -128,9 +133,9 @@ module scan_shift_tb;
       end else begin
         core_clk = 1'b0;
       end
-      for (int chain = 0; chain < chains; chain++) begin
-        if (on_rx[chain] == rx) begin
-          seen[chain][k] = scan_out[chain];
+      for (int n = 0; n < chains; n++) begin
+        if (on_rx[index[n]] == rx) begin
+          seen[index[n]][k] = scan_out[index[n]];
         end
       end
     end
@@ -200,7 +205,9 @@ module scan_shift_tb;
     if (unknown > 0) begin
       finding = $sformatf("has %0d unknown or floating bits", unknown);
     end else begin
-      for (int source = chains - 1; source >= 0; source--) begin
+      for (int n = chains - 1; n >= 0; n--) begin
+        int source;
+        source = index[n];
         for (int stages = bits - EXTRA_BITS / 2; stages >= 1; stages--) begin
           for (int invert = 0; invert < 2; invert++) begin
             if (repeats(chain, source, stages, invert)) begin
@@ -219,7 +226,9 @@ module scan_shift_tb;
     int errors;
     failed = 0;
     wait (done[0] && done[1]);
-    for (int chain = 0; chain < chains; chain++) begin
+    for (int n = 0; n < chains; n++) begin
+      int chain;
+      chain  = index[n];
       errors = mismatches(chain, chain, length[chain], length[chain] % 2);
       if (errors == 0) begin
         $display("PASS chain %0d on %s: %0d stages, %s", chain, clock_name(chain), length[chain],

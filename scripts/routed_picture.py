@@ -1,5 +1,5 @@
 # ==============================================================================
-# routed_picture.py  PNG picture of the routed top from its GDS
+# routed_picture.py  PNG picture of a routed level from its GDS
 # ==============================================================================
 
 import argparse
