@@ -191,6 +191,7 @@ check-targets-top-bad:
 
 include flow/dunlin_ra/targets.mk
 include flow/checks.mk
+include flow/flat.mk
 
 # ==============================================================================
 # Sign-off
@@ -223,7 +224,7 @@ signoff:
 	scripts/signoff.sh
 
 signoff-%:
-	$(call signoff_run,$*,full-$*)
+	$(call signoff_run,$*,full-$*) --record
 
 # ==============================================================================
 # Continuous integration

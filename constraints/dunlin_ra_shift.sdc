@@ -28,6 +28,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds core_rst_n released while the chains shift. With the
+# synchronizer bypassed it would otherwise reach the valid and ready outputs
+# through logic alone, under a reset bound shorter than the tester's budgets.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # ============================================================================
 # Environment
 # ============================================================================
@@ -82,7 +87,7 @@ for {set bit 0} {$bit < 58} {incr bit} {
 }
 
 # core domain
-set core_inputs  [get_ports [list host_col_ready mgmt_in_tdata* mgmt_in_tvalid mgmt_in_tlast mgmt_out_tready scan_en test_mode {*}$core_scan_inputs]]
+set core_inputs  [get_ports [list core_rst_n host_col_ready mgmt_in_tdata* mgmt_in_tvalid mgmt_in_tlast mgmt_out_tready scan_en test_mode {*}$core_scan_inputs]]
 set core_outputs [get_ports [list host_col_data* host_col_valid host_col_am mgmt_in_tready mgmt_out_tdata* mgmt_out_tvalid mgmt_out_tlast {*}$core_scan_outputs]]
 set_input_delay  {*}$core_arrival -max 4000 $core_inputs
 set_input_delay  {*}$core_arrival -min 0    $core_inputs
@@ -92,11 +97,6 @@ set_output_delay {*}$core_arrival -min 0    $core_outputs
 # ============================================================================
 # Asynchronous inputs
 # ============================================================================
-
-# core_rst_n is asynchronous at the pin and still clears the reset
-# synchronizer while its output is bypassed.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
 # Each rx reset is asynchronous and runs straight to its quad, whose own
 # synchronizer takes it.

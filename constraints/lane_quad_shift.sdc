@@ -59,8 +59,8 @@ set_input_delay  {*}$rx_arrival -min 0    $rx_inputs
 set_output_delay {*}$rx_arrival -max 4000 $rx_outputs
 set_output_delay {*}$rx_arrival -min 0    $rx_outputs
 
-# core domain, with the configuration channel that the top drives from core_clk
-set core_inputs  [get_ports {core_rst_n rd_adv align_hold cfg_spacing* cfg_req scan_en test_mode scan_in[6] scan_in[7]}]
+# core domain
+set core_inputs  [get_ports {core_rst_n rd_adv align_hold scan_en test_mode scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {col_* avail* overflow* block_lock* am_lock* lane_num* writing* rx_up err_count* cfg_ack scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core_arrival -max 4000 $core_inputs
 set_input_delay  {*}$core_arrival -min 0    $core_inputs
@@ -75,3 +75,10 @@ set_output_delay {*}$core_arrival -min 0    $core_outputs
 # synchronizer while its output is bypassed.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
+
+# cfg_spacing and cfg_req are taken on rx_clk behind the request synchronizer,
+# as in the functional mode, and get the same bound in place of a tester
+# budget.
+set_input_delay 0 -clock rx_clk [get_ports {cfg_spacing* cfg_req}]
+set_max_delay 500 -ignore_clock_latency -from [get_ports {cfg_spacing* cfg_req}]
+set_false_path -hold -from [get_ports {cfg_spacing* cfg_req}]

@@ -106,6 +106,12 @@ to     = ["*_sync.stage1"]
 reason = "request toggle, alignment hold, lock and write flags, Gray write and error counts, acknowledge toggle"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_reset_sync.stage2_n"]
+to     = ["u_status.u_rx_up_sync.stage1"]
+reason = "the synchronized rx reset is reported to the core as rx_up through a synchronizer of its own"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["cfg_spacing"]
 to     = ["*spacing"]

@@ -53,11 +53,21 @@ proc drive_scan_output { block name net } {
     set tie_net [$input getNet]
     attach $input $net
   } else {
+    # A tied port has no port buffer, and sign-off wants one between every
+    # switching port and the logic. One is added at the port.
     set tie_net $old_net
     if { $old_net != "NULL" } {
       $bterm disconnect
     }
-    $bterm connect $net
+    set label    [string map {[ _ ] _} $name]
+    set port_net [odb::dbNet_create $block ${label}_port]
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${label}_buffer]
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
 
   # Remove a tie cell that no longer drives anything.
