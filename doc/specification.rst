@@ -510,7 +510,8 @@ The keep-out is centered at x = 252 um, 60% of the width, on the south edge.
 It holds a placement blockage and routing blockages on M1 to M7, and only the
 M8 and M9 power straps cross it. Quads 2 and 3 are placed mirrored about their
 vertical axis (MY), so that every quad turns its column and rd_adv pins toward
-the engine.
+the engine. Every cell of the top's own netlist is fenced into the top-logic
+column. Port, clock and repair buffers stand wherever their nets need them.
 
 The five channels between neighboring regions (x = 63 to 71, 128 to 136, 234
 to 242, 284 to 292 and 349 to 357) are 8 um wide, against the limit of 14 um
@@ -697,8 +698,8 @@ The chip feeds the block through bumps with 16 um pads. The VDD bumps lie on a
 50 um grid, and the VSS bumps on their own 50 um grid offset from it by 25 um
 in both directions. The chip's bump map fixes their positions. The analysis
 takes the VDD pads at x = 25 + 50i, y = 25 + 50j and the VSS pads at
-x = 50 + 50i, y = 50 + 50j (in um), which gives 27 VDD and 16 VSS bumps in
-both outlines. VSS, with two rows of bumps, is expected to have the larger
+x = 50 + 50i, y = 50 + 50j (in um), which gives 24 VDD and 16 VSS bumps over
+the 420 um wide block in both outlines. VSS, with two rows of bumps, is expected to have the larger
 drop. An M9 strap of each rail runs under each column of its pads and an M8
 strap along each row. The static IR analysis takes its sources on the M9
 straps under each pad.
@@ -913,18 +914,34 @@ Each has a bad input that it is seen to fail on. Their state is given below.
    floorplan and settings           outline, utilization, pin edges and          built
                                     layers, memory orientation and channels,
                                     routing layers and chains, on the placed
-                                    design and the flow's settings
+                                    or final design and the flow's settings
+   top floorplan                    partition places and orientations,           built
+                                    channels, keep-out, top logic in its
+                                    column, host buffers in the north strip,
+                                    port sides, scan wiring of bits 0 to 55
    scan shift                       a shift simulation through every chain of    built
-                                    each partition
+                                    each partition, and of the top's chains
+                                    56 and 57
    four-state reset                 no control output unknown after reset, in    built
                                     Icarus, on the RTL
    latency                          read-to-output latency against Section 5.1,  built
                                     on the RTL
-   Vt mix                           SLVT at most 28% of cells                    built
-   flat timing                      timing across all levels on the final        planned
-                                    layouts and parasitics
-   skew between levels              core_clk at both ends of every path          planned
-                                    between levels, against Section 12.1
+   Vt mix                           SLVT at most 28% of cells, every level       built
+   flat timing                      setup and hold across all levels, both       built
+                                    modes, slow and fast corners, on the final
+                                    netlists and parasitics
+   skew between levels              core_clk at both ends of every path          built
+                                    between levels, at most 30 ps
+                                    (Section 12.1)
    B0 pins                          west, south and east pins identical to A0,   planned
                                     north order unchanged
    ===============================  ===========================================  ========
+
+The constraints limit no clock slew with set_max_transition -clock_path, so
+no own clock-slew check is needed. Sign-off's clock check judges the slew at
+every register clock pin.
+
+``make signoff`` builds every level from a clean checkout to GDS, runs the
+sign-off command at every level in both modes and then every own check on
+the final layouts, with their failing cases.
+

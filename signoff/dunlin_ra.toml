@@ -82,6 +82,31 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "the core reset pin is asynchronous and is taken by the reset synchronizer"
 
+# The quads take both behind their own request synchronizer, whose structure
+# the quad's own sign-off judges.
+[[crossing]]
+scheme = "other"
+from   = ["g_config_channel[*].u_config_channel.cfg_req"]
+to     = ["u_quad*.cfg_req"]
+reason = "request toggle into the quad's rx domain, taken there by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["g_config_channel[*].u_config_channel.cfg_spacing"]
+to     = ["u_quad*.cfg_spacing"]
+reason = "spacing held stable from the request toggle until the synchronized acknowledge returns, and loaded in the quad only behind its request synchronizer"
+
+# ==============================================================================
+# Unread inputs
+# ==============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["mgmt_in_tdata[16]", "mgmt_in_tdata[17]", "mgmt_in_tdata[18]", "mgmt_in_tdata[19]",
+          "mgmt_in_tdata[20]", "mgmt_in_tdata[21]", "mgmt_in_tdata[22]", "mgmt_in_tdata[23]",
+          "mgmt_in_tdata[24]", "mgmt_in_tdata[25]", "mgmt_in_tdata[26]", "mgmt_in_tdata[27]"]
+reason = "bits 27 to 16 of a request header (status and reserved) are ignored, and no writable register has a field above bit 15"
+
 # ==============================================================================
 # Scan
 # ==============================================================================
@@ -95,9 +120,9 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 # ==============================================================================
 # Power
 # ==============================================================================
-# Sources on the M9 straps under the bumps' 16 um pads, five points a pad along
-# the strap. VDD pads stand at x = 25 + 50i, y = 25 + 50j and VSS pads 25 um
-# further in both directions (um).
+# Sources on the M9 straps under the bumps' 16 um pads inside the die, five
+# points a pad along the strap. VDD pads stand at x = 25 + 50i, y = 25 + 50j
+# and VSS pads 25 um further in both directions (um).
 
 [power]
 sources.VDD = [
@@ -109,7 +134,6 @@ sources.VDD = [
   ["M9", 275.0, 19.0], ["M9", 275.0, 22.0], ["M9", 275.0, 25.0], ["M9", 275.0, 28.0], ["M9", 275.0, 31.0],
   ["M9", 325.0, 19.0], ["M9", 325.0, 22.0], ["M9", 325.0, 25.0], ["M9", 325.0, 28.0], ["M9", 325.0, 31.0],
   ["M9", 375.0, 19.0], ["M9", 375.0, 22.0], ["M9", 375.0, 25.0], ["M9", 375.0, 28.0], ["M9", 375.0, 31.0],
-  ["M9", 425.0, 19.0], ["M9", 425.0, 22.0], ["M9", 425.0, 25.0], ["M9", 425.0, 28.0], ["M9", 425.0, 31.0],
   ["M9", 25.0, 69.0], ["M9", 25.0, 72.0], ["M9", 25.0, 75.0], ["M9", 25.0, 78.0], ["M9", 25.0, 81.0],
   ["M9", 75.0, 69.0], ["M9", 75.0, 72.0], ["M9", 75.0, 75.0], ["M9", 75.0, 78.0], ["M9", 75.0, 81.0],
   ["M9", 125.0, 69.0], ["M9", 125.0, 72.0], ["M9", 125.0, 75.0], ["M9", 125.0, 78.0], ["M9", 125.0, 81.0],
@@ -118,7 +142,6 @@ sources.VDD = [
   ["M9", 275.0, 69.0], ["M9", 275.0, 72.0], ["M9", 275.0, 75.0], ["M9", 275.0, 78.0], ["M9", 275.0, 81.0],
   ["M9", 325.0, 69.0], ["M9", 325.0, 72.0], ["M9", 325.0, 75.0], ["M9", 325.0, 78.0], ["M9", 325.0, 81.0],
   ["M9", 375.0, 69.0], ["M9", 375.0, 72.0], ["M9", 375.0, 75.0], ["M9", 375.0, 78.0], ["M9", 375.0, 81.0],
-  ["M9", 425.0, 69.0], ["M9", 425.0, 72.0], ["M9", 425.0, 75.0], ["M9", 425.0, 78.0], ["M9", 425.0, 81.0],
   ["M9", 25.0, 119.0], ["M9", 25.0, 122.0], ["M9", 25.0, 125.0], ["M9", 25.0, 128.0], ["M9", 25.0, 131.0],
   ["M9", 75.0, 119.0], ["M9", 75.0, 122.0], ["M9", 75.0, 125.0], ["M9", 75.0, 128.0], ["M9", 75.0, 131.0],
   ["M9", 125.0, 119.0], ["M9", 125.0, 122.0], ["M9", 125.0, 125.0], ["M9", 125.0, 128.0], ["M9", 125.0, 131.0],
@@ -127,7 +150,6 @@ sources.VDD = [
   ["M9", 275.0, 119.0], ["M9", 275.0, 122.0], ["M9", 275.0, 125.0], ["M9", 275.0, 128.0], ["M9", 275.0, 131.0],
   ["M9", 325.0, 119.0], ["M9", 325.0, 122.0], ["M9", 325.0, 125.0], ["M9", 325.0, 128.0], ["M9", 325.0, 131.0],
   ["M9", 375.0, 119.0], ["M9", 375.0, 122.0], ["M9", 375.0, 125.0], ["M9", 375.0, 128.0], ["M9", 375.0, 131.0],
-  ["M9", 425.0, 119.0], ["M9", 425.0, 122.0], ["M9", 425.0, 125.0], ["M9", 425.0, 128.0], ["M9", 425.0, 131.0],
 ]
 sources.VSS = [
   ["M9", 50.0, 44.0], ["M9", 50.0, 47.0], ["M9", 50.0, 50.0], ["M9", 50.0, 53.0], ["M9", 50.0, 56.0],

@@ -113,6 +113,9 @@ estimate_parasitics -placement
 # delay counts from the registers' mean clock arrival at each corner.
 set ::clock_tree_built 1
 source $::env(CHECK_SDC_FILE)
+if { [info exists ::env(FLOW_EXCEPTIONS_TCL)] } {
+  source $::env(FLOW_EXCEPTIONS_TCL)
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

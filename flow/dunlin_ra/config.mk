@@ -119,6 +119,9 @@ export SCAN_CHAINS = core_clk 56 57
 export PRE_CTS_TCL  = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
 
+# Flow-only exceptions, read after the constraints and before timing repair
+export FLOW_EXCEPTIONS_TCL = $(FLOW_DIR)/dunlin_ra/flow_exceptions.tcl
+
 # ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------

@@ -324,6 +324,19 @@ foreach corner {slow fast} {
 close $report
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_taps.odb
 
+# ------------------------------------------------------------------------------
+# Scan control fanout
+# ------------------------------------------------------------------------------
+# The top's constraints hold scan_en and test_mode by case analysis, and the
+# resizer gives a constant net no buffer tree: the first routed top had 865
+# SE pins on one port buffer, with 17 ns of slew. The case analysis is lifted
+# while both nets are repaired for slew and capacitance, and the constraints
+# are read again below.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Port budgets, input buffers, timing repair and the stage report
 set ::memory_clocks {}
 source $::env(FLOW_DIR)/common/cts_post.tcl

@@ -46,3 +46,9 @@ export SCAN_CHAINS = core_clk 0 23
 # exceeds the resizer's buffer budget, so the engine keeps only the 6 ps that
 # flat timing at the top takes off hold.
 export HOLD_SLACK_MARGIN = 6
+
+# The first routed engine had 159 crossbar pins up to 0.40 ns of slew against
+# the library's 0.32 ns, and missed setup by 7 ps on the host_col_ready input
+# path. Repair leaves room for the routed wires.
+export SLEW_MARGIN        = 30
+export SETUP_SLACK_MARGIN = 15

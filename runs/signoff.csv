@@ -1,0 +1,48 @@
+name,figure,value
+dunlin_ra,bench_column_rate,1
+dunlin_ra,bench_cycles,10655
+dunlin_ra,bench_latency_cycles,21.66
+dunlin_ra,cell_area_um2,1165.51
+dunlin_ra,core_area_um2,62316.5
+dunlin_ra,die_area_um2,63000
+dunlin_ra,excepted_endpoints,94
+dunlin_ra,exceptions,13
+dunlin_ra,hold_slack_ns,-0.137937
+dunlin_ra,max_delays_ns,1.5
+dunlin_ra,period_ns,1
+dunlin_ra,power_mw,114.658
+dunlin_ra,setup_slack_ns,-0.265368
+dunlin_ra,synth_cells,6215
+dunlin_ra,timed_endpoints,10655
+dunlin_ra,wire_length_um,241153
+lane_quad,bench_column_rate,1
+lane_quad,bench_cycles,10655
+lane_quad,bench_latency_cycles,21.66
+lane_quad,cell_area_um2,2665.38
+lane_quad,core_area_um2,6777.8
+lane_quad,die_area_um2,7182
+lane_quad,excepted_endpoints,240
+lane_quad,exceptions,16
+lane_quad,hold_slack_ns,0.004097
+lane_quad,max_delays_ns,1.5
+lane_quad,period_ns,1
+lane_quad,power_mw,28.1078
+lane_quad,setup_slack_ns,0.002433
+lane_quad,synth_cells,17868
+lane_quad,timed_endpoints,12287
+lane_quad,wire_length_um,115052
+ra_engine,bench_column_rate,1
+ra_engine,bench_cycles,10655
+ra_engine,bench_latency_cycles,21.66
+ra_engine,cell_area_um2,7331.76
+ra_engine,core_area_um2,12803.1
+ra_engine,die_area_um2,13328
+ra_engine,excepted_endpoints,0
+ra_engine,exceptions,4
+ra_engine,hold_slack_ns,0.001368
+ra_engine,period_ns,1
+ra_engine,power_mw,11.3638
+ra_engine,setup_slack_ns,-0.007073
+ra_engine,synth_cells,43471
+ra_engine,timed_endpoints,37614
+ra_engine,wire_length_um,496816

@@ -15,36 +15,38 @@ The design is described in doc/specification.rst (the plan, floorplan and
 clocking) and doc/interface.rst (ports, packets and registers). The review of
 the plan is doc/design_review.rst.
 
-![lane_quad placed (run P2)](runs/lane_quad_placed.png)
+![lane_quad routed (run S1)](runs/lane_quad_routed.png)
+
+![dunlin_ra routed (run S3)](runs/dunlin_ra_routed.png)
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and both partitions
-through detailed placement are in place. Neither partition is routed yet, so
-no whole sign-off run exists at any level; the top has been taken once to a
-GDS on the partitions' placement views (run T1), with timing misses.
+The design is not signed off. Every level has been routed to a GDS and judged
+by a whole sign-off run in both modes (runs S1 to S3, recorded in runs/ and
+runs/signoff.csv). lane_quad gives SIGNOFF PASS. ra_engine and the top fail,
+and each of their misses stands in signoff/pending with its figure and cause,
+as do the own checks that fail (flat timing, lane_quad utilization on the
+final layout). RTL freeze is not declared yet. The flow changes made after
+runs S2 and S3 (engine slew and setup margins, the top's scan-enable buffer
+tree, the top's crossing entries and bump sources) are committed but not yet
+routed and judged.
 
 The table below holds the targets against the measured figures. Each figure
-names the commit and the run that made it; the runs are recorded in runs/.
-Partition timing rests on placement parasitics and on the typical-only memory
-view, so it is an estimate.
+names the commit and the run that made it. Figures on paths that touch a
+register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| core_clk setup at SS, lane_quad placed | WNS within 5% of the period (-50 ps) | +0.5 ps | c4f7151, P2 |
-| rx_clk setup at SS, lane_quad placed | WNS within 5% | +1,243.5 ps | c4f7151, P2 |
-| core_clk setup at SS, ra_engine placed | WNS within 5% | +1.1 ps | 99c2185, P3 |
-| lane_quad utilization | 53% | 53.1% | c4f7151, P2 |
-| ra_engine utilization | 50% | 50.2% | 99c2185, P3 |
-| SLVT share, lane_quad / ra_engine | at most 28% | 27.1% (274532f, own check on P2) / 21.0% (99c2185, P3) | |
-| read-to-output latency | at most 9 cycles at LOOKAHEAD 2, so 8 at the chosen LOOKAHEAD 1 | 6 cycles at LOOKAHEAD 2 for all 2,127 columns measured; 5 by design at LOOKAHEAD 1 | 274532f, own latency check |
-| bench_column_rate | at least 1.0 | 1.0 | 3b33e42, bench |
-| testbench runs | 12 at most, under 40 s | 8 runs, 3.6 s of simulation | 3b33e42, bench |
-| mutants caught, all / control | 85% / 70% | met at every level (top and ra_engine re-run at LOOKAHEAD 1) | 3b33e42 and 99c2185, mutants |
-| coverage, lines / branches | 90% / 90% | top 98.9% / 98.1%; lane_quad and ra_engine pass | 3b33e42, coverage |
-| scan chains | at most 500 flops, one clock | lane_quad 8 chains of 269 to 366, ra_engine 24 of 366 to 367 (P3); every chain shifts in the scan check on P2 | 274532f, 99c2185 |
-| top level, first pass to GDS on placement views (estimate, previous floorplan) | setup and hold met, no DRC | setup -127.1 ps, hold -51.7 ps, 2 router violations | T1 |
-| static IR drop, clock skew, DRC, LVS, flat timing (sign-off figures) | specification's limits | not yet run: no partition is routed | |
+| lane_quad sign-off | SIGNOFF PASS | PASS: setup +2.4 ps, hold +4.1 ps, IR 0.29%, DRC 0, power 28.1 mW | 204e8a1, S1 |
+| ra_engine sign-off | SIGNOFF PASS | FAIL: slew 159 pins (0.404 ns), setup -7.1 ps, clock slew 70.2 ps at TT on 2 pins; routing, DRC, LVS, IR, crossings pass | flow of 0fb957a, S2 |
+| dunlin_ra sign-off | SIGNOFF PASS | FAIL: rx_data hold -137.9 ps, scan setup -265.4 ps, scan_en slew, VSS IR 9.95%, crossings and unread-input entries; DRC, LVS, routing, bench, mutants pass | a26bdb5 and later flow, S3 |
+| flat timing, skew between levels | clean, 30 ps | FAIL, 34 of 40 checks (own flat-timing on S1 to S3) | flat-timing |
+| lane_quad utilization | 53% | 53.1% placed, 56.3% final | 204e8a1, S1 |
+| ra_engine utilization | 50% | 50.2% placed | 99c2185, P3 |
+| read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 by design, 6 measured at LOOKAHEAD 2 | 274532f, own latency check |
+| bench_column_rate | at least 1.0 | 1.0 | 204e8a1, S1 |
+| coverage, lines / branches | 90% / 90% | lane_quad 98.2% / 96.8% | 204e8a1, S1 |
+| mutants caught, all / control | 85% / 70% | lane_quad 93.3% / 90.0%; met at every level | 204e8a1, S1 to S3 |
 
 ## Building
 
@@ -55,7 +57,10 @@ targets: `bench-LEVEL` and `mutants-LEVEL` (sign-off's function checks),
 `early-LEVEL` (sign-off's constraint checks before routing),
 `check-targets-LEVEL` (floorplan and scan targets), and `own-checks` (scan
 shift through every chain, four-state reset, latency and Vt mix). Each own
-check has a `-bad` target that shows it failing on a bad input.
+check has a `-bad` target that shows it failing on a bad input. `make signoff`
+builds every level from a clean checkout to GDS, runs the sign-off command at
+every level and every own check on the final layouts (`flat-timing`, top
+checks), and lists what fails.
 
 ## Tools
 
