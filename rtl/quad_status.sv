@@ -136,13 +136,12 @@ module quad_status (
     end
   end
 
+  // The running counts are not cleared by a core reset, since the rx side
+  // keeps counting. A cleared copy would jump back to the running count when
+  // the reset ends, and the top would add the jump as new errors.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (!core_reset_n) begin
-        err_count[6*i +: 6] <= '0;
-      end else begin
-        err_count[6*i +: 6] <= 6'(gray_to_binary({2'b00, error_sync[6*i +: 6]}));
-      end
+      err_count[6*i +: 6] <= 6'(gray_to_binary({2'b00, error_sync[6*i +: 6]}));
     end
   end
 

@@ -1671,6 +1671,7 @@ module dunlin_ra_tb;
   task automatic test_resets();
     bit [31:0] value;
     int        zero [LANES];
+    int        counts [LANES];
 
     configure_line(0, 50, real'($urandom_range(200)) - 100.0, 5);
     bring_up(300.0);
@@ -1756,6 +1757,26 @@ module dunlin_ra_tb;
     expect_error_counts(zero, "after the reset sweep");
     expect_steady("end of resets");
     expect_realigns("end of resets");
+
+    // A core reset alone keeps the lanes' running error counts, so after it
+    // every ERROR_COUNT reads 0 and stays there while no new error arrives.
+    for (int j = 0; j < LANES; j++) begin
+      stream.header_pending[j] = 1 + $urandom_range(2);
+    end
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_cycles(100);
+    for (int p = 0; p < LANES; p++) begin
+      counts[p] = stream.header_injected[logical_of[p]];
+    end
+    expect_error_counts(counts, "before a core reset alone at nonzero running counts");
+    core_reset_pulse();
+    first_access_spacing();
+    wait_cycles(20);
+    expect_error_counts(zero, "after a core reset alone at nonzero running counts");
+    wait_cycles(200);
+    expect_error_counts(zero, "200 cycles after a core reset alone at nonzero running counts");
   endtask
 
 
@@ -2066,13 +2087,30 @@ module dunlin_ra_tb;
     end
     expect_error_counts(expected, "after marker-shaped blocks");
 
-    // one complement rule broken: class other, passed as data
-    for (int rule = 1; rule <= 4; rule++) begin
-      logical = logical_of[lanes[4 + rule]];
-      stream.spurious_rule[logical] = rule;
-      stream.spurious_wait[logical] = 20 + 30 * rule;
+    // Own markers away from the expected position on every lane, half of
+    // them three columns after the others. Their BIP3 is wrong, and only a
+    // marker at the expected position is checked, so no lane counts an error.
+    target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+    for (int i = 0; i < LANES; i++) begin
+      logical = logical_of[lanes[i]];
+      stream.spurious_rule[logical] = 0;
+      stream.spurious_wait[logical] = target - stream.generated - 1 + ((i < LANES / 2) ? 0 : 3);
     end
-    wait_delivered(stream.generated + 160);
+    expect_realign();
+    wait_delivered(target + 10);
+    wait_aligned("marker-shaped blocks on every lane");
+    expect_locked("after marker-shaped blocks on every lane");
+    expect_error_counts(expected, "after marker-shaped blocks on every lane");
+
+    // one complement rule broken: class other, passed as data, on every lane
+    for (int rule = 1; rule <= 4; rule++) begin
+      for (int i = 0; i < LANES; i++) begin
+        logical = logical_of[lanes[i]];
+        stream.spurious_rule[logical] = rule;
+        stream.spurious_wait[logical] = 20 + 3 * i;
+      end
+      wait_delivered(stream.generated + 80);
+    end
     wait_cycles(100);
     expect_locked("after blocks that break one complement rule");
 

@@ -465,12 +465,14 @@ package ra_model_pkg;
       end
       c = segment_column(index);
 
-      // marker-shaped data blocks; rule 0 keeps all four complement rules
+      // Marker-shaped data blocks; rule 0 keeps all four complement rules.
+      // The BIP3 field never matches the running parity, so that a lane that
+      // wrongly checked the block would count an error.
       for (int j = 0; j < LANES; j++) begin
         if (spurious_wait[j] > 0) begin
           spurious_wait[j]--;
         end else if (spurious_wait[j] == 0) begin
-          b = marker_block(j, 8'($urandom));
+          b = marker_block(j, bip_running[j] ^ 8'($urandom_range(255, 1)));
           if (spurious_rule[j] > 0) begin
             flip    = 26 + 8 * spurious_rule[j] + $urandom_range(7);
             b[flip] = !b[flip];
