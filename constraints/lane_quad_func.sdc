@@ -61,9 +61,14 @@ set core_arrival [at_mean_arrival core_clk]
 set rx_arrival   [at_mean_arrival rx_clk]
 
 # Lane words from the PMA, 1.0 ns at the top port plus 100 ps for the top's
-# port buffer and the wire to the quad's south edge
-set_input_delay {*}$rx_arrival -max 1100 [get_ports rx_data*]
-set_input_delay {*}$rx_arrival -min 0    [get_ports rx_data*]
+# port buffer and the wire to the quad's south edge. They count from rx_clk at
+# this pin, not from the registers, because the top sees this quad only
+# through its view and times the words against the clock at the quad's pin.
+# Hold is then met inside the quad, behind the tree's insertion delay. -max
+# adds 150 ps, the tree's mean insertion at SS rounded up, so that setup is no
+# looser than it is against the registers.
+set_input_delay -clock rx_clk -max 1250 [get_ports rx_data*]
+set_input_delay -clock rx_clk -min 0    [get_ports rx_data*]
 
 # Core reset, already synchronized and pipelined in the top
 set_input_delay {*}$core_arrival -max 700 [get_ports core_rst_n]

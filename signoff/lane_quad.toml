@@ -47,11 +47,13 @@ model = ["models/fakeregfile_128x64.v"]
 # top's wiring, within one core period. cfg_spacing, cfg_req and rx_rst_n are
 # asynchronous, and their set_max_delay stands in for a budget.
 
-# 1.0 ns at the top's port and 100 ps for the top's buffer and wire
+# 1.0 ns at the top's port and 100 ps for the top's buffer and wire, counted
+# from rx_clk at its pin, where the top times the quad's view
 [[timing.port]]
 name     = ["rx_data*"]
 modes    = ["func"]
 input_ns = [0.0, 1.1]
+against  = "pin"
 
 [[timing.port]]
 name     = ["core_rst_n"]

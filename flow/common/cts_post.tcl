@@ -113,9 +113,6 @@ estimate_parasitics -placement
 # delay counts from the registers' mean clock arrival at each corner.
 set ::clock_tree_built 1
 source $::env(CHECK_SDC_FILE)
-if { [info exists ::env(FLOW_EXCEPTIONS_TCL)] } {
-  source $::env(FLOW_EXCEPTIONS_TCL)
-}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -160,7 +157,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# The platform bars the HB delay cells with its low-drive cells. Hold repair
+# may use them here: one HB4xp67 gives two and a half times the delay of a
+# BUFx2 for 1.4 times its area, and the lane words need about 100 ps each.
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 
 detailed_placement
 if { [check_placement -verbose] > 0 } {
