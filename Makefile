@@ -59,6 +59,16 @@ global-route-%:
 route-%:
 	$(call orfs,$*,route)
 
+# Timing and slew repair on the routed database, which rewrites 5_route.odb.
+# A stamp newer than the filled routing marks it done.
+eco_stamp = $(call results,$(1))/5_4_eco.stamp
+eco-%: route-%
+	if [ ! -e $(call eco_stamp,$*) ] || \
+	   [ $(call results,$*)/5_3_fillcell.odb -nt $(call eco_stamp,$*) ]; then \
+	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  touch $(call eco_stamp,$*); \
+	fi
+
 # Fill, the final report with extraction, and the GDS
 final-%:
 	$(call orfs,$*,finish)

@@ -1,0 +1,148 @@
+# ==============================================================================
+# eco.tcl  Threshold-voltage swaps for the last timing misses
+# ==============================================================================
+
+# The ASAP7 logic cells of one function and size share one footprint and pin
+# layout in every Vt flavor, so a swap needs no new placement or routing,
+# only a new GDS. Hold misses take a slower flavor on the data path and setup
+# misses a faster one. A full detailed route after inserting buffers took as
+# long as the route stage, and ran into the existing wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 2_floorplan.sdc
+
+# Constraints with the tree built, so that port delays count from the
+# registers' mean clock arrival as in sign-off
+set ::clock_tree_built 1
+source $::env(CHECK_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_report { label } {
+  utl::info FLW 970 "$label"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+}
+eco_report "Routed database"
+
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
+# Flavors from fast to slow
+set flavors {SL L R}
+
+# The same cell one flavor slower (step 1) or faster (step -1), or ""
+proc flavor_of { master_name step } {
+  global flavors
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavor] } {
+    return ""
+  }
+  set index [expr { [lsearch -exact $flavors $flavor] + $step }]
+  if { $index < 0 || $index >= [llength $flavors] } {
+    return ""
+  }
+  set name $stem[lindex $flavors $index]
+  if { [llength [get_lib_cells -quiet */$name]] == 0 } {
+    return ""
+  }
+  return $name
+}
+
+# Worst slack (ps) at an instance's output pins, of the given kind
+proc output_slack { inst kind } {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_$kind]
+    if { $slack != "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Logic cells on a path's data part, from the endpoint back. Registers and
+# the clock network are left alone: a register's flavors differ in their
+# layout, and swapped SDFHx1 cells left 12 router wires that the GDS lacked.
+proc path_cells { path_end } {
+  set cells {}
+  foreach pin [lrange [lreverse [[$path_end path] pins]] 1 end] {
+    if { [sta::is_clock $pin] } {
+      continue
+    }
+    set inst [$pin instance]
+    if { $inst == "NULL" || [catch { sta::sta_to_db_inst $inst } cell] || $cell == "NULL" } {
+      continue
+    }
+    if { [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] } {
+      continue
+    }
+    if { [lsearch -exact $cells [$cell getName]] < 0 } {
+      lappend cells [$cell getName]
+    }
+  }
+  return $cells
+}
+
+# One swap per failing path and round. A hold fix needs setup slack at the
+# cell, and a setup fix hold slack, each at least the guard. The paths are
+# read before any swap, since a swap invalidates them.
+proc swap_round { kind margin guard } {
+  set other [expr { $kind == "min" ? "max" : "min" }]
+  set step  [expr { $kind == "min" ? 1 : -1 }]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend paths [path_cells $path_end]
+  }
+  set swapped {}
+  foreach cells $paths {
+    foreach name $cells {
+      if { [lsearch -exact $swapped $name] >= 0 } {
+        break
+      }
+      set master_name [[[ord::get_db_block] findInst $name] getMaster]
+      set master_name [$master_name getName]
+      set target [flavor_of $master_name $step]
+      if { $target == "" || [output_slack [get_cells $name] $other] < $guard } {
+        continue
+      }
+      [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $target]
+      utl::info FLW 971 "$name: $master_name to $target ($kind)."
+      lappend swapped $name
+      break
+    }
+  }
+  return [llength $swapped]
+}
+
+foreach {kind margin guard} [list min $::env(HOLD_SLACK_MARGIN) 40 \
+                                  max $::env(SETUP_SLACK_MARGIN) 20 \
+                                  min $::env(HOLD_SLACK_MARGIN) 40] {
+  for {set round 1} {$round <= 10} {incr round} {
+    set swaps [swap_round $kind $margin $guard]
+    utl::info FLW 972 "$kind round $round: $swaps swaps."
+
+    # The wires are unchanged, but the swaps leave the annotation stale.
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    if { $swaps == 0 } {
+      break
+    }
+  }
+}
+
+eco_report "After the swaps"
+report_checks -path_delay max -digits 2
+report_checks -path_delay min -digits 2
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
