@@ -85,8 +85,11 @@ set_input_delay  {*}$core_arrival -min 0   $management_inputs
 set_output_delay {*}$core_arrival -max 550 $management_outputs
 set_output_delay {*}$core_arrival -min 0   $management_outputs
 
-# Scan, at 40% of each chain's period, which only the flow times in this
-# mode. Bits 8q to 8q+5 belong to quad q's rx_clk, the rest to core_clk.
+# Scan ports are idle in this mode, but the partitions' views time their scan
+# pins whatever scan_en holds. They get 40% of the period on the rx clocks and
+# 20% on core_clk, since the core chains of quad 3 begin and end 400 um from
+# the west edge. Bits 8q to 8q+5 belong to quad q's rx_clk, the rest to
+# core_clk.
 set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 58} {incr bit} {
@@ -101,9 +104,9 @@ for {set bit 0} {$bit < 58} {incr bit} {
     lappend core_scan_outputs scan_out\[$bit\]
   }
 }
-set_input_delay  {*}$core_arrival -max 400 [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_arrival -max 200 [get_ports $core_scan_inputs]
 set_input_delay  {*}$core_arrival -min 0   [get_ports $core_scan_inputs]
-set_output_delay {*}$core_arrival -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_arrival -max 200 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_arrival -min 0   [get_ports $core_scan_outputs]
 
 # The scan controls are static in the functional mode, where sign-off holds

@@ -445,7 +445,8 @@ Each lane has a 16-bit saturating error counter. It adds the difference
 rx_up = 1, plus one for each overflow event of the lane. While rx_up is 0, and
 on the first sample after it rises, the reference follows the count without
 adding. A write to the counter clears it, and an increment in the same cycle
-is counted after the clear.
+is counted after the clear. A core reset does not change a lane's running
+error count, so no error is added when the core domain leaves reset.
 
 7.3 Management stream
 ---------------------
@@ -699,10 +700,12 @@ The chip feeds the block through bumps with 16 um pads. The VDD bumps lie on a
 in both directions. The chip's bump map fixes their positions. The analysis
 takes the VDD pads at x = 25 + 50i, y = 25 + 50j and the VSS pads at
 x = 50 + 50i, y = 50 + 50j (in um), which gives 24 VDD and 16 VSS bumps over
-the 420 um wide block in both outlines. VSS, with two rows of bumps, is expected to have the larger
-drop. An M9 strap of each rail runs under each column of its pads and an M8
-strap along each row. The static IR analysis takes its sources on the M9
-straps under each pad.
+the 420 um wide block in both outlines. VSS, with two rows of bumps, is
+expected to have the larger drop. M8 and M9 carry a strap pair every 10 um,
+so that an M9 strap of each rail runs under each column of its pads and an M8
+strap along each row, and no quad's current runs more than 10 um along the
+thin M7 straps. The static IR analysis takes its sources on the M9 straps
+under each pad.
 
 11.3 IR drop budget
 -------------------
@@ -794,7 +797,13 @@ The host and management ports have these budgets.
 * The lane inputs have 1.0 ns of input delay on their rx clock, since the PMA
   quads abut. The pins stand directly under each quad's own pins, and the
   quad's input delay is 1.1 ns, which leaves 100 ps for the top's port buffer
-  and the short wire to the quad's south edge.
+  and the short wire to the quad's south edge. The top sees a quad only
+  through its timing view, so it times the lane words against the rx clock at
+  the quad's pin. The quad therefore counts their budget from its rx_clk pin
+  and not from its registers, and meets hold behind its own rx tree (about
+  230 ps at SS) with delay cells on every lane input. Its maximum input delay
+  is raised by 150 ps, the tree's mean insertion, so that setup is judged no
+  more loosely than against the registers.
 * The management stream has 550 ps of input and output delay at the top.
 * In shift, every scan and test port has 40% of the 10 ns shift period, at
   every level.
@@ -873,19 +882,22 @@ runs below.
              after a marker with an access
              in the first cycle after it, the quads reloaded from the
              register file, rx resets and core resets at their minimum
-             length in each cycle of a configuration transfer, and all
-             resets together.
+             length in each cycle of a configuration transfer, all
+             resets together, and a core reset alone after invalid headers
+             on every lane, after which every error count reads 0.
    lanes     Relocks through the lane maps j to (j + k) mod 16 for k = 6 to
              15 (the other runs take k = 0 to 5), so that every logical lane
              meets every physical lane, a BIP error and invalid headers on
              every lane with exact counts, and block lock kept at 15 invalid
              headers in 64 and lost at 31.
    markers   Marker lock kept at three missed markers and lost at four, on
-             one lane and on all, a lane's own marker placed mid-stream
-             (one realignment, no error), blocks breaking one complement rule
-             passed as data, columns that miss eligibility in one lane, and
-             fill held exact by pausing the rx clocks to test deletion at
-             HIGH, repetition at LOW and the threshold writes.
+             one lane and on all, each lane's own marker placed mid-stream
+             on all sixteen lanes (one realignment, no error), marker-shaped
+             blocks away from a marker with a wrong BIP3, blocks breaking
+             each complement rule on every lane passed as data, columns
+             that miss eligibility in one lane, and fill held exact by
+             pausing the rx clocks to test deletion at HIGH, repetition at
+             LOW and the threshold writes.
    ========  ================================================================
 
 Every run also brings the block up with all resets together at their
@@ -899,6 +911,12 @@ the limit of Section 5.1 stands on the RTL's pipeline.
 
 The sign-off's mutant check runs from the first landing on which the
 testbench passes, and its coverage check from RTL freeze.
+
+The RTL is frozen. The freeze was declared once the first whole sign-off
+runs at every level and the testbench's last additions called for no further
+change, with the fix of the error counts across a core reset (Section 7.2) as
+the last RTL change before it. From then on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
 
 14.2 Own checks
 ---------------
@@ -942,6 +960,12 @@ no own clock-slew check is needed. Sign-off's clock check judges the slew at
 every register clock pin.
 
 ``make signoff`` builds every level from a clean checkout to GDS, runs the
-sign-off command at every level in both modes and then every own check on
-the final layouts, with their failing cases.
+sign-off command at every level in both modes and then every own check, with
+their failing cases. The floorplan checks judge the placed design, where the
+outlines were sized, and the other checks the final layouts. Between routing
+and the final report, an ECO stage on the routed database (``make
+eco-LEVEL``) extracts the layout and swaps logic cells between threshold
+voltage flavors, which share one layout: slower ones on paths that miss hold
+and faster ones on paths that miss setup. The wires stay as they are, and
+the final stage writes a new GDS.
 

@@ -65,12 +65,15 @@ model = ["models/fakeregfile_128x64.v"]
 # Port budgets
 # ==============================================================================
 
-# Scan ports in the functional mode, timed only where the flow frees scan_en
+# Scan ports in the functional mode, where the tester neither drives nor
+# samples them. The partitions' views time their scan pins whatever scan_en
+# holds, so the ports keep a budget, 20% of the period, since the chains of
+# quad 3 begin and end 400 um from the west edge.
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
 modes      = ["func"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
+input_pct  = [0, 20]
+output_pct = [0, 20]
 
 # ==============================================================================
 # Crossings

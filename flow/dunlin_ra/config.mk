@@ -104,6 +104,7 @@ export GPL_TIMING_DRIVEN = 0
 # column after global placement.
 export RESET_SYNC_PLACE      = 262 30
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dunlin_ra/global_place_post.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/dunlin_ra/resize_post.tcl
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -119,8 +120,16 @@ export SCAN_CHAINS = core_clk 56 57
 export PRE_CTS_TCL  = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
 
-# Flow-only exceptions, read after the constraints and before timing repair
-export FLOW_EXCEPTIONS_TCL = $(FLOW_DIR)/dunlin_ra/flow_exceptions.tcl
+# The taps are balanced again on the global route's wires.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dunlin_ra/global_route_pre.tcl
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Slew is repaired on placement estimates, and the routed top carried 30 pins
+# up to 90 ps over the 320 ps limit on the long nets between the partitions
+# and the column. The margin leaves room for the routed wires.
+export SLEW_MARGIN = 30
 
 # ------------------------------------------------------------------------------
 # Final report

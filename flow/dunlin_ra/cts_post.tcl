@@ -5,8 +5,8 @@
 # Clock arrival helpers of the port budgets
 source /opt/signoff/sdc.tcl
 
-global block dbu trunk_master tap_master delay_master partition_clocks taps \
-  regions region_points region_taps trunk_stops insertion pad_count tap_nets
+global block dbu trunk_master tap_master partition_clocks taps \
+  regions region_points region_taps trunk_stops insertion tap_nets
 
 # ------------------------------------------------------------------------------
 # Regional taps off the port
@@ -132,168 +132,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Tap balance
 # ------------------------------------------------------------------------------
-# A partition's registers see core_clk at its pin's arrival plus the
-# insertion delay that its view gives (max_clock_tree_path at the pin). Each
-# tap is padded with delay buffers until that sum, and each region's mean
-# register arrival, agree at the slow corner. A tap is padded only while it
-# trails by more than the tolerance, about half a pad buffer's delay, so the
-# taps settle within that of the latest one.
-
-# Insertion delay (ps) of a partition clock pin from a view, at 30 ps of slew
-proc insertion_delay { library master pin } {
-  set stream [open $library]
-  set text   [read $stream]
-  close $stream
-  set start [string first "pin(\"$pin\")" $text]
-  if { $start < 0 } {
-    set start [string first "pin($pin)" $text]
-  }
-  if { $start < 0 } {
-    utl::error FLW 994 "$library has no pin $pin."
-  }
-  set start [string first "max_clock_tree_path" $text $start]
-  if { $start < 0 } {
-    return 0.0
-  }
-  set open  [string first "\{" $text [string first "cell_rise" $text $start]]
-  set table [string range $text $open [string first "\}" $text $open]]
-  regexp {values\s*\(\s*"([^"]*)"} $table -> values
-  set values [split [string map {" " ""} $values] ","]
-  if { [regexp {index_1\s*\(\s*"([^"]*)"} $table -> index] } {
-    set index [split [string map {" " ""} $index] ","]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if { [lindex $index $i] >= 30.0 || $i == [llength $index] - 1 } {
-        set x0 [lindex $index [expr { $i - 1 }]]
-        set x1 [lindex $index $i]
-        set y0 [lindex $values [expr { $i - 1 }]]
-        set y1 [lindex $values $i]
-        return [expr { $y0 + ($y1 - $y0) * (30.0 - $x0) / ($x1 - $x0) }]
-      }
-    }
-  }
-  return [lindex $values 0]
-}
-
-proc view_of { variable master } {
-  foreach library $::env($variable) {
-    if { [string match "*/${master}_*" $library] } {
-      return $library
-    }
-  }
-  utl::error FLW 995 "$variable holds no view of $master."
-}
-
-# Arrival (ps) of a core_clk rise at a pin, latest at the given corner
-proc pin_arrival { pin_name corner } {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set found  [::clock_arrival::edges $vertex rise max]
-  return [expr { [dict get $found [list core_clk $corner rise]] * 1e12 }]
-}
-
-# Mean register arrival (ps) of each region with a tap, and of all registers
-proc region_arrivals { corner } {
-  global block dbu regions region_taps
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set sums [dict create]
-  dict for {pin corners} $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set x [expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu }]
-    foreach {region low high} $regions {
-      if { $x >= $low && $x < $high } {
-        dict lappend sums $region [dict get $corners $corner]
-      }
-    }
-  }
-  set arrivals [dict create]
-  foreach region [dict keys $region_taps] {
-    set values [dict get $sums $region]
-    dict set arrivals $region [expr { [tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
-  }
-  dict set arrivals registers [expr { [dict get $means $corner] * 1e12 }]
-  return $arrivals
-}
-
-# The views of placed partitions time their outputs from ideal clocks, so
-# their insertion delay counts as zero, whatever the view states.
-set insertion [dict create]
-foreach inst_name [dict keys [dict get $taps core_clk]] {
-  set master [[[$block findInst $inst_name] getMaster] getName]
-  set pin    [lindex [dict get $taps core_clk $inst_name] 0]
-  foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
-    set delay [insertion_delay [view_of $variable $master] $master $pin]
-    if { $::env(PARTITION_VIEWS) != "final" } {
-      set delay 0.0
-    }
-    dict set insertion $inst_name $corner $delay
-  }
-}
-
-# Effective arrival (ps) of each tap's registers at a corner
-proc tap_arrivals { corner } {
-  global taps insertion
-  set arrivals [region_arrivals $corner]
-  foreach inst_name [dict keys [dict get $taps core_clk]] {
-    set pin [lindex [dict get $taps core_clk $inst_name] 0]
-    dict set arrivals $inst_name [expr { [pin_arrival $inst_name/$pin $corner] + \
-                                         [dict get $insertion $inst_name $corner] }]
-  }
-  return $arrivals
-}
-
-# count delay buffers ahead of a tap buffer. They stand beside it and load
-# only each other, so each adds about the same delay.
-set pad_count 0
-proc pad_tap { tap_net count } {
-  global block delay_master pad_count
-  set tap   [[$tap_net getFirstOutput] getInst]
-  set input [$tap findITerm A]
-  set net   [$input getNet]
-  lassign [$tap getLocation] x y
-  $input disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set pad_net [add_clock_net core_clk_pad_$pad_count]
-    set inst    [odb::dbInst_create $block $delay_master core_clk_pad_buffer_$pad_count]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $pad_net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net $pad_net
-    incr pad_count
-  }
-  $input connect $net
-}
-
-# Buffer chains scale between the corners unlike the partitions' own trees,
-# so the balance weighs both: a fast-corner picosecond counts as much as the
-# ratio of the slow to the fast mean register arrival. Rounds stop once the
-# taps lie within the spread, a little over one pad buffer's delay.
-set spread   24.0
-set pad_step 20.0
-for {set round 1} {$round <= 10} {incr round} {
-  set slow_arrivals [tap_arrivals slow]
-  set fast_arrivals [tap_arrivals fast]
-  set weight [expr { [dict get $slow_arrivals registers] / [dict get $fast_arrivals registers] }]
-  set slow_arrivals [dict remove $slow_arrivals registers]
-  set fast_arrivals [dict remove $fast_arrivals registers]
-  set arrivals [dict create]
-  dict for {target slow_arrival} $slow_arrivals {
-    dict set arrivals $target [expr { ($slow_arrival + $weight * [dict get $fast_arrivals $target]) / 2 }]
-  }
-  set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  dict for {target arrival} $arrivals {
-    utl::info FLW 996 [format "round %d: %-9s slow %6.1f ps, fast %6.1f ps, %5.1f ps behind" $round \
-      $target [dict get $slow_arrivals $target] [dict get $fast_arrivals $target] [expr { $latest - $arrival }]]
-  }
-  if { $latest - $earliest <= $spread } {
-    break
-  }
-  dict for {target arrival} $arrivals {
-    set count [expr { int(round(($latest - $arrival) / $pad_step)) }]
-    if { $count > 0 } {
-      pad_tap [dict get $tap_nets $target] $count
-    }
-  }
+# A tap is padded only while it trails by more than the spread, a little over
+# one pad buffer's delay, so the taps settle within that of the latest one.
+source $::env(FLOW_DIR)/dunlin_ra/clock_taps.tcl
+read_insertion
+balance_taps tree 10 24.0 {
   detailed_placement
   estimate_parasitics -placement
 }
@@ -301,27 +144,7 @@ for {set round 1} {$round <= 10} {incr round} {
 # ------------------------------------------------------------------------------
 # Tap report
 # ------------------------------------------------------------------------------
-set report [open $::env(REPORTS_DIR)/4_clock_taps.rpt w]
-puts $report [format "%-10s %-6s %10s %10s %10s %10s" tap corner pin_ps insertion_ps registers_ps skew_ps]
-foreach corner {slow fast} {
-  set arrivals  [tap_arrivals $corner]
-  set reference [dict get $arrivals registers]
-  dict for {target arrival} $arrivals {
-    if { ![dict exists $taps core_clk $target] } {
-      set pin_arrival "-"
-      set delay "-"
-    } else {
-      set pin [lindex [dict get $taps core_clk $target] 0]
-      set pin_arrival [format "%.1f" [pin_arrival $target/$pin $corner]]
-      set delay [format "%.1f" [dict get $insertion $target $corner]]
-    }
-    set line [format "%-10s %-6s %10s %10s %10.1f %10.1f" $target $corner $pin_arrival $delay \
-                $arrival [expr { $arrival - $reference }]]
-    puts $report $line
-    utl::info FLW 997 "tap $line"
-  }
-}
-close $report
+report_taps $::env(REPORTS_DIR)/4_clock_taps.rpt
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_taps.odb
 
 # ------------------------------------------------------------------------------

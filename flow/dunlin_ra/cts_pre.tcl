@@ -4,7 +4,7 @@
 
 # The flow sources this file inside a procedure, and the procedures here and
 # in the post-tree step share these names.
-global block dbu trunk_master tap_master delay_master partition_clocks taps \
+global block dbu trunk_master tap_master partition_clocks taps \
   regions region_points region_taps
 
 source $::env(FLOW_DIR)/common/cts_pre.tcl
@@ -14,7 +14,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set tap_master   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # A buffer placed at x y (um) between two nets
 proc add_buffer { master name x y input output } {
@@ -105,7 +104,7 @@ proc tap_point { net_name inst_name } {
 # builder grows and balances a tree below each tap. The taps hang on the
 # port for the build. The post-tree step moves them onto the trunk, at the
 # stops named after the regions.
-set regions { west 0 100 center 100 185 column 185 320 east 320 1000 }
+source $::env(FLOW_DIR)/dunlin_ra/clock_taps.tcl
 set region_points [dict create \
   west   {67.0 2.0} \
   center [list 132.0 [lindex [tap_point core_clk u_engine] 1]] \

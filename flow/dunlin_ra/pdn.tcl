@@ -21,12 +21,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# One M9 strap of each rail under each column of its bumps and one M8 strap
-# along each row. VDD bumps stand at 25 + 50i um and VSS bumps 25 um further
-# in both directions. Offsets count from the core's corner to a strap's
-# center, and each pair starts with VDD.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.46 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.46 -starts_with POWER
+# A strap pair every 10 um on M8 and M9, so that a strap of each rail lies
+# under every column and along every row of its bumps. VDD bumps stand at
+# 25 + 50i um and VSS bumps 25 um further in both directions. Offsets count
+# from the core's corner to a strap's center, and each pair starts with VDD.
+# With one M8 strap per bump row, a quad's current ran up to 45 um along the
+# 0.544 um M7 straps and dropped 10% (VSS).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 4.46 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 4.46 -starts_with POWER
 
 # The default via arrays above M5 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,247 @@
+# ==============================================================================
+# clock_taps.tcl  Arrivals at the core_clk taps and their balance
+# ==============================================================================
+
+# A partition's registers see core_clk at its pin's arrival plus the
+# insertion delay that its view gives (max_clock_tree_path at the pin). Each
+# region's registers see it at their mean arrival. The taps are balanced on
+# the sum with delay buffers, after the tree on estimated wires and again
+# after global routing.
+
+# Register regions by x (um), each with a tap of its own
+set regions { west 0 100 center 100 185 column 185 320 east 320 1000 }
+
+# Insertion delay (ps) of a partition clock pin from a view, at 30 ps of slew
+proc insertion_delay { library master pin } {
+  set stream [open $library]
+  set text   [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  if { $start < 0 } {
+    set start [string first "pin($pin)" $text]
+  }
+  if { $start < 0 } {
+    utl::error FLW 994 "$library has no pin $pin."
+  }
+  set start [string first "max_clock_tree_path" $text $start]
+  if { $start < 0 } {
+    return 0.0
+  }
+  set open  [string first "\{" $text [string first "cell_rise" $text $start]]
+  set table [string range $text $open [string first "\}" $text $open]]
+  regexp {values\s*\(\s*"([^"]*)"} $table -> values
+  set values [split [string map {" " ""} $values] ","]
+  if { [regexp {index_1\s*\(\s*"([^"]*)"} $table -> index] } {
+    set index [split [string map {" " ""} $index] ","]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if { [lindex $index $i] >= 30.0 || $i == [llength $index] - 1 } {
+        set x0 [lindex $index [expr { $i - 1 }]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr { $i - 1 }]]
+        set y1 [lindex $values $i]
+        return [expr { $y0 + ($y1 - $y0) * (30.0 - $x0) / ($x1 - $x0) }]
+      }
+    }
+  }
+  return [lindex $values 0]
+}
+
+proc view_of { variable master } {
+  foreach library $::env($variable) {
+    if { [string match "*/${master}_*" $library] } {
+      return $library
+    }
+  }
+  utl::error FLW 995 "$variable holds no view of $master."
+}
+
+# Arrival (ps) of a core_clk rise at a pin, latest at the given corner
+proc pin_arrival { pin_name corner } {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found  [::clock_arrival::edges $vertex rise max]
+  return [expr { [dict get $found [list core_clk $corner rise]] * 1e12 }]
+}
+
+# Mean register arrival (ps) of each region with a tap, and of all registers
+proc region_arrivals { corner } {
+  global block dbu regions region_taps
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums [dict create]
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set x [expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu }]
+    foreach {region low high} $regions {
+      if { $x >= $low && $x < $high } {
+        dict lappend sums $region [dict get $corners $corner]
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach region [dict keys $region_taps] {
+    set values [dict get $sums $region]
+    dict set arrivals $region [expr { [tcl::mathop::+ {*}$values] / [llength $values] * 1e12 }]
+  }
+  dict set arrivals registers [expr { [dict get $means $corner] * 1e12 }]
+  return $arrivals
+}
+
+# The views of placed partitions time their outputs from ideal clocks, so
+# their insertion delay counts as zero, whatever the view states.
+proc read_insertion {} {
+  global block taps insertion
+  set insertion [dict create]
+  foreach inst_name [dict keys [dict get $taps core_clk]] {
+    set master [[[$block findInst $inst_name] getMaster] getName]
+    set pin    [lindex [dict get $taps core_clk $inst_name] 0]
+    foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
+      set delay [insertion_delay [view_of $variable $master] $master $pin]
+      if { $::env(PARTITION_VIEWS) != "final" } {
+        set delay 0.0
+      }
+      dict set insertion $inst_name $corner $delay
+    }
+  }
+}
+
+# Effective arrival (ps) of each tap's registers at a corner
+proc tap_arrivals { corner } {
+  global taps insertion
+  set arrivals [region_arrivals $corner]
+  foreach inst_name [dict keys [dict get $taps core_clk]] {
+    set pin [lindex [dict get $taps core_clk $inst_name] 0]
+    dict set arrivals $inst_name [expr { [pin_arrival $inst_name/$pin $corner] + \
+                                         [dict get $insertion $inst_name $corner] }]
+  }
+  return $arrivals
+}
+
+# count delay buffers ahead of a tap buffer. They stand beside it and load
+# only each other, so each adds about the same delay. Names go on from the
+# highest number in use.
+proc pad_tap { tap_net count } {
+  global block
+  set number 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^core_clk_pad_buffer_([0-9]+)$} [$inst getName] -> found] } {
+      set number [expr { max($number, $found + 1) }]
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set tap    [[$tap_net getFirstOutput] getInst]
+  set input  [$tap findITerm A]
+  set net    [$input getNet]
+  lassign [$tap getLocation] x y
+  $input disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set pad_net [odb::dbNet_create $block core_clk_pad_$number]
+    $pad_net setSigType CLOCK
+    set inst [odb::dbInst_create $block $master core_clk_pad_buffer_$number]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $pad_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $pad_net
+    incr number
+  }
+  $input connect $net
+}
+
+# Delay buffers ahead of a tap buffer
+proc tap_pads { tap_net } {
+  set input [[[$tap_net getFirstOutput] getInst] findITerm A]
+  set count 0
+  set net   [$input getNet]
+  while { [set driver [$net getFirstOutput]] != "NULL" &&
+          [string match core_clk_pad_buffer_* [[$driver getInst] getName]] } {
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $count
+}
+
+# count delay buffers removed from ahead of a tap buffer
+proc unpad_tap { tap_net count } {
+  set input [[[$tap_net getFirstOutput] getInst] findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set net  [$input getNet]
+    set pad  [[$net getFirstOutput] getInst]
+    set feed [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $input connect $feed
+  }
+}
+
+# Taps within spread ps of each other, weighted over the corners. Buffer
+# chains scale between the corners unlike the partitions' own trees, so a
+# fast-corner picosecond counts as much as the ratio of the slow to the fast
+# mean register arrival. Every tap moves to the earliest arrival that the
+# latest one reaches by shedding its own pads: later taps shed pads and
+# earlier ones gain them. The script after runs after each round's edits.
+proc balance_taps { label rounds spread after } {
+  global tap_nets
+  set pad_step 20.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set slow_arrivals [tap_arrivals slow]
+    set fast_arrivals [tap_arrivals fast]
+    set weight [expr { [dict get $slow_arrivals registers] / [dict get $fast_arrivals registers] }]
+    set slow_arrivals [dict remove $slow_arrivals registers]
+    set fast_arrivals [dict remove $fast_arrivals registers]
+    set arrivals [dict create]
+    set floor    0.0
+    dict for {target slow_arrival} $slow_arrivals {
+      set arrival [expr { ($slow_arrival + $weight * [dict get $fast_arrivals $target]) / 2 }]
+      dict set arrivals $target $arrival
+      set pads  [tap_pads [dict get $tap_nets $target]]
+      set floor [expr { max($floor, $arrival - $pads * $pad_step) }]
+    }
+    set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    dict for {target arrival} $arrivals {
+      utl::info FLW 996 [format "%s round %d: %-9s slow %6.1f ps, fast %6.1f ps, %5.1f ps behind" \
+        $label $round $target [dict get $slow_arrivals $target] [dict get $fast_arrivals $target] \
+        [expr { $latest - $arrival }]]
+    }
+    if { $latest - $earliest <= $spread } {
+      break
+    }
+    dict for {target arrival} $arrivals {
+      set tap_net [dict get $tap_nets $target]
+      set count   [expr { int(round(($arrival - $floor) / $pad_step)) }]
+      if { $count > 0 } {
+        unpad_tap $tap_net [expr { min($count, [tap_pads $tap_net]) }]
+      } elseif { $count < 0 } {
+        pad_tap $tap_net [expr { -$count }]
+      }
+    }
+    uplevel #0 $after
+  }
+}
+
+# Each tap's pin arrival, insertion delay and register arrival against the
+# mean of all registers, at both corners
+proc report_taps { path } {
+  global taps insertion
+  set report [open $path w]
+  puts $report [format "%-10s %-6s %10s %10s %10s %10s" tap corner pin_ps insertion_ps registers_ps skew_ps]
+  foreach corner {slow fast} {
+    set arrivals  [tap_arrivals $corner]
+    set reference [dict get $arrivals registers]
+    dict for {target arrival} $arrivals {
+      if { ![dict exists $taps core_clk $target] } {
+        set pin_arrival "-"
+        set delay "-"
+      } else {
+        set pin [lindex [dict get $taps core_clk $target] 0]
+        set pin_arrival [format "%.1f" [pin_arrival $target/$pin $corner]]
+        set delay [format "%.1f" [dict get $insertion $target $corner]]
+      }
+      set line [format "%-10s %-6s %10s %10s %10.1f %10.1f" $target $corner $pin_arrival $delay \
+                  $arrival [expr { $arrival - $reference }]]
+      puts $report $line
+      utl::info FLW 997 "tap $line"
+    }
+  }
+  close $report
+}
