@@ -66,6 +66,7 @@ eco-%: route-%
 	if [ ! -e $(call eco_stamp,$*) ] || \
 	   [ $(call results,$*)/5_3_fillcell.odb -nt $(call eco_stamp,$*) ]; then \
 	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
 	  touch $(call eco_stamp,$*); \
 	fi
 

@@ -118,6 +118,7 @@ proc swap_round { kind margin guard } {
       }
       [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $target]
       utl::info FLW 971 "$name: $master_name to $target ($kind)."
+      puts $::swap_list [list $name $target]
       lappend swapped $name
       break
     }
@@ -125,6 +126,10 @@ proc swap_round { kind margin guard } {
   return [llength $swapped]
 }
 
+# Extraction orders each net's wires in the database, which the GDS no longer
+# matched (lvs gds/wires, min-area markers), so the swaps are written to a
+# list that a second session applies to the routed database as read.
+set swap_list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 foreach {kind margin guard} [list min $::env(HOLD_SLACK_MARGIN) 40 \
                                   max $::env(SETUP_SLACK_MARGIN) 20 \
                                   min $::env(HOLD_SLACK_MARGIN) 40] {
@@ -142,7 +147,7 @@ foreach {kind margin guard} [list min $::env(HOLD_SLACK_MARGIN) 40 \
   }
 }
 
+close $swap_list
 eco_report "After the swaps"
 report_checks -path_delay max -digits 2
 report_checks -path_delay min -digits 2
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
