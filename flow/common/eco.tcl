@@ -2,7 +2,7 @@
 # eco.tcl  Threshold-voltage swaps for the last timing misses
 # ==============================================================================
 
-# The ASAP7 logic cells of one function and size share one footprint and pin
+# The ASAP7 cells of one function and size share one footprint and pin
 # layout in every Vt flavor, so a swap needs no new placement or routing,
 # only a new GDS. Hold misses take a slower flavor on the data path and setup
 # misses a faster one. A full detailed route after inserting buffers took as
@@ -70,9 +70,9 @@ proc output_slack { inst kind } {
   return $worst
 }
 
-# Logic cells on a path's data part, from the endpoint back. Registers and
-# the clock network are left alone: a register's flavors differ in their
-# layout, and swapped SDFHx1 cells left 12 router wires that the GDS lacked.
+# Cells on a path's data part, from the endpoint back, the launching register
+# included, so that a register-to-register scan hop can be slowed. The clock
+# network and the capturing register are left alone.
 proc path_cells { path_end } {
   set cells {}
   foreach pin [lrange [lreverse [[$path_end path] pins]] 1 end] {
@@ -83,7 +83,7 @@ proc path_cells { path_end } {
     if { $inst == "NULL" || [catch { sta::sta_to_db_inst $inst } cell] || $cell == "NULL" } {
       continue
     }
-    if { [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] } {
+    if { [[$cell getMaster] isBlock] } {
       continue
     }
     if { [lsearch -exact $cells [$cell getName]] < 0 } {
