@@ -737,7 +737,13 @@ east of the engine, and on M6 over the top-logic column and quads 2 and 3. It
 has a tap at each partition's clock pin and at the top's own registers. Each
 tap is balanced against its partition's insertion delay, so that the registers
 at both ends of every path between levels see core_clk within 30 ps. Every
-such path starts and ends at a register next to the pin.
+such path starts and ends at a register next to the pin. The taps are
+balanced with delay buffers on the mean register arrival of each partition
+and of each register region of the top, first after the tree is built and
+again on complete global routes before the top is routed, since placement
+estimates left the taps up to 110 ps apart once routed. The balance on means
+does not yet meet the 30 ps between the registers at both ends of each path
+(up to 120 ps in flat timing, run S6).
 
 Each rx clock runs from its west pin to its quad on a buffered route of its
 own. The rx2 and rx3 clocks pass through the corridor. An rx clock reaches

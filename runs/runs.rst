@@ -20,8 +20,19 @@ view is typical only, so partition figures are estimates.
    P3   99c2185  ra_engine  placement  +1.1    0.0     n/a      n/a       n/a  50.2% (98x136)   p3_lookahead_one.rst
    P4   6b1694b  lane_quad  placement  +0.5    0.0     n/a      n/a       n/a  53.1% (57x126)   p4_backend_settings.rst
    T1   493a863  dunlin_ra  final      -127.1  -821    -51.7    0         2    n/a              t1_top_first_pass.rst
+   S1   204e8a1  lane_quad  sign-off   +2.4    0.0     +4.1     0         0    56.3% (57x126)   s1_lane_quad_signoff.rst
+   S2   0fb957a  ra_engine  sign-off   -7.1    n/a     +1.4     0         0    n/a              s1_lane_quad_signoff.rst
+   S3   a26bdb5  dunlin_ra  sign-off   -265.4  n/a     -137.9   0         0    n/a              s1_lane_quad_signoff.rst
+   T2   ed6cb44  dunlin_ra  glob. rt.  -91.4   -208.0  +10.3    0         n/a  n/a              t2_top_trials.rst
+   S4   68345eb  ra_engine  sign-off   +17.0   0.0     +0.003   0         0    57.8% (98x136)   s4_s6_second_signoff.rst
+   S5   e33234b  lane_quad  sign-off   +0.58   0.0     +1.08    0         0    56.5% (57x126)   s4_s6_second_signoff.rst
+   S6   68345eb  dunlin_ra  sign-off   -27.8   -40.1   +7.3     0         0    n/a              s4_s6_second_signoff.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
 which the placement runs did not reach. T1's figures rest on the partitions'
-placement views and are estimates.
+placement views and are estimates. The sign-off rows give sign-off's own
+slack (setup at SS in the functional mode, hold at the worst corner and
+mode), router violations as DRC, and utilization on the final layout; the
+flow's placement figure is what the outline targets judge. T2's figures are
+the flow's, at global route.
