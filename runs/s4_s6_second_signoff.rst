@@ -106,8 +106,10 @@ changed the engine's GDS.
 
 The first whole run on this top failed the levels check alone: it read the
 engine's run while that run was being repeated on the engine's last GDS.
-Repeated once the engine's run had passed, it leaves two items open under
-signoff/pending and passes every other check, DRC and LVS included.
+Repeated once the engine's run had passed, it gives SIGNOFF OPEN: two items
+open under signoff/pending, and the other 27 checks passing, DRC and LVS
+included. The workload power read 114.0 mW in the first run and 125.4 mW in
+the recorded one, on the same layout; the cause was not looked into.
 
 .. table:: dunlin_ra sign-off figures (S6)
 
@@ -119,9 +121,9 @@ signoff/pending and passes every other check, DRC and LVS included.
    hold slack (FF)               +7.3 ps
    clock skew / port skew        46.6 ps / 13.8 ps
    clock latency / slew (TT)     712 ps / 28.1 ps
-   static IR drop                VDD 4.29%, VSS 4.68% (limit 2.5%), at the
+   static IR drop                VDD 4.29%, VSS 4.70% (limit 2.5%), at the
                                  quads' centers
-   power (workload, TT)          114.0 mW
+   power (workload, TT)          125.4 mW
    DRC, router violations        0, 0
    lines / branches              98.9% / 98.1%
    mutants all / control         90.0% / 95.0%

@@ -28,7 +28,7 @@ Every level has been routed to a GDS and judged by a whole sign-off run in
 both modes (runs S4 to S6, recorded in runs/ and runs/signoff.csv).
 lane_quad and ra_engine give SIGNOFF PASS. The top is open on two items that
 stand in signoff/pending with their figures: setup on host_col_ready into the
-engine (-27.8 ps) and static IR drop (VDD 4.29%, VSS 4.68% against 2.5%).
+engine (-27.8 ps) and static IR drop (VDD 4.29%, VSS 4.70% against 2.5%).
 Every other check of the top passes, DRC and LVS included. The project's own flat timing across the levels still fails, and
 so does the core_clk skew between levels (up to 120 ps against 30 ps), as
 listed in signoff/pending.
@@ -41,7 +41,7 @@ register file rest on its typical-only view and are estimates.
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS | PASS: setup +0.58 ps, hold +1.08 ps, IR 0.26%, DRC 0, power 27.9 mW | e33234b, S5 |
 | ra_engine sign-off | SIGNOFF PASS | PASS: setup +17.0 ps, hold +0.003 ps, IR 0.25%, DRC 0, power 11.4 mW | 68345eb, S4 |
-| dunlin_ra sign-off | SIGNOFF PASS | OPEN: setup -27.8 ps (host_col_ready into the engine, SS; +79 ps at TT), IR VDD 4.29% / VSS 4.68%; hold +7.3 ps, clock skew 46.6 ps, DRC 0, LVS, routing, levels pass, power 114.0 mW | 68345eb, S6 |
+| dunlin_ra sign-off | SIGNOFF PASS | OPEN: setup -27.8 ps (host_col_ready into the engine, SS; +79 ps at TT), IR VDD 4.29% / VSS 4.70%; hold +7.3 ps, clock skew 46.6 ps, DRC 0, LVS, routing, levels pass, power 125.4 mW | 68345eb, S6 |
 | flat timing across the levels | clean | FAIL: func setup -4 ps, func hold -20 ps (management inputs), shift hold -436 ps (rx to core crossings inside the quads, which the top's constraints do not except) | 68345eb, own flat-timing on S4 to S6 |
 | core_clk skew between levels | at most 30 ps | FAIL: up to 119.6 ps (u_quad2 to the top's status capture, slow) | 68345eb, own flat-timing on S4 to S6 |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
