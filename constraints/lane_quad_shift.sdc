@@ -68,6 +68,22 @@ set_output_delay {*}$core_arrival -max 4000 $core_outputs
 set_output_delay {*}$core_arrival -min 0    $core_outputs
 
 # ============================================================================
+# Crossings
+# ============================================================================
+
+# Each chain holds the registers of one clock, so no shift path runs between
+# rx_clk and core_clk. The paths that remain between them end at the
+# functional D inputs of the crossing registers (synchronizer first stages and
+# registers that take held data behind a synchronized flag), which scan_en
+# deselects in this mode. They keep the functional mode's bound of one core
+# period by clock pair. Their hold check has no meaning here, and read flat at
+# the top the rx clocks reach the quads some 400 ps before core_clk does.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# ============================================================================
 # Asynchronous inputs
 # ============================================================================
 

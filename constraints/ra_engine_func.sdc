@@ -81,10 +81,14 @@ set_output_delay {*}$core_arrival -max 800 $event_outputs
 set_output_delay {*}$core_arrival -min 0   $event_outputs
 
 # Host column
-set_input_delay  {*}$core_arrival -max 530 [get_ports host_col_ready]
+# The host's 500 ps of input delay and 450 ps of output delay count from the
+# top's registers. The north strip takes 30 ps in and 50 ps out, and 15 ps
+# more on each side cover 5% of the top's own core_clk latency that the
+# engine's clock and the top's registers do not share.
+set_input_delay  {*}$core_arrival -max 545 [get_ports host_col_ready]
 set_input_delay  {*}$core_arrival -min 0   [get_ports host_col_ready]
 set host_outputs [get_ports {host_col_data* host_col_valid host_col_am}]
-set_output_delay {*}$core_arrival -max 500 $host_outputs
+set_output_delay {*}$core_arrival -max 515 $host_outputs
 set_output_delay {*}$core_arrival -min 0   $host_outputs
 
 # The scan controls are static in the functional mode, where sign-off holds

@@ -21,12 +21,12 @@ lane_quad,bench_latency_cycles,21.66
 lane_quad,cell_area_um2,2675.43
 lane_quad,core_area_um2,6777.8
 lane_quad,die_area_um2,7182
-lane_quad,excepted_endpoints,240
-lane_quad,exceptions,16
-lane_quad,hold_slack_ns,0.001082
+lane_quad,excepted_endpoints,428
+lane_quad,exceptions,20
+lane_quad,hold_slack_ns,0.008298
 lane_quad,max_delays_ns,1.5
 lane_quad,period_ns,1
-lane_quad,power_mw,27.9492
+lane_quad,power_mw,19.9492
 lane_quad,setup_slack_ns,0.00058
 lane_quad,synth_cells,17783
 lane_quad,timed_endpoints,12287
@@ -42,7 +42,7 @@ ra_engine,exceptions,4
 ra_engine,hold_slack_ns,3e-06
 ra_engine,period_ns,1
 ra_engine,power_mw,11.3681
-ra_engine,setup_slack_ns,0.016973
+ra_engine,setup_slack_ns,0.012563
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
 ra_engine,wire_length_um,496622

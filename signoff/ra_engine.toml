@@ -51,7 +51,7 @@ input_ns = [0.0, 0.7]
 [[timing.port]]
 name     = ["host_col_ready"]
 modes    = ["func"]
-input_ns = [0.0, 0.53]
+input_ns = [0.0, 0.545]
 
 [[timing.port]]
 name      = ["q*_rd_adv"]
@@ -66,7 +66,7 @@ output_ns = [0.0, 0.8]
 [[timing.port]]
 name      = ["host_col_data*", "host_col_valid", "host_col_am"]
 modes     = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.515]
 
 # Scan ports in the functional mode, timed only where the flow frees scan_en
 [[timing.port]]
