@@ -713,8 +713,15 @@ under each pad.
 Static drops add along the path from the bump to the cell, so the 3% per rail
 is shared between the levels. The top takes 2.5% from the bumps to the
 partition pins, and each partition 0.5% from its own pins to its cells. At the
-0.7 V typical supply these are 17.5 mV and 3.5 mV. Each memory is analyzed at
-2 mW.
+0.7 V typical supply these are 17.5 mV and 3.5 mV.
+
+Each memory is analyzed at no less than 2 mW. Its own Liberty gives each
+instance about 3.9 mW at the workload with both clocks running (3.88 to
+3.89 mW in run S7), above the 2 mW of the requirements, so the analysis adds
+no power to the memories. The memory power check fails when any memory of the
+quad draws less than 2 mW in the quad's power table, so that a later change,
+such as a gated memory clock, cannot take the analysis below the requirement.
+Runs S4 to S6 still added 2 mW on top of each memory's own figure.
 
 11.4 Power estimate
 -------------------
@@ -957,8 +964,11 @@ Each has a bad input that it is seen to fail on. Their state is given below.
    skew between levels              core_clk at both ends of every path          built
                                     between levels, at most 30 ps
                                     (Section 12.1)
-   B0 pins                          west, south and east pins identical to A0,   planned
-                                    north order unchanged
+   memory power                     every memory of the quad at 2 mW or more     built
+                                    in the quad's power table
+   B0 pins                          west, south and east pins identical to A0,   built
+                                    north set, layers and order unchanged, B0
+                                    abstract inside its 420 x 141 um slot
    ===============================  ===========================================  ========
 
 The constraints limit no clock slew with set_max_transition -clock_path, so
