@@ -682,10 +682,12 @@ follows.
    ra_engine   M1 and M2 rails along the rows, straps up to M6. The horizontal
                M6 straps are the engine's supply pins.
    dunlin_ra   Rails and straps in the channels and the top-logic column.
-               Horizontal M6 straps over each quad, joined by vias to every M5
-               pin strap beneath them. Vertical M7 straps over the whole block,
-               joined to the quads' new M6 straps and to the engine's M6 pins.
-               An M8 and M9 mesh sized for the bump current.
+               Horizontal M6 straps over each quad every 5.4 um, joined by
+               vias to every M5 pin strap beneath them. A vertical M7 strap
+               pair every 5.4 um over the whole block, one pair on each pitch
+               of the quads' M5 pins, joined to the M6 straps over the quads
+               and to the engine's M6 pins. An M8 and M9 mesh with a strap
+               pair every 10 um.
    ==========  ================================================================
 
 M5 and M7 are both vertical, so the M6 straps over the quads are what joins
@@ -702,10 +704,13 @@ takes the VDD pads at x = 25 + 50i, y = 25 + 50j and the VSS pads at
 x = 50 + 50i, y = 50 + 50j (in um), which gives 24 VDD and 16 VSS bumps over
 the 420 um wide block in both outlines. VSS, with two rows of bumps, is
 expected to have the larger drop. M8 and M9 carry a strap pair every 10 um,
-so that an M9 strap of each rail runs under each column of its pads and an M8
-strap along each row, and no quad's current runs more than 10 um along the
-thin M7 straps. The static IR analysis takes its sources on the M9 straps
-under each pad.
+VSS at x or y = 5 + 10i um and VDD at 10 + 10i um, so that two M9 straps of a
+pad's own rail pass under each of its 16 um pads, 5 um either side of its
+center, and two M8 straps along it. The M7 pairs are centered 2.14 um past
+every multiple of 5.4 um, so that every M5 pin of the four quads, the
+mirrored ones too, lies within 0.6 um of an M7 strap of its own rail and
+takes its current almost straight down a via stack. The static IR analysis
+takes its sources on the M9 straps under each pad.
 
 11.3 IR drop budget
 -------------------
@@ -738,19 +743,38 @@ IR analysis of each level uses it.
 12.1 Clock distribution
 -----------------------
 
-core_clk enters on the west edge and runs on an M6 trunk over quads 0 and 1,
-through the corridor under the engine, north of the keep-out in the channel
-east of the engine, and on M6 over the top-logic column and quads 2 and 3. It
-has a tap at each partition's clock pin and at the top's own registers. Each
-tap is balanced against its partition's insertion delay, so that the registers
-at both ends of every path between levels see core_clk within 30 ps. Every
-such path starts and ends at a register next to the pin. The taps are
-balanced with delay buffers on the mean register arrival of each partition
-and of each register region of the top, first after the tree is built and
-again on complete global routes before the top is routed, since placement
-estimates left the taps up to 110 ps apart once routed. The balance on means
-does not yet meet the 30 ps between the registers at both ends of each path
-(up to 120 ps in flat timing, run S6).
+core_clk enters on the west edge at y = 1.5 um and runs on a trunk of seven
+BUFx16f buffers, one every 70 um along a 420 um route: the strip under quads
+0 and 1, the corridor under the engine, north in the channel east of the
+engine past the keep-out, across the top-logic column, and the strip under
+quads 2 and 3. Each partition's tap buffer stands 2 um below its clock pin,
+and the column's register tap stands above the keep-out at x = 263 um. Each
+tap hangs on the trunk net that passes it. The first trunk had a buffer at
+every tap and twelve stages to the column (377 ps at SS, run S6).
+
+The tree builder grows the tree of the top's own registers below the column
+tap. Its registers behind the counters' clock gates came out about 30 ps later
+than the free-running ones, so each leaf net is padded to the latest leaf's
+mean arrival, weighted over the slow and fast corners. This took the top's
+leaves from 58 ps to 17 ps apart at SS after the tree.
+
+The registers at both ends of every path between levels are the boundary
+registers, the registers next to a partition's data pins. Each partition's
+view session measures the latency of its boundary registers and of all of
+its registers from the clock pin, at each corner. The top balances each
+partition tap so that the tap's arrival plus that boundary latency meets the
+mean arrival of the top's registers. The view's own insertion delay is that
+of its latest register, and balancing on it left the quads' boundary
+registers 40 to 50 ps early against the engine's (run S6). The taps are
+balanced after the tree and again on complete global routes, before the top
+is routed.
+
+The latency is set by the slowest branch. The engine's boundary registers
+lie 271 ps inside it at SS and the top's registers about 250 ps below the
+column tap, against 123 ps inside a quad. The quads near the west pin
+therefore take delay buffers ahead of their taps. The latency target is
+520 ps at SS. The latency by tap at SS and TT is given in the table below
+(Section 12.3).
 
 Each rx clock runs from its west pin to its quad on a buffered route of its
 own. The rx2 and rx3 clocks pass through the corridor. An rx clock reaches
@@ -760,25 +784,31 @@ only its own quad, and no path between levels runs on it.
 --------------------------------
 
 Each core_clk path between levels is shared between a launch part inside the
-launching level, the top-level wire, and a capture part inside the capturing
-level. The three parts add up to the 1,000 ps period, and each level's part
-includes its 30 ps of uncertainty. Where the top itself launches or captures,
-only the partition's part is fixed and the top has the rest. The parts and the
-port delays that each level's constraints state are given below.
+launching level, the top-level wire, an allowance for on-chip variation, and
+a capture part inside the capturing level. The parts add up to the 1,000 ps
+period, and each level's part includes its 30 ps of uncertainty. Each level
+judges its own part against the mean arrival of its own registers. Read at
+the top, the launch clock runs late and the capture clock early on every
+stage that the two do not share, by 5% each. The allowance is 5% of the
+uncommon latency of both sides at SS, about 400 ps each from the trunk to the
+boundary registers (Section 12.3), and it comes out of the top's wire part.
+Where the top itself launches or captures, only the partition's part is
+fixed and the top has the rest, allowance included. The parts and the port
+delays that each level's constraints state are given below.
 
 .. table:: Budgets between levels (ps)
 
-   ================================================  ======  ======  ====  =======  =====
-   Path                                              Launch  Output  Top   Capture  Input
-                                                             delay   wire           delay
-   ================================================  ======  ======  ====  =======  =====
-   quad col_*, avail, overflow, status to engine     200     800     500   300      700
-   engine rd_adv to quad                             450     550     350   200      800
-   engine align_hold to quad                         200     800     600   200      800
-   core reset and engine configuration from top                            300      700
+   ================================================  ======  ======  ====  ===  =======  =====
+   Path                                              Launch  Output  Top   OCV  Capture  Input
+                                                             delay   wire                delay
+   ================================================  ======  ======  ====  ===  =======  =====
+   quad col_*, avail, overflow, status to engine     200     800     460   40   300      700
+   engine rd_adv to quad                             450     550     310   40   200      800
+   engine align_hold to quad                         200     800     560   40   200      800
+   core reset and engine configuration from top                                 300      700
    engine events to top                              200     800
    quad status, error counts, acknowledge to top     200     800
-   ================================================  ======  ======  ====  =======  =====
+   ================================================  ======  ======  ====  ===  =======  =====
 
 The wire parts come from the distances in the floorplan. A repeated wire on
 M4 to M6 at the slow corner is estimated at 2 to 3 ps per um in ASAP7. This is
@@ -801,12 +831,14 @@ an estimate, and the flat timing run judges it.
 
 The host and management ports have these budgets.
 
-* host_col_ready has 500 ps of input delay at the port and 30 ps in the north
-  strip, so the engine's input delay is 530 ps. After 30 ps of uncertainty,
-  440 ps remain for the load enables of O1 and its skid entry.
+* host_col_ready has 500 ps of input delay at the port, counted from the
+  mean arrival of the top's registers, 30 ps in the north strip and 15 ps of
+  allowance for 5% of the top's own uncommon latency, so the engine's input
+  delay is 545 ps. After 30 ps of uncertainty, 425 ps remain for the load
+  enables of O1 and its skid entry (run S7: 12.6 ps of slack in the engine).
 * host_col_data, host_col_valid and host_col_am have 450 ps of output delay at
-  the port and 50 ps in the north strip, so the engine's output delay is
-  500 ps.
+  the port, 50 ps in the north strip and the same 15 ps of allowance, so the
+  engine's output delay is 515 ps.
 * The lane inputs have 1.0 ns of input delay on their rx clock, since the PMA
   quads abut. The pins stand directly under each quad's own pins, and the
   quad's input delay is 1.1 ns, which leaves 100 ps for the top's port buffer

@@ -1,13 +1,12 @@
 # ==============================================================================
-# dunlin_ra.toml  Top-level sign-off configuration
+# dunlin_ra.common.toml  Top-level sign-off settings of both revisions
 # ==============================================================================
+# Each revision's own file sets RESULTS, the flow's results folder,
+# ENGINE_VIEWS, the folder of the engine's views, and ENGINE_RUN, the folder
+# of the engine's own sign-off run.
 
 include = "signoff/dunlin_ra.limits.toml"
 design  = "designs/dunlin_ra.json"
-
-# Results folder of the flow, which -D RESULTS=... can point elsewhere
-[vars]
-RESULTS = "build/dunlin_ra/results/asap7/dunlin_ra/base"
 
 [files]
 synth = "$RESULTS/1_2_yosys.v"
@@ -39,6 +38,7 @@ sdc  = ["constraints/dunlin_ra_shift.sdc"]
 name = "lane_quad"
 lef  = "build/lane_quad/final/lane_quad.lef"
 gds  = "build/lane_quad/final/lane_quad.gds"
+report = "build/signoff/full-lane_quad/report.json"
 
 [macro.lib]
 slow    = "build/lane_quad/final/lane_quad_SS.lib"
@@ -47,13 +47,14 @@ fast    = "build/lane_quad/final/lane_quad_FF.lib"
 
 [[macro]]
 name = "ra_engine"
-lef  = "build/ra_engine/final/ra_engine.lef"
-gds  = "build/ra_engine/final/ra_engine.gds"
+lef  = "$ENGINE_VIEWS/ra_engine.lef"
+gds  = "$ENGINE_VIEWS/ra_engine.gds"
+report = "$ENGINE_RUN/report.json"
 
 [macro.lib]
-slow    = "build/ra_engine/final/ra_engine_SS.lib"
-typical = "build/ra_engine/final/ra_engine_TT.lib"
-fast    = "build/ra_engine/final/ra_engine_FF.lib"
+slow    = "$ENGINE_VIEWS/ra_engine_SS.lib"
+typical = "$ENGINE_VIEWS/ra_engine_TT.lib"
+fast    = "$ENGINE_VIEWS/ra_engine_FF.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -2,49 +2,13 @@
 # clock_taps.tcl  Arrivals at the core_clk taps and their balance
 # ==============================================================================
 
-# A partition's registers see core_clk at its pin's arrival plus the
-# insertion delay that its view gives (max_clock_tree_path at the pin). Each
-# region's registers see it at their mean arrival. The taps are balanced on
-# the sum with delay buffers, after the tree on estimated wires and again
-# after global routing.
+# A partition's boundary registers see core_clk at its pin's arrival plus
+# their latency inside the partition. Each region's registers see it at their
+# mean arrival. The taps are balanced on these with delay buffers, after the
+# tree on estimated wires and again after global routing.
 
 # Register regions by x (um), each with a tap of its own
 set regions { west 0 100 center 100 185 column 185 320 east 320 1000 }
-
-# Insertion delay (ps) of a partition clock pin from a view, at 30 ps of slew
-proc insertion_delay { library master pin } {
-  set stream [open $library]
-  set text   [read $stream]
-  close $stream
-  set start [string first "pin(\"$pin\")" $text]
-  if { $start < 0 } {
-    set start [string first "pin($pin)" $text]
-  }
-  if { $start < 0 } {
-    utl::error FLW 994 "$library has no pin $pin."
-  }
-  set start [string first "max_clock_tree_path" $text $start]
-  if { $start < 0 } {
-    return 0.0
-  }
-  set open  [string first "\{" $text [string first "cell_rise" $text $start]]
-  set table [string range $text $open [string first "\}" $text $open]]
-  regexp {values\s*\(\s*"([^"]*)"} $table -> values
-  set values [split [string map {" " ""} $values] ","]
-  if { [regexp {index_1\s*\(\s*"([^"]*)"} $table -> index] } {
-    set index [split [string map {" " ""} $index] ","]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      if { [lindex $index $i] >= 30.0 || $i == [llength $index] - 1 } {
-        set x0 [lindex $index [expr { $i - 1 }]]
-        set x1 [lindex $index $i]
-        set y0 [lindex $values [expr { $i - 1 }]]
-        set y1 [lindex $values $i]
-        return [expr { $y0 + ($y1 - $y0) * (30.0 - $x0) / ($x1 - $x0) }]
-      }
-    }
-  }
-  return [lindex $values 0]
-}
 
 proc view_of { variable master } {
   foreach library $::env($variable) {
@@ -85,21 +49,99 @@ proc region_arrivals { corner } {
   return $arrivals
 }
 
-# The views of placed partitions time their outputs from ideal clocks, so
-# their insertion delay counts as zero, whatever the view states.
+# A partition's registers next to its pins see core_clk at the pin's
+# arrival plus the boundary latency that its view's session measured. The
+# view's own insertion delay (max_clock_tree_path) is the latest register's,
+# and balancing on it left the quads' boundary registers 40 to 50 ps early
+# (run S6). The views of placed partitions time their outputs from ideal
+# clocks, so their insertion delay counts as zero.
+proc boundary_latency { library } {
+  set path [regsub {\.lib$} $library .latency]
+  if { ![file readable $path] } {
+    utl::error FLW 998 "$path is missing; the partition's views are incomplete."
+  }
+  set stream [open $path]
+  set text   [read $stream]
+  close $stream
+  if { ![regexp -line {^boundary\s+([0-9.]+)\s} $text -> mean] } {
+    utl::error FLW 999 "$path has no boundary line."
+  }
+  return $mean
+}
+
 proc read_insertion {} {
   global block taps insertion
   set insertion [dict create]
   foreach inst_name [dict keys [dict get $taps core_clk]] {
     set master [[[$block findInst $inst_name] getMaster] getName]
-    set pin    [lindex [dict get $taps core_clk $inst_name] 0]
     foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
-      set delay [insertion_delay [view_of $variable $master] $master $pin]
-      if { $::env(PARTITION_VIEWS) != "final" } {
+      if { $::env(PARTITION_VIEWS) == "final" } {
+        set delay [boundary_latency [view_of $variable $master]]
+      } else {
         set delay 0.0
       }
       dict set insertion $inst_name $corner $delay
     }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Leaf balance of the top's own registers
+# ------------------------------------------------------------------------------
+# The tree builder left the registers behind the counters' clock gates about
+# 30 ps later than the free-running ones (run S6). Each leaf net that drives
+# registers is padded ahead of its buffer to the latest leaf's mean arrival,
+# weighted over the corners as the taps are.
+proc leaf_arrivals {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if { ![dict exists $all core_clk] } {
+    utl::error FLW 984 "No register of the top has a core_clk arrival."
+  }
+  set leaves [dict create]
+  dict for {pin corners} [dict get $all core_clk] {
+    set pair [list [expr { [dict get $corners slow] * 1e12 }] [expr { [dict get $corners fast] * 1e12 }]]
+    dict lappend leaves [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pair
+  }
+  return $leaves
+}
+
+proc balance_leaves { rounds after } {
+  global block
+  set pad_step 20.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set means [dict create]
+    set slow_sum 0.0
+    set fast_sum 0.0
+    dict for {net arrivals} [leaf_arrivals] {
+      set slow [expr { [tcl::mathop::+ {*}[lmap pair $arrivals { lindex $pair 0 }]] / [llength $arrivals] }]
+      set fast [expr { [tcl::mathop::+ {*}[lmap pair $arrivals { lindex $pair 1 }]] / [llength $arrivals] }]
+      dict set means $net [list $slow $fast]
+      set slow_sum [expr { $slow_sum + $slow }]
+      set fast_sum [expr { $fast_sum + $fast }]
+    }
+    set weight [expr { $slow_sum / $fast_sum }]
+    set arrivals [dict create]
+    dict for {net pair} $means {
+      dict set arrivals $net [expr { ([lindex $pair 0] + $weight * [lindex $pair 1]) / 2 }]
+    }
+    set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    utl::info FLW 985 [format "leaf round %d: %d leaves from %.1f to %.1f ps" \
+      $round [dict size $arrivals] $earliest $latest]
+    set padded 0
+    dict for {net arrival} $arrivals {
+      set count [expr { int(round(($latest - $arrival) / $pad_step)) }]
+      set driver [[$block findNet $net] getFirstOutput]
+      if { $count < 1 || $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+        continue
+      }
+      pad_tap [$block findNet $net] $count
+      incr padded
+    }
+    if { $padded == 0 } {
+      break
+    }
+    uplevel #0 $after
   }
 }
 

@@ -28,6 +28,25 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SCAN_CONTROLS_FREE = 0
 
 # ------------------------------------------------------------------------------
+# Revision
+# ------------------------------------------------------------------------------
+# B0 (REVISION=B0, flow variant b0) gives the north 9 um of the block to the
+# host-side encoder. The quads and every pin below y = 130 um stay where they
+# are, and the engine is its own B0 build, 127 um tall. The core's top edge
+# lies on the last whole row.
+REVISION ?= A0
+ifeq ($(REVISION),B0)
+BLOCK_HEIGHT          = 141
+CORE_TOP              = 140.13
+VIEW_FOLDER_ra_engine = final_b0
+else
+BLOCK_HEIGHT          = 150
+CORE_TOP              = 149.31
+VIEW_FOLDER_ra_engine = final
+endif
+VIEW_FOLDER_lane_quad = final
+
+# ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
 # The routed partitions' final views are read once both exist. Until then
@@ -35,7 +54,7 @@ export SCAN_CONTROLS_FREE = 0
 # wires, so every top-level timing figure built on them is an estimate.
 ABSTRACT_HOME ?= $(abspath $(WORK_HOME)/..)
 PARTITIONS     = lane_quad ra_engine
-final_view     = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/final/$(level)$(1))
+final_view     = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/$(VIEW_FOLDER_$(level))/$(level)$(1))
 abstract       = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/abstract/$(level)$(1))
 FINAL_VIEWS   := $(call final_view,.lef) $(call final_view,.gds) \
                  $(foreach corner,SS TT FF,$(call final_view,_$(corner).lib))
@@ -69,8 +88,8 @@ endif
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 420 150
-export CORE_AREA = 0.54 0.54 419.418 149.31
+export DIE_AREA  = 0 0 420 $(BLOCK_HEIGHT)
+export CORE_AREA = 0.54 0.54 419.418 $(CORE_TOP)
 
 # Partitions by lower-left corner (um) and orientation, quads in instance
 # name order, and areas as x1 y1 x2 y2 (um). Quads 2 and 3 are mirrored to
@@ -78,7 +97,7 @@ export CORE_AREA = 0.54 0.54 419.418 149.31
 export QUAD_PLACES  = 6 4 R0  71 4 R0  292 4 MY  357 4 MY
 export ENGINE_PLACE = 136 10 R0
 export KEEPOUT_AREA = 242 0 262 25
-export COLUMN_AREA  = 242 0 284 150
+export COLUMN_AREA  = 242 0 284 $(BLOCK_HEIGHT)
 
 # The engine owns M1 to M6 and the quads M1 to M5, so east-west nets cross
 # the quads on M6 and pass the engine in the corridor beneath it.
@@ -115,10 +134,13 @@ export SCAN_CHAINS = core_clk 56 57
 # Clock tree
 # ------------------------------------------------------------------------------
 # The tree builder clocks the top's registers alone. The post-tree step lays
-# the core_clk trunk and the rx clock routes, and pads each partition tap
-# against the insertion delay in the partition's view.
-export PRE_CTS_TCL  = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
+# the core_clk trunk, a spine of strong buffers one step (um) apart, and the
+# rx clock routes, pads the top's early leaves, and pads each partition tap
+# against its boundary registers' latency from the partition's views.
+export PRE_CTS_TCL        = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
+export CLOCK_SPINE_STEP   = 70
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
 
 # The taps are balanced again on the global route's wires.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dunlin_ra/global_route_pre.tcl

@@ -35,8 +35,10 @@ foreach iterm [$port_net getITerms] {
 # ------------------------------------------------------------------------------
 # West pin, the strip under quads 0 and 1, the corridor under the engine,
 # north in the channel east of the engine past the keep-out, across the top
-# logic column, and the strip under quads 2 and 3. Each partition and each
-# register region hangs on the stop named after it.
+# logic column, and the strip under quads 2 and 3. The trunk buffers stand
+# one spine step apart along the whole route, and each partition and register
+# tap hangs on the trunk net that passes its point. A stop at every tap, as
+# first built, cost twelve stages and 377 ps to the column at SS (run S6).
 set corridor_y [lindex [tap_point core_clk u_engine] 1]
 lassign [center_um [[$block findBTerm core_clk] getBBox]] port_x port_y
 
@@ -55,19 +57,33 @@ set route [list \
   [list {*}[dict get $region_points east] east] \
   [list {*}[tap_point core_clk u_quad3] u_quad3]]
 
-set trunk_stops [dict create]
-set net   $port_net
-set index 0
-foreach stop [subdivide $route 55.0] {
-  lassign $stop x y name
-  set trunk_net [add_clock_net core_clk_trunk_$index]
-  add_buffer $trunk_master core_clk_trunk_buffer_$index $x $y $net $trunk_net
-  if { $name != "" } {
-    dict set trunk_stops $name $trunk_net
+set spine_step   $::env(CLOCK_SPINE_STEP)
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set trunk_stops  [dict create]
+set net      $port_net
+set index    0
+set distance 0.0
+set next     0.0
+lassign [lindex $route 0] x0 y0
+foreach point $route {
+  lassign $point x1 y1 name
+  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  while { $next <= $distance + $length } {
+    set fraction [expr { $length > 0 ? ($next - $distance) / $length : 0.0 }]
+    set trunk_net [add_clock_net core_clk_trunk_$index]
+    add_buffer $trunk_master core_clk_trunk_buffer_$index \
+      [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }] $net $trunk_net
+    set net $trunk_net
+    set next [expr { $next + $spine_step }]
+    incr index
   }
-  set net $trunk_net
-  incr index
+  if { $name != "" } {
+    dict set trunk_stops $name $net
+  }
+  set distance [expr { $distance + $length }]
+  lassign [list $x1 $y1] x0 y0
 }
+utl::info FLW 987 "core_clk trunk: $index buffers over [format %.0f $distance] um."
 
 # ------------------------------------------------------------------------------
 # Taps on the trunk
@@ -135,6 +151,10 @@ estimate_parasitics -placement
 # A tap is padded only while it trails by more than the spread, a little over
 # one pad buffer's delay, so the taps settle within that of the latest one.
 source $::env(FLOW_DIR)/dunlin_ra/clock_taps.tcl
+balance_leaves 3 {
+  detailed_placement
+  estimate_parasitics -placement
+}
 read_insertion
 balance_taps tree 10 24.0 {
   detailed_placement

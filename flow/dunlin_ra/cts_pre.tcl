@@ -12,7 +12,6 @@ source $::env(FLOW_DIR)/common/cts_pre.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set tap_master   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # A buffer placed at x y (um) between two nets
