@@ -212,6 +212,7 @@ include flow/dunlin_ra/targets.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/pins.mk
+include flow/handoff.mk
 
 # ==============================================================================
 # Sign-off
