@@ -573,6 +573,7 @@ module dunlin_ra_tb;
   int        outstanding;
   int        out_ready_percent;
   bit        out_ready_next;
+  longint    last_word_cycle;
 
   initial begin
     mgmt_in_tdata     = '0;
@@ -628,6 +629,7 @@ module dunlin_ra_tb;
         end
       end while (mgmt_in_tready !== 1'b1 || core_rst_n !== 1'b1);
     end
+    last_word_cycle = core_cycles;
     outstanding++;
     @(negedge core_clk);
     mgmt_in_tvalid = 1'b0;
@@ -1212,6 +1214,180 @@ module dunlin_ra_tb;
   endtask
 
   // ==========================================================================
+  // Clear in the cycle of an increment
+  // ==========================================================================
+
+  // With every rx clock at exactly 2.56 ns, 25 rx cycles take 64 core cycles.
+  // Trials that start on a 64-cycle grid then meet the same clock phases, and
+  // the same error lands its increment in the same cycle of each trial.
+  localparam int TRIAL_GRID   = 64;
+  localparam int TRIAL_GAP    = 8;
+  localparam int ACCESS_FIRST = 2;
+  localparam int ACCESS_LAST  = 96;
+
+  // From a start on the grid, two invalid headers on the lane, TRIAL_GAP
+  // columns apart, and a read or a clearing write of its ERROR_COUNT whose
+  // last word is taken the given number of cycles after the start. Returns
+  // the value read (0 for a write) and the count once both errors are in.
+  task automatic timed_access(input int lane, input int offset, input bit write,
+                              output int read_value, output int after);
+    int        logical;
+    int        address;
+    int        first;
+    int        injected;
+    longint    start;
+    bit [31:0] request;
+    bit [31:0] words [$];
+
+    logical = logical_of[lane];
+    address = ADDR_ERROR_COUNT + 4 * lane;
+
+    // grid start with no marker among the error columns
+    do begin
+      @(posedge core_clk);
+      while (core_cycles % TRIAL_GRID != 0) begin
+        @(posedge core_clk);
+      end
+      first = stream.generated;
+    end while (stream.next_marker(first) <= first + TRIAL_GAP + 1);
+    start = core_cycles;
+
+    // errors
+    if (stream.header_pending[logical] != 0 || stream.header_wait[logical] != 0) begin
+      fail($sformatf("lane %0d: invalid headers still pending at the start of a trial", lane));
+    end
+    injected = stream.header_injected[logical];
+    stream.header_gap[logical]     = TRIAL_GAP;
+    stream.header_pending[logical] = 2;
+
+    // access
+    while (core_cycles < start + offset - (write ? 2 : 1)) begin
+      @(posedge core_clk);
+    end
+    request = header(write ? OP_WRITE : OP_READ, address);
+    if (write) begin
+      mgmt_send('{request, 32'hFFFF_FFFF});
+    end else begin
+      mgmt_send('{request});
+    end
+    if (last_word_cycle != start + offset) begin
+      fail($sformatf("access to %h: last word taken %0d cycles into the trial, planned at %0d", address,
+                     last_word_cycle - start, offset));
+    end
+    mgmt_receive(request, words);
+    if (check_response(request, words) != STATUS_DONE) begin
+      fail($sformatf("access to %h answered %h", address, words[0]));
+    end
+    read_value = 0;
+    if (!write) begin
+      if (words[1][31:16] != 0) begin
+        fail($sformatf("ERROR_COUNT %0d has unused bits set (%h)", lane, words[1]));
+      end
+      read_value = words[1][15:0];
+    end
+
+    // both errors counted
+    while (core_cycles < start + ACCESS_LAST + 40) begin
+      @(posedge core_clk);
+    end
+    if (stream.header_injected[logical] != injected + 2) begin
+      fail($sformatf("lane %0d: %0d invalid headers injected in a trial, expected 2", lane,
+                     stream.header_injected[logical] - injected));
+    end
+    read_count(address, after);
+  endtask
+
+  // A read sees the later error when it returns the count before the trial
+  // plus two.
+  task automatic timed_read(input int lane, input int offset, inout int count, output bit seen);
+    int value;
+    int after;
+    timed_access(lane, offset, 1'b0, value, after);
+    if (value < count || value > count + 2 || after != count + 2) begin
+      fail($sformatf("lane %0d: a read %0d cycles into a trial returned %0d and the count then read %0d, from %0d before two errors",
+                     lane, offset, value, after, count));
+    end
+    seen  = (value == count + 2);
+    count = after;
+  endtask
+
+  // The cycle of the later error's increment cannot be seen at the ports, so
+  // reads find it first. A read in that cycle returns the count before the
+  // increment and a read one cycle later the count after it, and the decoder
+  // performs a read and a write at the same distance from their last word.
+  // Clearing writes then land from two cycles before that cycle to two after
+  // it. The earlier error makes the count nonzero before each clear, so that
+  // a lost clear shows.
+  task automatic clear_with_increment(ref int expected [LANES]);
+    real saved [QUADS];
+    int  lane;
+    int  count;
+    int  low;
+    int  high;
+    int  middle;
+    int  after;
+    int  unused;
+    bit  seen;
+
+    lane      = earliest_lane();
+    saved     = rx_period;
+    rx_period = '{default: rx_nominal};
+    read_count(ADDR_ERROR_COUNT + 4 * lane, count);
+    if (count != expected[lane]) begin
+      fail($sformatf("ERROR_COUNT of lane %0d is %0d before the timed clears, expected %0d", lane, count,
+                     expected[lane]));
+    end
+
+    // increment cycle by bisection
+    low  = ACCESS_FIRST;
+    high = ACCESS_LAST;
+    timed_read(lane, low, count, seen);
+    if (seen) begin
+      fail($sformatf("lane %0d: the later error is counted before a read %0d cycles into the trial", lane, low));
+    end
+    timed_read(lane, high, count, seen);
+    if (!seen) begin
+      fail($sformatf("lane %0d: the later error is not counted by a read %0d cycles into the trial", lane, high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      timed_read(lane, middle, count, seen);
+      if (seen) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    note($sformatf("lane %0d: the later error increments ERROR_COUNT in the cycle of an access %0d cycles into the trial",
+                   lane, low));
+
+    // A clear before or in that cycle leaves the increment, one after it
+    // leaves nothing.
+    for (int offset = low - 2; offset <= low + 2; offset++) begin
+      timed_access(lane, offset, 1'b1, unused, after);
+      if (after != ((offset <= low) ? 1 : 0)) begin
+        fail($sformatf("ERROR_COUNT of lane %0d is %0d after a clear %0d cycles from the increment, expected %0d",
+                       lane, after, offset - low, (offset <= low) ? 1 : 0));
+      end
+    end
+    count = after;
+
+    // increment still in the same cycle
+    timed_read(lane, low, count, seen);
+    if (seen) begin
+      fail($sformatf("lane %0d: the increment moved to an earlier cycle during the clears", lane));
+    end
+    timed_read(lane, low + 1, count, seen);
+    if (!seen) begin
+      fail($sformatf("lane %0d: the increment moved to a later cycle during the clears", lane));
+    end
+    note($sformatf("lane %0d: clears at -2 to +2 cycles from the increment left 1, 1, 1, 0, 0", lane));
+
+    expected[lane] = count;
+    rx_period      = saved;
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1619,6 +1795,10 @@ module dunlin_ra_tb;
     wait_cycles(200);
     expected[lane] += 3;
     expect_error_counts(expected, "after errors following the rx reset");
+
+    // clear in the cycle of an increment
+    clear_with_increment(expected);
+    expect_error_counts(expected, "after clears in the cycle of an increment");
 
     // quad 2 held in reset, then quad 1's clock stopped
     expect_realign();
