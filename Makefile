@@ -82,18 +82,10 @@ views_dir = $(abspath $(BUILD))/$(1)/final
 view_run  = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
               VIEW_CORNER=$(2) VIEW_DIR=$(call views_dir,$(1)) RUN_LOG_NAME_STEM=views_$(2))
 
-# The boundary registers' clock latency at each corner, which the top's tap
-# balance reads beside each view
-latency_run = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/boundary_latency.tcl \
-                VIEW_CORNER=$(2) VIEW_DIR=$(call views_dir,$(1)) RUN_LOG_NAME_STEM=latency_$(2))
-
 views-%:
 	$(call view_run,$*,SS)
 	$(call view_run,$*,TT)
 	$(call view_run,$*,FF)
-	$(call latency_run,$*,SS)
-	$(call latency_run,$*,TT)
-	$(call latency_run,$*,FF)
 	cp $(call results,$*)/6_final.gds $(call views_dir,$*)/$*.gds
 
 # Restart from a stage: its results and everything after them are removed.
@@ -213,6 +205,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/pins.mk
 include flow/handoff.mk
+include flow/b0.mk
 
 # ==============================================================================
 # Sign-off

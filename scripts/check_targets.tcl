@@ -34,6 +34,26 @@ set targets {
   }
 }
 
+# Revision B0 gives the north 9 um of the block to the host-side encoder.
+# The engine is rebuilt 100 x 127 um, at no more than 54%, and the channel
+# east of it narrows to 6 um, within the B0 limit of 10 um.
+set revision [expr { [info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A0" }]
+set partition_channel     8.0
+set partition_channel_max 14.0
+if { $revision == "B0" } {
+  dict set targets ra_engine outline {100 127}
+  dict set targets ra_engine utilization 52
+  dict set targets dunlin_ra outline {420 141}
+  dict set targets dunlin_ra regions u_engine {ra_engine R0 {136 10 236 137}}
+  dict set targets dunlin_ra areas column {242 0 284 141}
+  dict set targets dunlin_ra areas north_strip {136 137 236 141}
+  set partition_channel     6.0
+  set partition_channel_max 10.0
+} elseif { $revision != "A0" } {
+  puts "FAIL revision: no targets for revision '$revision'"
+  exit 1
+}
+
 # Port patterns, edge and pin layers, first match taken
 set pin_edges {
   lane_quad {
@@ -78,8 +98,6 @@ set chain_max             500
 
 # Channels between the top's regions in um. place_macro shifts a partition by
 # a few hundredths of a um so that its pins meet the top's tracks.
-set partition_channel     8.0
-set partition_channel_max 14.0
 set place_tolerance       0.25
 
 # ==============================================================================
@@ -106,17 +124,16 @@ proc verdict { check failures figure } {
   set ::failed [expr { $::failed || [llength $failures] > 0 }]
 }
 
-# A flow setting of the level, refused where make would have to expand it
+# A flow setting of the level as make expands it for the revision
 proc setting { name } {
-  set file    $::root/flow/$::level/config.mk
-  set channel [open $file]
-  set value   ""
-  foreach line [split [read $channel] \n] {
-    regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=(.*)" $line -> value
-  }
-  close $channel
-  if { [string trim $value] == "" || [string match {*$*} $value] } {
-    error "$name is not set plainly in $file"
+  set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
+  set variant   [expr { $::revision == "B0" ? "b0" : "base" }]
+  set output [exec make --no-print-directory -s -C $flow_home \
+                DESIGN_CONFIG=$::root/flow/$::level/config.mk PROJECT_ROOT=$::root \
+                WORK_HOME=[file join [pwd] build check_settings] \
+                REVISION=$::revision FLOW_VARIANT=$variant print-$name]
+  if { ![regexp -line "^$name: *(.*)$" $output -> value] || [string trim $value] == "" } {
+    error "$name is not set for $::level"
   }
   return [string trim $value]
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl  One corner's Liberty view, and the LEF, of a routed partition
+# views.tcl  One corner's views of a routed partition, and its latency
 # ==============================================================================
 
 # Only the corner in VIEW_CORNER is loaded. With several corners in one
@@ -33,3 +33,81 @@ if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
 utl::info FLW 980 "$corner view of $design written to $::env(VIEW_DIR)."
+
+# ------------------------------------------------------------------------------
+# Boundary latency
+# ------------------------------------------------------------------------------
+# The top balances its taps on the core_clk latency of the registers at the
+# pins, measured here at the view's own corner. A boundary register takes a
+# data input pin in its fan-in or reaches a data output pin. Clock, reset,
+# scan and test pins are left out, and the reset's single register with them.
+proc is_data_port { port } {
+  set name [get_full_name $port]
+  foreach pattern {*clk core_rst_n rx_rst_n scan_* test_mode} {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Registers are found from the timed paths through each pin, since the
+# fan-in search of this OpenROAD build crashes on a port.
+set boundary {}
+foreach port [get_ports *] {
+  if { ![is_data_port $port] } {
+    continue
+  }
+  if { [get_property $port direction] == "input" } {
+    set path_ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set side endpoint
+  } else {
+    set path_ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 100000 -unique_paths_to_endpoint]
+    set side startpoint
+  }
+  foreach path_end $path_ends {
+    set name [get_full_name [get_property $path_end $side]]
+    set cut  [string last / $name]
+    if { $cut > 0 } {
+      dict set boundary [string range $name 0 [expr { $cut - 1 }]] 1
+    }
+  }
+}
+
+# Latest core_clk rise arrival (ps) at each register clock pin
+proc arrivals { only } {
+  set values {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set name [get_full_name $pin]
+    set name [string range $name 0 [expr { [string last / $name] - 1 }]]
+    if { $only && ![dict exists $::boundary $name] } {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if { $path == "NULL" } {
+      continue
+    }
+    lappend values [expr { [$path arrival] * 1e12 }]
+  }
+  return $values
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set stream [open $::env(VIEW_DIR)/${design}_$corner.latency w]
+puts $stream [format "%-10s %8s %8s %8s %6s" group mean_ps min_ps max_ps count]
+foreach {group only} {boundary 1 registers 0} {
+  set values [arrivals $only]
+  if { [llength $values] == 0 } {
+    utl::error FLW 981 "$design has no $group register on core_clk."
+  }
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  puts $stream [format "%-10s %8.1f %8.1f %8.1f %6d" $group $mean \
+                  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+close $stream
+utl::info FLW 982 "$corner boundary latency of $design written to $::env(VIEW_DIR)."

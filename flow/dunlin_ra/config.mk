@@ -36,15 +36,18 @@ export SCAN_CONTROLS_FREE = 0
 # lies on the last whole row.
 REVISION ?= A0
 ifeq ($(REVISION),B0)
-BLOCK_HEIGHT          = 141
-CORE_TOP              = 140.13
-VIEW_FOLDER_ra_engine = final_b0
+BLOCK_HEIGHT              = 141
+CORE_TOP                  = 140.13
+VIEW_FOLDER_ra_engine     = final_b0
+ABSTRACT_FOLDER_ra_engine = abstract_b0
 else
-BLOCK_HEIGHT          = 150
-CORE_TOP              = 149.31
-VIEW_FOLDER_ra_engine = final
+BLOCK_HEIGHT              = 150
+CORE_TOP                  = 149.31
+VIEW_FOLDER_ra_engine     = final
+ABSTRACT_FOLDER_ra_engine = abstract
 endif
-VIEW_FOLDER_lane_quad = final
+VIEW_FOLDER_lane_quad     = final
+ABSTRACT_FOLDER_lane_quad = abstract
 
 # ------------------------------------------------------------------------------
 # Partition views
@@ -55,7 +58,7 @@ VIEW_FOLDER_lane_quad = final
 ABSTRACT_HOME ?= $(abspath $(WORK_HOME)/..)
 PARTITIONS     = lane_quad ra_engine
 final_view     = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/$(VIEW_FOLDER_$(level))/$(level)$(1))
-abstract       = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/abstract/$(level)$(1))
+abstract       = $(foreach level,$(PARTITIONS),$(ABSTRACT_HOME)/$(level)/$(ABSTRACT_FOLDER_$(level))/$(level)$(1))
 FINAL_VIEWS   := $(call final_view,.lef) $(call final_view,.gds) \
                  $(foreach corner,SS TT FF,$(call final_view,_$(corner).lib))
 

@@ -19,8 +19,19 @@ export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/ra_engine_func.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# REVISION (A0 unless given) selects the outline, and each revision builds
+# into its own FLOW_VARIANT, so that a B0 run never overwrites the A0
+# results. B0 loses 9 um of height at the north edge and gains 2 um of the
+# channel to the east.
+ifeq ($(or $(REVISION),A0)-$(or $(FLOW_VARIANT),base),A0-base)
 export DIE_AREA  = 0 0 98 136
 export CORE_AREA = 1.08 1.08 96.92 134.92
+else ifeq ($(REVISION)-$(FLOW_VARIANT),B0-b0)
+export DIE_AREA  = 0 0 100 127
+export CORE_AREA = 1.08 1.08 98.92 125.92
+else
+$(error REVISION A0 builds with FLOW_VARIANT=base and B0 with b0, not '$(REVISION)' with '$(FLOW_VARIANT)')
+endif
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -19,6 +19,8 @@ proc quad_band { quad } {
   return $band
 }
 
+# The split matches the quad's own, 54 um of band below the read advance and
+# 44 um above it.
 foreach {edge quad layer} {west 1 M4  west 0 M6  east 2 M4  east 3 M6} {
   set band  [quad_band $quad]
   set split [expr { round([llength $band] * 54.0 / 98.0) }]
@@ -38,7 +40,10 @@ place_pin_row east M4 2.0 12.0 [concat [port_bits cfg_low*] [port_bits cfg_high*
 # North edge: host column
 # ------------------------------------------------------------------------------
 # Neighbouring host pins alternate between M5 and M3, and the ready input
-# sits in the middle of the load enables that it drives.
+# sits in the middle of the load enables that it drives. The row keeps its
+# A0 span of x = 1 to 97 um in every revision, since the top's host ports
+# stand straight above these pins. The wider B0 engine leaves its last 2 um
+# on the north edge free.
 set host  [port_bits host_col_data*]
 set half  [expr { [llength $host] / 2 }]
 set north [concat [lrange $host 0 [expr { $half - 1 }]] \
@@ -51,9 +56,11 @@ foreach {first second} $north {
     lappend odd $second
   }
 }
-set step  [expr { 96.0 / [llength $north] }]
-place_pin_row north M5 1.0 97.0 $even
-place_pin_row north M3 [expr { 1.0 + $step }] [expr { 97.0 + $step }] $odd
+set host_west 1.0
+set host_east 97.0
+set step      [expr { ($host_east - $host_west) / [llength $north] }]
+place_pin_row north M5 $host_west $host_east $even
+place_pin_row north M3 [expr { $host_west + $step }] [expr { $host_east + $step }] $odd
 
 # ------------------------------------------------------------------------------
 # South edge: clock, reset and test access
