@@ -10,10 +10,15 @@ holds. Section numbers refer to the dunlin-ra specification.
 
 A fault is rated high when it delivers wrong data, misses a target or hangs
 the block, and medium when it gives a wrong status or count, or loses
-configuration, while the data stay correct.
+configuration, while the data stay correct. In the reading of the clock and
+power plans, medium marks a margin that may be gone and low a figure or text
+of the plan that is wrong while the design is not.
 
 The table below is the review record. Rows R1 to R15 come from the first
-reading of the plan, rows C1 to C7 from a second reading. Where the cover is a
+reading of the plan, rows C1 to C7 from a second reading, and rows K1 to K10
+from a reading of the clock distribution, the budgets between levels and the
+grid as changed at closure (Sections 11 and 12), given only the requirements
+and the specification. Where the cover is a
 testbench run, the run is named as in Section 14 of the specification.
 
 .. list-table:: Review record
@@ -243,6 +248,88 @@ testbench run, the run is named as in Section 14 of the specification.
      - errors, resets, with rx resets alone in mid-traffic. A torn sample
        cannot be shown in RTL simulation, where all bits change together,
        so the order of rx_up and the count's reset rests on the RTL.
+   * - K1
+     - The grid table listed top rails only in the channels and the column,
+       while the top also places port, tap and trunk buffers in the strips
+       under the partitions, the north strip and the margins.
+     - low
+     - The grid draws M1 and M2 rails along every row outside the partitions,
+       and the table now says so (11.1).
+     - LVS and the grid check of run S8.
+   * - K2
+     - rd_adv to u_quad3 keeps 310 ps of wire once the 40 ps of allowance for
+       on-chip variation is taken out, 2.5 ps per um over 123 um, and the text
+       still gave 2.8 ps per um.
+     - medium
+     - Text corrected (12.2). The quads' capture part stays, since the quads
+       are reused unchanged in B0.
+     - Flat timing run F2: func setup +5 ps at SS, no rd_adv path among the
+       worst.
+   * - K3
+     - The management pins stand 136 um or more from the fenced top logic,
+       with two unrepeated spans over quads, and 550 ps each way leaves about
+       340 ps for the wire and the logic once 5% of the launch latency is
+       counted.
+     - medium
+     - No register slice is added, since the RTL is frozen and the routed top
+       meets the budget.
+     - Run S8: setup passes in both modes; the worst management path is
+       +7 ps at SS in the flow's final report.
+   * - K4
+     - No level owns hold on the short paths between levels, such as the
+       column bus of u_quad1 across the 8 um channel, against 5% of about
+       460 ps of uncommon latency at FF.
+     - medium
+     - The top repairs hold on these paths through the views, and flat
+       timing judges them.
+     - Run F2: func hold +17 ps at SS; at FF the only miss (-6 ps) is on a
+       management input, not between levels.
+   * - K5
+     - The 40 ps allowance assumes 400 ps of uncommon latency on each side,
+       and quads 0 and 1 branch off the trunk after one or two stages, which
+       gives 42 to 49 ps.
+     - low
+     - The allowance is an estimate that flat timing judges, and the text
+       calls it one (12.2).
+     - Run F2: no setup miss between levels.
+   * - K6
+     - The top's part of the core reset into u_quad0 was not computed, and
+       its route runs more than 200 um from the column.
+     - low
+     - The reset leaves the top's reset pipeline one register from each
+       partition pin and is timed as a path between levels.
+     - Runs S8 and F2: no setup miss on it.
+   * - K7
+     - The tap balance took only the registers next to the pins, while
+       rd_adv leaves the engine from the decision registers.
+     - medium
+     - A boundary register is any register with a timed path to or from a
+       data pin, which takes in the decision registers (12.1).
+     - The latency files of run S4's views; flat skew of run F2.
+   * - K8
+     - Section 12.3 was cited but missing, the corners of the balance were
+       not stated, and the quads' pads of BUFx2 cells scale unlike the trunk
+       between SS and FF.
+     - medium
+     - 12.3 gives the latency by tap at SS and TT, 12.1 states the weighted
+       balance. The pads remain BUFx2 cells, and quad 0 comes out about
+       20 ps early at FF.
+     - Run F2: skew between levels up to 33.3 ps at FF, still open (record
+       C1).
+   * - K9
+     - The lane inputs' hold figures read as if their minimum input delay
+       were undefined.
+     - low
+     - None: the minimum is 0 against the rx clock at the quad's pin, so the
+       delay cells on the lane inputs stay (12.2).
+     - Runs S5 and S8: hold passes at FF on the lane inputs.
+   * - K10
+     - The power section took the IR analysis' power from the first routed
+       run, which still added 2 mW to each memory.
+     - low
+     - Each sign-off run now takes the power of the layout that it judges,
+       and the drops are against 0.7 V (11.4).
+     - Runs S7 and S8.
 
 Two points were noted without a change. The decision-loop distances are about
 127 and 184 um from the middle of the engine, which still leaves about half

@@ -681,8 +681,9 @@ follows.
                straps are the quad's supply pins.
    ra_engine   M1 and M2 rails along the rows, straps up to M6. The horizontal
                M6 straps are the engine's supply pins.
-   dunlin_ra   Rails and straps in the channels and the top-logic column.
-               Horizontal M6 straps over each quad every 5.4 um, joined by
+   dunlin_ra   M1 and M2 rails along every row outside the partitions: the
+               channels, the strips under the quads and the engine, the north
+               strip, the margins and the top-logic column. Horizontal M6 straps over each quad every 5.4 um, joined by
                vias to every M5 pin strap beneath them. A vertical M7 strap
                pair every 5.4 um over the whole block, one pair on each pitch
                of the quads' M5 pins, joined to the M6 straps over the quads
@@ -734,8 +735,9 @@ Runs S4 to S6 still added 2 mW on top of each memory's own figure.
 Power is estimated on the final netlist of each level with extracted
 parasitics, at the activity of the testbench's workload run (Section 14),
 which sustains line rate. The top adds the power of each partition from that
-partition's own run. The figure is taken from the first routed run, and the
-IR analysis of each level uses it.
+partition's own run. Each sign-off run takes the power of the layout that
+it judges, after the ECO stage, and its IR analysis uses that figure. The
+drops are measured against the 0.7 V typical supply.
 
 12. Clock distribution and budgets between levels
 =================================================
@@ -748,7 +750,8 @@ BUFx16f buffers, one every 70 um along a 420 um route: the strip under quads
 0 and 1, the corridor under the engine, north in the channel east of the
 engine past the keep-out, across the top-logic column, and the strip under
 quads 2 and 3. Each partition's tap buffer stands 2 um below its clock pin,
-and the column's register tap stands above the keep-out at x = 263 um. Each
+and the column's register tap stands at x = 263 um, y = 32 um, just north
+of the keep-out. Each
 tap hangs on the trunk net that passes it. The first trunk had a buffer at
 every tap and twelve stages to the column (377 ps at SS, run S6).
 
@@ -759,22 +762,25 @@ mean arrival, weighted over the slow and fast corners. This took the top's
 leaves from 58 ps to 17 ps apart at SS after the tree.
 
 The registers at both ends of every path between levels are the boundary
-registers, the registers next to a partition's data pins. Each partition's
+registers: every register with a timed path to or from a partition's data
+pin, such as the decision registers behind rd_adv in the engine. Each partition's
 view session measures the latency of its boundary registers and of all of
 its registers from the clock pin, at each corner. The top balances each
 partition tap so that the tap's arrival plus that boundary latency meets the
-mean arrival of the top's registers. The view's own insertion delay is that
+mean arrival of the top's registers, weighted over the slow and fast corners
+as the leaves are. The view's own insertion delay is that
 of its latest register, and balancing on it left the quads' boundary
 registers 40 to 50 ps early against the engine's (run S6). The taps are
 balanced after the tree and again on complete global routes, before the top
 is routed.
 
-The latency is set by the slowest branch. The engine's boundary registers
-lie 271 ps inside it at SS and the top's registers about 250 ps below the
-column tap, against 123 ps inside a quad. The quads near the west pin
-therefore take delay buffers ahead of their taps. The latency target is
-520 ps at SS. The latency by tap at SS and TT is given in the table below
-(Section 12.3).
+The registers at both ends of every path between levels must see core_clk
+within 30 ps of each other, at the slow and at the fast corner. The latency
+is set by the slowest branch. The engine's boundary registers lie 271 ps
+inside it at SS and the top's registers about 265 ps below the column tap,
+against 123 ps inside a quad. The quads near the west pin therefore take
+delay buffers ahead of their taps. The latency target is 520 ps at SS, and
+Section 12.3 gives the latency by tap at SS and TT.
 
 Each rx clock runs from its west pin to its quad on a buffered route of its
 own. The rx2 and rx3 clocks pass through the corridor. An rx clock reaches
@@ -824,10 +830,11 @@ an estimate, and the flat timing run judges it.
   from the rd_adv register of u_quad0 and 172 um from that of u_quad3. The
   first 49 um lie inside the engine, within its 450 ps with the decision
   itself. The top wire is then 73 um to u_quad0 and 123 um to u_quad3. The
-  350 ps allow 2.8 ps per um to the far quad, near the top of the estimate,
-  so the four rd_adv nets are routed first, on M6 and M7.
+  310 ps of wire, once the allowance for on-chip variation is taken out,
+  allow 2.5 ps per um to the far quad, inside the estimate, so the four
+  rd_adv nets are routed first, on M6 and M7.
 * align_hold leaves and enters registers and is a level, so its wire gets the
-  rest of the period, 600 ps.
+  rest of the period, 560 ps after the allowance.
 
 The host and management ports have these budgets.
 
@@ -852,6 +859,39 @@ The host and management ports have these budgets.
 * The management stream has 550 ps of input and output delay at the top.
 * In shift, every scan and test port has 40% of the 10 ns shift period, at
   every level.
+
+12.3 Latency by tap
+-------------------
+
+The table below gives core_clk at each tap of the routed top (run T3, the
+make target clock-table on the final netlist and parasitics with the
+partitions' views): the trunk's arrival at the tap's pads, the pads' delay,
+the arrival at the partition pin or at the column tap's output, and the mean
+arrival of each partition's boundary registers and of all of its registers,
+from the latency files of its views. The column row gives the mean of the
+top's own registers. Every figure is the latest arrival, in ps.
+
+.. table:: core_clk latency by tap (run T3)
+
+   ========  =====  =====  ====  ========  =========  =====  =====  ====  ========  =========
+   Tap       SS                                       TT
+   --------  ---------------------------------------  ---------------------------------------
+   ..        Trunk  Pads   Pin   Boundary  Registers  Trunk  Pads   Pin   Boundary  Registers
+   ========  =====  =====  ====  ========  =========  =====  =====  ====  ========  =========
+   u_quad0   35     311    374   497       501        27     225    273   365       367
+   u_quad1   79     281    387   510       513        64     203    287   379       382
+   u_engine  123    66     222   493       497        100    48     172   376       378
+   column    202    0      239   n/a       505        164    0      192   n/a       387
+   u_quad2   240    100    368   491       495        195    72     287   379       382
+   u_quad3   283    57     368   491       495        230    42     292   384       387
+   ========  =====  =====  ====  ========  =========  =====  =====  ====  ========  =========
+
+The latency of the block is that of the top's registers, 505 ps at SS and
+387 ps at TT, against 724 ps and 712 ps in run S6. Quads 0 and 1 take about
+300 ps of pads at SS, since they stand near the west pin and their own trees
+are 150 ps shorter than the engine's. The target of 520 ps at SS holds. The
+chip sees the block's core_clk latency as this mean register arrival, and
+the port budgets count from it.
 
 13. Scan and clock gating
 =========================
@@ -947,12 +987,12 @@ runs below.
 
 Every run also brings the block up with all resets together at their
 minimum length, and checks that host_col_valid, mgmt_in_tready and
-mgmt_out_tvalid stay low through a core reset. Three things are not tested
-by the runs: saturation of the 16-bit counters (about 700,000 cycles at the
-allowed error rate), a counter clear in the same cycle as an increment, and
-the scan mode. The read-to-output latency cannot be seen at the ports, so the
-drain run bounds it from the arrival of a lane's last block (36 cycles), and
-the limit of Section 5.1 stands on the RTL's pipeline.
+mgmt_out_tvalid stay low through a core reset. Two things are not tested by
+the runs: saturation of the 16-bit counters (about 700,000 cycles at the
+allowed error rate) and the scan mode. The read-to-output latency cannot be
+seen at the ports, so the drain run bounds it from the arrival of a lane's
+last block (36 cycles), and the limit of Section 5.1 stands on the RTL's
+pipeline.
 
 The sign-off's mutant check runs from the first landing on which the
 testbench passes, and its coverage check from RTL freeze.

@@ -124,52 +124,93 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 # ==============================================================================
 # Power
 # ==============================================================================
-# Sources on the M9 straps under the bumps' 16 um pads inside the die, five
-# points a pad along the strap. VDD pads stand at x = 25 + 50i, y = 25 + 50j
-# and VSS pads 25 um further in both directions (um).
+# Sources on the M9 straps under the bumps' 16 um pads inside the die. VDD
+# pads stand at x = 25 + 50i, y = 25 + 50j and VSS pads 25 um further in both
+# directions (um). Two straps of each pad's rail pass under it, 5 um either
+# side of its center, and each takes five points 3 um apart along it.
 
 [power]
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 22.0], ["M9", 25.0, 25.0], ["M9", 25.0, 28.0], ["M9", 25.0, 31.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 22.0], ["M9", 75.0, 25.0], ["M9", 75.0, 28.0], ["M9", 75.0, 31.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 22.0], ["M9", 125.0, 25.0], ["M9", 125.0, 28.0], ["M9", 125.0, 31.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 22.0], ["M9", 175.0, 25.0], ["M9", 175.0, 28.0], ["M9", 175.0, 31.0],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 22.0], ["M9", 225.0, 25.0], ["M9", 225.0, 28.0], ["M9", 225.0, 31.0],
-  ["M9", 275.0, 19.0], ["M9", 275.0, 22.0], ["M9", 275.0, 25.0], ["M9", 275.0, 28.0], ["M9", 275.0, 31.0],
-  ["M9", 325.0, 19.0], ["M9", 325.0, 22.0], ["M9", 325.0, 25.0], ["M9", 325.0, 28.0], ["M9", 325.0, 31.0],
-  ["M9", 375.0, 19.0], ["M9", 375.0, 22.0], ["M9", 375.0, 25.0], ["M9", 375.0, 28.0], ["M9", 375.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 72.0], ["M9", 25.0, 75.0], ["M9", 25.0, 78.0], ["M9", 25.0, 81.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 72.0], ["M9", 75.0, 75.0], ["M9", 75.0, 78.0], ["M9", 75.0, 81.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 72.0], ["M9", 125.0, 75.0], ["M9", 125.0, 78.0], ["M9", 125.0, 81.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 72.0], ["M9", 175.0, 75.0], ["M9", 175.0, 78.0], ["M9", 175.0, 81.0],
-  ["M9", 225.0, 69.0], ["M9", 225.0, 72.0], ["M9", 225.0, 75.0], ["M9", 225.0, 78.0], ["M9", 225.0, 81.0],
-  ["M9", 275.0, 69.0], ["M9", 275.0, 72.0], ["M9", 275.0, 75.0], ["M9", 275.0, 78.0], ["M9", 275.0, 81.0],
-  ["M9", 325.0, 69.0], ["M9", 325.0, 72.0], ["M9", 325.0, 75.0], ["M9", 325.0, 78.0], ["M9", 325.0, 81.0],
-  ["M9", 375.0, 69.0], ["M9", 375.0, 72.0], ["M9", 375.0, 75.0], ["M9", 375.0, 78.0], ["M9", 375.0, 81.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 122.0], ["M9", 25.0, 125.0], ["M9", 25.0, 128.0], ["M9", 25.0, 131.0],
-  ["M9", 75.0, 119.0], ["M9", 75.0, 122.0], ["M9", 75.0, 125.0], ["M9", 75.0, 128.0], ["M9", 75.0, 131.0],
-  ["M9", 125.0, 119.0], ["M9", 125.0, 122.0], ["M9", 125.0, 125.0], ["M9", 125.0, 128.0], ["M9", 125.0, 131.0],
-  ["M9", 175.0, 119.0], ["M9", 175.0, 122.0], ["M9", 175.0, 125.0], ["M9", 175.0, 128.0], ["M9", 175.0, 131.0],
-  ["M9", 225.0, 119.0], ["M9", 225.0, 122.0], ["M9", 225.0, 125.0], ["M9", 225.0, 128.0], ["M9", 225.0, 131.0],
-  ["M9", 275.0, 119.0], ["M9", 275.0, 122.0], ["M9", 275.0, 125.0], ["M9", 275.0, 128.0], ["M9", 275.0, 131.0],
-  ["M9", 325.0, 119.0], ["M9", 325.0, 122.0], ["M9", 325.0, 125.0], ["M9", 325.0, 128.0], ["M9", 325.0, 131.0],
-  ["M9", 375.0, 119.0], ["M9", 375.0, 122.0], ["M9", 375.0, 125.0], ["M9", 375.0, 128.0], ["M9", 375.0, 131.0],
+  ["M9", 20.0, 19.0], ["M9", 20.0, 22.0], ["M9", 20.0, 25.0], ["M9", 20.0, 28.0], ["M9", 20.0, 31.0],
+  ["M9", 30.0, 19.0], ["M9", 30.0, 22.0], ["M9", 30.0, 25.0], ["M9", 30.0, 28.0], ["M9", 30.0, 31.0],
+  ["M9", 70.0, 19.0], ["M9", 70.0, 22.0], ["M9", 70.0, 25.0], ["M9", 70.0, 28.0], ["M9", 70.0, 31.0],
+  ["M9", 80.0, 19.0], ["M9", 80.0, 22.0], ["M9", 80.0, 25.0], ["M9", 80.0, 28.0], ["M9", 80.0, 31.0],
+  ["M9", 120.0, 19.0], ["M9", 120.0, 22.0], ["M9", 120.0, 25.0], ["M9", 120.0, 28.0], ["M9", 120.0, 31.0],
+  ["M9", 130.0, 19.0], ["M9", 130.0, 22.0], ["M9", 130.0, 25.0], ["M9", 130.0, 28.0], ["M9", 130.0, 31.0],
+  ["M9", 170.0, 19.0], ["M9", 170.0, 22.0], ["M9", 170.0, 25.0], ["M9", 170.0, 28.0], ["M9", 170.0, 31.0],
+  ["M9", 180.0, 19.0], ["M9", 180.0, 22.0], ["M9", 180.0, 25.0], ["M9", 180.0, 28.0], ["M9", 180.0, 31.0],
+  ["M9", 220.0, 19.0], ["M9", 220.0, 22.0], ["M9", 220.0, 25.0], ["M9", 220.0, 28.0], ["M9", 220.0, 31.0],
+  ["M9", 230.0, 19.0], ["M9", 230.0, 22.0], ["M9", 230.0, 25.0], ["M9", 230.0, 28.0], ["M9", 230.0, 31.0],
+  ["M9", 270.0, 19.0], ["M9", 270.0, 22.0], ["M9", 270.0, 25.0], ["M9", 270.0, 28.0], ["M9", 270.0, 31.0],
+  ["M9", 280.0, 19.0], ["M9", 280.0, 22.0], ["M9", 280.0, 25.0], ["M9", 280.0, 28.0], ["M9", 280.0, 31.0],
+  ["M9", 320.0, 19.0], ["M9", 320.0, 22.0], ["M9", 320.0, 25.0], ["M9", 320.0, 28.0], ["M9", 320.0, 31.0],
+  ["M9", 330.0, 19.0], ["M9", 330.0, 22.0], ["M9", 330.0, 25.0], ["M9", 330.0, 28.0], ["M9", 330.0, 31.0],
+  ["M9", 370.0, 19.0], ["M9", 370.0, 22.0], ["M9", 370.0, 25.0], ["M9", 370.0, 28.0], ["M9", 370.0, 31.0],
+  ["M9", 380.0, 19.0], ["M9", 380.0, 22.0], ["M9", 380.0, 25.0], ["M9", 380.0, 28.0], ["M9", 380.0, 31.0],
+  ["M9", 20.0, 69.0], ["M9", 20.0, 72.0], ["M9", 20.0, 75.0], ["M9", 20.0, 78.0], ["M9", 20.0, 81.0],
+  ["M9", 30.0, 69.0], ["M9", 30.0, 72.0], ["M9", 30.0, 75.0], ["M9", 30.0, 78.0], ["M9", 30.0, 81.0],
+  ["M9", 70.0, 69.0], ["M9", 70.0, 72.0], ["M9", 70.0, 75.0], ["M9", 70.0, 78.0], ["M9", 70.0, 81.0],
+  ["M9", 80.0, 69.0], ["M9", 80.0, 72.0], ["M9", 80.0, 75.0], ["M9", 80.0, 78.0], ["M9", 80.0, 81.0],
+  ["M9", 120.0, 69.0], ["M9", 120.0, 72.0], ["M9", 120.0, 75.0], ["M9", 120.0, 78.0], ["M9", 120.0, 81.0],
+  ["M9", 130.0, 69.0], ["M9", 130.0, 72.0], ["M9", 130.0, 75.0], ["M9", 130.0, 78.0], ["M9", 130.0, 81.0],
+  ["M9", 170.0, 69.0], ["M9", 170.0, 72.0], ["M9", 170.0, 75.0], ["M9", 170.0, 78.0], ["M9", 170.0, 81.0],
+  ["M9", 180.0, 69.0], ["M9", 180.0, 72.0], ["M9", 180.0, 75.0], ["M9", 180.0, 78.0], ["M9", 180.0, 81.0],
+  ["M9", 220.0, 69.0], ["M9", 220.0, 72.0], ["M9", 220.0, 75.0], ["M9", 220.0, 78.0], ["M9", 220.0, 81.0],
+  ["M9", 230.0, 69.0], ["M9", 230.0, 72.0], ["M9", 230.0, 75.0], ["M9", 230.0, 78.0], ["M9", 230.0, 81.0],
+  ["M9", 270.0, 69.0], ["M9", 270.0, 72.0], ["M9", 270.0, 75.0], ["M9", 270.0, 78.0], ["M9", 270.0, 81.0],
+  ["M9", 280.0, 69.0], ["M9", 280.0, 72.0], ["M9", 280.0, 75.0], ["M9", 280.0, 78.0], ["M9", 280.0, 81.0],
+  ["M9", 320.0, 69.0], ["M9", 320.0, 72.0], ["M9", 320.0, 75.0], ["M9", 320.0, 78.0], ["M9", 320.0, 81.0],
+  ["M9", 330.0, 69.0], ["M9", 330.0, 72.0], ["M9", 330.0, 75.0], ["M9", 330.0, 78.0], ["M9", 330.0, 81.0],
+  ["M9", 370.0, 69.0], ["M9", 370.0, 72.0], ["M9", 370.0, 75.0], ["M9", 370.0, 78.0], ["M9", 370.0, 81.0],
+  ["M9", 380.0, 69.0], ["M9", 380.0, 72.0], ["M9", 380.0, 75.0], ["M9", 380.0, 78.0], ["M9", 380.0, 81.0],
+  ["M9", 20.0, 119.0], ["M9", 20.0, 122.0], ["M9", 20.0, 125.0], ["M9", 20.0, 128.0], ["M9", 20.0, 131.0],
+  ["M9", 30.0, 119.0], ["M9", 30.0, 122.0], ["M9", 30.0, 125.0], ["M9", 30.0, 128.0], ["M9", 30.0, 131.0],
+  ["M9", 70.0, 119.0], ["M9", 70.0, 122.0], ["M9", 70.0, 125.0], ["M9", 70.0, 128.0], ["M9", 70.0, 131.0],
+  ["M9", 80.0, 119.0], ["M9", 80.0, 122.0], ["M9", 80.0, 125.0], ["M9", 80.0, 128.0], ["M9", 80.0, 131.0],
+  ["M9", 120.0, 119.0], ["M9", 120.0, 122.0], ["M9", 120.0, 125.0], ["M9", 120.0, 128.0], ["M9", 120.0, 131.0],
+  ["M9", 130.0, 119.0], ["M9", 130.0, 122.0], ["M9", 130.0, 125.0], ["M9", 130.0, 128.0], ["M9", 130.0, 131.0],
+  ["M9", 170.0, 119.0], ["M9", 170.0, 122.0], ["M9", 170.0, 125.0], ["M9", 170.0, 128.0], ["M9", 170.0, 131.0],
+  ["M9", 180.0, 119.0], ["M9", 180.0, 122.0], ["M9", 180.0, 125.0], ["M9", 180.0, 128.0], ["M9", 180.0, 131.0],
+  ["M9", 220.0, 119.0], ["M9", 220.0, 122.0], ["M9", 220.0, 125.0], ["M9", 220.0, 128.0], ["M9", 220.0, 131.0],
+  ["M9", 230.0, 119.0], ["M9", 230.0, 122.0], ["M9", 230.0, 125.0], ["M9", 230.0, 128.0], ["M9", 230.0, 131.0],
+  ["M9", 270.0, 119.0], ["M9", 270.0, 122.0], ["M9", 270.0, 125.0], ["M9", 270.0, 128.0], ["M9", 270.0, 131.0],
+  ["M9", 280.0, 119.0], ["M9", 280.0, 122.0], ["M9", 280.0, 125.0], ["M9", 280.0, 128.0], ["M9", 280.0, 131.0],
+  ["M9", 320.0, 119.0], ["M9", 320.0, 122.0], ["M9", 320.0, 125.0], ["M9", 320.0, 128.0], ["M9", 320.0, 131.0],
+  ["M9", 330.0, 119.0], ["M9", 330.0, 122.0], ["M9", 330.0, 125.0], ["M9", 330.0, 128.0], ["M9", 330.0, 131.0],
+  ["M9", 370.0, 119.0], ["M9", 370.0, 122.0], ["M9", 370.0, 125.0], ["M9", 370.0, 128.0], ["M9", 370.0, 131.0],
+  ["M9", 380.0, 119.0], ["M9", 380.0, 122.0], ["M9", 380.0, 125.0], ["M9", 380.0, 128.0], ["M9", 380.0, 131.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 47.0], ["M9", 50.0, 50.0], ["M9", 50.0, 53.0], ["M9", 50.0, 56.0],
-  ["M9", 100.0, 44.0], ["M9", 100.0, 47.0], ["M9", 100.0, 50.0], ["M9", 100.0, 53.0], ["M9", 100.0, 56.0],
-  ["M9", 150.0, 44.0], ["M9", 150.0, 47.0], ["M9", 150.0, 50.0], ["M9", 150.0, 53.0], ["M9", 150.0, 56.0],
-  ["M9", 200.0, 44.0], ["M9", 200.0, 47.0], ["M9", 200.0, 50.0], ["M9", 200.0, 53.0], ["M9", 200.0, 56.0],
-  ["M9", 250.0, 44.0], ["M9", 250.0, 47.0], ["M9", 250.0, 50.0], ["M9", 250.0, 53.0], ["M9", 250.0, 56.0],
-  ["M9", 300.0, 44.0], ["M9", 300.0, 47.0], ["M9", 300.0, 50.0], ["M9", 300.0, 53.0], ["M9", 300.0, 56.0],
-  ["M9", 350.0, 44.0], ["M9", 350.0, 47.0], ["M9", 350.0, 50.0], ["M9", 350.0, 53.0], ["M9", 350.0, 56.0],
-  ["M9", 400.0, 44.0], ["M9", 400.0, 47.0], ["M9", 400.0, 50.0], ["M9", 400.0, 53.0], ["M9", 400.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 97.0], ["M9", 50.0, 100.0], ["M9", 50.0, 103.0], ["M9", 50.0, 106.0],
-  ["M9", 100.0, 94.0], ["M9", 100.0, 97.0], ["M9", 100.0, 100.0], ["M9", 100.0, 103.0], ["M9", 100.0, 106.0],
-  ["M9", 150.0, 94.0], ["M9", 150.0, 97.0], ["M9", 150.0, 100.0], ["M9", 150.0, 103.0], ["M9", 150.0, 106.0],
-  ["M9", 200.0, 94.0], ["M9", 200.0, 97.0], ["M9", 200.0, 100.0], ["M9", 200.0, 103.0], ["M9", 200.0, 106.0],
-  ["M9", 250.0, 94.0], ["M9", 250.0, 97.0], ["M9", 250.0, 100.0], ["M9", 250.0, 103.0], ["M9", 250.0, 106.0],
-  ["M9", 300.0, 94.0], ["M9", 300.0, 97.0], ["M9", 300.0, 100.0], ["M9", 300.0, 103.0], ["M9", 300.0, 106.0],
-  ["M9", 350.0, 94.0], ["M9", 350.0, 97.0], ["M9", 350.0, 100.0], ["M9", 350.0, 103.0], ["M9", 350.0, 106.0],
-  ["M9", 400.0, 94.0], ["M9", 400.0, 97.0], ["M9", 400.0, 100.0], ["M9", 400.0, 103.0], ["M9", 400.0, 106.0],
+  ["M9", 45.0, 44.0], ["M9", 45.0, 47.0], ["M9", 45.0, 50.0], ["M9", 45.0, 53.0], ["M9", 45.0, 56.0],
+  ["M9", 55.0, 44.0], ["M9", 55.0, 47.0], ["M9", 55.0, 50.0], ["M9", 55.0, 53.0], ["M9", 55.0, 56.0],
+  ["M9", 95.0, 44.0], ["M9", 95.0, 47.0], ["M9", 95.0, 50.0], ["M9", 95.0, 53.0], ["M9", 95.0, 56.0],
+  ["M9", 105.0, 44.0], ["M9", 105.0, 47.0], ["M9", 105.0, 50.0], ["M9", 105.0, 53.0], ["M9", 105.0, 56.0],
+  ["M9", 145.0, 44.0], ["M9", 145.0, 47.0], ["M9", 145.0, 50.0], ["M9", 145.0, 53.0], ["M9", 145.0, 56.0],
+  ["M9", 155.0, 44.0], ["M9", 155.0, 47.0], ["M9", 155.0, 50.0], ["M9", 155.0, 53.0], ["M9", 155.0, 56.0],
+  ["M9", 195.0, 44.0], ["M9", 195.0, 47.0], ["M9", 195.0, 50.0], ["M9", 195.0, 53.0], ["M9", 195.0, 56.0],
+  ["M9", 205.0, 44.0], ["M9", 205.0, 47.0], ["M9", 205.0, 50.0], ["M9", 205.0, 53.0], ["M9", 205.0, 56.0],
+  ["M9", 245.0, 44.0], ["M9", 245.0, 47.0], ["M9", 245.0, 50.0], ["M9", 245.0, 53.0], ["M9", 245.0, 56.0],
+  ["M9", 255.0, 44.0], ["M9", 255.0, 47.0], ["M9", 255.0, 50.0], ["M9", 255.0, 53.0], ["M9", 255.0, 56.0],
+  ["M9", 295.0, 44.0], ["M9", 295.0, 47.0], ["M9", 295.0, 50.0], ["M9", 295.0, 53.0], ["M9", 295.0, 56.0],
+  ["M9", 305.0, 44.0], ["M9", 305.0, 47.0], ["M9", 305.0, 50.0], ["M9", 305.0, 53.0], ["M9", 305.0, 56.0],
+  ["M9", 345.0, 44.0], ["M9", 345.0, 47.0], ["M9", 345.0, 50.0], ["M9", 345.0, 53.0], ["M9", 345.0, 56.0],
+  ["M9", 355.0, 44.0], ["M9", 355.0, 47.0], ["M9", 355.0, 50.0], ["M9", 355.0, 53.0], ["M9", 355.0, 56.0],
+  ["M9", 395.0, 44.0], ["M9", 395.0, 47.0], ["M9", 395.0, 50.0], ["M9", 395.0, 53.0], ["M9", 395.0, 56.0],
+  ["M9", 405.0, 44.0], ["M9", 405.0, 47.0], ["M9", 405.0, 50.0], ["M9", 405.0, 53.0], ["M9", 405.0, 56.0],
+  ["M9", 45.0, 94.0], ["M9", 45.0, 97.0], ["M9", 45.0, 100.0], ["M9", 45.0, 103.0], ["M9", 45.0, 106.0],
+  ["M9", 55.0, 94.0], ["M9", 55.0, 97.0], ["M9", 55.0, 100.0], ["M9", 55.0, 103.0], ["M9", 55.0, 106.0],
+  ["M9", 95.0, 94.0], ["M9", 95.0, 97.0], ["M9", 95.0, 100.0], ["M9", 95.0, 103.0], ["M9", 95.0, 106.0],
+  ["M9", 105.0, 94.0], ["M9", 105.0, 97.0], ["M9", 105.0, 100.0], ["M9", 105.0, 103.0], ["M9", 105.0, 106.0],
+  ["M9", 145.0, 94.0], ["M9", 145.0, 97.0], ["M9", 145.0, 100.0], ["M9", 145.0, 103.0], ["M9", 145.0, 106.0],
+  ["M9", 155.0, 94.0], ["M9", 155.0, 97.0], ["M9", 155.0, 100.0], ["M9", 155.0, 103.0], ["M9", 155.0, 106.0],
+  ["M9", 195.0, 94.0], ["M9", 195.0, 97.0], ["M9", 195.0, 100.0], ["M9", 195.0, 103.0], ["M9", 195.0, 106.0],
+  ["M9", 205.0, 94.0], ["M9", 205.0, 97.0], ["M9", 205.0, 100.0], ["M9", 205.0, 103.0], ["M9", 205.0, 106.0],
+  ["M9", 245.0, 94.0], ["M9", 245.0, 97.0], ["M9", 245.0, 100.0], ["M9", 245.0, 103.0], ["M9", 245.0, 106.0],
+  ["M9", 255.0, 94.0], ["M9", 255.0, 97.0], ["M9", 255.0, 100.0], ["M9", 255.0, 103.0], ["M9", 255.0, 106.0],
+  ["M9", 295.0, 94.0], ["M9", 295.0, 97.0], ["M9", 295.0, 100.0], ["M9", 295.0, 103.0], ["M9", 295.0, 106.0],
+  ["M9", 305.0, 94.0], ["M9", 305.0, 97.0], ["M9", 305.0, 100.0], ["M9", 305.0, 103.0], ["M9", 305.0, 106.0],
+  ["M9", 345.0, 94.0], ["M9", 345.0, 97.0], ["M9", 345.0, 100.0], ["M9", 345.0, 103.0], ["M9", 345.0, 106.0],
+  ["M9", 355.0, 94.0], ["M9", 355.0, 97.0], ["M9", 355.0, 100.0], ["M9", 355.0, 103.0], ["M9", 355.0, 106.0],
+  ["M9", 395.0, 94.0], ["M9", 395.0, 97.0], ["M9", 395.0, 100.0], ["M9", 395.0, 103.0], ["M9", 395.0, 106.0],
+  ["M9", 405.0, 94.0], ["M9", 405.0, 97.0], ["M9", 405.0, 100.0], ["M9", 405.0, 103.0], ["M9", 405.0, 106.0],
 ]
