@@ -13,8 +13,8 @@ block as closed for the first stepping. B0 fits a slot 9 um shorter at the
 north edge, which the host-side FEC encoder above the block takes in the B0
 stepping.
 
-The A0 views and figures below come from the final A0 database of run S6,
-which is not yet signed off. The Status section of the project overview
+The A0 views and figures below come from the final A0 database of run T3
+(commit d323a07), judged by the sign-off run S9. The Status section of the project overview
 lists the items that are still open. B0 has not been built yet, and every B0
 figure that rests on a layout is marked "not yet built". Section numbers
 without a title refer to the specification, *dunlin-ra receive rate
@@ -25,7 +25,7 @@ adaptation*.
 
 Coordinates are in um from the block's south-west corner, in both revisions.
 The outlines below are the specification's (sections 10.1 and 10.4). The A0
-size was read from the abstract that ``make handoff`` wrote on the run S6
+size was read from the abstract that ``make handoff`` wrote on the run T3
 database.
 
 .. table:: Outline of each revision
@@ -33,7 +33,7 @@ database.
    ========  ===========  ==========  ============  ===============================
    Revision  Outline, um  Area        North edge    Abstract
    ========  ===========  ==========  ============  ===============================
-   A0        420 x 150    63,000 um2  y = 150       SIZE 420 BY 150 (run S6)
+   A0        420 x 150    63,000 um2  y = 150       SIZE 420 BY 150 (run T3)
    B0        420 x 141    59,220 um2  y = 141       not yet built
    ========  ===========  ==========  ============  ===============================
 
@@ -48,7 +48,7 @@ Every signal pin lies on the die edge given below, on the layers of the
 specification's pin plan (section 10.2): vertical layers on the north and
 south edges, horizontal layers on the east and west edges. Counts, layers and
 extents were read from the A0 pin-order files of ``make handoff`` on the run
-S6 database.
+T3 database.
 
 .. table:: Signal pins by edge (A0)
 
@@ -81,27 +81,27 @@ north pins move down by 9 um in the same order.
 
 VDD and VSS are pins on M9 straps that run the full height of the block, one
 pair every 10 um across its width. The straps below were read from the A0
-abstract of ``make handoff`` on the run S6 database.
+abstract of ``make handoff`` on the run T3 database.
 
 .. table:: Supply pins (A0)
 
    ======  =====  ======  ===========================  ================  ======
    Net     Layer  Width   Strap centers                Extent            Straps
    ======  =====  ======  ===========================  ================  ======
-   VDD     M9     1.6 um  x = 5 + 10k (5 to 415)       y = 0.531 to      42
+   VSS     M9     1.6 um  x = 5 + 10k (5 to 415)       y = 0.531 to      42
                                                        149.319
-   VSS     M9     1.6 um  x = 10 + 10k (10 to 410)     y = 0.531 to      41
+   VDD     M9     1.6 um  x = 10 + 10k (10 to 410)     y = 0.531 to      41
                                                        149.319
    ======  =====  ======  ===========================  ================  ======
 
 The chip's bump map places 16 um pads with the VDD pads at x = 25 + 50i,
 y = 25 + 50j and the VSS pads at x = 50 + 50i, y = 50 + 50j (section 11.2).
-That gives 24 VDD and 16 VSS bumps over the block in both outlines. Every
-VDD pad column lies on a VDD strap (x = 25 to 375) and every VSS pad column
-on a VSS strap (x = 50 to 400), along the full height of the strap. A pad
-also spans the two straps of the other rail 5 um to either side of its
-center, so the chip's vias under a pad must land on the strap of the pad's
-own rail only. The static IR drop of 3% per rail is counted from these pads,
+That gives 24 VDD and 16 VSS bumps over the block in both outlines. Two
+straps of each pad's own rail pass under it, 5 um either side of its center
+(x = 20 and 30 under the VDD pad at x = 25, x = 45 and 55 under the VSS pad
+at x = 50), and one strap of the other rail runs through the pad's center.
+The chip's vias under a pad must therefore land on the two straps of the
+pad's own rail only. The static IR drop of 3% per rail is counted from these pads,
 2.5% in the top and 0.5% in each partition (section 11.3). In B0 the straps
 end near the lower north edge, and their extent is not yet built.
 
@@ -136,46 +136,36 @@ registers that exchange data with it, or when it derives its own side of a
 budget.
 
 The figures below were measured by ``make handoff`` on the A0 final database
-of run S6, with parasitics extracted from that layout and one corner loaded
-at a time. They are written to dunlin_ra_clocks_SS.rpt,
-dunlin_ra_clocks_TT.rpt and dunlin_ra_clocks_FF.rpt beside the views, and
-will change with the next final database. Times are in ps for a rising edge
-at the block's pin. The reference latency is the mean of the early and late
-arrival under the constraints' derates of 0.95 and 1.05. The view's
-insertion is what the clock tree arcs of the views give, and covers the top's
-own registers for core_clk and the quad's clock pin for an rx clock. The last
-column adds the partitions' own trees, so that it spans every register that
-the clock reaches.
+of run T3 (commit d323a07), with parasitics extracted from that layout and
+one corner loaded at a time. They are written to dunlin_ra_clocks_SS.rpt,
+dunlin_ra_clocks_TT.rpt and dunlin_ra_clocks_FF.rpt beside the views. Times
+are in ps for a rising edge at the block's pin, each the mean of the early and
+late arrival under the constraints' derates of 0.95 and 1.05. The partitions'
+own trees add their boundary latency behind each partition pin (specification
+section 12.3).
 
-.. table:: Clock latency and insertion delay (A0, run S6 database, ps)
+.. table:: Clock latency (A0, run T3 database, ps)
 
-   ========  ========================  ======  =========  ===============  ===============
-   Clock     Reference                 Corner  Reference  Insertion in     All registers
-                                               latency    the views        of the block
-   ========  ========================  ======  =========  ===============  ===============
-   core_clk  top registers, mean       SS      706.8      502.1 to 748.3   579.6 to 785.8
-   core_clk  top registers, mean       TT      527.3      372.8 to 565.2   431.2 to 593.4
-   core_clk  top registers, mean       FF      423.6      290.4 to 458.8   338.2 to 481.8
-   rx0_clk   u_quad0/rx_clk            SS      51.2       51.1 to 51.4     205.6 to 252.0
-   rx0_clk   u_quad0/rx_clk            TT      38.0       37.9 to 38.1     154.9 to 186.6
-   rx0_clk   u_quad0/rx_clk            FF      30.2       30.1 to 30.3     125.5 to 149.2
-   rx1_clk   u_quad1/rx_clk            SS      110.0      109.5 to 110.6   261.0 to 314.1
-   rx1_clk   u_quad1/rx_clk            TT      81.9       81.5 to 82.3     196.3 to 233.1
-   rx1_clk   u_quad1/rx_clk            FF      65.7       65.3 to 66.0     158.9 to 186.6
-   rx2_clk   u_quad2/rx_clk            SS      411.3      408.7 to 413.6   545.3 to 632.3
-   rx2_clk   u_quad2/rx_clk            TT      310.6      308.6 to 312.4   412.1 to 474.6
-   rx2_clk   u_quad2/rx_clk            FF      251.8      250.1 to 253.3   334.5 to 383.3
-   rx3_clk   u_quad3/rx_clk            SS      477.8      475.0 to 480.3   608.3 to 702.3
-   rx3_clk   u_quad3/rx_clk            TT      360.3      358.1 to 362.2   459.1 to 527.0
-   rx3_clk   u_quad3/rx_clk            FF      291.6      289.8 to 293.2   372.2 to 425.2
-   ========  ========================  ======  =========  ===============  ===============
+   ===================  =============================  =====  =====  =====
+   Clock                Reference                      SS     TT     FF
+   ===================  =============================  =====  =====  =====
+   core_clk             top registers, mean            466.6  358.8  295.8
+   core_clk             u_engine/core_clk pin          200.9  156.9  130.7
+   core_clk             u_quad0/core_clk pin           343.0  251.0  196.2
+   core_clk             u_quad1/core_clk pin           355.0  264.5  210.5
+   core_clk             u_quad2/core_clk pin           337.7  264.3  220.8
+   core_clk             u_quad3/core_clk pin           337.3  268.9  228.2
+   rx0_clk              u_quad0/rx_clk pin             51.2   38.0   30.2
+   rx1_clk              u_quad1/rx_clk pin             113.9  84.9   68.0
+   rx2_clk              u_quad2/rx_clk pin             411.4  310.9  252.1
+   rx3_clk              u_quad3/rx_clk pin             483.0  364.8  295.3
+   ===================  =============================  =====  =====  =====
 
-B0 latencies are not yet built. At SS, core_clk reaches the top's registers
-about 0.7 ns after the pin, so a chip register that exchanges data with the
-host or management ports and is clocked without that latency sees the port
-budgets shifted by it. The rx2 and rx3 clocks run through the corridor under
-the engine to the far quads, which is why their latencies exceed those of
-rx0 and rx1.
+The chip uses the first row as the block's core_clk latency: the host and
+management budgets count from it. B0 latencies are not yet built. The rx2
+and rx3 clocks run through the corridor under the engine to the far quads,
+which is why their latencies exceed those of rx0 and rx1, and the lane words
+are timed against each rx clock at its quad's pin.
 
 7. Port budgets
 ===============
@@ -284,7 +274,7 @@ the chip sees are listed below.
    engine                        98 x 136 um,             100 x 127 um, x = 136 to 236,
                                  x = 136 to 234           at most 54% utilized
    channel east of the engine    8 um                     6 um
-   clock latencies and views     Section 6, run S6        not yet built
+   clock latencies and views     Section 6, run T3        not yet built
    ============================  =======================  ======================================
 
 11. Estimates and limits of the views

@@ -27,6 +27,14 @@ view is typical only, so partition figures are estimates.
    S4   68345eb  ra_engine  sign-off   +17.0   0.0     +0.003   0         0    57.8% (98x136)   s4_s6_second_signoff.rst
    S5   e33234b  lane_quad  sign-off   +0.58   0.0     +1.08    0         0    56.5% (57x126)   s4_s6_second_signoff.rst
    S6   68345eb  dunlin_ra  sign-off   -27.8   -40.1   +7.3     0         0    n/a              s4_s6_second_signoff.rst
+   S7   0095c7b  lane_quad  sign-off   +0.58   0.0     +8.3     0         0    56.5% (57x126)   c1_core_clk.rst
+   S7   0095c7b  ra_engine  sign-off   +12.6   0.0     +0.003   0         0    57.8% (98x136)   c1_core_clk.rst
+   T3   d323a07  dunlin_ra  glob. rt.  -10.8   -33.8   +10.1    0         n/a  n/a              c1_core_clk.rst
+   T3   d323a07  dunlin_ra  final      +7.3    0.0     +4.1     0         0    n/a              c1_core_clk.rst
+   F2   d323a07  all        flat       +5      0.0     -6       n/a       n/a  n/a              c3_flat_timing.rst
+   I1   8685d0a  dunlin_ra  IR alone   n/a     n/a     n/a      n/a       n/a  n/a              c2_ir_drop.rst
+   S9   8685d0a  dunlin_ra  sign-off   S9_SETUP S9_TNS S9_HOLD  0         0    n/a              c1_core_clk.rst
+   B1   9e1e5ff  dunlin_ra  glob. rt.  -144.7  -4394   -2.2     0         n/a  n/a              runs.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -35,4 +43,14 @@ placement views and are estimates. The sign-off rows give sign-off's own
 slack (setup at SS in the functional mode, hold at the worst corner and
 mode), router violations as DRC, and utilization on the final layout; the
 flow's placement figure is what the outline targets judge. T2's figures are
-the flow's, at global route.
+the flow's, at global route. S7 judged the S4 and S5 layouts again under the
+locked limits of RTL freeze, the quad's shift crossings and the engine's new
+host budgets. T3 is the top with the new core_clk distribution and grid, and
+S9 its sign-off run. F2 is the own flat timing of T3 with the S4 and S5
+partitions (worst of both modes and corners: setup at SS, hold at FF). I1 is
+the sign-off command's IR check alone on T3: VDD 1.75%, VSS 1.74%. B1 is the
+B0 top on the placement views of the B0 engine and the quads, to try the B0
+floorplan, pins, grid and clock scripts. A placement view has no clock tree,
+and its clock pin carries the load of every register, so B1's clock and
+timing figures say nothing of B0's timing. Its floorplan, pins and channels
+pass the target checks, and its pins pass the comparison with A0.
