@@ -81,7 +81,18 @@ set_output_delay {*}$core_arrival -min 0   $host_outputs
 set management_inputs  [get_ports {mgmt_in_tdata* mgmt_in_tvalid mgmt_in_tlast mgmt_out_tready}]
 set management_outputs [get_ports {mgmt_in_tready mgmt_out_tdata* mgmt_out_tvalid mgmt_out_tlast}]
 set_input_delay  {*}$core_arrival -max 550 $management_inputs
-set_input_delay  {*}$core_arrival -min 0   $management_inputs
+
+# The flow repairs hold on the request inputs against PORT_HOLD_MARGIN ps
+# more than their budget. The routed top kept only 4 ps of hold there at FF,
+# and flat timing, whose mean arrival takes in the partitions' registers, read
+# -6 ps (runs T3, F2). Sign-off and flat timing read the budget itself.
+set request_inputs [get_ports {mgmt_in_tdata* mgmt_in_tvalid mgmt_in_tlast}]
+set request_hold   0
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set request_hold [expr {-$::env(PORT_HOLD_MARGIN)}]
+}
+set_input_delay  {*}$core_arrival -min $request_hold $request_inputs
+set_input_delay  {*}$core_arrival -min 0 [get_ports mgmt_out_tready]
 set_output_delay {*}$core_arrival -max 550 $management_outputs
 set_output_delay {*}$core_arrival -min 0   $management_outputs
 

@@ -12,6 +12,8 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
+# The chip reads the budgets as they are, without the flow's hold margin.
+unset -nocomplain ::env(PORT_HOLD_MARGIN)
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

@@ -48,6 +48,7 @@ proc set_driving_cell { args } {
   }
   constraints_set_driving_cell {*}[lrange $args 0 end-1] $driven
 }
+unset -nocomplain ::env(PORT_HOLD_MARGIN)
 source $::env(HANDOFF_SDC)
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell

@@ -156,6 +156,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dunlin_ra/global_route_pre.tcl
 # and the column. The margin leaves room for the routed wires.
 export SLEW_MARGIN = 30
 
+# Hold on the management request inputs is repaired with this much margin
+# (ps) beyond their budget, through the constraints.
+export PORT_HOLD_MARGIN = 15
+
 # ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
