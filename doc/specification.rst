@@ -661,7 +661,17 @@ B0 engine is 100 x 127 um (x = 136 to 236) and reaches 52.7%. Its west edge
 and the corridor stay in place.
 
 West, south and east pins keep their exact coordinates, since all of them lie
-below y = 130 um. The north pins move down by 9 um and keep their order.
+below y = 130 um. The north pins move down by 9 um and keep their order. The
+engine's north pins keep their A0 span of x = 1 to 97 um inside it, so the
+top's host pins keep their x positions too, and the engine's last 2 um of
+north edge stay free.
+
+B0 is built by the A0 scripts with REVISION=B0, in a flow variant of its
+own: the outlines, the engine's region and the engine's views are the only
+inputs that change, and the quads' GDS, LEF and Liberty are A0's. The B0 top
+placed on placement views (run B1) meets every floorplan target of this
+section, with channels of 5.92 to 8.04 um, and its pins compare equal to
+A0's by the rule above.
 
 11. Power
 =========

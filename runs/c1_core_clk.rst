@@ -7,7 +7,8 @@ at SS. host_col_ready missed setup into the engine by 27.8 ps, core_clk at
 the registers at both ends of the paths between levels was up to 120 ps
 apart, and flat timing missed setup by 4 ps and hold by 20 ps at the
 management and host ports. The fix was judged at global route (run T3) and
-on the routed top by flat timing (run F2) and sign-off (run S8).
+on the routed top by flat timing (run F2) and sign-off (runs S8 and S9; S9
+gives SIGNOFF PASS).
 
 What the tools showed
 =====================
@@ -73,7 +74,7 @@ Figures
    trunk stages to the column            12, 377 ps             5, 202 ps (SS)
    mean register arrival, SS / TT        724 / 712 ps           505 / 387 ps (clock-table)
    taps at global route, SS              within 19 ps           -12.8 to +9.1 ps
-   host_col_ready setup at the top, SS   -27.8 ps               see run S8
+   worst setup at the top, SS            -27.8 ps               +2.2 ps (S9), host input passes
    flat func setup / hold, slow          -4 / -20 ps            +5 / +17 ps
    flat func hold, fast                  -18 ps                 -6 ps (management inputs)
    flat shift hold, slow / fast          -436 / -252 ps         +21 / -3 ps

@@ -33,7 +33,7 @@ view is typical only, so partition figures are estimates.
    T3   d323a07  dunlin_ra  final      +7.3    0.0     +4.1     0         0    n/a              c1_core_clk.rst
    F2   d323a07  all        flat       +5      0.0     -6       n/a       n/a  n/a              c3_flat_timing.rst
    I1   8685d0a  dunlin_ra  IR alone   n/a     n/a     n/a      n/a       n/a  n/a              c2_ir_drop.rst
-   S9   8685d0a  dunlin_ra  sign-off   S9_SETUP S9_TNS S9_HOLD  0         0    n/a              c1_core_clk.rst
+   S9   f0f2b74  dunlin_ra  sign-off   +2.2    0.0     +5.5     0         0    n/a              c1_core_clk.rst
    B1   9e1e5ff  dunlin_ra  glob. rt.  -144.7  -4394   -2.2     0         n/a  n/a              runs.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
@@ -45,8 +45,9 @@ mode), router violations as DRC, and utilization on the final layout; the
 flow's placement figure is what the outline targets judge. T2's figures are
 the flow's, at global route. S7 judged the S4 and S5 layouts again under the
 locked limits of RTL freeze, the quad's shift crossings and the engine's new
-host budgets. T3 is the top with the new core_clk distribution and grid, and
-S9 its sign-off run. F2 is the own flat timing of T3 with the S4 and S5
+host budgets. T3 is the top with the new core_clk distribution and grid,
+built at d323a07, and S9 its sign-off run with the configuration and pending
+list of f0f2b74 (SIGNOFF PASS). F2 is the own flat timing of T3 with the S4 and S5
 partitions (worst of both modes and corners: setup at SS, hold at FF). I1 is
 the sign-off command's IR check alone on T3: VDD 1.75%, VSS 1.74%. B1 is the
 B0 top on the placement views of the B0 engine and the quads, to try the B0

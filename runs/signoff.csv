@@ -2,19 +2,19 @@ name,figure,value
 dunlin_ra,bench_column_rate,1
 dunlin_ra,bench_cycles,10655
 dunlin_ra,bench_latency_cycles,21.66
-dunlin_ra,cell_area_um2,1240.35
+dunlin_ra,cell_area_um2,1255.05
 dunlin_ra,core_area_um2,62316.5
 dunlin_ra,die_area_um2,63000
 dunlin_ra,excepted_endpoints,94
 dunlin_ra,exceptions,13
-dunlin_ra,hold_slack_ns,0.007328
+dunlin_ra,hold_slack_ns,0.00547
 dunlin_ra,max_delays_ns,1.5
 dunlin_ra,period_ns,1
-dunlin_ra,power_mw,125.402
-dunlin_ra,setup_slack_ns,-0.027844
+dunlin_ra,power_mw,93.626
+dunlin_ra,setup_slack_ns,0.002183
 dunlin_ra,synth_cells,6215
 dunlin_ra,timed_endpoints,10655
-dunlin_ra,wire_length_um,240766
+dunlin_ra,wire_length_um,239639
 lane_quad,bench_column_rate,1
 lane_quad,bench_cycles,10655
 lane_quad,bench_latency_cycles,21.66
