@@ -116,6 +116,14 @@ source $::env(CHECK_SDC_FILE)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Boundary leaves
+# ------------------------------------------------------------------------------
+if { [info exists ::env(BOUNDARY_LEAF_BALANCE)] && $::env(BOUNDARY_LEAF_BALANCE) } {
+  source $::env(FLOW_DIR)/common/leaf_balance.tcl
+  balance_boundary_leaves 3
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Scan inputs are joined to their chains after the port buffers are placed, so
