@@ -106,9 +106,26 @@ at SS) shrink less than the trunk and the engine's tree, so the balance on a
 weighted mean leaves quad 0 about 20 ps early there.
 
 This is the second attempt at the skew between levels, after the balance on
-means of run S6. The third is in the partitions: each partition's boundary
-registers on a branch of their own with a known insertion, balanced to each
-other inside the partition, and pads at the top built from the trunk's
-buffers and wire so that they scale between the corners as the trunk does.
-It needs the engine and the quads rebuilt from the tree, which did not fit
-into this round.
+means of run S6. The third works inside the partitions, where the spread
+lies. Run E1 took the engine's S4 placement through the tree again with
+BOUNDARY_LEAF_BALANCE=1 (flow/common/leaf_balance.tcl): each leaf net that
+clocks boundary registers is padded to the latest such leaf, three rounds.
+
+.. code-block:: text
+
+   boundary round 1: 2352 registers on 292 leaves from 259.5 to 307.1 ps
+   boundary round 2: 2352 registers on 292 leaves from 290.5 to 313.8 ps
+   boundary round 3: 2352 registers on 292 leaves from 303.8 to 322.2 ps
+   setup at slow: WNS -27.1 ps, TNS -3064.7 ps
+   hold at fast: WNS -14.3 ps, TNS -2875.0 ps
+
+The boundary registers came within 18 ps of each other (48 ps before, on the
+weighted mean of SS and FF), but the padded leaves also clock internal
+registers, whose paths to and from the unpadded ones lost setup and hold:
+after the tree's repair the engine missed by 27.1 ps and 14.3 ps, against
++7.8 ps and +6.0 ps at the same stage of run S4, with 2,432 hold buffers.
+The next step is to give the boundary registers leaves of their own before
+the tree is built, so that padding them moves no internal register, and to
+build the top's pads from the trunk's buffers and wire so that they scale
+between the corners as the trunk does. It needs the partitions and the top
+rebuilt from the tree.

@@ -35,6 +35,7 @@ view is typical only, so partition figures are estimates.
    I1   8685d0a  dunlin_ra  IR alone   n/a     n/a     n/a      n/a       n/a  n/a              c2_ir_drop.rst
    S9   f0f2b74  dunlin_ra  sign-off   +2.2    0.0     +5.5     0         0    n/a              c1_core_clk.rst
    B1   9e1e5ff  dunlin_ra  glob. rt.  -144.7  -4394   -2.2     0         n/a  n/a              runs.rst
+   E1   24b3ba0  ra_engine  tree       -27.1   -3065   -14.3    n/a       n/a  n/a              c1_core_clk.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -54,4 +55,6 @@ B0 top on the placement views of the B0 engine and the quads, to try the B0
 floorplan, pins, grid and clock scripts. A placement view has no clock tree,
 and its clock pin carries the load of every register, so B1's clock and
 timing figures say nothing of B0's timing. Its floorplan, pins and channels
-pass the target checks, and its pins pass the comparison with A0.
+pass the target checks, and its pins pass the comparison with A0. E1 takes
+the engine's S4 placement through the tree again with its boundary leaves
+padded to one arrival, the third attempt at the skew between levels.
