@@ -26,13 +26,16 @@ review or a failing test, named in its commit.
 A0: every level is routed to a GDS and judged by a whole sign-off run in both
 modes. lane_quad and ra_engine give SIGNOFF PASS on their S5 and S4 layouts
 under the limits locked at RTL freeze (run S7). The top was rebuilt with a
-new core_clk distribution and power grid (run T3) and gives SIGNOFF PASS (run S9):
-setup into the engine on host_col_ready and static IR drop now pass, and
+new core_clk distribution and power grid (run T3) and gives SIGNOFF PASS
+(run S9): setup into the engine on host_col_ready and static IR drop now pass, and
 signoff/pending holds no row of the sign-off command. The project's own flat
 timing still fails at the fast corner on one management input (hold -6 ps)
 and on the core_clk skew between levels (up to 47.7 ps against 30 ps), whose
 cause lies in the partitions' trees (runs/c1_core_clk.rst). Every other own
-check passes on the A0 layouts.
+check passes on the A0 layouts. These layouts were built at earlier commits
+(S4, S5 and T3 in runs/runs.rst). A clean `make signoff` rebuilds them with
+the current scripts, which add the engine's new host budgets and the top's
+hold margin on the management inputs, and it has not been run yet.
 
 B0: the engine and the top build as a variant of the A0 flow (REVISION=B0).
 The B0 top placed on placement views (run B1) passes the floorplan targets and
