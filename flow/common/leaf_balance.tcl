@@ -8,6 +8,7 @@
 # ahead of its buffer to the latest such leaf's mean arrival, weighted over
 # the corners by the ratio of their mean register arrivals.
 source $::env(FLOW_DIR)/common/boundary.tcl
+source $::env(FLOW_DIR)/common/clock_pads.tcl
 
 # Mean arrival (ps) of the boundary registers on each leaf net, by corner
 proc boundary_leaves { boundary } {
@@ -22,32 +23,6 @@ proc boundary_leaves { boundary } {
   }
   return $leaves
 }
-
-# count delay buffers ahead of a net's driver, numbered on from the last
-proc pad_driver { net count } {
-  global pad_index
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set driver [[$net getFirstOutput] getInst]
-  set input  [$driver findITerm A]
-  set feed   [$input getNet]
-  lassign [$driver getLocation] x y
-  $input disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set name boundary_pad_[incr pad_index]
-    set pad_net [odb::dbNet_create $block $name]
-    $pad_net setSigType CLOCK
-    set pad [odb::dbInst_create $block $master ${name}_buffer]
-    [$pad findITerm A] connect $feed
-    [$pad findITerm Y] connect $pad_net
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set feed $pad_net
-  }
-  $input connect $feed
-}
-
-set pad_index 0
 
 proc balance_boundary_leaves { rounds } {
   set block [ord::get_db_block]
@@ -86,7 +61,7 @@ proc balance_boundary_leaves { rounds } {
       if { $count < 1 || $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
         continue
       }
-      pad_driver $db_net $count
+      pad_clock_driver $db_net $count boundary_pad
       incr padded
     }
     if { $padded == 0 } {

@@ -7,6 +7,8 @@
 # mean arrival. The taps are balanced on these with delay buffers, after the
 # tree on estimated wires and again after global routing.
 
+source $::env(FLOW_DIR)/common/clock_pads.tcl
+
 # Register regions by x (um), each with a tap of its own
 set regions { west 0 100 center 100 185 column 185 320 east 320 1000 }
 
@@ -161,31 +163,7 @@ proc tap_arrivals { corner } {
 # only each other, so each adds about the same delay. Names go on from the
 # highest number in use.
 proc pad_tap { tap_net count } {
-  global block
-  set number 0
-  foreach inst [$block getInsts] {
-    if { [regexp {^core_clk_pad_buffer_([0-9]+)$} [$inst getName] -> found] } {
-      set number [expr { max($number, $found + 1) }]
-    }
-  }
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set tap    [[$tap_net getFirstOutput] getInst]
-  set input  [$tap findITerm A]
-  set net    [$input getNet]
-  lassign [$tap getLocation] x y
-  $input disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set pad_net [odb::dbNet_create $block core_clk_pad_$number]
-    $pad_net setSigType CLOCK
-    set inst [odb::dbInst_create $block $master core_clk_pad_buffer_$number]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $pad_net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net $pad_net
-    incr number
-  }
-  $input connect $net
+  pad_clock_driver $tap_net $count core_clk_pad
 }
 
 # Delay buffers ahead of a tap buffer
