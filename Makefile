@@ -61,14 +61,15 @@ route-%:
 
 # Timing and slew repair on the routed database, which rewrites 5_route.odb.
 # A stamp newer than the filled routing marks it done.
-eco_stamp = $(call results,$(1))/5_4_eco.stamp
+# Arguments: level, extra make arguments of the flow, results folder.
+eco_run = if [ ! -e $(3)/5_4_eco.stamp ] || [ $(3)/5_3_fillcell.odb -nt $(3)/5_4_eco.stamp ]; then \
+            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
+            touch $(3)/5_4_eco.stamp; \
+          fi
+
 eco-%: route-%
-	if [ ! -e $(call eco_stamp,$*) ] || \
-	   [ $(call results,$*)/5_3_fillcell.odb -nt $(call eco_stamp,$*) ]; then \
-	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
-	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
-	  touch $(call eco_stamp,$*); \
-	fi
+	$(call eco_run,$*,,$(call results,$*))
 
 # Fill, the final report with extraction, and the GDS
 final-%:
