@@ -46,3 +46,18 @@ ra_engine,setup_slack_ns,0.012563
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
 ra_engine,wire_length_um,496622
+ra_engine_b0,bench_column_rate,1
+ra_engine_b0,bench_cycles,10655
+ra_engine_b0,bench_latency_cycles,21.66
+ra_engine_b0,cell_area_um2,7261.32
+ra_engine_b0,core_area_um2,12198.8
+ra_engine_b0,die_area_um2,12700
+ra_engine_b0,excepted_endpoints,0
+ra_engine_b0,exceptions,4
+ra_engine_b0,hold_slack_ns,0.001257
+ra_engine_b0,period_ns,1
+ra_engine_b0,power_mw,11.3081
+ra_engine_b0,setup_slack_ns,0.006638
+ra_engine_b0,synth_cells,43471
+ra_engine_b0,timed_endpoints,37614
+ra_engine_b0,wire_length_um,479775
