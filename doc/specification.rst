@@ -671,7 +671,9 @@ own: the outlines, the engine's region and the engine's views are the only
 inputs that change, and the quads' GDS, LEF and Liberty are A0's. The B0 top
 placed on placement views (run B1) meets every floorplan target of this
 section, with channels of 5.92 to 8.04 um, and its pins compare equal to
-A0's by the rule above.
+A0's by the rule above. The B0 engine reached 52.8% at placement (run B2),
+and its routed tree misses the clock slew limit at TT on 17 pins (run S10),
+where its gated lane clocks end in nets up to 77 um long.
 
 11. Power
 =========

@@ -1,0 +1,54 @@
+==========================================
+B1 to B3: revision B0 of engine and top
+==========================================
+
+B0 gives the north 9 um of the block to the host-side FEC encoder. It is
+built by the A0 scripts with REVISION=B0 in the b0 flow variant (flow/b0.mk):
+the top's outline, the engine's outline and region, and the engine's views
+are the only inputs that change. The quads enter the B0 top as the very views
+of A0.
+
+Runs
+====
+
+* B1: the B0 top on the placement views of the B0 engine and the quads, to
+  try the B0 floorplan, pin, grid and clock scripts. The target check
+  (CHECK_REVISION=B0) passes on its placement: outline 420 x 141 um, the
+  partitions in their regions, channels of 5.92 to 8.04 um against at most
+  10 um, the top logic in its column and the host buffers in the north
+  strip at y = 137 to 141 um. The pin comparison of its placement with the
+  A0 final layout passes. A placement view carries no clock tree, so B1's
+  timing says nothing of B0's.
+* B2: the B0 engine, 100 x 127 um, from synthesis to its views, on six
+  threads. Utilization at placement 52.8% (at most 54%), 59.9% final. The
+  detailed router ended with no violation after 2 h 57 min. After the tree
+  setup was +1.7 ps and hold -1.8 ps, at global route +3.7 ps and +5.9 ps,
+  after the ECO +1.5 ps and +3.8 ps, and the final report read -0.2 ps and
+  +6.0 ps. Its boundary registers lie 239.8 to 293.2 ps inside it at SS,
+  271.2 ps on their mean (A0: 250.6 to 288.9 ps, 270.8 ps).
+* B3: the B0 top on the quads' final views and the B0 engine's. After the
+  tree its taps stood within 7.7 ps of the top's registers at SS (latency
+  about 476 ps), with setup +0.9 ps and hold +9.9 ps.
+
+Sign-off and checks
+===================
+
+Run S10 judged the B0 engine: every check passes but the clock slew at TT.
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 77.452 ps (at most 60), reset_n$_DFF_P_/CLK; 17 of 8794 pins over
+   figures: setup_slack_ns=0.006638 hold_slack_ns=0.001257 power_mw=11.308
+
+The 17 pins are the reset register and 16 registers of the X1 stage of
+lanes 9, 11 and 12. On the 127 um tall engine the tree ends each of these
+gated lane clocks in a net of 7 to 9 registers that stretches 50 to 77 um
+from one BUFx12, and it feeds the reset register at (67, 1.9) um from a
+buffer 44 um away. The A0 engine's tree stays at 49.8 ps. The item stands in
+signoff/pending. Its fix is a cap on the tree's cluster diameter in the
+engine's settings and a rebuild from the tree, which did not fit into this
+round. Setup is +6.6 ps (host_col_ready into host_col_data[3]), hold
++1.3 ps, IR drop 0.26%, DRC 0 and LVS passing.
+
+B3_RESULTS

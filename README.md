@@ -39,8 +39,10 @@ hold margin on the management inputs, and it has not been run yet.
 
 B0: the engine and the top build as a variant of the A0 flow (REVISION=B0).
 The B0 top placed on placement views (run B1) passes the floorplan targets and
-the pin comparison with A0. The B0 engine's routed build, the B0 top on its
-final views and their sign-off runs are not finished.
+the pin comparison with A0. The B0 engine (run B2, 52.8% at placement) is
+routed and judged (run S10): every check passes but the clock slew at TT,
+77.5 ps against 60 ps on 17 pins, which stands in signoff/pending. The B0 top
+on the final views (run B3) and its sign-off run are not finished.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
@@ -59,7 +61,9 @@ register file rest on its typical-only view and are estimates.
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | placement passes the targets and the pin comparison | 9e1e5ff, B1 |
-| B0 engine, B0 top sign-off | SIGNOFF PASS | not yet built | |
+| ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on clock slew at TT alone (77.5 ps against 60 ps, 17 pins); setup +6.6 ps, hold +1.3 ps, IR 0.26%, DRC 0, LVS, power 11.3 mW | 3869fb7, S10 |
+| B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS | not run | |
 | SLVT share of cells | at most 28% | 24.6% quad, 17.6% engine, 20.8% top | d323a07, own Vt check on S4, S5, T3 |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | d323a07, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | f0f2b74, S9 |
