@@ -51,4 +51,4 @@ engine's settings and a rebuild from the tree, which did not fit into this
 round. Setup is +6.6 ps (host_col_ready into host_col_data[3]), hold
 +1.3 ps, IR drop 0.26%, DRC 0 and LVS passing.
 
-B3_RESULTS
+The B0 top on these views (run B3) was routed after S10; its checks follow.
