@@ -51,4 +51,37 @@ engine's settings and a rebuild from the tree, which did not fit into this
 round. Setup is +6.6 ps (host_col_ready into host_col_data[3]), hold
 +1.3 ps, IR drop 0.26%, DRC 0 and LVS passing.
 
-The B0 top on these views (run B3) was routed after S10; its checks follow.
+Run B3, the B0 top on these views, routed with no violation and read setup
++17.8 ps and hold +7.7 ps in the flow's final report (+0.9 ps and +5.7 ps
+on the routed database before fill). Its taps stood at -17.8 to +4.1 ps of
+the top's registers at SS and -24.4 to +1.1 ps at FF after global route,
+with the registers at 499 ps at SS. On the final layouts:
+
+.. code-block:: text
+
+   PASS west: 128 of 128 pins identical
+   PASS south: 1056 of 1056 pins identical
+   PASS east: 70 of 70 pins identical
+   PASS north: 1059 pins, same set, layers and order
+   PASS slot: SIZE 420 x 141 um, 2396 pin shapes and 23870 obstruction shapes inside
+   PINS PASS
+
+The target check with CHECK_REVISION=B0 passes on B3's placement as it did
+on B1's. Both tops read the quads' views from one folder, written at the
+S5 layout and not rewritten since; their SHA-256 sums begin with
+
+.. table:: Quad views read by both revisions
+
+   ================  ================
+   File              SHA-256 (first 16)
+   ================  ================
+   lane_quad.gds     365dbbcfb65cf05e
+   lane_quad.lef     c451f1cf180197e1
+   lane_quad_SS.lib  bd1fa7baae348795
+   lane_quad_TT.lib  f6067a0f82391a4d
+   lane_quad_FF.lib  b7990cb1501e2c73
+   ================  ================
+
+The B0 top's sign-off run (S11) was started on B3. Its levels check cannot
+pass while the B0 engine's run (S10) fails, and the run had not ended when
+this round closed.

@@ -38,6 +38,7 @@ view is typical only, so partition figures are estimates.
    E1   24b3ba0  ra_engine  tree       -27.1   -3065   -14.3    n/a       n/a  n/a              c1_core_clk.rst
    B2   9e1e5ff  ra_engine  final      -0.2    -0.2    +6.0     0         0    52.8% (100x127)  b2_revision_b0.rst
    S10  3869fb7  ra_engine  sign-off   +6.6    0.0     +1.3     0         0    59.9% (100x127)  b2_revision_b0.rst
+   B3   3869fb7  dunlin_ra  final      +17.8   0.0     +7.7     0         0    n/a              b2_revision_b0.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -60,4 +61,5 @@ timing figures say nothing of B0's timing. Its floorplan, pins and channels
 pass the target checks, and its pins pass the comparison with A0. E1 takes
 the engine's S4 placement through the tree again with its boundary leaves
 padded to one arrival, the third attempt at the skew between levels. B2 is
-the B0 engine from synthesis to its views, and S10 its sign-off run.
+the B0 engine from synthesis to its views, S10 its sign-off run, and B3 the
+B0 top on its final views (the flow's own figures).

@@ -42,7 +42,10 @@ The B0 top placed on placement views (run B1) passes the floorplan targets and
 the pin comparison with A0. The B0 engine (run B2, 52.8% at placement) is
 routed and judged (run S10): every check passes but the clock slew at TT,
 77.5 ps against 60 ps on 17 pins, which stands in signoff/pending. The B0 top
-on the final views (run B3) and its sign-off run are not finished.
+on the final views (run B3) is routed without violations, and its final pins
+compare equal to A0's: west, south and east identical, north in the same set,
+layers and order, the abstract inside 420 x 141 um. Its sign-off run has not
+ended, and flat timing of B0 has not been judged.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
@@ -60,7 +63,7 @@ register file rest on its typical-only view and are estimates.
 | memory power, each register file | at least 2 mW | 3.88 to 3.89 mW | 0095c7b, S7, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
-| B0 top outline and pins | 420 x 141 um, pins as A0 | placement passes the targets and the pin comparison | 9e1e5ff, B1 |
+| B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | 3869fb7, B3 |
 | ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on clock slew at TT alone (77.5 ps against 60 ps, 17 pins); setup +6.6 ps, hold +1.3 ps, IR 0.26%, DRC 0, LVS, power 11.3 mW | 3869fb7, S10 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS | not run | |
