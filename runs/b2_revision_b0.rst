@@ -82,6 +82,15 @@ S5 layout and not rewritten since; their SHA-256 sums begin with
    lane_quad_FF.lib  b7990cb1501e2c73
    ================  ================
 
+Flat timing of B0 in the functional mode (run F3; the shift mode was not
+run) passes setup and hold at both corners: +2 ps and +12 ps at SS, +134 ps
+and +5 ps at FF. The management request inputs, which missed hold by 6 ps
+at FF in A0's run F2, now pass: B0's top was built with the flow's hold
+margin on them. The core_clk skew between levels fails, up to 60.3 ps at SS
+(u_quad1 to the engine) and 48.4 ps at FF (u_quad0 to the top), since the B0
+engine's boundary registers spread over 53 ps inside it (39 ps in A0). It
+shares the cause and the fix of record C1.
+
 The B0 top's sign-off run (S11) was started on B3. Its levels check cannot
 pass while the B0 engine's run (S10) fails, and the run had not ended when
 this round closed.
