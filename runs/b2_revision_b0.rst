@@ -91,6 +91,16 @@ margin on them. The core_clk skew between levels fails, up to 60.3 ps at SS
 engine's boundary registers spread over 53 ps inside it (39 ps in A0). It
 shares the cause and the fix of record C1.
 
-The B0 top's sign-off run (S11) was started on B3. Its levels check cannot
-pass while the B0 engine's run (S10) fails, and the run had not ended when
-this round closed.
+Run S11 judged the B0 top on B3: every check passes but levels, which
+fails because the B0 engine's own run (S10) fails on its clock slew.
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed
+         fail ra_engine: build/signoff/full-ra_engine_b0/report.json says FAIL
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL dunlin_ra_b0 (not signed off): 28 passed; failed: levels
+
+Setup is +11.3 ps at SS, hold +10.0 ps, static IR drop 1.75%, clock skew
+31.2 ps, core_clk latency 467 ps, DRC 0, LVS passing, and the die area
+59,220 um2 meets its goal.

@@ -40,6 +40,7 @@ view is typical only, so partition figures are estimates.
    S10  3869fb7  ra_engine  sign-off   +6.6    0.0     +1.3     0         0    59.9% (100x127)  b2_revision_b0.rst
    B3   3869fb7  dunlin_ra  final      +17.8   0.0     +7.7     0         0    n/a              b2_revision_b0.rst
    F3   3869fb7  B0, all    flat       +2      0.0     +5       n/a       n/a  n/a              b2_revision_b0.rst
+   S11  0773520  dunlin_ra  sign-off   +11.3   0.0     +10.0    0         0    n/a              b2_revision_b0.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,

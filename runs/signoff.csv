@@ -15,6 +15,22 @@ dunlin_ra,setup_slack_ns,0.002183
 dunlin_ra,synth_cells,6215
 dunlin_ra,timed_endpoints,10655
 dunlin_ra,wire_length_um,239639
+dunlin_ra_b0,bench_column_rate,1
+dunlin_ra_b0,bench_cycles,10655
+dunlin_ra_b0,bench_latency_cycles,21.66
+dunlin_ra_b0,cell_area_um2,1247.38
+dunlin_ra_b0,core_area_um2,58471.2
+dunlin_ra_b0,die_area_um2,59220
+dunlin_ra_b0,excepted_endpoints,94
+dunlin_ra_b0,exceptions,13
+dunlin_ra_b0,hold_slack_ns,0.010029
+dunlin_ra_b0,max_delays_ns,1.5
+dunlin_ra_b0,period_ns,1
+dunlin_ra_b0,power_mw,93.4649
+dunlin_ra_b0,setup_slack_ns,0.011251
+dunlin_ra_b0,synth_cells,6215
+dunlin_ra_b0,timed_endpoints,10655
+dunlin_ra_b0,wire_length_um,233741
 lane_quad,bench_column_rate,1
 lane_quad,bench_cycles,10655
 lane_quad,bench_latency_cycles,21.66

@@ -46,8 +46,9 @@ on the final views (run B3) is routed without violations, and its final pins
 compare equal to A0's: west, south and east identical, north in the same set,
 layers and order, the abstract inside 420 x 141 um. Flat timing of B0 in
 the functional mode passes setup and hold, the management inputs included,
-and fails the skew between levels (up to 60.3 ps). Its sign-off run has not
-ended.
+and fails the skew between levels (up to 60.3 ps). The B0 top's sign-off run
+(S11) passes every check but levels, which waits on the B0 engine's clock
+slew.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
@@ -68,7 +69,7 @@ register file rest on its typical-only view and are estimates.
 | B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | 3869fb7, B3 |
 | ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on clock slew at TT alone (77.5 ps against 60 ps, 17 pins); setup +6.6 ps, hold +1.3 ps, IR 0.26%, DRC 0, LVS, power 11.3 mW | 3869fb7, S10 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
-| dunlin_ra sign-off (B0) | SIGNOFF PASS | not ended at the close of the round | |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS | FAIL on levels alone (the B0 engine's run fails); setup +11.3 ps, hold +10.0 ps, IR 1.75%, skew 31.2 ps, DRC 0, LVS, die area 59,220 um2 | 0773520, S11 |
 | flat timing of B0, func | clean | setup +2 ps (SS), hold +5 ps (FF); skew between levels up to 60.3 ps (SS) against 30 ps; shift not run | 3869fb7, F3 |
 | SLVT share of cells | at most 28% | 24.6% quad, 17.6% engine, 20.8% top | d323a07, own Vt check on S4, S5, T3 |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | d323a07, own latency check |
