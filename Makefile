@@ -7,7 +7,7 @@ BUILD     ?= build
 LEVELS    := lane_quad ra_engine
 # Threads per level, pinned: a run repeats exactly only at the same count.
 NUM_CORES_lane_quad := 6
-NUM_CORES_ra_engine := 8
+NUM_CORES_ra_engine := 7
 NUM_CORES_dunlin_ra := 8
 
 # The platform overwrites DONT_USE_CELLS from a config, so the list is given on

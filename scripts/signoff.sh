@@ -9,43 +9,58 @@ logs=build/signoff-steps
 source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
-# A0 partitions to their final views, side by side
+# Markers between jobs
 # ------------------------------------------------------------------------------
-for level in lane_quad ra_engine; do
-  ( step layout-$level make eco-$level final-$level views-$level picture-routed-$level ) \
-    > "$logs/layout-$level.summary" &
-done
+# A partition's job leaves a marker once its views are written and another
+# once its sign-off has ended, whatever the result. The markers live in the
+# steps' folder, which every run starts empty.
+mark() {
+  touch "$logs/$1"
+}
+
+await() {
+  local marker
+  for marker in "$@"; do
+    until [ -e "$logs/$marker" ]; do
+      sleep 60
+    done
+  done
+}
+
+# ------------------------------------------------------------------------------
+# Partitions of both revisions to their final views, side by side
+# ------------------------------------------------------------------------------
+( step layout-lane_quad make eco-lane_quad final-lane_quad views-lane_quad picture-routed-lane_quad
+  mark lane_quad.views
+  step signoff-lane_quad make signoff-lane_quad
+  mark lane_quad.signoff ) > "$logs/lane_quad.summary" &
+( step layout-ra_engine make eco-ra_engine final-ra_engine views-ra_engine picture-routed-ra_engine
+  mark ra_engine.views
+  step signoff-ra_engine make signoff-ra_engine
+  mark ra_engine.signoff ) > "$logs/ra_engine.summary" &
+( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine
+  mark ra_engine_b0.views
+  step signoff-ra_engine_b0 make b0-signoff-ra_engine
+  mark ra_engine_b0.signoff ) > "$logs/ra_engine_b0.summary" &
+
+# ------------------------------------------------------------------------------
+# Each top on its partitions' views, its sign-off after theirs
+# ------------------------------------------------------------------------------
+# A top's sign-off counts each partition at its own run's power and reads its
+# verdict, so it starts only once those runs have ended.
+( await lane_quad.views ra_engine.views
+  step layout-dunlin_ra make eco-dunlin_ra final-dunlin_ra picture-routed-dunlin_ra
+  await lane_quad.signoff ra_engine.signoff
+  step signoff-dunlin_ra make signoff-dunlin_ra ) > "$logs/dunlin_ra.summary" &
+( await lane_quad.views ra_engine_b0.views
+  step layout-dunlin_ra_b0 make b0-eco-dunlin_ra b0-final-dunlin_ra b0-picture-routed-dunlin_ra
+  await lane_quad.signoff ra_engine_b0.signoff
+  step signoff-dunlin_ra_b0 make b0-signoff-dunlin_ra ) > "$logs/dunlin_ra_b0.summary" &
+
 wait
-for level in lane_quad ra_engine; do
-  collect "$logs/layout-$level.summary"
+for job in lane_quad ra_engine ra_engine_b0 dunlin_ra dunlin_ra_b0; do
+  collect "$logs/$job.summary"
 done
-
-# ------------------------------------------------------------------------------
-# A0 top on the partitions' views, and the B0 engine beside it
-# ------------------------------------------------------------------------------
-( step layout-dunlin_ra make eco-dunlin_ra final-dunlin_ra picture-routed-dunlin_ra ) \
-  > "$logs/layout-dunlin_ra.summary" &
-( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine ) \
-  > "$logs/layout-ra_engine_b0.summary" &
-wait
-collect "$logs/layout-dunlin_ra.summary"
-collect "$logs/layout-ra_engine_b0.summary"
-
-# ------------------------------------------------------------------------------
-# B0 top on the quads' views and the B0 engine's
-# ------------------------------------------------------------------------------
-step layout-dunlin_ra_b0 make b0-eco-dunlin_ra b0-final-dunlin_ra b0-picture-routed-dunlin_ra
-
-# ------------------------------------------------------------------------------
-# Sign-off command at every level, both modes
-# ------------------------------------------------------------------------------
-# One run after another, each partition's before the top that counts its
-# power and reads its verdict.
-for level in lane_quad ra_engine dunlin_ra; do
-  step signoff-$level make signoff-$level
-done
-step signoff-ra_engine_b0 make b0-signoff-ra_engine
-step signoff-dunlin_ra_b0 make b0-signoff-dunlin_ra
 
 # ------------------------------------------------------------------------------
 # Own checks on the final layouts, and their failing cases
