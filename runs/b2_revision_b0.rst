@@ -82,14 +82,22 @@ S5 layout and not rewritten since; their SHA-256 sums begin with
    lane_quad_FF.lib  b7990cb1501e2c73
    ================  ================
 
-Flat timing of B0 in the functional mode (run F3; the shift mode was not
-run) passes setup and hold at both corners: +2 ps and +12 ps at SS, +134 ps
+Flat timing of B0 in the functional mode (run F3) passes setup and hold at both corners: +2 ps and +12 ps at SS, +134 ps
 and +5 ps at FF. The management request inputs, which missed hold by 6 ps
 at FF in A0's run F2, now pass: B0's top was built with the flow's hold
 margin on them. The core_clk skew between levels fails, up to 60.3 ps at SS
 (u_quad1 to the engine) and 48.4 ps at FF (u_quad0 to the top), since the B0
 engine's boundary registers spread over 53 ps inside it (39 ps in A0). It
 shares the cause and the fix of record C1.
+
+Run F4 timed the same layouts flat in the shift mode (make b0-flat-timing
+with FLAT_MODES=shift, at 7e592c7). Both corners pass, with the quads' shift
+crossings bounded by clock pair as in A0.
+
+.. code-block:: text
+
+   FLAT PASS shift slow setup 0.037 hold 0.020
+   FLAT PASS shift fast setup 0.208 hold 0.007
 
 Run S11 judged the B0 top on B3: every check passes but levels, which
 fails because the B0 engine's own run (S10) fails on its clock slew.
@@ -104,3 +112,17 @@ fails because the B0 engine's own run (S10) fails on its clock slew.
 Setup is +11.3 ps at SS, hold +10.0 ps, static IR drop 1.75%, clock skew
 31.2 ps, core_clk latency 467 ps, DRC 0, LVS passing, and the die area
 59,220 um2 meets its goal.
+
+Hand-off views of B0
+====================
+
+make handoff-B0 (at 7e592c7) wrote B0's views from the B3 layout, each
+corner's Liberty and SPEF in a session of its own, and its check passed:
+
+.. code-block:: text
+
+   PASS lef: dunlin_ra 420 by 141 um, 2313 signal pins
+   PASS lib corners: insertion delay of core_clk 344.24463 / 266.50012 / 227.62114 ps (SS / TT / FF, rising, latest)
+   PASS sdc func: clocks core_clk rx0_clk rx1_clk rx2_clk rx3_clk, 2363 objects named, 4622 budgets from a reference pin
+   PASS pins north: 1059 pins
+   HANDOFF PASS: build/handoff/B0

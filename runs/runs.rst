@@ -41,6 +41,7 @@ view is typical only, so partition figures are estimates.
    B3   3869fb7  dunlin_ra  final      +17.8   0.0     +7.7     0         0    n/a              b2_revision_b0.rst
    F3   3869fb7  B0, all    flat       +2      0.0     +5       n/a       n/a  n/a              b2_revision_b0.rst
    S11  0773520  dunlin_ra  sign-off   +11.3   0.0     +10.0    0         0    n/a              b2_revision_b0.rst
+   F4   7e592c7  B0, all    flat shift +37     0.0     +7       n/a       n/a  n/a              b2_revision_b0.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -64,4 +65,5 @@ pass the target checks, and its pins pass the comparison with A0. E1 takes
 the engine's S4 placement through the tree again with its boundary leaves
 padded to one arrival, the third attempt at the skew between levels. B2 is
 the B0 engine from synthesis to its views, S10 its sign-off run, and B3 the
-B0 top on its final views (the flow's own figures).
+B0 top on its final views (the flow's own figures). F4 is B0's flat timing
+in the shift mode on the B2 and B3 layouts.
