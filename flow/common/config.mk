@@ -76,10 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
 
-# Registers hung on a clock net farther than this from its buffer (um) get a
-# buffer of their own after the tree.
-export CLOCK_PIN_REACH    = 45
-export CLOCK_REACH_BUFFER = BUFx4_ASAP7_75t_L
+# A clock net with a register farther than this from its buffer (um) is
+# routed wide.
+export CLOCK_PIN_REACH = 45
 
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
 # the margin covers that and the extraction's difference.

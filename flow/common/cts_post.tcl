@@ -107,60 +107,34 @@ foreach memory_clock $::memory_clocks {
 # ------------------------------------------------------------------------------
 # The tree hangs some registers of gated branches straight on a branch net,
 # up to 83 um from its buffer in the 127 um tall B0 engine, and once routed
-# on M3 their edges miss the clock slew limit at TT. Each group of pins
-# beyond CLOCK_PIN_REACH gets a buffer of the tree's kind among them.
-set dbu         [$block getDbUnitsPerMicron]
-set reach       [expr { $::env(CLOCK_PIN_REACH) * $dbu }]
-set group_span  [expr { $::env(CLOCK_PIN_REACH) * $dbu / 2 }]
-set reach_index 0
+# mostly on M3 their edges miss the clock slew limit at TT. Each clock net
+# that reaches a register beyond CLOCK_PIN_REACH is routed at twice the
+# width and spacing, which halves its resistance and leaves the tree as
+# built. A buffer among those registers would clock them about 30 ps late,
+# and a copy of their buffer would clock them early, both against the port
+# budgets' reference.
+create_ndr -name clock_wide -spacing {M2:M6 *2} -width {M2:M6 *2}
+set wide  [$block findNonDefaultRule clock_wide]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr { $::env(CLOCK_PIN_REACH) * $dbu }]
 foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
     continue
   }
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set distant {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
-      lappend distant [list $iterm $x $y]
-    }
+    set farthest [expr { max($farthest, abs($x - $driver_x) + abs($y - $driver_y)) }]
   }
-
-  while { [llength $distant] > 0 } {
-    lassign [lindex $distant 0] first first_x first_y
-    set group {}
-    set rest  {}
-    foreach pin $distant {
-      lassign $pin iterm x y
-      if { abs($x - $first_x) + abs($y - $first_y) <= $group_span } {
-        lappend group $pin
-      } else {
-        lappend rest $pin
-      }
-    }
-    set distant $rest
-
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_REACH_BUFFER)] clock_reach_buffer_$reach_index]
-    set leaf   [odb::dbNet_create $block clock_reach_$reach_index]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      lassign $pin iterm x y
-      $iterm disconnect
-      $iterm connect $leaf
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 966 "[llength $group] clock pins of [$net getName] on [$buffer getName]."
-    incr reach_index
+  if { $farthest > $reach } {
+    $net setNonDefaultRule $wide
+    utl::info FLW 966 "[$net getName] routed wide, a register\
+      [format %.1f [expr { double($farthest) / $dbu }]] um from its buffer."
   }
 }
 
