@@ -1,0 +1,73 @@
+=================================
+C5: clock slew of the B0 engine
+=================================
+
+Run S10 judged the B0 engine and failed it on one check, the clock slew at
+TT: 77.5 ps against 60 ps at 17 of its 8,794 register clock pins. The A0
+engine passes the same check at 49.8 ps (run S7). This record follows the
+fix from the tree to the clean sign-off run of the release.
+
+What the tools showed
+=====================
+
+.. code-block:: text
+
+   slew/func/TT  fail  77.452 ps (at most 60), reset_n$_DFF_P_/CLK; 17 of 8794 pins over
+
+The routed B0 engine (B2) was read with an own script that measures, for
+every register clock pin, the Manhattan distance from the buffer that
+drives its net, and with the routed DEF for the layers of the worst nets.
+
+.. code-block:: text
+
+   83.1 um  clkbuf_3_5__f_u_input/u_register/g_lane[4].lane_clk  BUFx8
+   70.5 um  clkbuf_3_6_0_u_output/u_x1/g_lane[9].lane_clk         BUFx12
+   61.3 um  clkbuf_4_4__f_core_clk_regs -> reset_n                 BUFx8
+   pins beyond 45 um: 53 in B0, 15 in A0
+
+   reset_n's net: M2 19.5 um, M3 53.8 um, M4 21.3 um
+   lane 11 X1 net: M2 6.1 um, M3 45.8 um, M4 31.5 um, M5 7.4 um
+
+Diagnosis
+=========
+
+The tree builder hangs some registers of the gated lane branches, and the
+reset register, straight on a branch net instead of a leaf, up to 83 um from
+the branch's buffer. In the 127 um tall B0 engine more of them lie far from
+their buffer than in A0, and the router takes most of each such net on M3,
+whose resistance per um is about twice that of M4 and M5. The slew at the
+far registers is set by that wire.
+
+Fix
+===
+
+Four changes were tried on the B0 engine's placement, each through the
+tree and its timing repair (make b0-cts-ra_engine in a scratch build), and
+judged by the tree's own figures and an estimate of the register clock
+arrivals at SS with placement parasitics.
+
+.. table:: Tree-stage trials (B0 placement unless noted)
+
+   ==============================================  ==========  =========  ============  =====================================
+   Trial                                           Setup, ps   Hold, ps   Hold buffers  Finding
+   ==============================================  ==========  =========  ============  =====================================
+   as built (run B2)                               +1.7        -1.8       1,387
+   cluster diameter 30 um, 20 um                   n/a         -19.9,     4,640 and     every leaf rebuilt, hold repair
+                                                               -13.9      3,306 on      still running, stopped
+   a BUFx4 among each group of distant registers   -0.8        +2.9       1,395         A0: port registers up to 350 ps,
+                                                                                        35 ps after the rest (port skew)
+   a copy of the net's buffer among them           -9.8        -3.3       4,379         clocked early, port budgets'
+                                                                                        reference moved
+   move to the nearest net of the same level       +1.7        -1.8       1,385         few nets of a level lie near,
+                                                                                        most registers stay
+   nets routed at twice width and spacing          +1.7        -1.8       1,387         tree unchanged, 20 nets wide
+   ==============================================  ==========  =========  ============  =====================================
+
+The last one is kept (flow/common/cts_post.tcl, CLOCK_PIN_REACH = 45 um in
+the flow settings). A clock net that reaches a register more than 45 um from
+its buffer gets a non-default rule of twice the width and spacing on M2 to
+M6, which halves the resistance of its wire and leaves the tree and the
+port budgets' reference as they were. The quads' farthest register lies
+41.5 um from its buffer, so the quads are unchanged, and the top has its own
+post-tree step. The slew itself is known only after routing and extraction:
+the clean sign-off run of the release (record R1) judges it.
