@@ -672,8 +672,12 @@ inputs that change, and the quads' GDS, LEF and Liberty are A0's. The B0 top
 placed on placement views (run B1) meets every floorplan target of this
 section, with channels of 5.92 to 8.04 um, and its pins compare equal to
 A0's by the rule above. The B0 engine reached 52.8% at placement (run B2),
-and its routed tree misses the clock slew limit at TT on 17 pins (run S10),
-where its gated lane clocks end in nets up to 77 um long.
+and its routed tree missed the clock slew limit at TT on 17 pins (run S10),
+where some registers of its gated lane clocks and the reset register hang on
+branch nets up to 83 um from their buffer. Since then every level's flow
+routes a clock net that reaches a register more than 45 um from its buffer
+at twice the width and spacing, which halves that wire's resistance and
+leaves the tree as built (record C5).
 
 11. Power
 =========
