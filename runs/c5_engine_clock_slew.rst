@@ -71,3 +71,23 @@ port budgets' reference as they were. The quads' farthest register lies
 41.5 um from its buffer, so the quads are unchanged, and the top has its own
 post-tree step. The slew itself is known only after routing and extraction:
 the clean sign-off run of the release (record R1) judges it.
+
+Outcome in run R1
+=================
+
+The clean sign-off run R1 (record R1) built both engines with the rule.
+The A0 engine has 8 such nets. Its detailed route took 2 h 32 min, and it
+reached 0 violations only at its 19th pass, after several passes held 3 to
+5 Rect Only violations on M4. Its sign-off passes with a clock slew of
+40.8 ps at TT.
+
+The B0 engine has 20 such nets. Its detailed route still held 89 violations
+at the 11th pass and 62 during the 12th (39 Rect Only on M2 and 33 on M5 at
+the 11th), and its memory grew to 34 GB while three other runs shared the
+machine, until the run was stopped by the machine's memory limit after
+3 h 33 min. Run B2, without the rule, routed the same placement to 0
+violations. The wide rule is therefore the likely cause of the stubborn
+Rect Only violations, and the B0 engine has no layout with the fix yet. The
+next trial limits the rule to the upper layers or replaces it with a
+limit on the layers of those nets, judged by a route of the B0 engine
+alone.

@@ -42,6 +42,10 @@ view is typical only, so partition figures are estimates.
    F3   3869fb7  B0, all    flat       +2      0.0     +5       n/a       n/a  n/a              b2_revision_b0.rst
    S11  0773520  dunlin_ra  sign-off   +11.3   0.0     +10.0    0         0    n/a              b2_revision_b0.rst
    F4   7e592c7  B0, all    flat shift +37     0.0     +7       n/a       n/a  n/a              b2_revision_b0.rst
+   R1   aaafa15  lane_quad  sign-off   +0.58   0.0     +8.6     0         0    56.5% (57x126)   r1_release_signoff.rst
+   R1   aaafa15  ra_engine  sign-off   +7.9    0.0     +1.2     0         0    56.7% (98x136)   r1_release_signoff.rst
+   R1   aaafa15  A0, all    flat       +14     0.0     +3       n/a       n/a  n/a              r1_release_signoff.rst
+   R1   aaafa15  ra_engine  B0 route   n/a     n/a     n/a      0         62   n/a              c5_engine_clock_slew.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -66,4 +70,6 @@ the engine's S4 placement through the tree again with its boundary leaves
 padded to one arrival, the third attempt at the skew between levels. B2 is
 the B0 engine from synthesis to its views, S10 its sign-off run, and B3 the
 B0 top on its final views (the flow's own figures). F4 is B0's flat timing
-in the shift mode on the B2 and B3 layouts.
+in the shift mode on the B2 and B3 layouts. R1 is one make signoff from a
+clean clone for the release: its B0 engine's detailed route was stopped by
+the machine's memory limit with 62 violations left.

@@ -39,10 +39,10 @@ lane_quad,core_area_um2,6777.8
 lane_quad,die_area_um2,7182
 lane_quad,excepted_endpoints,428
 lane_quad,exceptions,20
-lane_quad,hold_slack_ns,0.008298
+lane_quad,hold_slack_ns,0.008628
 lane_quad,max_delays_ns,1.5
 lane_quad,period_ns,1
-lane_quad,power_mw,19.9492
+lane_quad,power_mw,19.9484
 lane_quad,setup_slack_ns,0.00058
 lane_quad,synth_cells,17783
 lane_quad,timed_endpoints,12287
@@ -50,18 +50,18 @@ lane_quad,wire_length_um,115184
 ra_engine,bench_column_rate,1
 ra_engine,bench_cycles,10655
 ra_engine,bench_latency_cycles,21.66
-ra_engine,cell_area_um2,7355.03
+ra_engine,cell_area_um2,7208.19
 ra_engine,core_area_um2,12803.1
 ra_engine,die_area_um2,13328
 ra_engine,excepted_endpoints,0
 ra_engine,exceptions,4
-ra_engine,hold_slack_ns,3e-06
+ra_engine,hold_slack_ns,0.001244
 ra_engine,period_ns,1
-ra_engine,power_mw,11.3681
-ra_engine,setup_slack_ns,0.012563
+ra_engine,power_mw,11.1185
+ra_engine,setup_slack_ns,0.00787
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
-ra_engine,wire_length_um,496622
+ra_engine,wire_length_um,470770
 ra_engine_b0,bench_column_rate,1
 ra_engine_b0,bench_cycles,10655
 ra_engine_b0,bench_latency_cycles,21.66

@@ -11,35 +11,44 @@ source scripts/steps.sh
 # ------------------------------------------------------------------------------
 # Markers between jobs
 # ------------------------------------------------------------------------------
-# A partition's job leaves a marker once its views are written and another
-# once its sign-off has ended, whatever the result. The markers live in the
-# steps' folder, which every run starts empty.
+# A partition's job leaves a marker once its views are written, or a failure
+# marker when its layout failed, and another once its sign-off has ended,
+# whatever the result. The markers live in the steps' folder, which every run
+# starts empty.
 mark() {
   touch "$logs/$1"
 }
 
+# Wait for markers; false as soon as a partition whose views are awaited
+# has failed its layout
 await() {
   local marker
   for marker in "$@"; do
     until [ -e "$logs/$marker" ]; do
+      [[ $marker == *.views && -e "$logs/${marker%%.*}.failed" ]] && return 1
       sleep 60
     done
   done
 }
 
+# A top whose partition views are missing fails without being built
+blocked() {
+  echo "FAIL $1 (0 s), a partition's layout failed, so its views are missing"
+}
+
 # ------------------------------------------------------------------------------
 # Partitions of both revisions to their final views, side by side
 # ------------------------------------------------------------------------------
-( step layout-lane_quad make eco-lane_quad final-lane_quad views-lane_quad picture-routed-lane_quad
-  mark lane_quad.views
+( step layout-lane_quad make eco-lane_quad final-lane_quad views-lane_quad picture-routed-lane_quad \
+    && mark lane_quad.views || mark lane_quad.failed
   step signoff-lane_quad make signoff-lane_quad
   mark lane_quad.signoff ) > "$logs/lane_quad.summary" &
-( step layout-ra_engine make eco-ra_engine final-ra_engine views-ra_engine picture-routed-ra_engine
-  mark ra_engine.views
+( step layout-ra_engine make eco-ra_engine final-ra_engine views-ra_engine picture-routed-ra_engine \
+    && mark ra_engine.views || mark ra_engine.failed
   step signoff-ra_engine make signoff-ra_engine
   mark ra_engine.signoff ) > "$logs/ra_engine.summary" &
-( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine
-  mark ra_engine_b0.views
+( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine \
+    && mark ra_engine_b0.views || mark ra_engine_b0.failed
   step signoff-ra_engine_b0 make b0-signoff-ra_engine
   mark ra_engine_b0.signoff ) > "$logs/ra_engine_b0.summary" &
 
@@ -48,12 +57,18 @@ await() {
 # ------------------------------------------------------------------------------
 # A top's sign-off counts each partition at its own run's power and reads its
 # verdict, so it starts only once those runs have ended.
-( await lane_quad.views ra_engine.views
-  step layout-dunlin_ra make eco-dunlin_ra final-dunlin_ra picture-routed-dunlin_ra
+( if await lane_quad.views ra_engine.views; then
+    step layout-dunlin_ra make eco-dunlin_ra final-dunlin_ra picture-routed-dunlin_ra
+  else
+    blocked layout-dunlin_ra
+  fi
   await lane_quad.signoff ra_engine.signoff
   step signoff-dunlin_ra make signoff-dunlin_ra ) > "$logs/dunlin_ra.summary" &
-( await lane_quad.views ra_engine_b0.views
-  step layout-dunlin_ra_b0 make b0-eco-dunlin_ra b0-final-dunlin_ra b0-picture-routed-dunlin_ra
+( if await lane_quad.views ra_engine_b0.views; then
+    step layout-dunlin_ra_b0 make b0-eco-dunlin_ra b0-final-dunlin_ra b0-picture-routed-dunlin_ra
+  else
+    blocked layout-dunlin_ra_b0
+  fi
   await lane_quad.signoff ra_engine_b0.signoff
   step signoff-dunlin_ra_b0 make b0-signoff-dunlin_ra ) > "$logs/dunlin_ra_b0.summary" &
 

@@ -22,6 +22,7 @@ step() {
     failures="$failures $name"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
     tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    return 1
   fi
 }
 

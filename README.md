@@ -23,32 +23,25 @@ The design is not signed off as a whole yet, and release 1.0 has not been
 made. RTL freeze is declared: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-A0: every level is routed to a GDS and judged by a whole sign-off run in both
-modes. lane_quad and ra_engine give SIGNOFF PASS on their S5 and S4 layouts
-under the limits locked at RTL freeze (run S7). The top was rebuilt with a
-new core_clk distribution and power grid (run T3) and gives SIGNOFF PASS
-(run S9): setup into the engine on host_col_ready and static IR drop now pass, and
-signoff/pending holds no row of the sign-off command. The project's own flat
-timing still fails at the fast corner on one management input (hold -6 ps)
-and on the core_clk skew between levels (up to 47.7 ps against 30 ps), whose
-cause lies in the partitions' trees (runs/c1_core_clk.rst). Every other own
-check passes on the A0 layouts. These layouts were built at earlier commits
-(S4, S5 and T3 in runs/runs.rst). A clean `make signoff` rebuilds them with
-the current scripts, which add the engine's new host budgets and the top's
-hold margin on the management inputs, and it has not been run yet.
+One `make signoff` from a clean clone of commit aaafa15 (run R1,
+runs/r1_release_signoff.rst) built both revisions from the RTL. A0: the
+quad and the engine give SIGNOFF PASS, and `signoff run --release` passes at
+both. The A0 top's result is in the table below. Flat timing of A0 passes
+setup and hold in the functional and shift modes at SS and FF, the
+management inputs included. The core_clk skew between levels still fails
+(up to 48.6 ps against 30 ps), after the three attempts of record C1, and
+stands in signoff/pending.
 
-B0: the engine and the top build as a variant of the A0 flow (REVISION=B0).
-The B0 top placed on placement views (run B1) passes the floorplan targets and
-the pin comparison with A0. The B0 engine (run B2, 52.8% at placement) is
-routed and judged (run S10): every check passes but the clock slew at TT,
-77.5 ps against 60 ps on 17 pins, which stands in signoff/pending. The B0 top
-on the final views (run B3) is routed without violations, and its final pins
-compare equal to A0's: west, south and east identical, north in the same set,
-layers and order, the abstract inside 420 x 141 um. Flat timing of B0 in
-the functional mode passes setup and hold, the management inputs included,
-and fails the skew between levels (up to 60.3 ps). The B0 top's sign-off run
-(S11) passes every check but levels, which waits on the B0 engine's clock
-slew.
+B0: the B0 engine failed the clock slew limit at TT in run S10. The fix
+(record C5) routes the clock nets that reach a register more than 45 um
+from its buffer at twice the width. It kept the tree's timing, and the A0
+engine passes with it, but in run R1 the B0 engine's detailed route kept 62
+Rect Only violations around those nets and was stopped by the machine's
+memory limit after 3 h 33 min. No B0 layout with the fix exists, so the B0
+figures below are those of runs S10, S11, F3 and F4 on the earlier B0
+layouts, where every check passes but the engine's clock slew and the
+skew between levels. The B0 top's pins compare equal to A0's, and its
+hand-off views build and check on the B3 layout.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
@@ -56,21 +49,21 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS | PASS: setup +0.58 ps, hold +8.3 ps, IR 0.25%, DRC 0, power 19.9 mW | 0095c7b, S7 |
-| ra_engine sign-off | SIGNOFF PASS | PASS: setup +12.6 ps, hold +0.003 ps, IR 0.25%, DRC 0, power 11.4 mW | 0095c7b, S7 |
+| lane_quad sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW | aaafa15, R1 |
+| ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +7.9 ps, hold +1.2 ps, IR 0.26%, DRC 0, clock slew 40.8 ps, power 11.1 mW | aaafa15, R1 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 29 checks; setup +2.2 ps (SS), hold +5.5 ps (FF), IR 1.75%, clock skew 42.4 ps, latency 475 ps (SS), DRC 0, LVS, levels, die area 63,000 um2, power 93.6 mW | f0f2b74, S9 |
 | top static IR drop | at most 2.5% | VDD 1.75%, VSS 1.74% (4.29% and 4.70% in S6) | 8685d0a, I1 |
 | core_clk latency (mean register, SS / TT) | 520 ps at SS | 505 / 387 ps (724 / 712 ps in S6) | d323a07, T3 clock-table |
-| flat timing across the levels | clean | FAIL: setup +5 ps (SS), hold +17 ps (SS) and -6 ps (FF, mgmt_in_tdata[1] into the decoder's skid register); shift hold +21 / -3 ps | d323a07, F2 |
-| core_clk skew between levels | at most 30 ps | FAIL: up to 47.7 ps at SS and 33.3 ps at FF (119.6 ps in S6) | d323a07, F2 |
+| flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +14 ps (SS), hold +3 ps (FF); shift setup +87 ps, hold +6 ps (FF); skew between levels fails (next row) | aaafa15, R1 |
+| core_clk skew between levels | at most 30 ps | FAIL: up to 48.6 ps at SS and 42.3 ps at FF (119.6 ps in S6, 47.7 ps in F2); three attempts, record C1 | aaafa15, R1 |
 | memory power, each register file | at least 2 mW | 3.88 to 3.89 mW | 0095c7b, S7, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | 3869fb7, B3 |
-| ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on clock slew at TT alone (77.5 ps against 60 ps, 17 pins); setup +6.6 ps, hold +1.3 ps, IR 0.26%, DRC 0, LVS, power 11.3 mW | 3869fb7, S10 |
+| ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on clock slew at TT alone (77.5 ps against 60 ps, 17 pins); setup +6.6 ps, hold +1.3 ps, IR 0.26%, DRC 0, LVS, power 11.3 mW. The fix of record C5 did not route in R1 (stopped by the memory limit, 62 violations left) | 3869fb7, S10; aaafa15, R1 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS | FAIL on levels alone (the B0 engine's run fails); setup +11.3 ps, hold +10.0 ps, IR 1.75%, skew 31.2 ps, DRC 0, LVS, die area 59,220 um2 | 0773520, S11 |
-| flat timing of B0, func | clean | setup +2 ps (SS), hold +5 ps (FF); skew between levels up to 60.3 ps (SS) against 30 ps; shift not run | 3869fb7, F3 |
+| flat timing of B0 | clean | func: setup +2 ps (SS), hold +5 ps (FF); shift: setup +37 ps (SS), hold +7 ps (FF); skew between levels up to 60.3 ps (SS) against 30 ps | 3869fb7, F3; 7e592c7, F4 |
 | SLVT share of cells | at most 28% | 24.6% quad, 17.6% engine, 20.8% top | d323a07, own Vt check on S4, S5, T3 |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | d323a07, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | f0f2b74, S9 |
@@ -102,7 +95,11 @@ and boundary latency for the top. Revision B0 has the same targets with a
 `b0-flat-timing`), and `check-pins-b0` compares the B0 pins with A0's.
 `make signoff` builds both revisions from a clean checkout to GDS, runs the
 sign-off command at every level and every own check on the final layouts,
-and lists what fails.
+and lists what fails. It runs the quad and both engines side by side, and
+each top once its partitions' views exist: in run R1 the A0 engine took
+3 h 17 min to its views, and the B0 engine's detailed route reached 34 GB
+before the machine's 47 GB ran out, so the whole run needs more memory, or
+the engines one after the other.
 
 `make handoff` writes the views for the chip's top-level owner into
 build/handoff: for each revision the GDS, LEF abstract, Liberty and SPEF at
