@@ -674,10 +674,11 @@ section, with channels of 5.92 to 8.04 um, and its pins compare equal to
 A0's by the rule above. The B0 engine reached 52.8% at placement (run B2),
 and its routed tree missed the clock slew limit at TT on 17 pins (run S10),
 where some registers of its gated lane clocks and the reset register hang on
-branch nets up to 83 um from their buffer. Since then every level's flow
-routes a clock net that reaches a register more than 45 um from its buffer
-at twice the width and spacing, which halves that wire's resistance and
-leaves the tree as built (record C5).
+branch nets up to 83 um from their buffer. A rule of twice the width and
+spacing on the clock nets that reach a register more than 45 um from their
+buffer kept the tree as built, but twice the minimum width breaks the
+deck's M4.W.3 and M5.W.3 rules (run R1, record C5), so the flow leaves it
+off and the B0 engine's clock slew is open.
 
 11. Power
 =========

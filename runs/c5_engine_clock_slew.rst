@@ -91,3 +91,19 @@ Rect Only violations, and the B0 engine has no layout with the fix yet. The
 next trial limits the rule to the upper layers or replaces it with a
 limit on the layers of those nets, judged by a route of the B0 engine
 alone.
+
+The A0 top's sign-off in run R1 then failed DRC on 19 markers of two rules,
+all at the engine's west edge (x = 138 to 140 um), in windows that the
+engine's own run did not draw:
+
+.. code-block:: text
+
+   fail rule/M4.W.3 17 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   fail rule/M5.W.3 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+
+Twice the minimum width is exactly what the deck forbids on M4 and M5, so
+the wide rule itself is wrong for this kit. The flow leaves the step off
+(CLOCK_PIN_REACH unset), which restores the tree and routing of runs S4, S7
+and B2. A rule of three times the width on M4 and M5, or a limit on the
+layers of those nets, is the next trial, each judged by the deck over the
+whole engine before its top is built.

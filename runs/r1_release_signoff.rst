@@ -22,14 +22,20 @@ Results by level
    ra_engine (A0)      SIGNOFF PASS       setup +7.9 ps, hold +1.2 ps, IR 0.26%, DRC 0, clock
                                           slew 40.8 ps, port skew 26.9 ps, 11.1 mW; layout
                                           3 h 17 min, sign-off 24 min
-   dunlin_ra (A0)      see below
+   dunlin_ra (A0)      SIGNOFF FAIL       DRC alone: 19 markers of M4.W.3 and M5.W.3 in the
+                                          engine's wide clock nets (record C5); setup +25.3 ps,
+                                          hold +10.0 ps, IR 1.75%, clock skew 27.4 ps, latency
+                                          481 ps, die area 63,000 um2, 93.4 mW; sign-off 53 min
    ra_engine (B0)      layout failed      detailed route stopped by the machine's memory limit
                                           after 3 h 33 min, 62 violations left (record C5)
    dunlin_ra (B0)      not built          its engine's views are missing
    ==================  =================  ========================================================
 
 ``signoff run --release`` at lane_quad and at the A0 engine, on the same
-layouts, gives SIGNOFF PASS at both (27 and 26 checks).
+layouts, gives SIGNOFF PASS at both (27 and 26 checks). The engine's deck
+ran on a sample of its windows, and the A0 top's run found 19 markers in
+the engine's wide clock nets that the engine's runs did not draw (below),
+so the engine's pass does not hold for its whole layout.
 
 Flat timing of A0
 =================
@@ -56,6 +62,13 @@ the three attempts listed there stand.
 
 What failed in the run
 ======================
+
+The A0 top fails sign-off on DRC alone. The deck ran on 126 of the top's
+630 windows and found 17 markers of M4.W.3 and 2 of M5.W.3 at the engine's
+west edge, where the engine's clock nets were routed at twice the minimum
+width, a width that those rules forbid. The engine's own run drew other
+windows and passed. The wide rule is now off in the flow (record C5), so
+the next clean run builds the engine as in runs S4 and S7.
 
 The B0 engine's detailed route ran with the A0 engine's and the quad's
 sign-off on the same 47 GB machine. During its 12th pass, on 62 Rect Only

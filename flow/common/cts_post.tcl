@@ -112,29 +112,33 @@ foreach memory_clock $::memory_clocks {
 # width and spacing, which halves its resistance and leaves the tree as
 # built. A buffer among those registers would clock them about 30 ps late,
 # and a copy of their buffer would clock them early, both against the port
-# budgets' reference.
-create_ndr -name clock_wide -spacing {M2:M6 *2} -width {M2:M6 *2}
-set wide  [$block findNonDefaultRule clock_wide]
-set dbu   [$block getDbUnitsPerMicron]
-set reach [expr { $::env(CLOCK_PIN_REACH) * $dbu }]
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set farthest 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+# budgets' reference. Twice the width breaks the deck's M4.W.3 and M5.W.3
+# rules (no even multiple of the minimum width), so the step is off unless
+# CLOCK_PIN_REACH is set.
+if { [info exists ::env(CLOCK_PIN_REACH)] && $::env(CLOCK_PIN_REACH) ne "" } {
+  create_ndr -name clock_wide -spacing {M2:M6 *2} -width {M2:M6 *2}
+  set wide  [$block findNonDefaultRule clock_wide]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr { $::env(CLOCK_PIN_REACH) * $dbu }]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set farthest [expr { max($farthest, abs($x - $driver_x) + abs($y - $driver_y)) }]
-  }
-  if { $farthest > $reach } {
-    $net setNonDefaultRule $wide
-    utl::info FLW 966 "[$net getName] routed wide, a register\
-      [format %.1f [expr { double($farthest) / $dbu }]] um from its buffer."
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set farthest [expr { max($farthest, abs($x - $driver_x) + abs($y - $driver_y)) }]
+    }
+    if { $farthest > $reach } {
+      $net setNonDefaultRule $wide
+      utl::info FLW 966 "[$net getName] routed wide, a register\
+        [format %.1f [expr { double($farthest) / $dbu }]] um from its buffer."
+    }
   }
 }
 

@@ -26,18 +26,23 @@ review or a failing test, named in its commit.
 One `make signoff` from a clean clone of commit aaafa15 (run R1,
 runs/r1_release_signoff.rst) built both revisions from the RTL. A0: the
 quad and the engine give SIGNOFF PASS, and `signoff run --release` passes at
-both. The A0 top's result is in the table below. Flat timing of A0 passes
+both. The A0 top fails on DRC alone: the engine's clock nets that reach a
+distant register were routed at twice the minimum width, which the deck's
+M4.W.3 and M5.W.3 rules forbid, and the engine's own run sampled other
+windows. That rule (record C5) is now off in the flow, and the last A0 top
+that passes sign-off is run S9 on the T3 layout. Flat timing of A0 passes
 setup and hold in the functional and shift modes at SS and FF, the
 management inputs included. The core_clk skew between levels still fails
 (up to 48.6 ps against 30 ps), after the three attempts of record C1, and
 stands in signoff/pending.
 
 B0: the B0 engine failed the clock slew limit at TT in run S10. The fix
-(record C5) routes the clock nets that reach a register more than 45 um
-from its buffer at twice the width. It kept the tree's timing, and the A0
-engine passes with it, but in run R1 the B0 engine's detailed route kept 62
-Rect Only violations around those nets and was stopped by the machine's
-memory limit after 3 h 33 min. No B0 layout with the fix exists, so the B0
+tried (record C5) routed the clock nets that reach a register more than
+45 um from its buffer at twice the width. It kept the tree's timing, but in
+run R1 the B0 engine's detailed route kept 62 Rect Only violations around
+those nets and was stopped by the machine's memory limit after 3 h 33 min,
+and the width breaks the deck's rules, so the fix is withdrawn and the
+clock slew is open. No B0 layout with the fix exists, so the B0
 figures below are those of runs S10, S11, F3 and F4 on the earlier B0
 layouts, where every check passes but the engine's clock slew and the
 skew between levels. The B0 top's pins compare equal to A0's, and its
@@ -50,8 +55,9 @@ register file rest on its typical-only view and are estimates.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW | aaafa15, R1 |
-| ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +7.9 ps, hold +1.2 ps, IR 0.26%, DRC 0, clock slew 40.8 ps, power 11.1 mW | aaafa15, R1 |
+| ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +7.9 ps, hold +1.2 ps, IR 0.26%, DRC 0 in the windows drawn, clock slew 40.8 ps, power 11.1 mW; the top's run found 19 DRC markers in this layout's wide clock nets (record C5) | aaafa15, R1 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 29 checks; setup +2.2 ps (SS), hold +5.5 ps (FF), IR 1.75%, clock skew 42.4 ps, latency 475 ps (SS), DRC 0, LVS, levels, die area 63,000 um2, power 93.6 mW | f0f2b74, S9 |
+| dunlin_ra sign-off (A0), clean run | SIGNOFF PASS | FAIL on DRC alone: 19 markers of M4.W.3 and M5.W.3 in the engine's wide clock nets (rule now off, record C5); setup +25.3 ps, hold +10.0 ps, IR 1.75%, clock skew 27.4 ps, die area 63,000 um2, 93.4 mW | aaafa15, R1 |
 | top static IR drop | at most 2.5% | VDD 1.75%, VSS 1.74% (4.29% and 4.70% in S6) | 8685d0a, I1 |
 | core_clk latency (mean register, SS / TT) | 520 ps at SS | 505 / 387 ps (724 / 712 ps in S6) | d323a07, T3 clock-table |
 | flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +14 ps (SS), hold +3 ps (FF); shift setup +87 ps, hold +6 ps (FF); skew between levels fails (next row) | aaafa15, R1 |
