@@ -48,6 +48,11 @@ close $handle
 if { [dict size $areas] != 2 } {
   error "COLUMN_AREA or KEEPOUT_AREA missing from $config"
 }
+
+# The column reaches the die's north edge, BLOCK_HEIGHT in the flow settings,
+# which differs between the revisions.
+set die_height [expr { double([[$block getDieArea] yMax]) / $dbu }]
+dict set areas COLUMN_AREA [string map [list {$(BLOCK_HEIGHT)} $die_height] [dict get $areas COLUMN_AREA]]
 lassign [to_dbu [dict get $areas COLUMN_AREA]] column_west column_south column_east column_north
 lassign [to_dbu [dict get $areas KEEPOUT_AREA]] keep_west keep_south keep_east keep_north
 set flops {}
