@@ -109,8 +109,8 @@ check-latency:
 
 check-latency-bad:
 	mkdir -p $(OWN_WORK)
-	scripts/check_latency.sh $(OWN_WORK)/latency-bad 5 > $(OWN_WORK)/latency-bad.log 2>&1; \
+	scripts/check_latency.sh $(OWN_WORK)/latency-bad 4 > $(OWN_WORK)/latency-bad.log 2>&1; \
 	  status=$$?; cat $(OWN_WORK)/latency-bad.log; \
 	  test $$status -ne 0 && \
-	  grep -q '^FAIL latency: up to [0-9]* cycles from memory read to the port, limit 5$$' $(OWN_WORK)/latency-bad.log && \
-	  echo "check-latency-bad: the limit of 5 fails as expected"
+	  grep -q '^FAIL latency: up to [0-9]* cycles from memory read to the port, limit 4$$' $(OWN_WORK)/latency-bad.log && \
+	  echo "check-latency-bad: the limit of 4 fails as expected"

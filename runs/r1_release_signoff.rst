@@ -77,6 +77,33 @@ the run was killed. No B0 layout with the clock slew fix exists, so the B0
 engine, the B0 top and their sign-off failed in this run. The B0 figures of
 the project overview stay those of runs S10, S11, F3 and F4.
 
+Own checks and hand-off
+=======================
+
+The own checks that need only A0 passed: the floorplan and scan targets at
+placement, scan shift through every chain, the four-state reset, latency,
+Vt mix and memory power on the final layouts, and the failing cases of the
+flat timing, memory power and pin comparison. make handoff built and checked
+the lane partition's and A0's views (HANDOFF PASS for both) and failed on
+B0, whose top has no layout. The B0 target check, B0 flat timing and the B0
+pin comparison failed for the same reason.
+
+Two failing cases of the own checks could not build their bad input on the
+new layouts and failed. The top's target case read the column's outline as
+text, which since the B0 variant holds the make variable of the block
+height, and the scan case looked for scan_in[0] straight on a flop's SI
+pin, where the rebuilt quad has a hold buffer. Both are mended (commit
+d49816b): the column reaches the die's north edge read from the database,
+and the scan case follows buffers from the port. Run by hand on R1's
+layouts, both now fail their bad inputs as expected.
+
+Running the rest of the failing cases by hand then showed a third miss,
+older than this run: the latency case held the check to 5 cycles and
+expected a failure, but at LOOKAHEAD 1 the design's latency is 5 cycles, so
+the case passed and its target failed. It now holds the check to 4 cycles,
+one below the design, and fails as expected. The scan cases of the top, the
+Vt mix and the four-state reset fail their bad inputs as expected.
+
 The script started the B0 top although its engine's layout had failed, and
 the top then failed on missing views. make signoff now marks a failed
 partition layout and fails the top that waits on it without building it.
