@@ -34,7 +34,12 @@ that passes sign-off is run S9 on the T3 layout. Flat timing of A0 passes
 setup and hold in the functional and shift modes at SS and FF, the
 management inputs included. The core_clk skew between levels still fails
 (up to 48.6 ps against 30 ps), after the three attempts of record C1, and
-stands in signoff/pending.
+stands in signoff/pending. The own checks passed on R1's A0 layouts, and
+three of their failing cases were found broken there (the top's target
+case, the scan case and, older, the latency case, whose limit equalled the
+design's 5 cycles); all three are mended and fail their bad inputs again
+(runs/r1_release_signoff.rst). make handoff built and checked A0's and the
+lane partition's views from R1.
 
 B0: the B0 engine failed the clock slew limit at TT in run S10. The fix
 tried (record C5) routed the clock nets that reach a register more than
