@@ -76,9 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
 
-# CLOCK_PIN_REACH (um), when given, routes wide each clock net with a
-# register farther than that from its buffer. It is left unset: run R1 found
-# the wide rule against the deck's M4.W.3 and M5.W.3 rules.
+# A register farther than CLOCK_PIN_REACH (um) from the buffer of its clock
+# net moves to a sibling of that buffer placed beside it (cts_post.tcl). The
+# engine sets it; the quads' farthest register lies 41.5 um from its buffer.
 
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
 # the margin covers that and the extraction's difference.

@@ -107,39 +107,98 @@ foreach memory_clock $::memory_clocks {
 # ------------------------------------------------------------------------------
 # The tree hangs some registers of gated branches straight on a branch net,
 # up to 83 um from its buffer in the 127 um tall B0 engine, and once routed
-# mostly on M3 their edges miss the clock slew limit at TT. Each clock net
-# that reaches a register beyond CLOCK_PIN_REACH is routed at twice the
-# width and spacing, which halves its resistance and leaves the tree as
-# built. A buffer among those registers would clock them about 30 ps late,
-# and a copy of their buffer would clock them early, both against the port
-# budgets' reference. Twice the width breaks the deck's M4.W.3 and M5.W.3
-# rules (no even multiple of the minimum width), so the step is off unless
-# CLOCK_PIN_REACH is set.
-if { [info exists ::env(CLOCK_PIN_REACH)] && $::env(CLOCK_PIN_REACH) ne "" } {
-  create_ndr -name clock_wide -spacing {M2:M6 *2} -width {M2:M6 *2}
-  set wide  [$block findNonDefaultRule clock_wide]
-  set dbu   [$block getDbUnitsPerMicron]
-  set reach [expr { $::env(CLOCK_PIN_REACH) * $dbu }]
+# mostly on M3 their edges miss the clock slew limit at TT (record C5). Each
+# group of registers beyond CLOCK_PIN_REACH from the buffer of their net
+# moves to a sibling of that buffer: the same cell, fed from the same net,
+# placed among them. They are then clocked one buffer from their former
+# parent, as the near registers of the net are, over a short wire instead of
+# a long one. A buffer in series among them (one stage more) clocked them
+# about 35 ps after the rest, and wider wires break the deck's M4.W.3 and
+# M5.W.3 rules (no even multiple of the minimum width), so neither is used.
+# Nets driven by a clock gate keep their registers.
+proc clock_pin_siblings { reach_um } {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr { $reach_um * $dbu }]
+  set span   [expr { $reach_um * $dbu / 2 }]
+  set index  0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
       continue
     }
+    set source [$driver getInst]
+    if { ![string match BUF* [[$source getMaster] getName]] } {
+      continue
+    }
+    set feed "NULL"
+    foreach input [$source getITerms] {
+      if { [$input isInputSignal] } {
+        set feed [$input getNet]
+      }
+    }
+    if { $feed == "NULL" } {
+      continue
+    }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set farthest 0
+    set distant {}
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      set farthest [expr { max($farthest, abs($x - $driver_x) + abs($y - $driver_y)) }]
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend distant [list $iterm $x $y]
+      }
     }
-    if { $farthest > $reach } {
-      $net setNonDefaultRule $wide
-      utl::info FLW 966 "[$net getName] routed wide, a register\
-        [format %.1f [expr { double($farthest) / $dbu }]] um from its buffer."
+
+    # Groups of pins within half the reach of the group's first pin
+    while { [llength $distant] > 0 } {
+      lassign [lindex $distant 0] first first_x first_y
+      set group {}
+      set rest  {}
+      foreach pin $distant {
+        lassign $pin iterm x y
+        if { abs($x - $first_x) + abs($y - $first_y) <= $span } {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set distant $rest
+
+      set sibling [odb::dbInst_create $block [$source getMaster] clock_sibling_$index]
+      set leaf    [odb::dbNet_create $block clock_sibling_net_$index]
+      $leaf setSigType CLOCK
+      foreach sibling_iterm [$sibling getITerms] {
+        if { [$sibling_iterm isInputSignal] } {
+          $sibling_iterm connect $feed
+        } elseif { [$sibling_iterm isOutputSignal] } {
+          $sibling_iterm connect $leaf
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign $pin iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+      $sibling setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $sibling setPlacementStatus PLACED
+      utl::info FLW 966 "[llength $group] clock pins of [$net getName] on [$sibling getName],\
+        a sibling of [$source getName] fed from [$feed getName]."
+      incr index
     }
   }
+  return $index
+}
+
+if { [info exists ::env(CLOCK_PIN_REACH)] && $::env(CLOCK_PIN_REACH) ne "" } {
+  set siblings [clock_pin_siblings $::env(CLOCK_PIN_REACH)]
+  utl::info FLW 967 "$siblings sibling buffers for clock pins beyond $::env(CLOCK_PIN_REACH) um."
 }
 
 global_connect

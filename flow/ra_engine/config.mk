@@ -63,3 +63,8 @@ export HOLD_SLACK_MARGIN = 6
 # path. Repair leaves room for the routed wires.
 export SLEW_MARGIN        = 30
 export SETUP_SLACK_MARGIN = 15
+
+# Registers more than 45 um from the buffer of their clock net move to a
+# sibling of that buffer beside them: in the B0 engine such pins missed the
+# clock slew limit at TT (record C5).
+export CLOCK_PIN_REACH = 45
