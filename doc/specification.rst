@@ -675,10 +675,14 @@ A0's by the rule above. The B0 engine reached 52.8% at placement (run B2),
 and its routed tree missed the clock slew limit at TT on 17 pins (run S10),
 where some registers of its gated lane clocks and the reset register hang on
 branch nets up to 83 um from their buffer. A rule of twice the width and
-spacing on the clock nets that reach a register more than 45 um from their
-buffer kept the tree as built, but twice the minimum width breaks the
-deck's M4.W.3 and M5.W.3 rules (run R1, record C5), so the flow leaves it
-off and the B0 engine's clock slew is open.
+spacing on those nets kept the tree as built, but twice the minimum width
+breaks the deck's M4.W.3 and M5.W.3 rules (run R1, record C5). The engine's
+tree step therefore moves each group of registers more than 45 um from the
+buffer of their net to a sibling of that buffer, fed from the same net and
+placed among them (record C5, run E2: 20 siblings for 53 pins in B0; slew
+under 60 ps in the global-route estimate). The same step runs in A0's
+engine, since the scripts are shared; the quads' farthest register lies
+41.5 um from its buffer, so they have none.
 
 11. Power
 =========

@@ -107,3 +107,60 @@ the wide rule itself is wrong for this kit. The flow leaves the step off
 and B2. A rule of three times the width on M4 and M5, or a limit on the
 layers of those nets, is the next trial, each judged by the deck over the
 whole engine before its top is built.
+
+Second fix: sibling buffers
+===========================
+
+Since wider wires are barred by the deck, the distant registers are now
+given a short wire instead. Each group of registers beyond CLOCK_PIN_REACH
+(45 um, set for the engine only) from the buffer of its net moves to a
+sibling of that buffer: the same cell, fed from the same net, placed at the
+group's centre (flow/common/cts_post.tcl, commit 5f2ac0b). The registers are
+then one buffer from their former parent, as the near registers of the net
+are, so the step neither adds a stage (the series buffer's 35 ps) nor
+changes a wire's width. Nets driven by a clock gate keep their registers.
+This is the trial "a copy of the net's buffer among them" of the first
+table, which was judged at the tree stage alone; its tree-stage figures
+below are the same to the last digit.
+
+Run E2 took the B0 engine's B2 placement through the tree and global route
+with this step in a scratch build (make b0-cts-ra_engine and
+b0-global-route-ra_engine). The step made 20 siblings for 53 register clock
+pins, the reset register among them. The clock slew at TT was estimated for
+every clock sink with the global route's parasitics (own script, not the
+sign-off command):
+
+.. table:: Run E2 against run B2, same placement
+
+   ===========================================  ===========  ===========
+   Figure                                       B2           E2
+   ===========================================  ===========  ===========
+   setup at SS after the tree (flow)            +1.7 ps      -10.0 ps
+   setup at SS at global route (flow)           +3.7 ps      +4.3 ps
+   hold at FF at global route (flow)            +5.9 ps      +6.0 ps
+   global route overflow                        0            0
+   worst register clock slew, TT (estimate)     83.7 ps      under 58.3 ps
+   clock sinks over 60 ps, TT (estimate)        26           7, all buffer inputs
+   ===========================================  ===========  ===========
+
+The estimate reads the B2 reset register at 83.7 ps, where sign-off read
+77.5 ps on the routed layout (run S10), so it is pessimistic by about 6 ps.
+Sign-off's clock slew check counts register clock pins only (8,794 in the
+engine). The seven buffer inputs over 60 ps in the estimate are the inputs
+of siblings and of the gated lane 11 tree.
+
+The tree-stage miss of -10.0 ps is on the column inputs of quad 1 into the
+lane 6 input registers (q1_col_data[132] to
+u_input/u_register/g_lane[6].lane_data[0]). Those registers are clocked
+about 73 ps ahead of the port budgets' reference register, so their hold at
+FF takes a 136 ps delay cell that is then too slow at SS. The same path
+reads -2.9 ps in B2's tree-stage database with the same estimate; the
+reference register moved by 3 ps between the two trees. The step itself
+touches none of those registers, and at global route the run is at +4.3 ps.
+The record of the first trials above gives 4,379 hold buffers for "a copy of
+the net's buffer among them" against 1,387: that figure is the resizer's
+count line. The tree-stage databases hold 4,266 cells named hold* with the
+siblings and 4,257 in run B2's own database, so the sibling step does not
+multiply hold repair; the earlier reading of that trial was wrong.
+
+The fix is judged by sign-off on the routed layouts of the clean run R2.
