@@ -44,6 +44,22 @@ proc tree_leaves { root } {
   return $leaves
 }
 
+# A new buffer of the given cell fed from a clock net, driving a new clock
+# net of its own; returns the buffer and its net
+proc clock_buffer { block master inst_name net_name feed } {
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set net    [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $feed
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  return [list $buffer $net]
+}
+
 set index 0
 foreach memory_clock $::memory_clocks {
   lassign $memory_clock inst_name pin_name root_name
@@ -81,16 +97,8 @@ foreach memory_clock $::memory_clocks {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer_$index]
-  set net    [odb::dbNet_create $block memory_clock_$index]
-  $net setSigType CLOCK
-  foreach buffer_iterm [$buffer getITerms] {
-    if { [$buffer_iterm isInputSignal] } {
-      $buffer_iterm connect $feed
-    } elseif { [$buffer_iterm isOutputSignal] } {
-      $buffer_iterm connect $net
-    }
-  }
+  lassign [clock_buffer $block [$leaf_buffer getMaster] memory_clock_buffer_$index \
+    memory_clock_$index $feed] buffer net
   $iterm connect $net
 
   # West of the pin, in the memory's channel; legalized below
@@ -167,16 +175,8 @@ proc clock_pin_siblings { reach_um } {
       }
       set distant $rest
 
-      set sibling [odb::dbInst_create $block [$source getMaster] clock_sibling_$index]
-      set leaf    [odb::dbNet_create $block clock_sibling_net_$index]
-      $leaf setSigType CLOCK
-      foreach sibling_iterm [$sibling getITerms] {
-        if { [$sibling_iterm isInputSignal] } {
-          $sibling_iterm connect $feed
-        } elseif { [$sibling_iterm isOutputSignal] } {
-          $sibling_iterm connect $leaf
-        }
-      }
+      lassign [clock_buffer $block [$source getMaster] clock_sibling_$index \
+        clock_sibling_net_$index $feed] sibling leaf
       set sum_x 0
       set sum_y 0
       foreach pin $group {
