@@ -11,12 +11,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 2_floorplan.sdc
 
-# Constraints with the tree built, so that port delays count from the
-# registers' mean clock arrival as in sign-off
-set ::clock_tree_built 1
-source $::env(CHECK_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
@@ -27,6 +21,17 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Constraints with the tree built, so that port delays count from the
+# registers' mean clock arrival as in sign-off. They are read once the
+# extracted parasitics are in, as in sign-off: read before them, the
+# reference register was chosen on the tree without its wires, and in the
+# B0 engine of run R2 it was clocked 15.5 ps after sign-off's reference at
+# SS, so the swaps chased a setup miss of -19.2 ps at the host ready input
+# where sign-off reads -3.7 ps and left an input hold miss at FF unseen.
+set ::clock_tree_built 1
+source $::env(CHECK_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc eco_report { label } {
   utl::info FLW 970 "$label"
