@@ -63,10 +63,14 @@ proc flavor_of { master_name step } {
   return $name
 }
 
-# Worst slack (ps) at an instance's output pins, of the given kind
-proc output_slack { inst kind } {
+# Worst slack (ps) at an instance's pins, of the given kind. A register's
+# data input counts too: a slower flavor lengthens its own setup time, so a
+# hold swap of a launching register is also a setup change at its D pin (in
+# the B0 engine of run R2, host_col_data[764] went from L to R for a hold
+# path it launches and lost 6.5 ps of setup at its own input).
+proc instance_slack { inst kind } {
   set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects $inst] {
     set slack [get_property $pin slack_$kind]
     if { $slack != "INF" && $slack < $worst } {
       set worst $slack
@@ -118,7 +122,7 @@ proc swap_round { kind margin guard } {
       set master_name [[[ord::get_db_block] findInst $name] getMaster]
       set master_name [$master_name getName]
       set target [flavor_of $master_name $step]
-      if { $target == "" || [output_slack [get_cells $name] $other] < $guard } {
+      if { $target == "" || [instance_slack [get_cells $name] $other] < $guard } {
         continue
       }
       [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $target]
