@@ -14,9 +14,11 @@ north edge, which the host-side FEC encoder above the block takes in the B0
 stepping.
 
 The A0 views and figures below come from the final A0 database of run T3
-(commit d323a07), judged by the sign-off run S9. The Status section of the project overview
-lists the items that are still open. B0 has not been built yet, and every B0
-figure that rests on a layout is marked "not yet built". Section numbers
+(commit d323a07), judged by the sign-off run S9, except the clock latencies
+of Section 6, which come from the final A0 database of the clean run R2
+(commit 524dc89). The Status section of the project overview
+lists the items that are still open. B0 has no layout that passes sign-off
+yet, and every B0 figure that rests on a layout is marked "not yet built". Section numbers
 without a title refer to the specification, *dunlin-ra receive rate
 adaptation*.
 
@@ -136,7 +138,7 @@ registers that exchange data with it, or when it derives its own side of a
 budget.
 
 The figures below were measured by ``make handoff`` on the A0 final database
-of run T3 (commit d323a07), with parasitics extracted from that layout and
+of the clean run R2 (commit 524dc89), with parasitics extracted from that layout and
 one corner loaded at a time. They are written to dunlin_ra_clocks_SS.rpt,
 dunlin_ra_clocks_TT.rpt and dunlin_ra_clocks_FF.rpt beside the views. Times
 are in ps for a rising edge at the block's pin, each the mean of the early and
@@ -144,21 +146,21 @@ late arrival under the constraints' derates of 0.95 and 1.05. The partitions'
 own trees add their boundary latency behind each partition pin (specification
 section 12.3).
 
-.. table:: Clock latency (A0, run T3 database, ps)
+.. table:: Clock latency (A0, run R2 database, ps)
 
    ===================  =============================  =====  =====  =====
    Clock                Reference                      SS     TT     FF
    ===================  =============================  =====  =====  =====
-   core_clk             top registers, mean            466.6  358.8  295.8
-   core_clk             u_engine/core_clk pin          200.9  156.9  130.7
-   core_clk             u_quad0/core_clk pin           343.0  251.0  196.2
-   core_clk             u_quad1/core_clk pin           355.0  264.5  210.5
-   core_clk             u_quad2/core_clk pin           337.7  264.3  220.8
-   core_clk             u_quad3/core_clk pin           337.3  268.9  228.2
+   core_clk             top registers, mean            466.7  358.5  295.4
+   core_clk             u_engine/core_clk pin          201.3  156.8  130.4
+   core_clk             u_quad0/core_clk pin           344.2  252.0  197.1
+   core_clk             u_quad1/core_clk pin           357.4  266.2  211.7
+   core_clk             u_quad2/core_clk pin           335.8  262.2  218.8
+   core_clk             u_quad3/core_clk pin           337.1  268.6  227.8
    rx0_clk              u_quad0/rx_clk pin             51.2   38.0   30.2
-   rx1_clk              u_quad1/rx_clk pin             113.9  84.9   68.0
-   rx2_clk              u_quad2/rx_clk pin             411.4  310.9  252.1
-   rx3_clk              u_quad3/rx_clk pin             483.0  364.8  295.3
+   rx1_clk              u_quad1/rx_clk pin             112.5  83.9   67.2
+   rx2_clk              u_quad2/rx_clk pin             418.5  316.0  256.1
+   rx3_clk              u_quad3/rx_clk pin             481.6  364.0  294.9
    ===================  =============================  =====  =====  =====
 
 The chip uses the first row as the block's core_clk latency: the host and
@@ -274,7 +276,7 @@ the chip sees are listed below.
    engine                        98 x 136 um,             100 x 127 um, x = 136 to 236,
                                  x = 136 to 234           at most 54% utilized
    channel east of the engine    8 um                     6 um
-   clock latencies and views     Section 6, run T3        not yet built
+   clock latencies and views     Section 6, run R2        not yet built
    ============================  =======================  ======================================
 
 11. Estimates and limits of the views

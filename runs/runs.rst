@@ -47,6 +47,14 @@ view is typical only, so partition figures are estimates.
    R1   aaafa15  dunlin_ra  sign-off   +25.3   0.0     +10.0    0         19   n/a              r1_release_signoff.rst
    R1   aaafa15  A0, all    flat       +14     0.0     +3       n/a       n/a  n/a              r1_release_signoff.rst
    R1   aaafa15  ra_engine  B0 route   n/a     n/a     n/a      0         62   n/a              c5_engine_clock_slew.rst
+   E2   5f2ac0b  ra_engine  glob. rt.  +4.3    0.0     +6.0     0         n/a  n/a              c5_engine_clock_slew.rst
+   R2   524dc89  lane_quad  sign-off   +0.58   0.0     +8.6     0         0    56.5% (57x126)   r2_release_signoff.rst
+   R2   524dc89  ra_engine  sign-off   +5.7    0.0     +0.8     0         0    56.7% (98x136)   r2_release_signoff.rst
+   R2   524dc89  ra_engine  sign-off   -3.7    -3.7    -2.8     0         0    59.9% (100x127)  r2_release_signoff.rst
+   R2   524dc89  dunlin_ra  sign-off   +27.3   0.0     +10.1    0         2    n/a              r2_release_signoff.rst
+   R2   524dc89  A0, all    flat       +25     0.0     +3       n/a       n/a  n/a              r2_release_signoff.rst
+   R2   524dc89  B0, all    flat       -12     -12     +4       n/a       n/a  n/a              r2_release_signoff.rst
+   E3   3c9bdec  ra_engine  sign-off   +3.1    0.0     +2.5     0         0    59.9% (100x127)  r2_release_signoff.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -73,4 +81,9 @@ the B0 engine from synthesis to its views, S10 its sign-off run, and B3 the
 B0 top on its final views (the flow's own figures). F4 is B0's flat timing
 in the shift mode on the B2 and B3 layouts. R1 is one make signoff from a
 clean clone for the release: its B0 engine's detailed route was stopped by
-the machine's memory limit with 62 violations left.
+the machine's memory limit with 62 violations left. E2 is the B0 engine's B2
+placement through the tree and global route with the sibling step, in a
+scratch build. R2 is the next clean make signoff; its third row and its B0
+flat row are the B0 engine and B0 on that engine's views. E3 is the fixed
+ECO stage, final stage and sign-off on R2's routed B0 engine, in a scratch
+build.
