@@ -12,28 +12,28 @@ The top level's ports are listed below by interface.
 
 .. table:: dunlin_ra ports
 
-   ==============================  =====  ========  ==================================
-   Port                            Dir    Clock     Description
-   ==============================  =====  ========  ==================================
-   core_clk                        in               core clock, 1.0 GHz
-   core_rst_n                      in     async     core reset, active low
-   rxq_clk (q = 0 to 3)            in               recovered clock of quad q
-   rxq_rst_n                       in     async     reset of quad q's rx domain
-   rxq_data[263:0]                 in     rxq_clk   lane 4q+i on bits 66i+65 to 66i
-   host_col_data[1055:0]           out    core_clk  logical lane j on 66j+65 to 66j
-   host_col_valid                  out    core_clk  column valid
-   host_col_am                     out    core_clk  a marker was removed before this
-                                                    column
-   host_col_ready                  in     core_clk  host takes the column
-   mgmt_in_tdata[31:0]             in     core_clk  configuration packets
-   mgmt_in_tvalid, mgmt_in_tlast   in     core_clk
-   mgmt_in_tready                  out    core_clk
-   mgmt_out_tdata[31:0]            out    core_clk  responses
-   mgmt_out_tvalid, mgmt_out_tlast out    core_clk
-   mgmt_out_tready                 in     core_clk
-   scan_en, test_mode              in               scan controls
-   scan_in[57:0], scan_out[57:0]   in/out           scan chains
-   ==============================  =====  ========  ==================================
+   ===============================  ======  ========  ==================================
+   Port                             Dir     Clock     Description
+   ===============================  ======  ========  ==================================
+   core_clk                         in                core clock, 1.0 GHz
+   core_rst_n                       in      async     core reset, active low
+   rxq_clk (q = 0 to 3)             in                recovered clock of quad q
+   rxq_rst_n                        in      async     reset of quad q's rx domain
+   rxq_data[263:0]                  in      rxq_clk   lane 4q+i on bits 66i+65 to 66i
+   host_col_data[1055:0]            out     core_clk  logical lane j on 66j+65 to 66j
+   host_col_valid                   out     core_clk  column valid
+   host_col_am                      out     core_clk  a marker was removed before this
+                                                      column
+   host_col_ready                   in      core_clk  host takes the column
+   mgmt_in_tdata[31:0]              in      core_clk  configuration packets
+   mgmt_in_tvalid, mgmt_in_tlast    in      core_clk
+   mgmt_in_tready                   out     core_clk
+   mgmt_out_tdata[31:0]             out     core_clk  responses
+   mgmt_out_tvalid, mgmt_out_tlast  out     core_clk
+   mgmt_out_tready                  in      core_clk
+   scan_en, test_mode               in                scan controls
+   scan_in[57:0], scan_out[57:0]    in/out            scan chains
+   ===============================  ======  ========  ==================================
 
 Scan chain bits 8q to 8q+7 belong to quad q (bits 0 to 5 of a quad on rx_clk,
 6 and 7 on core_clk), bits 32 to 55 to the engine and bits 56 and 57 to the

@@ -41,7 +41,7 @@ view is typical only, so partition figures are estimates.
    B3   3869fb7  dunlin_ra  final      +17.8   0.0     +7.7     0         0    n/a              b2_revision_b0.rst
    F3   3869fb7  B0, all    flat       +2      0.0     +5       n/a       n/a  n/a              b2_revision_b0.rst
    S11  0773520  dunlin_ra  sign-off   +11.3   0.0     +10.0    0         0    n/a              b2_revision_b0.rst
-   F4   7e592c7  B0, all    flat shift +37     0.0     +7       n/a       n/a  n/a              b2_revision_b0.rst
+   F4   7e592c7  B0, shift  flat       +37     0.0     +7       n/a       n/a  n/a              b2_revision_b0.rst
    R1   aaafa15  lane_quad  sign-off   +0.58   0.0     +8.6     0         0    56.5% (57x126)   r1_release_signoff.rst
    R1   aaafa15  ra_engine  sign-off   +7.9    0.0     +1.2     0         0    56.7% (98x136)   r1_release_signoff.rst
    R1   aaafa15  dunlin_ra  sign-off   +25.3   0.0     +10.0    0         19   n/a              r1_release_signoff.rst
