@@ -1071,8 +1071,13 @@ every register clock pin.
 ``make signoff`` builds every level from a clean checkout to GDS, runs the
 sign-off command at every level in both modes and then every own check, with
 their failing cases. The floorplan checks judge the placed design, where the
-outlines were sized, and the other checks the final layouts. Between routing
-and the final report, an ECO stage on the routed database (``make
+outlines were sized, and the other checks the final layouts. Before the
+top's global route, every M2 track beside a partition's south or north edge
+whose wire keeps its spacing to the partition but whose VIA23 would land an
+M3 pad within M3 spacing of it gets a routing blockage over the partition's
+width: the router had left such vias 13 nm from a quad's M3 obstruction,
+against 18 nm, in both tops of run R2 and could not clear them (record E4).
+Between routing and the final report, an ECO stage on the routed database (``make
 eco-LEVEL``) extracts the layout and swaps logic cells between threshold
 voltage flavors, which share one layout: slower ones on paths that miss hold
 and faster ones on paths that miss setup. The wires stay as they are, and

@@ -139,8 +139,11 @@ the same layout with ``make signoff-dunlin_ra`` in the release clone.
 The rerun gives SIGNOFF FAIL on routing alone, with 27 checks passed:
 sign-off's own router check finds 2 M3 spacing violations between the
 quad u_quad1 and the top's net quad_col_data[846] at y = 4.03 um (x = 105.4
-and 113.6 um), just above u_quad1's south edge, which the flow's router
-had not reported. Every other check passes: setup +27.3 ps (SS), hold
+and 113.6 um), just above u_quad1's south edge. The flow's router had
+reported the same two markers in its own report at the end of the route
+(5_route_drc.rpt), after holding them over its last 28 iterations, and the
+flow went on past them; the B0 top's route ended the same way, with two
+markers at u_quad2 (quad_col_data[75]). Every other check passes: setup +27.3 ps (SS), hold
 +10.1 ps, IR 1.75%, clock skew 36.7 ps, clock slew 27.6 ps, latency
 475 ps, DRC 0 in the windows drawn (the 19 markers of R1's wide engine
 nets are gone), die area 63,000 um2, 93.4 mW. The two shapes are to be

@@ -11,6 +11,9 @@ global block dbu regions region_taps taps tap_nets insertion
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_DIR)/dunlin_ra/clock_taps.tcl
 
+# Tracks beside the partitions' edges where a via would break M3 spacing
+source $::env(FLOW_DIR)/dunlin_ra/edge_blockages.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -32,7 +32,7 @@ the DRC markers that failed R1's A0 top are gone from the engine. The A0 top's
 sign-off in R2 (rerun on the same layout after a mistaken kill stopped
 it, record R2) fails on routing alone: 2 M3 spacing violations between
 the top's net quad_col_data[846] and u_quad1's edge, which the flow's
-router did not report; setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0 and
+router had also reported at the end of its route and the flow went past; setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0 and
 the rest pass. The last A0 top that passes sign-off stays run S9.
 Flat timing of A0 passes setup and hold in the functional and shift modes
 at SS and FF. The core_clk skew between levels still fails (up to 60.3 ps
