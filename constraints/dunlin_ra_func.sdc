@@ -120,6 +120,20 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports $core_scan_inputs]
 set_output_delay {*}$core_arrival -max 200 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_arrival -min 0   [get_ports $core_scan_outputs]
 
+# With scan_en held at 0, as sign-off and the flat timing read this mode, no
+# scan data is taken: each scan input's fanout ends at one scan flop's SI pin
+# (58 ports, 58 SI endpoints, none other, in the flat B0 netlist of trial E4),
+# and with scan_en at 0 every scan flop loads D, so no value at a scan input
+# reaches a register in this mode. Setup from the scan inputs is false here;
+# hold is kept, and shift mode times these paths at 100 MHz. The flow leaves
+# scan_en free and keeps timing them at core_clk, which also closes shift. In
+# trial E4 the check missed by 11.5 ps at SS in the flat B0 design, from
+# scan_in[23] into quad 2, through a 313 ps hold buffer that the quad put on
+# its own scan input.
+if {![info exists ::env(SCAN_CONTROLS_FREE)] || !$::env(SCAN_CONTROLS_FREE)} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # The scan controls are static in the functional mode, where sign-off holds
 # them by case analysis and shift times them at 10 ns. The tester's 40% holds
 # here on every clock. Where the flow leaves them free, they take core_clk
