@@ -55,6 +55,13 @@ view is typical only, so partition figures are estimates.
    R2   524dc89  A0, all    flat       +25     0.0     +3       n/a       n/a  n/a              r2_release_signoff.rst
    R2   524dc89  B0, all    flat       -12     -12     +4       n/a       n/a  n/a              r2_release_signoff.rst
    E3   3c9bdec  ra_engine  sign-off   +3.1    0.0     +2.5     0         0    59.9% (100x127)  r2_release_signoff.rst
+   E4   cdc628a  lane_quad  sign-off   +0.58   0.0     +8.6     0         0    56.5% (57x126)   e4_edge_tracks.rst
+   E4   cdc628a  ra_engine  sign-off   +5.7    0.0     +3.4     0         0    56.7% (98x136)   e4_edge_tracks.rst
+   E4   cdc628a  ra_engine  sign-off   +3.1    0.0     +2.5     0         0    59.9% (100x127)  e4_edge_tracks.rst
+   E4   cdc628a  dunlin_ra  sign-off   +29.0   0.0     +10.1    0         0    n/a              e4_edge_tracks.rst
+   E4   cdc628a  dunlin_ra  sign-off   +21.2   0.0     +10.0    0         0    n/a (B0)         e4_edge_tracks.rst
+   E4   8122ab4  A0, all    flat       +18     0.0     +5       n/a       n/a  n/a              e4_edge_tracks.rst
+   E4   8122ab4  B0, all    flat       +15     0.0     +4       n/a       n/a  n/a              e4_edge_tracks.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,

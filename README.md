@@ -15,43 +15,39 @@ The design is described in doc/specification.rst (the plan, floorplan and
 clocking) and doc/interface.rst (ports, packets and registers). The review of
 the plan is doc/design_review.rst.
 
-![dunlin_ra routed (run R2)](runs/dunlin_ra_routed.png)
+![dunlin_ra routed (trial E4)](runs/dunlin_ra_routed.png)
 
 ## Status
 
 The design is not signed off as a whole yet, and release 1.0 has not been
-made. RTL freeze is declared: an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+made: that needs one clean `make signoff` at the head of main with every
+level passing, which has not been run since the last fixes.
 
-One `make signoff` from a clean clone of commit 524dc89 (run R2,
-runs/r2_release_signoff.rst) built both revisions from the RTL on an empty
-build folder in about 4 h 30 min. A0: the quad and the engine give
-SIGNOFF PASS, and `signoff run --release` passes at both. The engine's
-clock slew is 30.2 ps and its layout has no wide clock nets any more, so
-the DRC markers that failed R1's A0 top are gone from the engine. The A0 top's
-sign-off in R2 (rerun on the same layout after a mistaken kill stopped
-it, record R2) fails on routing alone: 2 M3 spacing violations between
-the top's net quad_col_data[846] and u_quad1's edge, which the flow's
-router had also reported at the end of its route and the flow went past; setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0 and
-the rest pass. The last A0 top that passes sign-off stays run S9.
-Flat timing of A0 passes setup and hold in the functional and shift modes
-at SS and FF. The core_clk skew between levels still fails (up to 60.3 ps
-at SS against 30 ps), after the three attempts of record C1, and stands in
-signoff/pending. The own checks on R2's layouts pass (targets at
-placement, scan shift, four-state reset, latency, Vt mix, memory power).
+Run R2, one `make signoff` from a clean clone of commit 524dc89
+(runs/r2_release_signoff.rst), gave SIGNOFF PASS, and `signoff run
+--release` PASS, for the quad and the A0 engine. It left three faults, all
+fixed since and shown fixed in trial E4 (runs/e4_edge_tracks.rst):
 
-B0: the sibling buffers of record C5 clear the B0 engine's clock slew
-(48.7 ps at TT against 60 ps; 77.5 ps in S10). The B0 engine then missed
-sign-off in R2 by 3.7 ps of setup at host_col_ready and 2.8 ps of hold at a
-quad input, both faults of the ECO stage (record R2): it chose the port
-budgets' reference register before the routed parasitics were in, 15.5 ps
-away from sign-off's, and its hold swaps slowed a register whose own input
-then missed setup. Both are fixed in the flow (commits 0d3c587 and 3c9bdec). Trial E3 ran the
-fixed ECO stage on R2's routed B0 engine in a scratch build: SIGNOFF PASS,
-setup +3.1 ps, hold +2.5 ps, clock slew 48.7 ps. The B0 top was built
-in R2 on the failing engine's views and has not been judged; it is rebuilt
-on the fixed engine next. The B0 top's pins compared equal to A0's on the
-B3 layout (run F4), and its hand-off views built and checked there.
+- The B0 engine missed sign-off by 3.7 ps of setup and 2.8 ps of hold, two
+  faults of the ECO stage (commits 0d3c587 and 3c9bdec).
+- Both tops ended their detailed route with two M3 spacing violations
+  each, a VIA23 on the last M2 track beside a quad 13 nm from the quad's
+  M3 obstruction. The router reported them in its own report, and the flow
+  went past; sign-off failed the A0 top on them. The M2 tracks where such
+  a via breaks spacing are now blocked before the top's global route
+  (commit cdc628a).
+- The flat timing of B0 missed func setup by 11.5 ps on scan_in[23] into
+  quad 2, a path that carries no data with scan_en held at 0. Setup from
+  the scan inputs is now false in that reading, with hold kept (commit
+  8122ab4).
+
+Trial E4 took R2's detailed routes of the three partitions, ran the fixed
+ECO stage and the rest of the flow on them, and built both tops from
+synthesis with the blockages, in a scratch build: SIGNOFF PASS at all five
+levels (quad, A0 and B0 engine, A0 and B0 top), and every own check passes
+except the core_clk skew between levels (59.5 ps at SS in A0 against
+30 ps), which stands in signoff/pending after the three attempts of record
+C1. E4 is not a clean run: its tops' steps and own checks were run by hand.
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
@@ -61,21 +57,21 @@ register file rest on its typical-only view and are estimates.
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW | 524dc89, R2 |
 | ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +5.7 ps, hold +0.8 ps, IR 0.26%, DRC 0, clock slew 30.2 ps, port skew 26.3 ps, power 11.1 mW | 524dc89, R2 |
-| dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 29 checks; setup +2.2 ps (SS), hold +5.5 ps (FF), IR 1.75%, clock skew 42.4 ps, latency 475 ps (SS), DRC 0, LVS, levels, die area 63,000 um2, power 93.6 mW | f0f2b74, S9 |
-| dunlin_ra sign-off (A0), clean run | SIGNOFF PASS | FAIL on routing alone: 2 M3 spacing violations at u_quad1 (quad_col_data[846]); setup +27.3 ps, hold +10.1 ps, IR 1.75%, clock skew 36.7 ps, DRC 0, die area 63,000 um2, 93.4 mW (R1: 19 DRC markers, now gone) | 524dc89, R2 |
+| dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 28 checks; setup +29.0 ps (SS), hold +10.1 ps (FF), IR 1.75%, latency 475 ps (SS), port skew 11.7 ps, DRC 0, router check 0, LVS, levels, die area 63,000 um2, power 93.4 mW (scratch build, not a clean run) | cdc628a, E4 |
+| dunlin_ra sign-off (A0), clean run | SIGNOFF PASS | FAIL on routing alone: 2 M3 spacing violations at u_quad1 (quad_col_data[846]), fixed since (E4); setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0, die area 63,000 um2, 93.4 mW | 524dc89, R2 |
 | top static IR drop | at most 2.5% | VDD 1.75%, VSS 1.74% (4.29% and 4.70% in S6) | 8685d0a, I1 |
 | core_clk latency (mean register, SS / TT) | 520 ps at SS | 505 / 387 ps (724 / 712 ps in S6) | d323a07, T3 clock-table |
-| flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +25 ps (SS), hold +3 ps (FF); shift setup +95 ps (SS), hold +8 ps (FF); skew between levels fails (next row) | 524dc89, R2 |
-| core_clk skew between levels | at most 30 ps | FAIL: up to 60.3 ps at SS (u_quad1 to the engine) and 31.8 ps at FF (48.6 ps in R1, 119.6 ps in S6); three attempts, record C1 | 524dc89, R2 |
+| flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +18 ps (SS), hold +5 ps (FF); shift setup +111 ps (SS), hold +8 ps (FF); skew between levels fails (next row) | 8122ab4, E4 |
+| core_clk skew between levels | at most 30 ps | FAIL: A0 up to 59.5 ps at SS (u_quad1 to the engine) and 31.6 ps at FF; B0 41.9 ps at SS, 36.8 ps at FF (R2: 60.3 ps; S6: 119.6 ps); three attempts, record C1 | 8122ab4, E4 |
 | memory power, each register file | at least 2 mW | 3.88 to 3.89 mW | 524dc89, R2, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
-| B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | 524dc89, R2 |
-| ra_engine sign-off (B0) | SIGNOFF PASS | FAIL on slack alone: setup -3.7 ps (SS) at host_col_ready, hold -2.8 ps (FF) at q0_col_class[0], two faults of the ECO stage, now fixed (record R2); clock slew 48.7 ps (77.5 ps in S10), IR 0.26%, DRC 0, power 11.3 mW. Trial E3, the fixed ECO stage on the same route: PASS, setup +3.1 ps, hold +2.5 ps, clock slew 48.7 ps (scratch build, not a clean run) | 524dc89, R2; 3c9bdec, E3 |
+| B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | cdc628a, E4 |
+| ra_engine sign-off (B0) | SIGNOFF PASS | clean run R2: FAIL on slack alone, setup -3.7 ps (SS), hold -2.8 ps (FF), two faults of the ECO stage, now fixed. Trials E3 and E4, the fixed ECO stage on R2's route: PASS, setup +3.1 ps, hold +2.5 ps, clock slew 48.7 ps (77.5 ps in S10), IR 0.25%, DRC 0, power 11.3 mW (scratch builds, not a clean run) | 524dc89, R2; cdc628a, E4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
-| dunlin_ra sign-off (B0) | SIGNOFF PASS | FAIL on levels alone (the B0 engine's run fails); setup +11.3 ps, hold +10.0 ps, IR 1.75%, skew 31.2 ps, DRC 0, LVS, die area 59,220 um2 | 0773520, S11 |
-| flat timing of B0 | clean | func: setup +2 ps (SS), hold +5 ps (FF); shift: setup +37 ps (SS), hold +7 ps (FF); skew between levels up to 60.3 ps (SS) against 30 ps | 3869fb7, F3; 7e592c7, F4 |
-| SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 20.3% top | 524dc89, own Vt check on R2 |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS | PASS: 28 checks; setup +21.2 ps (SS), hold +10.0 ps (FF), IR 1.75%, latency 468 ps, port skew 9.9 ps, DRC 0, router check 0, LVS, levels, die area 59,220 um2, 93.6 mW (scratch build, not a clean run) | cdc628a, E4 |
+| flat timing of B0 | clean | func: setup +15 ps (SS), hold +4 ps (FF); shift: setup +52 ps (SS), hold +7 ps (FF); skew between levels fails (row above). With the func constraints before 8122ab4: func setup -11.5 ps at scan_in[23] | 8122ab4, E4 |
+| SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 20.4% top | cdc628a, own Vt check on E4 |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | 524dc89, own latency check on R2 |
 | bench_column_rate | at least 1.0 | 1.0 | f0f2b74, S9 |
 | coverage, lines / branches | 90% / 90% | quad 98.2% / 96.8%, engine 98.8% / 98.7%, top 98.9% / 98.1% | e33234b, S4 to S6 |
