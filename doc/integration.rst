@@ -202,7 +202,10 @@ sets their slew.
 The shift budgets are 40% of the 10 ns shift period at every port. In the
 functional mode the tester neither drives nor samples the scan ports, but the
 partitions' views time their scan pins in every mode, so the ports keep a
-budget there.
+budget there. With scan_en held at 0, as sign-off reads that mode, setup from
+the scan inputs is a false path (each ends at one scan flop's SI pin, which
+scan_en at 0 deselects) and their hold check stays; a chip-level analysis of
+the functional mode may do the same.
 
 8. Resets
 =========
