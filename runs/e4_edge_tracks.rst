@@ -170,7 +170,7 @@ FF, shift setup +52 ps and hold +7 ps; skew between levels 41.9 ps at SS
 (u_quad1 to the engine), 36.8 ps at FF, failing as in A0.
 
 Sign-off's timing group ran again on both tops' E4 layouts with that file
-(``signoff run --only timing``, an output folder of its own): slack,
+(``signoff run --only timing``, an output folder of its own): parasitics, slack,
 corners, clocks, constrained, exceptions, sdc and electrical pass in both
 (8 passed, SIGNOFF PARTIAL as --only gives), with the same setup and hold
 figures as the full runs, 14 exceptions covering 152 endpoints. The full
