@@ -176,6 +176,29 @@ corners, clocks, constrained, exceptions, sdc and electrical pass in both
 figures as the full runs, 14 exceptions covering 152 endpoints. The full
 runs above read the func constraints of cdc628a.
 
+Release bars on the tops
+========================
+
+``signoff run --release`` ran on both tops' E4 layouts with the func
+constraints of 8122ab4 (output folders of their own), to find what the
+release bars hold against them before the clean run. Both gave SIGNOFF
+FAIL with 27 checks passed and two failed:
+
+- crossings: "56 crossings with no [[crossing]] entry: scan_in[13]
+  (asynchronous) to u_quad1.scan_in[5] (rx1_clk) ...". With setup from the
+  scan inputs false, the check takes them as asynchronous inputs. The
+  tops' shared sign-off configuration now lists them as a static crossing
+  in the func mode, with its reason (scan data that scan_en at 0
+  deselects); sign-off then prints them as listed and not verified.
+  ``signoff run --only crossings`` on both tops with that entry: PASS.
+- record: "exceptions: 14, recorded as 13" and "excepted_endpoints: 152,
+  recorded as 94". The exceptions widened by the new false path, against
+  the figures that the full runs recorded with the earlier constraints. The
+  clean run's sign-off records them anew before its release runs.
+
+The release bars found nothing else on the tops: setup, hold, IR, DRC,
+LVS, routing, levels, goals and the function checks pass.
+
 What is open after E4
 =====================
 

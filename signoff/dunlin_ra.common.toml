@@ -100,6 +100,17 @@ from   = ["g_config_channel[*].u_config_channel.cfg_spacing"]
 to     = ["u_quad*.cfg_spacing"]
 reason = "spacing held stable from the request toggle until the synchronized acknowledge returns, and loaded in the quad only behind its request synchronizer"
 
+# The functional constraints make setup from the scan inputs false, where
+# scan_en is held at 0, so the check takes them as asynchronous there. Each
+# ends at one scan flop's SI pin, which scan_en at 0 deselects; shift mode
+# times them against the shift clocks.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_engine.scan_in", "u_quad*.scan_in"]
+modes  = ["func"]
+reason = "scan data, not taken in the functional mode: scan_en held at 0 deselects every scan flop's SI input"
+
 # ==============================================================================
 # Unread inputs
 # ==============================================================================
