@@ -48,6 +48,10 @@ levels (quad, A0 and B0 engine, A0 and B0 top), and every own check passes
 except the core_clk skew between levels (59.5 ps at SS in A0 against
 30 ps), which stands in signoff/pending after the three attempts of record
 C1. E4 is not a clean run: its tops' steps and own checks were run by hand.
+`signoff run --release` on E4's tops found two more items, both mended in
+the configuration or left to the clean run's own record: the scan inputs as
+unlisted crossings once their setup is false (now listed, with reason), and
+the exception figures recorded before that change (record E4).
 
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
