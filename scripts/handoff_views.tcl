@@ -64,6 +64,11 @@ set_clock_latency -source 0 [all_clocks]
 # ------------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
+# The view carries the slew limits on its pins, as the partitions' views
+# that the top was built on do (flow/common/view_transition.tcl).
+source $::env(FLOW_DIR)/common/view_transition.tcl
+limit_view_transition $out/${design}_$corner.lib $::env(VIEW_INPUT_TRANSITION) $::env(VIEW_OUTPUT_TRANSITION)
+
 # ------------------------------------------------------------------------------
 # Clock arrivals
 # ------------------------------------------------------------------------------

@@ -97,3 +97,11 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/common/fill_pre.tcl
 # ------------------------------------------------------------------------------
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report_post.tcl
 export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Slew limits in ps on the pins of a level's timing view, carried as each
+# pin's max_transition (flow/common/view_transition.tcl): the budget at every
+# input, and the libraries' limit at every output. They hold for the
+# partitions' views, which the top is built and signed off on, their
+# placement abstracts and the hand-off views.
+export VIEW_INPUT_TRANSITION  = 150
+export VIEW_OUTPUT_TRANSITION = 320

@@ -29,6 +29,10 @@ set design $::env(DESIGN_NAME)
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
+# Slew limits on the pins (flow/common/view_transition.tcl)
+source $::env(FLOW_DIR)/common/view_transition.tcl
+limit_view_transition $::env(VIEW_DIR)/${design}_$corner.lib $::env(VIEW_INPUT_TRANSITION) $::env(VIEW_OUTPUT_TRANSITION)
+
 if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }

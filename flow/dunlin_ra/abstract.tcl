@@ -29,6 +29,10 @@ file mkdir $::env(ABSTRACT_DIR)
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${stem}_$corner.lib
 
+# The slew limits on the pins, as on the final views
+source $::env(FLOW_DIR)/common/view_transition.tcl
+limit_view_transition ${stem}_$corner.lib $::env(VIEW_INPUT_TRANSITION) $::env(VIEW_OUTPUT_TRANSITION)
+
 # Before routing, a partition's own layers hold little more than its grid. A
 # blockage over the whole die on each of them makes the view claim them all,
 # so that the top routes only above.
