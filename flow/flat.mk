@@ -16,7 +16,8 @@ flat_bad_run = FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(FLAT_BAD)/$(1) BUILD
 # The engine's SPEF left out must fail the annotation check. A load on the
 # core_clk pin of u_quad3 must fail its skew to the top, and lift that skew
 # above the same pair of its mirror twin u_quad2 by more than the 30 ps limit,
-# with every net still annotated.
+# with every net still annotated. A load on one of the engine's data pins must
+# fail the slew check at a pin of that net.
 flat-timing-bad:
 	mkdir -p $(FLAT_BAD)
 	python3 tests/cases/flat_timing_bad.py spef-left-out $(call flat_results,ra_engine) $(FLAT_BAD)/ra_engine
@@ -37,3 +38,12 @@ flat-timing-bad:
 	       END { print "top -> u_quad3 " slowed " ps, top -> u_quad2 " twin " ps"; exit !(slowed - twin > 30) }' \
 	    $(FLAT_BAD)/skew.log && \
 	  echo "flat-timing-bad: the loaded clock pin fails skew as expected"
+	python3 tests/cases/flat_timing_bad.py pin-load $(call flat_results,dunlin_ra) $(FLAT_BAD)/slew \
+	  --pin 'u_engine:q0_col_data[10]' --load 300
+	$(call flat_bad_run,slew,FLAT_RESULTS_dunlin_ra=$(FLAT_BAD)/slew); \
+	  status=$$?; cat $(FLAT_BAD)/slew.log; \
+	  test $$status -ne 0 && \
+	  ! grep -q 'parasitics' $(FLAT_BAD)/slew.log && \
+	  grep -q '^SLEW FAIL func slow [0-9]* pins over 320 ps' $(FLAT_BAD)/slew.log && \
+	  grep -q '^SLEWPIN func slow u_engine/' $(FLAT_BAD)/slew/summary.txt && \
+	  echo "flat-timing-bad: the loaded data pin fails slew as expected"

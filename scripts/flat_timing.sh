@@ -112,13 +112,28 @@ for mode in $modes; do
     for value in "$setup" "$hold"; do
       is_number "$value" || miss "$mode $corner: no slack read from the RESULT lines"
     done
-    grep -E "^(RESULT|PATH|BOUNDARY) $mode $corner " "$log" >> "$out/summary.txt"
+    grep -E "^(RESULT|PATH|BOUNDARY|MAXSLEW|SLEWPIN) $mode $corner " "$log" >> "$out/summary.txt"
     if is_number "$setup" && is_number "$hold" && [ $failed -eq $before ] \
        && awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then
       report "FLAT PASS $mode $corner setup $setup hold $hold"
     else
       [ $failed -eq $before ] && failed=$((failed + 1))
       report "FLAT FAIL $mode $corner setup ${setup:-none} hold ${hold:-none}"
+    fi
+
+    # Slew at every pin, against the libraries' limit
+    checks=$((checks + 1))
+    over=$(field "^MAXSLEW $mode $corner " 5 "$log")
+    worst=$(field "^MAXSLEW $mode $corner " 7 "$log")
+    pin=$(field "^MAXSLEW $mode $corner " 9 "$log")
+    limit=$(field "^MAXSLEW $mode $corner " 11 "$log")
+    if ! is_number "$over" || ! is_number "$worst" || ! is_number "$limit"; then
+      miss "$mode $corner: no slew read from the MAXSLEW line"
+    elif [ "$over" -gt 0 ]; then
+      failed=$((failed + 1))
+      report "SLEW FAIL $mode $corner $over pins over $limit ps, worst $worst ps at $pin"
+    else
+      report "SLEW PASS $mode $corner 0 pins over $limit ps"
     fi
 
     # Skew between levels, from the functional mode
@@ -154,6 +169,7 @@ fi
 {
   echo "Flat timing of dunlin_ra in the modes $modes at the corners $corners."
   echo "Slack in ns. Skew between levels in ps from the functional mode, limit $skew_limit ps."
+  echo "Slew in ps at every pin of the flat design, nets tied to a constant aside."
   echo
   for level in $levels; do
     variable=FLAT_RESULTS_$level

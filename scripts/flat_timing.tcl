@@ -510,6 +510,71 @@ foreach side {max min} check {setup hold} {
 }
 
 # ==============================================================================
+# Slew at every pin
+# ==============================================================================
+# Each level's sign-off checks the slew on its own side of a partition pin
+# alone, with the partition's inputs driven as its constraints drive them, so
+# a top wire and the first cell behind the pin are judged together only here
+# (record F5). Every pin of the flat design is held to the 320 ps of the
+# libraries' max_transition, except pins on a net driven by a tie cell, which
+# never switches.
+set slew_limit 320
+if { [sta::unit_suffix time] ne "s" || abs([sta::unit_scale time] - 1e-12) > 1e-15 } {
+  fail "slew: the session's time unit is not ps"
+}
+set_max_transition $slew_limit [current_design]
+set slew_report $work/max_slew.rpt
+report_check_types -max_slew -violators -digits 1 > $slew_report
+
+proc tied { pin_name } {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if { $net eq "" } {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -quiet -of_objects $driver]
+    if { $cell ne "" && [string match TIE* [get_property $cell ref_name]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set channel [open $slew_report]
+set slew_lines [split [read $channel] "\n"]
+close $channel
+set slew_over 0
+set slew_tied 0
+set slew_worst 0
+set slew_worst_pin none
+foreach line $slew_lines {
+  if { [regexp {^\s*$} $line] || [regexp {^max slew$} $line] || [regexp {^-+$} $line]
+       || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] } {
+    continue
+  }
+  if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew] } {
+    fail "slew: unparsed line in $slew_report: $line"
+    continue
+  }
+  if { [tied $pin_name] } {
+    incr slew_tied
+    continue
+  }
+  incr slew_over
+  if { $slew > $slew_worst } {
+    set slew_worst $slew
+    set slew_worst_pin $pin_name
+  }
+  if { $slew_over <= 10 } {
+    puts "SLEWPIN $mode $corner $pin_name $slew"
+  }
+}
+if { $slew_over + $slew_tied != [sta::max_slew_violation_count] } {
+  fail "slew: [expr { $slew_over + $slew_tied }] pins read from $slew_report, [sta::max_slew_violation_count] counted"
+}
+puts "MAXSLEW $mode $corner over $slew_over worst $slew_worst pin $slew_worst_pin limit $slew_limit tied $slew_tied"
+
+# ==============================================================================
 # core_clk skew between levels
 # ==============================================================================
 # Every register that launches into a partition pin is paired with every

@@ -7,7 +7,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["spef-left-out", "clock-load"])
+parser.add_argument("fault", choices=["spef-left-out", "clock-load", "pin-load"])
 parser.add_argument("source", help="results folder of one level")
 parser.add_argument("target", help="folder for the bad copy")
 parser.add_argument("--pin", default="u_quad3:core_clk", help="partition pin that takes the load")
@@ -36,11 +36,13 @@ if args.fault == "spef-left-out":
     sys.exit(0)
 
 # ------------------------------------------------------------------------------
-# Load on one partition's clock pin
+# Load on one partition pin
 # ------------------------------------------------------------------------------
-# The top net into the pin gets a grounded load at the pin. Its driver and the
-# partition's first clock buffer slow down, and every register of the
-# partition sees core_clk later by more than the skew limit.
+# The top net into the pin gets a grounded load at the pin. On a clock pin
+# (clock-load), its driver and the partition's first clock buffer slow down,
+# and every register of the partition sees core_clk later by more than the
+# skew limit. On a data pin (pin-load), the edge at the pin and at the first
+# cell behind it slows beyond the slew limit.
 names = {}
 cap_scale = None
 for line in lines:
