@@ -177,7 +177,14 @@ The budgets below are the delays that the block's constraints give its ports
 every minimum delay is 0. The constraints drive every input with
 BUFx4_ASAP7_75t_L and load every output with 4 fF. The timing views are
 written with the clock ports undriven, so that the chip's own clock drive
-sets their slew.
+sets their slew. The views' setup and hold arcs are scalars taken with that
+drive, about 25 ps of slew at the pin. Every input pin of the views
+carries a max_transition of 150 ps, the budget that the top holds at its
+partitions' pins, and every output pin the libraries' 320 ps
+(specification, Section 12.2). A slower edge at a pin
+makes the first cell inside slower than the arc says, so the chip's wire
+into each input should meet the budget, and a chip-level flat timing run
+is the check on what is left.
 
 .. table:: Port budgets
 

@@ -844,7 +844,9 @@ an estimate, and the flat timing run judges it.
 * The column bus of u_quad3 runs from its R1 register at the quad's west edge
   (x = 357 um) to E1 at the engine's east edge (x = 234 um), about 123 um.
   Its 57 um over u_quad2 has no repeater, because the top places no cell over
-  a partition, and the 313 nets of each quad compete for tracks. The bus gets
+  a partition, and the 313 nets of each quad compete for tracks. The slew
+  budget below has each net repeated in the channel west of u_quad2 or in
+  the column, and some a second time beside the engine. The bus gets
   500 ps against 250 to 370 ps for a repeated wire. The engine's 300 ps
   include the comparison of avail against the thresholds.
 * The decision lies near the middle of the engine (x = 185 um), about 122 um
@@ -880,6 +882,21 @@ The host and management ports have these budgets.
 * The management stream has 550 ps of input and output delay at the top.
 * In shift, every scan and test port has 40% of the 10 ns shift period, at
   every level.
+
+Each level's constraints drive its inputs with BUFx4_ASAP7_75t_L, about
+25 ps of slew at the pin, and the timing view of a partition gives each
+input pin scalar setup and hold arcs taken at that edge. The views carry
+their inputs' slew budget, 150 ps at every corner, as each input pin's
+max_transition, and the libraries' 320 ps on each output pin
+(flow/common/view_transition.tcl). The top's repair meets them by repeating
+the long nets on either side of a partition pin in the channels and the
+column, and sign-off's slew check at the top holds them. Without them the
+top left the column buses of u_quad0 and u_quad3 bare from the quads'
+output buffers to the engine, and the flat design carried 93 (B0) and 104
+(A0) pins over the libraries' 320 ps at SS, up to 463 ps (record F5). The arcs still assume the faster edge, so a first cell behind
+a pin at 150 ps is slower than its arc says; the flat timing times the real
+edge and checks the slew at every pin. The hand-off views carry the same
+budget on the block's inputs.
 
 12.3 Latency by tap
 -------------------
@@ -1052,8 +1069,10 @@ Each has a bad input that it is seen to fail on. Their state is given below.
                                     on the RTL
    Vt mix                           SLVT at most 28% of cells, every level       built
    flat timing                      setup and hold across all levels, both       built
-                                    modes, slow and fast corners, on the final
-                                    netlists and parasitics
+                                    modes, slow and fast corners, and the slew
+                                    at every pin against 320 ps (nets tied to a
+                                    constant aside), on the final netlists and
+                                    parasitics
    skew between levels              core_clk at both ends of every path          built
                                     between levels, at most 30 ps
                                     (Section 12.1)

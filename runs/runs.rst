@@ -62,6 +62,10 @@ view is typical only, so partition figures are estimates.
    E4   cdc628a  dunlin_ra  sign-off   +21.2   0.0     +10.0    0         0    n/a (B0)         e4_edge_tracks.rst
    E4   8122ab4  A0, all    flat       +18     0.0     +5       n/a       n/a  n/a              e4_edge_tracks.rst
    E4   8122ab4  B0, all    flat       +15     0.0     +4       n/a       n/a  n/a              e4_edge_tracks.rst
+   E6   34b1c43  dunlin_ra  sign-off   +12.6   0.0     +10.0    0         0    n/a              f5_partition_pin_slew.rst
+   E6   34b1c43  dunlin_ra  sign-off   +17.4   0.0     +10.0    0         0    n/a (B0)         f5_partition_pin_slew.rst
+   E6   34b1c43  A0, all    flat       +14     0.0     +2       n/a       n/a  n/a              f5_partition_pin_slew.rst
+   E6   34b1c43  B0, all    flat       +14     0.0     +5       n/a       n/a  n/a              f5_partition_pin_slew.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -93,4 +97,9 @@ placement through the tree and global route with the sibling step, in a
 scratch build. R2 is the next clean make signoff; its third row and its B0
 flat row are the B0 engine and B0 on that engine's views. E3 is the fixed
 ECO stage, final stage and sign-off on R2's routed B0 engine, in a scratch
-build.
+build. E4 takes R2's partition routes through the fixed ECO stage and the
+rest of the flow, and both tops from synthesis with the edge blockages, in
+a scratch build. E6 is both tops taken again from global placement on E4's
+partitions with the views' slew limits of record F5, in a scratch build;
+its sign-off rows ran the checks that the layout decides alone
+(``--only``).

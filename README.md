@@ -15,7 +15,7 @@ The design is described in doc/specification.rst (the plan, floorplan and
 clocking) and doc/interface.rst (ports, packets and registers). The review of
 the plan is doc/design_review.rst.
 
-![dunlin_ra routed (trial E4)](runs/dunlin_ra_routed.png)
+![dunlin_ra routed (trial E6)](runs/dunlin_ra_routed.png)
 
 ## Status
 
@@ -53,6 +53,21 @@ the configuration or left to the clean run's own record: the scan inputs as
 unlisted crossings once their setup is false (now listed, with reason), and
 the exception figures recorded before that change (record E4).
 
+Probe F5 (runs/f5_partition_pin_slew.rst) then found that the partitions'
+views carried no slew limit on their pins, so the top left long nets into
+and out of the partitions bare: on E4's layouts the flat design held 104
+(A0) and 93 (B0) pins over the libraries' 320 ps at SS, up to 463 ps, which
+no level's sign-off sees, since each judges its own side of a partition pin.
+The views now carry 150 ps on every input and 320 ps on every output
+(commit 6ac82b9), and the flat timing checks the slew at every pin (commit
+34b1c43). Trial E6 built both tops again from global placement on E4's
+partitions: no pin over 320 ps in the flat design, flat timing passes in
+both modes and revisions, and the sign-off checks that the layout decides
+pass (setup +12.6 ps in A0, +17.4 ps in B0). E6 is a scratch build whose
+sign-off ran those checks alone; equivalence, gate simulation, DRC and LVS
+of the new top netlists wait for the next clean run, which is also the
+release run.
+
 The table below holds the targets against the measured figures. Each figure
 names the commit and the run that made it. Figures on paths that touch a
 register file rest on its typical-only view and are estimates.
@@ -62,11 +77,13 @@ register file rest on its typical-only view and are estimates.
 | lane_quad sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW | 524dc89, R2 |
 | ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +5.7 ps, hold +0.8 ps, IR 0.26%, DRC 0, clock slew 30.2 ps, port skew 26.3 ps, power 11.1 mW | 524dc89, R2 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 28 checks; setup +29.0 ps (SS), hold +10.1 ps (FF), IR 1.75%, latency 475 ps (SS), port skew 11.7 ps, DRC 0, router check 0, LVS, levels, die area 63,000 um2, power 93.4 mW (scratch build, not a clean run) | cdc628a, E4 |
+| dunlin_ra (A0) with the views' slew limits | SIGNOFF PASS | the checks that the layout decides pass: setup +12.6 ps (SS), hold +10.0 ps (FF), slew 118.7 ps at a quad pin against 150 ps, IR 1.754%, router check 0, levels, 93.65 mW (scratch build; equivalence, gate simulation, DRC and LVS not run) | 34b1c43, E6 |
 | dunlin_ra sign-off (A0), clean run | SIGNOFF PASS | FAIL on routing alone: 2 M3 spacing violations at u_quad1 (quad_col_data[846]), fixed since (E4); setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0, die area 63,000 um2, 93.4 mW | 524dc89, R2 |
 | top static IR drop | at most 2.5% | VDD 1.75%, VSS 1.74% (4.29% and 4.70% in S6) | 8685d0a, I1 |
 | core_clk latency (mean register, SS / TT) | 520 ps at SS | 505 / 387 ps (724 / 712 ps in S6) | d323a07, T3 clock-table |
-| flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +18 ps (SS), hold +5 ps (FF); shift setup +111 ps (SS), hold +8 ps (FF); skew between levels fails (next row) | 8122ab4, E4 |
-| core_clk skew between levels | at most 30 ps | FAIL: A0 up to 59.5 ps at SS (u_quad1 to the engine) and 31.6 ps at FF; B0 41.9 ps at SS, 36.8 ps at FF (R2: 60.3 ps; S6: 119.6 ps); three attempts, record C1 | 8122ab4, E4 |
+| flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +14 ps (SS), hold +2 ps (FF); shift setup +101 ps (SS), hold +6 ps (FF); skew between levels fails (row below) | 34b1c43, E6 |
+| slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (E4, before the views' limits: 104 pins over in A0 and 93 in B0 at SS, up to 463 ps) | 34b1c43, E6 |
+| core_clk skew between levels | at most 30 ps | FAIL: A0 up to 41.6 ps at SS (u_quad0 to the engine) and 31.0 ps at FF; B0 41.8 ps at SS, 33.9 ps at FF (E4: 59.5 ps; S6: 119.6 ps); three attempts, record C1 | 34b1c43, E6 |
 | memory power, each register file | at least 2 mW | 3.88 to 3.89 mW | 524dc89, R2, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
@@ -74,7 +91,8 @@ register file rest on its typical-only view and are estimates.
 | ra_engine sign-off (B0) | SIGNOFF PASS | clean run R2: FAIL on slack alone, setup -3.7 ps (SS), hold -2.8 ps (FF), two faults of the ECO stage, now fixed. Trials E3 and E4, the fixed ECO stage on R2's route: PASS, setup +3.1 ps, hold +2.5 ps, clock slew 48.7 ps (77.5 ps in S10), IR 0.25%, DRC 0, power 11.3 mW (scratch builds, not a clean run) | 524dc89, R2; cdc628a, E4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS | PASS: 28 checks; setup +21.2 ps (SS), hold +10.0 ps (FF), IR 1.75%, latency 468 ps, port skew 9.9 ps, DRC 0, router check 0, LVS, levels, die area 59,220 um2, 93.6 mW (scratch build, not a clean run) | cdc628a, E4 |
-| flat timing of B0 | clean | func: setup +15 ps (SS), hold +4 ps (FF); shift: setup +52 ps (SS), hold +7 ps (FF); skew between levels fails (row above). With the func constraints before 8122ab4: func setup -11.5 ps at scan_in[23] | 8122ab4, E4 |
+| dunlin_ra (B0) with the views' slew limits | SIGNOFF PASS | the checks that the layout decides pass: setup +17.4 ps (SS), hold +10.0 ps (FF), slew 313.6 ps at a top register against 320 ps, IR 1.754%, router check 0, levels, 93.84 mW (scratch build; equivalence, gate simulation, DRC and LVS not run) | 34b1c43, E6 |
+| flat timing of B0 | clean | func: setup +14 ps (SS), hold +5 ps (FF); shift: setup +88 ps (SS), hold +8 ps (FF); no pin over 320 ps; skew between levels fails (row above). E4, with the func constraints before 8122ab4: func setup -11.5 ps at scan_in[23] | 34b1c43, E6 |
 | SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 20.4% top | cdc628a, own Vt check on E4 |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | 524dc89, own latency check on R2 |
 | bench_column_rate | at least 1.0 | 1.0 | f0f2b74, S9 |
