@@ -210,8 +210,6 @@ What is open after E4
   36.8 ps at FF in B0, against 30 ps.
 - The B0 top's sign-off, timing quad 2 through its view, reads the
   scan_in[23] path more than 30 ps more optimistically than the flat
-  design. The cause was not established; one that fits the size is that the
-  view's setup arc carries no OCV derate on the quad's inner data and clock
-  paths, which the flat path does (5% of about 460 ps). The false path
-  removes this path from both, but other paths into a partition may differ
-  the same way; the flat timing is the check that would show it.
+  design. The cause was not established here; record F5 found it later: the
+  view's input arcs are scalars taken at a 25 ps edge, and the pin saw
+  254 ps, which slowed the hold buffer behind it by 80 ps.
