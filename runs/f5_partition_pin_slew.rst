@@ -152,6 +152,17 @@ The skew between levels still fails, as in E4 (signoff/pending): A0 41.6 ps
 at SS (u_quad0 to the engine) and 31.0 ps at FF, B0 41.8 ps and 33.9 ps.
 The flat func hold of A0 at FF fell from +5 ps (E4) to +2 ps.
 
+The own checks on E6's layouts pass: ``make own-checks`` (scan shift
+through every chain, the top's two chains of 528 bits included, four-state
+reset, latency 5 cycles, Vt mix with 18.7% SLVT in the A0 top) and ``make
+check-pins-b0`` (every west, south and east pin as in A0, the north set in
+its order, the B0 abstract inside its 420 x 141 um slot).
+
+``make handoff`` on E6 wrote and checked every view of A0, B0 and the
+lane partition (HANDOFF PASS for each), every Liberty view with the limits:
+1,170 input pins and buses of dunlin_ra at 150 ps and 1,154 outputs at
+320 ps, 294 and 356 of lane_quad.
+
 The bad case of the new check, on E6's A0 top: 300 fF at the engine's
 q0_col_data[10] pin fails it, 2 pins over 320 ps, the worst 1,402 ps at the
 engine's hold buffer behind that pin.
