@@ -156,7 +156,10 @@ The own checks on E6's layouts pass: ``make own-checks`` (scan shift
 through every chain, the top's two chains of 528 bits included, four-state
 reset, latency 5 cycles, Vt mix with 18.7% SLVT in the A0 top) and ``make
 check-pins-b0`` (every west, south and east pin as in A0, the north set in
-its order, the B0 abstract inside its 420 x 141 um slot).
+its order, the B0 abstract inside its 420 x 141 um slot), and the targets
+on the placed tops (``make check-targets`` and the B0 targets, no failure:
+the column holds 843 um2 of cells, and the host port buffers stand in the
+north strip).
 
 ``make handoff`` on E6 wrote and checked every view of A0, B0 and the
 lane partition (HANDOFF PASS for each), every Liberty view with the limits:

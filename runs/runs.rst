@@ -62,6 +62,11 @@ view is typical only, so partition figures are estimates.
    E4   cdc628a  dunlin_ra  sign-off   +21.2   0.0     +10.0    0         0    n/a (B0)         e4_edge_tracks.rst
    E4   8122ab4  A0, all    flat       +18     0.0     +5       n/a       n/a  n/a              e4_edge_tracks.rst
    E4   8122ab4  B0, all    flat       +15     0.0     +4       n/a       n/a  n/a              e4_edge_tracks.rst
+   R3   4ea5274  lane_quad  sign-off   +0.58   0.0     +8.6     0         0    56.5% (57x126)   r3_clean_signoff.rst
+   R3   4ea5274  ra_engine  sign-off   +5.7    0.0     +3.4     0         0    56.7% (98x136)   r3_clean_signoff.rst
+   R3   4ea5274  ra_engine  sign-off   +3.1    0.0     +2.5     0         0    59.9% (100x127)  r3_clean_signoff.rst
+   R3   4ea5274  dunlin_ra  sign-off   +29.0   0.0     +10.1    0         0    n/a              r3_clean_signoff.rst
+   R3   4ea5274  dunlin_ra  sign-off   +21.2   0.0     +10.0    0         0    n/a (B0)         r3_clean_signoff.rst
    E6   34b1c43  dunlin_ra  sign-off   +12.6   0.0     +10.0    0         0    n/a              f5_partition_pin_slew.rst
    E6   34b1c43  dunlin_ra  sign-off   +17.4   0.0     +10.0    0         0    n/a (B0)         f5_partition_pin_slew.rst
    E6   34b1c43  A0, all    flat       +14     0.0     +2       n/a       n/a  n/a              f5_partition_pin_slew.rst
@@ -99,7 +104,8 @@ flat row are the B0 engine and B0 on that engine's views. E3 is the fixed
 ECO stage, final stage and sign-off on R2's routed B0 engine, in a scratch
 build. E4 takes R2's partition routes through the fixed ECO stage and the
 rest of the flow, and both tops from synthesis with the edge blockages, in
-a scratch build. E6 is both tops taken again from global placement on E4's
+a scratch build. R3 is the clean make signoff of commit 4ea5274, whose
+third row is the B0 engine and fifth the B0 top. E6 is both tops taken again from global placement on E4's
 partitions with the views' slew limits of record F5, in a scratch build;
 its sign-off rows ran the checks that the layout decides alone
 (``--only``).

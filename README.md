@@ -21,37 +21,27 @@ the plan is doc/design_review.rst.
 
 The design is not signed off as a whole yet, and release 1.0 has not been
 made: that needs one clean `make signoff` at the head of main with every
-level passing, which has not been run since the last fixes.
+level passing, and the head has changed the tops since the last clean run.
 
-Run R2, one `make signoff` from a clean clone of commit 524dc89
-(runs/r2_release_signoff.rst), gave SIGNOFF PASS, and `signoff run
---release` PASS, for the quad and the A0 engine. It left three faults, all
-fixed since and shown fixed in trial E4 (runs/e4_edge_tracks.rst):
+Run R3, one `make signoff` from a clean clone of commit 4ea5274
+(runs/r3_clean_signoff.rst), gave SIGNOFF PASS for the quad and both
+engines, their layouts byte-identical to trial E4's, and SIGNOFF PASS for
+both tops (A0 setup +29.0 ps, B0 +21.2 ps): every level of both revisions
+passed in one clean run. It is a clean run of the design before the fix of
+record F5 below, so it is not the release run.
 
-- The B0 engine missed sign-off by 3.7 ps of setup and 2.8 ps of hold, two
-  faults of the ECO stage (commits 0d3c587 and 3c9bdec).
-- Both tops ended their detailed route with two M3 spacing violations
-  each, a VIA23 on the last M2 track beside a quad 13 nm from the quad's
-  M3 obstruction. The router reported them in its own report, and the flow
-  went past; sign-off failed the A0 top on them. The M2 tracks where such
-  a via breaks spacing are now blocked before the top's global route
-  (commit cdc628a).
-- The flat timing of B0 missed func setup by 11.5 ps on scan_in[23] into
-  quad 2, a path that carries no data with scan_en held at 0. Setup from
-  the scan inputs is now false in that reading, with hold kept (commit
-  8122ab4).
-
-Trial E4 took R2's detailed routes of the three partitions, ran the fixed
-ECO stage and the rest of the flow on them, and built both tops from
-synthesis with the blockages, in a scratch build: SIGNOFF PASS at all five
-levels (quad, A0 and B0 engine, A0 and B0 top), and every own check passes
-except the core_clk skew between levels (59.5 ps at SS in A0 against
-30 ps), which stands in signoff/pending after the three attempts of record
-C1. E4 is not a clean run: its tops' steps and own checks were run by hand.
-`signoff run --release` on E4's tops found two more items, both mended in
-the configuration or left to the clean run's own record: the scan inputs as
-unlisted crossings once their setup is false (now listed, with reason), and
-the exception figures recorded before that change (record E4).
+Run R2 (runs/r2_release_signoff.rst) had left three faults, fixed since and
+shown fixed in trial E4 (runs/e4_edge_tracks.rst) and R3: two faults of the
+ECO stage that cost the B0 engine 3.7 ps of setup and 2.8 ps of hold
+(commits 0d3c587 and 3c9bdec); two M3 spacing violations at a quad's edge
+in each top, which the router reported and the flow went past (the M2
+tracks where a via breaks spacing are now blocked before the top's global
+route, commit cdc628a); and B0's flat func setup miss of 11.5 ps on
+scan_in[23], a path that carries no data with scan_en at 0 (setup from the
+scan inputs is false in that reading, hold kept, commit 8122ab4). The
+core_clk skew between levels still fails (41.6 ps at SS in A0 against
+30 ps, trial E6) and stands in signoff/pending after the three attempts of
+record C1.
 
 Probe F5 (runs/f5_partition_pin_slew.rst) then found that the partitions'
 views carried no slew limit on their pins, so the top left long nets into
@@ -74,11 +64,10 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW | 524dc89, R2 |
-| ra_engine sign-off | SIGNOFF PASS | PASS, and PASS with --release: setup +5.7 ps, hold +0.8 ps, IR 0.26%, DRC 0, clock slew 30.2 ps, port skew 26.3 ps, power 11.1 mW | 524dc89, R2 |
-| dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS: 28 checks; setup +29.0 ps (SS), hold +10.1 ps (FF), IR 1.75%, latency 475 ps (SS), port skew 11.7 ps, DRC 0, router check 0, LVS, levels, die area 63,000 um2, power 93.4 mW (scratch build, not a clean run) | cdc628a, E4 |
+| lane_quad sign-off | SIGNOFF PASS | PASS (clean run): setup +0.58 ps, hold +8.6 ps, IR 0.25%, DRC 0, clock slew 28.2 ps, power 19.9 mW; R2's layout, one ECO swap apart, passed --release | 4ea5274, R3 |
+| ra_engine sign-off | SIGNOFF PASS | PASS (clean run): setup +5.7 ps, hold +3.4 ps, IR 0.26%, DRC 0, clock slew 30.2 ps, power 11.1 mW; R2 (hold +0.8 ps) passed --release | 4ea5274, R3 |
+| dunlin_ra sign-off (A0) | SIGNOFF PASS | PASS (clean run, before the views' slew limits): 28 checks; setup +29.0 ps (SS), hold +10.1 ps (FF), IR 1.753%, DRC 0, router check 0, LVS, levels, die area 63,000 um2, power 93.4 mW; layout identical to E4's | 4ea5274, R3 |
 | dunlin_ra (A0) with the views' slew limits | SIGNOFF PASS | the checks that the layout decides pass: setup +12.6 ps (SS), hold +10.0 ps (FF), slew 118.7 ps at a quad pin against 150 ps, IR 1.754%, router check 0, levels, 93.65 mW (scratch build; equivalence, gate simulation, DRC and LVS not run) | 34b1c43, E6 |
-| dunlin_ra sign-off (A0), clean run | SIGNOFF PASS | FAIL on routing alone: 2 M3 spacing violations at u_quad1 (quad_col_data[846]), fixed since (E4); setup +27.3 ps, hold +10.1 ps, IR 1.75%, DRC 0, die area 63,000 um2, 93.4 mW | 524dc89, R2 |
 | top static IR drop | at most 2.5% | VDD 1.75%, VSS 1.74% (4.29% and 4.70% in S6) | 8685d0a, I1 |
 | core_clk latency (mean register, SS / TT) | 520 ps at SS | 505 / 387 ps (724 / 712 ps in S6) | d323a07, T3 clock-table |
 | flat timing across the levels | clean | PASS in func and shift at SS and FF: func setup +14 ps (SS), hold +2 ps (FF); shift setup +101 ps (SS), hold +6 ps (FF); skew between levels fails (row below) | 34b1c43, E6 |
@@ -87,14 +76,14 @@ register file rest on its typical-only view and are estimates.
 | memory power, each register file | at least 2 mW | 3.88 to 3.89 mW | 524dc89, R2, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final) | e33234b, S5 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (57.8% final) | e33234b, S4 |
-| B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | cdc628a, E4 |
-| ra_engine sign-off (B0) | SIGNOFF PASS | clean run R2: FAIL on slack alone, setup -3.7 ps (SS), hold -2.8 ps (FF), two faults of the ECO stage, now fixed. Trials E3 and E4, the fixed ECO stage on R2's route: PASS, setup +3.1 ps, hold +2.5 ps, clock slew 48.7 ps (77.5 ps in S10), IR 0.25%, DRC 0, power 11.3 mW (scratch builds, not a clean run) | 524dc89, R2; cdc628a, E4 |
+| B0 top outline and pins | 420 x 141 um, pins as A0 | final layout passes the targets and the pin comparison | 34b1c43, E6 |
+| ra_engine sign-off (B0) | SIGNOFF PASS | PASS (clean run): setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps (77.5 ps in S10), IR 0.25%, DRC 0, power 11.3 mW (R2: FAIL, setup -3.7 ps and hold -2.8 ps, two faults of the ECO stage, fixed since) | 4ea5274, R3 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final) | 9e1e5ff, B2 |
-| dunlin_ra sign-off (B0) | SIGNOFF PASS | PASS: 28 checks; setup +21.2 ps (SS), hold +10.0 ps (FF), IR 1.75%, latency 468 ps, port skew 9.9 ps, DRC 0, router check 0, LVS, levels, die area 59,220 um2, 93.6 mW (scratch build, not a clean run) | cdc628a, E4 |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS | PASS (clean run, before the views' slew limits): 28 checks; setup +21.2 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, die area 59,220 um2, 93.6 mW | 4ea5274, R3 |
 | dunlin_ra (B0) with the views' slew limits | SIGNOFF PASS | the checks that the layout decides pass: setup +17.4 ps (SS), hold +10.0 ps (FF), slew 313.6 ps at a top register against 320 ps, IR 1.754%, router check 0, levels, 93.84 mW (scratch build; equivalence, gate simulation, DRC and LVS not run) | 34b1c43, E6 |
 | flat timing of B0 | clean | func: setup +14 ps (SS), hold +5 ps (FF); shift: setup +88 ps (SS), hold +8 ps (FF); no pin over 320 ps; skew between levels fails (row above). E4, with the func constraints before 8122ab4: func setup -11.5 ps at scan_in[23] | 34b1c43, E6 |
-| SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 20.4% top | cdc628a, own Vt check on E4 |
-| read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | 524dc89, own latency check on R2 |
+| SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 18.7% top (A0) | 34b1c43, own Vt check on E6 |
+| read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles for all 2,176 columns | 34b1c43, own latency check on E6 |
 | bench_column_rate | at least 1.0 | 1.0 | f0f2b74, S9 |
 | coverage, lines / branches | 90% / 90% | quad 98.2% / 96.8%, engine 98.8% / 98.7%, top 98.9% / 98.1% | e33234b, S4 to S6 |
 | mutants caught, all / control | 85% / 70% | quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% | e33234b, S4 to S6 |
