@@ -241,6 +241,16 @@ signoff:
 signoff-%:
 	$(call signoff_run,$*,full-$*) --record
 
+# The release bars on a level, once a run of its own has recorded its figures
+release-%:
+	$(call signoff_run,$*,release-$*) --release
+
+# A top's figures recorded ahead of its release run, without the decks: every
+# check that gives one of the figures that the record compares
+RECORD_CHECKS = lock,bench,size,placement,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
+record-%:
+	$(call signoff_run,$*,record-$*) --only $(RECORD_CHECKS) --record
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================

@@ -5,6 +5,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# SIGNOFF_RELEASE=1 makes the run a release: each level's figures are
+# recorded, and then every check runs again with the release bars
+# (build/signoff/release-NAME). A top records its figures without the decks,
+# which its release run then reads. A partition's release run waits until the
+# tops have recorded, and takes fewer cores, so as not to slow the tops'.
+release=${SIGNOFF_RELEASE:-0}
+
 logs=build/signoff-steps
 source scripts/steps.sh
 
@@ -36,21 +43,44 @@ blocked() {
   echo "FAIL $1 (0 s), a partition's layout failed, so its views are missing"
 }
 
+# A partition's release run, once both tops have recorded their figures
+partition_release() {
+  [ "$release" = 1 ] || return 0
+  await dunlin_ra.recorded dunlin_ra_b0.recorded
+  step release-$1 make release-$1 SIGNOFF_CORES=3
+}
+
+# A top's sign-off: one whole run that records its figures, or in a release
+# the figures without the decks and then the release run
+top_signoff() {
+  if [ "$release" = 1 ]; then
+    step record-$1 make record-$1
+    local recorded=$?
+    mark $1.recorded
+    [ $recorded -eq 0 ] && step release-$1 make release-$1
+  else
+    step signoff-$1 make signoff-$1
+  fi
+}
+
 # ------------------------------------------------------------------------------
 # Partitions of both revisions to their final views, side by side
 # ------------------------------------------------------------------------------
 ( step layout-lane_quad make eco-lane_quad final-lane_quad views-lane_quad picture-routed-lane_quad \
     && mark lane_quad.views || mark lane_quad.failed
   step signoff-lane_quad make signoff-lane_quad
-  mark lane_quad.signoff ) > "$logs/lane_quad.summary" &
+  mark lane_quad.signoff
+  partition_release lane_quad ) > "$logs/lane_quad.summary" &
 ( step layout-ra_engine make eco-ra_engine final-ra_engine views-ra_engine picture-routed-ra_engine \
     && mark ra_engine.views || mark ra_engine.failed
   step signoff-ra_engine make signoff-ra_engine
-  mark ra_engine.signoff ) > "$logs/ra_engine.summary" &
+  mark ra_engine.signoff
+  partition_release ra_engine ) > "$logs/ra_engine.summary" &
 ( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine \
     && mark ra_engine_b0.views || mark ra_engine_b0.failed
   step signoff-ra_engine_b0 make b0-signoff-ra_engine
-  mark ra_engine_b0.signoff ) > "$logs/ra_engine_b0.summary" &
+  mark ra_engine_b0.signoff
+  partition_release ra_engine_b0 ) > "$logs/ra_engine_b0.summary" &
 
 # ------------------------------------------------------------------------------
 # Each top on its partitions' views, its sign-off after theirs
@@ -62,20 +92,21 @@ blocked() {
   else
     blocked layout-dunlin_ra
   fi
+  mark dunlin_ra.layout
   await lane_quad.signoff ra_engine.signoff
-  step signoff-dunlin_ra make signoff-dunlin_ra ) > "$logs/dunlin_ra.summary" &
+  top_signoff dunlin_ra ) > "$logs/dunlin_ra.summary" &
 ( if await lane_quad.views ra_engine_b0.views; then
     step layout-dunlin_ra_b0 make b0-eco-dunlin_ra b0-final-dunlin_ra b0-picture-routed-dunlin_ra
   else
     blocked layout-dunlin_ra_b0
   fi
+  mark dunlin_ra_b0.layout
   await lane_quad.signoff ra_engine_b0.signoff
-  step signoff-dunlin_ra_b0 make b0-signoff-dunlin_ra ) > "$logs/dunlin_ra_b0.summary" &
+  top_signoff dunlin_ra_b0 ) > "$logs/dunlin_ra_b0.summary" &
 
-wait
-for job in lane_quad ra_engine ra_engine_b0 dunlin_ra dunlin_ra_b0; do
-  collect "$logs/$job.summary"
-done
+# The own checks read the layouts and the lane partition's power, so they run
+# beside the tops' sign-off
+await lane_quad.signoff ra_engine.signoff ra_engine_b0.signoff dunlin_ra.layout dunlin_ra_b0.layout
 
 # ------------------------------------------------------------------------------
 # Own checks on the final layouts, and their failing cases
@@ -99,5 +130,13 @@ step pins-b0-bad make check-pins-b0-bad
 # Hand-off views of both revisions and the lane partition
 # ------------------------------------------------------------------------------
 step handoff make handoff
+
+# ------------------------------------------------------------------------------
+# Every level's sign-off
+# ------------------------------------------------------------------------------
+wait
+for job in lane_quad ra_engine ra_engine_b0 dunlin_ra dunlin_ra_b0; do
+  collect "$logs/$job.summary"
+done
 
 finish signoff
