@@ -1088,9 +1088,13 @@ no own clock-slew check is needed. Sign-off's clock check judges the slew at
 every register clock pin.
 
 ``make signoff`` builds every level from a clean checkout to GDS, runs the
-sign-off command at every level in both modes and then every own check, with
-their failing cases. The floorplan checks judge the placed design, where the
-outlines were sized, and the other checks the final layouts. Before the
+sign-off command at every level in both modes and every own check, with
+their failing cases, the own checks beside the tops' sign-off. With
+SIGNOFF_RELEASE=1 it is a release run: once a level's figures are recorded
+(a top's from every check but the decks), the level runs again with the
+release bars, into build/signoff/release-LEVEL. The floorplan checks judge
+the placed design, where the outlines were sized, and the other checks the
+final layouts. Before the
 top's global route, every M2 track beside a partition's south or north edge
 whose wire keeps its spacing to the partition but whose VIA23 would land an
 M3 pad within M3 spacing of it gets a routing blockage over the partition's
