@@ -184,5 +184,7 @@ Open
   not done.
 - Sign-off read at most 300.5 ps on any pin of E4's A0 top, where the flat
   design read 463 ps at the same layout; the view's output drive and the
-  flat netlist's real one differ there, and the cause was not traced
-  further.
+  flat netlist's real one differ there. Probe F6 traced the cause
+  (record F6): the quad's output buffer for writing[0] stands 40 um from
+  its pin, and the view folds that wire into a table taken with a lumped
+  load.
