@@ -108,6 +108,6 @@ a scratch build. R3 is the clean make signoff of commit 4ea5274, whose
 third row is the B0 engine and fifth the B0 top. E6 is both tops taken again from global placement on E4's
 partitions with the views' slew limits of record F5, in a scratch build;
 its sign-off rows ran the checks that the layout decides alone
-(``--only``). Probe F6 (record f6_view_output_drive.rst) compares the
+(``--only``). Probe F6 (record F6) compares the
 top's and the flat design's slew at the loads of partition outputs on E6's
 layouts, and has no row.
