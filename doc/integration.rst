@@ -184,7 +184,11 @@ partitions' pins, and every output pin the libraries' 320 ps
 (specification, Section 12.2). A slower edge at a pin
 makes the first cell inside slower than the arc says, so the chip's wire
 into each input should meet the budget, and a chip-level flat timing run
-is the check on what is left.
+is the check on what is left. An output's arcs fold the block's wire from
+its output buffer to the pin into a table taken with a lumped load; where
+that wire is long, the slew at the chip's first load can exceed the view's
+reading. Inside this block, at the lane partition's outputs, the gap
+reached 96 ps (specification, Section 12.2).
 
 .. table:: Port budgets
 

@@ -893,10 +893,17 @@ the long nets on either side of a partition pin in the channels and the
 column, and sign-off's slew check at the top holds them. Without them the
 top left the column buses of u_quad0 and u_quad3 bare from the quads'
 output buffers to the engine, and the flat design carried 93 (B0) and 104
-(A0) pins over the libraries' 320 ps at SS, up to 463 ps (record F5). The arcs still assume the faster edge, so a first cell behind
-a pin at 150 ps is slower than its arc says; the flat timing times the real
-edge and checks the slew at every pin. The hand-off views carry the same
-budget on the block's inputs.
+(A0) pins over the libraries' 320 ps at SS, up to 463 ps (record F5). The
+arcs still assume the faster edge, so a first cell behind a pin at 150 ps
+is slower than its arc says; the flat timing times the real edge and checks
+the slew at every pin. An output's view folds the partition's wire from its
+output buffer to the pin into a table taken with a lumped load: the quad
+leaves some output buffers up to 40 um from their pins (writing[0],
+am_lock[2], lane_num[11:8], over 2 kohm each), and behind them the top's
+reading of the slew at a load was up to 96 ps below the flat design's on
+trial E6 (record F6). The flat slew check covers these pins; holding the
+buffers at their pins would close the gap at its cause and was not done.
+The hand-off views carry the same budget on the block's inputs.
 
 12.3 Latency by tap
 -------------------
