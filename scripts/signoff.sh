@@ -8,8 +8,10 @@ cd "$(dirname "$0")/.."
 # SIGNOFF_RELEASE=1 makes the run a release: each level's figures are
 # recorded, and then every check runs again with the release bars
 # (build/signoff/release-NAME). A top records its figures without the decks,
-# which its release run then reads. A partition's release run waits until the
-# tops have recorded, and takes fewer cores, so as not to slow the tops'.
+# which its release run then reads. The partitions' release runs follow one
+# another, on fewer cores, once the tops have recorded: a sign-off run of a
+# top holds up to 11 GB, and with all five release runs and the own checks
+# side by side the machine ran out of memory (record R4).
 release=${SIGNOFF_RELEASE:-0}
 
 logs=build/signoff-steps
@@ -43,12 +45,6 @@ blocked() {
   echo "FAIL $1 (0 s), a partition's layout failed, so its views are missing"
 }
 
-# A partition's release run, once both tops have recorded their figures
-partition_release() {
-  [ "$release" = 1 ] || return 0
-  await dunlin_ra.recorded dunlin_ra_b0.recorded
-  step release-$1 make release-$1 SIGNOFF_CORES=3
-}
 
 # A top's sign-off: one whole run that records its figures, or in a release
 # the figures without the decks and then the release run
@@ -69,18 +65,15 @@ top_signoff() {
 ( step layout-lane_quad make eco-lane_quad final-lane_quad views-lane_quad picture-routed-lane_quad \
     && mark lane_quad.views || mark lane_quad.failed
   step signoff-lane_quad make signoff-lane_quad
-  mark lane_quad.signoff
-  partition_release lane_quad ) > "$logs/lane_quad.summary" &
+  mark lane_quad.signoff ) > "$logs/lane_quad.summary" &
 ( step layout-ra_engine make eco-ra_engine final-ra_engine views-ra_engine picture-routed-ra_engine \
     && mark ra_engine.views || mark ra_engine.failed
   step signoff-ra_engine make signoff-ra_engine
-  mark ra_engine.signoff
-  partition_release ra_engine ) > "$logs/ra_engine.summary" &
+  mark ra_engine.signoff ) > "$logs/ra_engine.summary" &
 ( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine \
     && mark ra_engine_b0.views || mark ra_engine_b0.failed
   step signoff-ra_engine_b0 make b0-signoff-ra_engine
-  mark ra_engine_b0.signoff
-  partition_release ra_engine_b0 ) > "$logs/ra_engine_b0.summary" &
+  mark ra_engine_b0.signoff ) > "$logs/ra_engine_b0.summary" &
 
 # ------------------------------------------------------------------------------
 # Each top on its partitions' views, its sign-off after theirs
@@ -103,6 +96,14 @@ top_signoff() {
   mark dunlin_ra_b0.layout
   await lane_quad.signoff ra_engine_b0.signoff
   top_signoff dunlin_ra_b0 ) > "$logs/dunlin_ra_b0.summary" &
+
+# The partitions' release runs, one at a time, once both tops have recorded
+if [ "$release" = 1 ]; then
+  ( await dunlin_ra.recorded dunlin_ra_b0.recorded
+    for partition in lane_quad ra_engine ra_engine_b0; do
+      step release-$partition make release-$partition SIGNOFF_CORES=3
+    done ) > "$logs/releases.summary" &
+fi
 
 # The own checks read the layouts and the lane partition's power, so they run
 # beside the tops' sign-off
@@ -138,5 +139,8 @@ wait
 for job in lane_quad ra_engine ra_engine_b0 dunlin_ra dunlin_ra_b0; do
   collect "$logs/$job.summary"
 done
+if [ "$release" = 1 ]; then
+  collect "$logs/releases.summary"
+fi
 
 finish signoff
