@@ -13,30 +13,27 @@ block as closed for the first stepping. B0 fits a slot 9 um shorter at the
 north edge, which the host-side FEC encoder above the block takes in the B0
 stepping.
 
-The A0 views and figures below come from the final A0 database of run T3
-(commit d323a07), judged by the sign-off run S9, except the clock latencies
-of Section 6, which come from the final A0 database of the clean run R2
-(commit 524dc89). The Status section of the project overview
-lists the items that are still open. B0 has no layout that passes sign-off
-yet, and every B0 figure that rests on a layout is marked "not yet built". Section numbers
-without a title refer to the specification, *dunlin-ra receive rate
-adaptation*.
+The views and figures below, of both revisions, come from the final
+databases of the release run R4 (commit 9b4ba8c), in which every level of
+A0 and B0 passed sign-off, and were read from the files that ``make
+handoff`` wrote in that run. The Status section of the project overview
+lists the items that are still open. Section numbers without a title refer
+to the specification, *dunlin-ra receive rate adaptation*.
 
 2. Outline and slot
 ===================
 
 Coordinates are in um from the block's south-west corner, in both revisions.
-The outlines below are the specification's (sections 10.1 and 10.4). The A0
-size was read from the abstract that ``make handoff`` wrote on the run T3
-database.
+The outlines below are the specification's (sections 10.1 and 10.4). The
+sizes were read from the abstracts that ``make handoff`` wrote in run R4.
 
 .. table:: Outline of each revision
 
    ========  ===========  ==========  ============  ===============================
    Revision  Outline, um  Area        North edge    Abstract
    ========  ===========  ==========  ============  ===============================
-   A0        420 x 150    63,000 um2  y = 150       SIZE 420 BY 150 (run T3)
-   B0        420 x 141    59,220 um2  y = 141       not yet built
+   A0        420 x 150    63,000 um2  y = 150       SIZE 420 BY 150 (run R4)
+   B0        420 x 141    59,220 um2  y = 141       SIZE 420 BY 141 (run R4)
    ========  ===========  ==========  ============  ===============================
 
 The B0 slot is the A0 slot less its northmost 9 um. The west, south and east
@@ -49,8 +46,9 @@ edges stay in place, so B0 drops into the position of A0 and leaves y = 141 to
 Every signal pin lies on the die edge given below, on the layers of the
 specification's pin plan (section 10.2): vertical layers on the north and
 south edges, horizontal layers on the east and west edges. Counts, layers and
-extents were read from the A0 pin-order files of ``make handoff`` on the run
-T3 database.
+extents were read from the pin-order files of ``make handoff`` in run R4;
+the B0 files give the same counts, layers and extents, with the north pins
+at y = 141.
 
 .. table:: Signal pins by edge (A0)
 
@@ -83,7 +81,7 @@ north pins move down by 9 um in the same order.
 
 VDD and VSS are pins on M9 straps that run the full height of the block, one
 pair every 10 um across its width. The straps below were read from the A0
-abstract of ``make handoff`` on the run T3 database.
+abstract of ``make handoff`` in run R4.
 
 .. table:: Supply pins (A0)
 
@@ -104,8 +102,9 @@ straps of each pad's own rail pass under it, 5 um either side of its center
 at x = 50), and one strap of the other rail runs through the pad's center.
 The chip's vias under a pad must therefore land on the two straps of the
 pad's own rail only. The static IR drop of 3% per rail is counted from these pads,
-2.5% in the top and 0.5% in each partition (section 11.3). In B0 the straps
-end near the lower north edge, and their extent is not yet built.
+2.5% in the top and 0.5% in each partition (section 11.3). In B0 the same
+straps end at y = 140.8 (VDD) and y = 140.139 (VSS), from the B0 abstract
+of run R4.
 
 5. Keep-out
 ===========
@@ -137,37 +136,37 @@ chip uses for the block's clock pin when it balances the block against chip
 registers that exchange data with it, or when it derives its own side of a
 budget.
 
-The figures below were measured by ``make handoff`` on the A0 final database
-of the clean run R2 (commit 524dc89), with parasitics extracted from that layout and
-one corner loaded at a time. They are written to dunlin_ra_clocks_SS.rpt,
-dunlin_ra_clocks_TT.rpt and dunlin_ra_clocks_FF.rpt beside the views. Times
-are in ps for a rising edge at the block's pin, each the mean of the early and
-late arrival under the constraints' derates of 0.95 and 1.05. The partitions'
-own trees add their boundary latency behind each partition pin (specification
-section 12.3).
+The figures below were measured by ``make handoff`` on the final databases
+of the release run R4 (commit 9b4ba8c), with parasitics extracted from each
+layout and one corner loaded at a time. They are written to
+dunlin_ra_clocks_SS.rpt, dunlin_ra_clocks_TT.rpt and dunlin_ra_clocks_FF.rpt
+beside each revision's views. Times are in ps for a rising edge at the
+block's pin, each the mean of the early and late arrival under the
+constraints' derates of 0.95 and 1.05. The partitions' own trees add their
+boundary latency behind each partition pin (specification section 12.3).
 
-.. table:: Clock latency (A0, run R2 database, ps)
+.. table:: Clock latency (run R4, ps)
 
-   ===================  =============================  =====  =====  =====
-   Clock                Reference                      SS     TT     FF
-   ===================  =============================  =====  =====  =====
-   core_clk             top registers, mean            466.7  358.5  295.4
-   core_clk             u_engine/core_clk pin          201.3  156.8  130.4
-   core_clk             u_quad0/core_clk pin           344.2  252.0  197.1
-   core_clk             u_quad1/core_clk pin           357.4  266.2  211.7
-   core_clk             u_quad2/core_clk pin           335.8  262.2  218.8
-   core_clk             u_quad3/core_clk pin           337.1  268.6  227.8
-   rx0_clk              u_quad0/rx_clk pin             51.2   38.0   30.2
-   rx1_clk              u_quad1/rx_clk pin             112.5  83.9   67.2
-   rx2_clk              u_quad2/rx_clk pin             418.5  316.0  256.1
-   rx3_clk              u_quad3/rx_clk pin             481.6  364.0  294.9
-   ===================  =============================  =====  =====  =====
+   ==========  ======================  =====  =====  =====  =====  =====  =====
+   Clock       Reference               A0 SS  A0 TT  A0 FF  B0 SS  B0 TT  B0 FF
+   ==========  ======================  =====  =====  =====  =====  =====  =====
+   core_clk    top registers, mean     475.2  365.1  300.9  459.5  352.9  290.8
+   core_clk    u_engine/core_clk pin   222.2  172.5  142.8  198.4  153.7  127.1
+   core_clk    u_quad0/core_clk pin    364.7  267.0  208.7  344.7  252.3  197.3
+   core_clk    u_quad1/core_clk pin    356.7  265.8  211.5  332.5  246.8  195.8
+   core_clk    u_quad2/core_clk pin    343.5  268.7  224.5  321.5  251.8  210.6
+   core_clk    u_quad3/core_clk pin    343.8  273.9  232.2  321.7  256.7  218.0
+   rx0_clk     u_quad0/rx_clk pin      51.2   38.0   30.2   51.1   37.9   30.2
+   rx1_clk     u_quad1/rx_clk pin      112.3  83.7   67.2   113.2  84.5   67.7
+   rx2_clk     u_quad2/rx_clk pin      411.1  309.9  250.9  425.8  321.4  260.1
+   rx3_clk     u_quad3/rx_clk pin      479.0  360.9  291.6  481.0  361.7  292.1
+   ==========  ======================  =====  =====  =====  =====  =====  =====
 
-The chip uses the first row as the block's core_clk latency: the host and
-management budgets count from it. B0 latencies are not yet built. The rx2
-and rx3 clocks run through the corridor under the engine to the far quads,
-which is why their latencies exceed those of rx0 and rx1, and the lane words
-are timed against each rx clock at its quad's pin.
+The chip uses the first row as the block's core_clk latency, for the
+revision that it places: the host and management budgets count from it.
+The rx2 and rx3 clocks run through the corridor under the engine to the far
+quads, which is why their latencies exceed those of rx0 and rx1, and the
+lane words are timed against each rx clock at its quad's pin.
 
 7. Port budgets
 ===============
@@ -281,8 +280,8 @@ the chip sees are listed below.
    outline                       420 x 150 um             420 x 141 um
    west, south and east pins     as listed                identical coordinates
    north pins                    at y = 150               9 um lower, same order
-   supply straps and bumps       as in Section 4          same pitch and bumps, straps shorter
-                                                          (not yet built)
+   supply straps and bumps       as in Section 4          same pitch and bumps, straps end at
+                                                          y = 140.8 (VDD) and 140.139 (VSS)
    keep-out                      x = 242 to 262, y = 0    unchanged
                                  to 25
    lane partitions               57 x 126 um at y = 4     unchanged, same views and GDS
@@ -290,7 +289,7 @@ the chip sees are listed below.
    engine                        98 x 136 um,             100 x 127 um, x = 136 to 236,
                                  x = 136 to 234           at most 54% utilized
    channel east of the engine    8 um                     6 um
-   clock latencies and views     Section 6, run R2        not yet built
+   clock latencies and views     Section 6, run R4        Section 6, run R4
    ============================  =======================  ======================================
 
 11. Estimates and limits of the views
@@ -308,8 +307,12 @@ layout.
   the corners only through the cell libraries.
 * The block's views are built on the partitions' own views, so they model
   the partitions only at their boundaries. Paths that cross a partition's
-  boundary inside the block are judged by the project's flat timing, which
-  the project overview lists as open for A0.
+  boundary inside the block are judged by the project's flat timing. In
+  run R4 it passes setup, hold and the slew at every pin in both modes and
+  revisions, and fails the core_clk skew between levels (up to 41.8 ps
+  against 30 ps), which the project overview lists as open. The views'
+  output tables can read a slew behind a far-placed partition output up to
+  96 ps lower than the flat design (Section 7).
 * The views model the functional mode, with scan_en and test_mode held at 0.
   Those two pins have no arcs, and neither do the twelve unread bits
   mgmt_in_tdata[27:16]. No view models the shift mode, whose port budgets
@@ -327,8 +330,8 @@ HANDOFF_DIR), one folder for each revision in HANDOFF_REVISIONS and one for
 the lane partition. It reads the final databases that ``make signoff``
 leaves (6_final.odb and 6_final.gds of the flow variant base for A0 and b0
 for B0, and of the lane partition), stops when one of them is missing, and
-does not write into the build folders. While B0 has no final database,
-HANDOFF_REVISIONS=A0 builds A0 alone. Each corner's views and SPEF are
+does not write into the build folders. HANDOFF_REVISIONS=A0 builds A0
+alone. Each corner's views and SPEF are
 written in an openroad session with that corner alone loaded, and each
 mode's constraints are sourced on the final layout with the clock tree built
 and written out with write_sdc, so that every budget names its reference
