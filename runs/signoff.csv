@@ -2,35 +2,35 @@ name,figure,value
 dunlin_ra,bench_column_rate,1
 dunlin_ra,bench_cycles,10655
 dunlin_ra,bench_latency_cycles,21.66
-dunlin_ra,cell_area_um2,1254.11
+dunlin_ra,cell_area_um2,1394.34
 dunlin_ra,core_area_um2,62316.5
 dunlin_ra,die_area_um2,63000
-dunlin_ra,excepted_endpoints,94
-dunlin_ra,exceptions,13
-dunlin_ra,hold_slack_ns,0.010086
+dunlin_ra,excepted_endpoints,152
+dunlin_ra,exceptions,14
+dunlin_ra,hold_slack_ns,0.010007
 dunlin_ra,max_delays_ns,1.5
 dunlin_ra,period_ns,1
-dunlin_ra,power_mw,93.391
-dunlin_ra,setup_slack_ns,0.027278
+dunlin_ra,power_mw,93.6483
+dunlin_ra,setup_slack_ns,0.01256
 dunlin_ra,synth_cells,6215
-dunlin_ra,timed_endpoints,10655
-dunlin_ra,wire_length_um,239693
+dunlin_ra,timed_endpoints,10597
+dunlin_ra,wire_length_um,240740
 dunlin_ra_b0,bench_column_rate,1
 dunlin_ra_b0,bench_cycles,10655
 dunlin_ra_b0,bench_latency_cycles,21.66
-dunlin_ra_b0,cell_area_um2,1247.38
+dunlin_ra_b0,cell_area_um2,1389.74
 dunlin_ra_b0,core_area_um2,58471.2
 dunlin_ra_b0,die_area_um2,59220
-dunlin_ra_b0,excepted_endpoints,94
-dunlin_ra_b0,exceptions,13
-dunlin_ra_b0,hold_slack_ns,0.010029
+dunlin_ra_b0,excepted_endpoints,152
+dunlin_ra_b0,exceptions,14
+dunlin_ra_b0,hold_slack_ns,0.010023
 dunlin_ra_b0,max_delays_ns,1.5
 dunlin_ra_b0,period_ns,1
-dunlin_ra_b0,power_mw,93.4649
-dunlin_ra_b0,setup_slack_ns,0.011251
+dunlin_ra_b0,power_mw,93.8433
+dunlin_ra_b0,setup_slack_ns,0.017373
 dunlin_ra_b0,synth_cells,6215
-dunlin_ra_b0,timed_endpoints,10655
-dunlin_ra_b0,wire_length_um,233741
+dunlin_ra_b0,timed_endpoints,10597
+dunlin_ra_b0,wire_length_um,237213
 lane_quad,bench_column_rate,1
 lane_quad,bench_cycles,10655
 lane_quad,bench_latency_cycles,21.66
@@ -55,9 +55,9 @@ ra_engine,core_area_um2,12803.1
 ra_engine,die_area_um2,13328
 ra_engine,excepted_endpoints,0
 ra_engine,exceptions,4
-ra_engine,hold_slack_ns,0.000838
+ra_engine,hold_slack_ns,0.003381
 ra_engine,period_ns,1
-ra_engine,power_mw,11.1163
+ra_engine,power_mw,11.1158
 ra_engine,setup_slack_ns,0.005678
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
@@ -70,10 +70,10 @@ ra_engine_b0,core_area_um2,12198.8
 ra_engine_b0,die_area_um2,12700
 ra_engine_b0,excepted_endpoints,0
 ra_engine_b0,exceptions,4
-ra_engine_b0,hold_slack_ns,-0.002821
+ra_engine_b0,hold_slack_ns,0.002485
 ra_engine_b0,period_ns,1
-ra_engine_b0,power_mw,11.3366
-ra_engine_b0,setup_slack_ns,-0.003726
+ra_engine_b0,power_mw,11.3258
+ra_engine_b0,setup_slack_ns,0.003071
 ra_engine_b0,synth_cells,43471
 ra_engine_b0,timed_endpoints,37614
 ra_engine_b0,wire_length_um,479489
