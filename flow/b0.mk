@@ -50,6 +50,10 @@ b0-views-ra_engine:
 	$(call b0_view_run,FF)
 	cp $(call b0_results,ra_engine)/6_final.gds $(b0_views_dir)/ra_engine.gds
 
+b0-picture-routed-ra_engine:
+	python3 scripts/routed_picture.py --gds $(call b0_results,ra_engine)/6_final.gds \
+	  --width 1200 --out $(abspath $(BUILD))/ra_engine/ra_engine_b0_routed.png
+
 b0-picture-routed-$(TOP):
 	python3 scripts/routed_picture.py --gds $(call b0_results,$(TOP))/6_final.gds \
 	  --width 2400 --out $(abspath $(BUILD))/$(TOP)/$(TOP)_b0_routed.png

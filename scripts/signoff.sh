@@ -71,6 +71,7 @@ top_signoff() {
   step signoff-ra_engine make signoff-ra_engine
   mark ra_engine.signoff ) > "$logs/ra_engine.summary" &
 ( step layout-ra_engine_b0 make b0-eco-ra_engine b0-final-ra_engine b0-views-ra_engine \
+      b0-picture-routed-ra_engine \
     && mark ra_engine_b0.views || mark ra_engine_b0.failed
   step signoff-ra_engine_b0 make b0-signoff-ra_engine
   mark ra_engine_b0.signoff ) > "$logs/ra_engine_b0.summary" &
