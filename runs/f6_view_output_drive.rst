@@ -6,7 +6,9 @@ Record F5 left one difference untraced: on trial E4's A0 top, sign-off's
 slew check read at most 300.5 ps on any pin, where the flat design read
 463 ps at a register fed by quad 1's writing[0]. Probe F6 traced it on
 trial E6's layouts (the same partitions as E4 and run R3, the tops with the
-views' slew limits), at SS in the func mode.
+views' slew limits), at SS in the func mode. The release run R4 later
+built every level byte-identical to these layouts, so the figures hold for
+it.
 
 Method
 ======
@@ -94,5 +96,5 @@ What stands
   the port buffers, or a length limit on the port nets) would close the gap
   at its cause; it changes the quad's layout and was not done for this
   release.
-- Probe F6 read the A0 top at SS in the func mode only, on E6's layouts,
-  not on the release run's.
+- Probe F6 read the A0 top at SS in the func mode only, on E6's layouts
+  (byte-identical to R4's), and not B0 or the FF corner.
