@@ -3,8 +3,10 @@ R4: release run of commit 9b4ba8c (release 1.0)
 =============================================
 
 ``SIGNOFF_RELEASE=1 make signoff`` ran once from a clean clone of commit
-9b4ba8c, with an empty build folder, on 15 cores, from 07:04 to about
-11:35 UTC for the build, the records and the own checks. It is the first
+9b4ba8c, with an empty build folder, on 15 cores: 4 h 54 min from start to
+its summary (25 steps passed; failed: both flat timing steps on the skew
+between levels alone, and the A0 top's release run, stopped by the memory
+limit as told below), and 1 h 2 min more for that release run alone. It is the first
 clean run with the views' slew limits of record F5 (commit 6ac82b9) and the
 flat slew check (commit 34b1c43), and the first in release mode: each level
 records its figures (the partitions in a whole run, the tops without the
@@ -47,19 +49,33 @@ Tops
    ==================  ==============  =========================================================
    Level               Result          Figures
    ==================  ==============  =========================================================
-   dunlin_ra (A0)      TOP_A0_RESULT   setup +12.6 ps (SS, mgmt_out_tready into the decoder),
+   dunlin_ra (A0)      release PASS    setup +12.6 ps (SS, mgmt_out_tready into the decoder),
                                        hold +10.0 ps (FF), IR 1.754%, router check 0, clock
                                        slew 28.4 ps, worst pin slew 118.7 ps at u_quad2/test_mode
                                        against 150 ps, 93.65 mW, die area 63,000 um2; layout
-                                       40 min, record 11 min, TOP_A0_TIMES
-   dunlin_ra (B0)      TOP_B0_RESULT   setup +17.4 ps (SS), hold +10.0 ps (FF), IR 1.754%,
+                                       40 min, record 11 min, release run
+                                       1 h 2 min, run alone
+   dunlin_ra (B0)      release PASS    setup +17.4 ps (SS), hold +10.0 ps (FF), IR 1.754%,
                                        router check 0, clock slew 29.3 ps, worst pin slew
                                        313.6 ps at a top register against 320 ps, 93.84 mW,
                                        die area 59,220 um2; layout 43 min, record 9 min,
-                                       TOP_B0_TIMES
+                                       release run 56 min
    ==================  ==============  =========================================================
 
-TOP_NOTES
+Each top's release run passed 29 checks, the other five not applicable
+(lock, for the reason above; frozen, antenna, rebuilt and faults, which
+this configuration does not use): among them equivalence, the match to
+the RTL, gate simulation, DRC (0), LVS (metal and vias traced to the
+cells' pins, since the kit has no LVS deck), levels and the record. The
+figures equal those of trial E6, whose layouts these are.
+
+The release runs' mutant checks pass at their bars, and list survivors:
+lane_quad 2 (a register file's write enable stuck at 1, a clock gate's
+clock inverted), each engine 3 (the three of record S4 to S6), each top 4
+(a register file's read enable stuck at 1, a counter's clock-gate enable
+stuck at 1, quad 0's core reset stuck at 1, a lane-number load inverted).
+Only the engine's three are argued in a record; no better test was written
+for the others here.
 
 Own checks
 ==========
@@ -105,6 +121,9 @@ out of memory, and the kernel killed the A0 top's release run (its sign-off
 process held 7.3 GB; the B0 top's held 11 GB). The other four release runs
 passed. The A0 top's release run was started again alone, with
 ``make release-dunlin_ra`` in the same clone, once the partitions' release
-runs had ended. Commit RELEASE_FIX_COMMIT makes the partitions' release runs
+runs had ended, and gave SIGNOFF PASS (29 checks) in 1 h 2 min. The B0
+engine's routed picture (runs/ra_engine_b0_routed.png) was drawn by hand in
+the same clone with the command that ``make b0-picture-routed-ra_engine``
+now runs. Commit be17881 makes the partitions' release runs
 follow one another after the tops have recorded; that order has not run
 in full.

@@ -71,6 +71,13 @@ view is typical only, so partition figures are estimates.
    E6   34b1c43  dunlin_ra  sign-off   +17.4   0.0     +10.0    0         0    n/a (B0)         f5_partition_pin_slew.rst
    E6   34b1c43  A0, all    flat       +14     0.0     +2       n/a       n/a  n/a              f5_partition_pin_slew.rst
    E6   34b1c43  B0, all    flat       +14     0.0     +5       n/a       n/a  n/a              f5_partition_pin_slew.rst
+   R4   9b4ba8c  lane_quad  release    +0.58   0.0     +8.6     0         0    56.5% (57x126)   r4_release_signoff.rst
+   R4   9b4ba8c  ra_engine  release    +5.7    0.0     +3.4     0         0    56.7% (98x136)   r4_release_signoff.rst
+   R4   9b4ba8c  ra_engine  release    +3.1    0.0     +2.5     0         0    59.9% (100x127)  r4_release_signoff.rst
+   R4   9b4ba8c  dunlin_ra  release    +12.6   0.0     +10.0    0         0    n/a              r4_release_signoff.rst
+   R4   9b4ba8c  dunlin_ra  release    +17.4   0.0     +10.0    0         0    n/a (B0)         r4_release_signoff.rst
+   R4   9b4ba8c  A0, all    flat       +14     0.0     +2       n/a       n/a  n/a              r4_release_signoff.rst
+   R4   9b4ba8c  B0, all    flat       +14     0.0     +5       n/a       n/a  n/a              r4_release_signoff.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -108,6 +115,9 @@ a scratch build. R3 is the clean make signoff of commit 4ea5274, whose
 third row is the B0 engine and fifth the B0 top. E6 is both tops taken again from global placement on E4's
 partitions with the views' slew limits of record F5, in a scratch build;
 its sign-off rows ran the checks that the layout decides alone
-(``--only``). Probe F6 (record F6) compares the
+(``--only``). R4 is the release run, ``SIGNOFF_RELEASE=1 make signoff``
+of commit 9b4ba8c: its rows are the release runs of the five levels, the
+third the B0 engine and the fifth the B0 top, and the flat rows its own
+flat timing. Probe F6 (record F6) compares the
 top's and the flat design's slew at the loads of partition outputs on E6's
 layouts, and has no row.
