@@ -19,7 +19,7 @@ the plan is doc/design_review.rst.
 
 ## Status
 
-Release 1.0 is the design of commit 9b4ba8c, built and judged by the
+Release 1.0 (tag v1.0) is the design of commit 9b4ba8c, built and judged by the
 release run R4 (runs/r4_release_signoff.rst): one `SIGNOFF_RELEASE=1 make
 signoff` from a clean clone of that commit. The partitions passed a whole
 sign-off run that recorded their figures, the tops recorded theirs without
