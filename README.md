@@ -19,7 +19,14 @@ the plan is doc/design_review.rst.
 
 ## Status
 
-Release 1.0 (tag v1.0) is the design of commit 9b4ba8c, built and judged by the
+Each release is named by its commit and the release run that judged it.
+The table below lists them.
+
+| Release | Commit | Run record | Change from the last |
+|---|---|---|---|
+| 1.0 | 9b4ba8c | R4, runs/r4_release_signoff.rst | first release: every level of A0 and B0 signed off with the release bars |
+
+Release 1.0 is the design of commit 9b4ba8c, built and judged by the
 release run R4 (runs/r4_release_signoff.rst): one `SIGNOFF_RELEASE=1 make
 signoff` from a clean clone of that commit. The partitions passed a whole
 sign-off run that recorded their figures, the tops recorded theirs without
