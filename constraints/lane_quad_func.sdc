@@ -32,12 +32,24 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)] || !$::env(SCAN_CONTROLS_FREE)} {
 
 # The Liberty views are written with CLOCK_PORTS_UNDRIVEN set to 1, because
 # the timing model would otherwise add the driver's delay to every arc.
-if {[info exists ::env(CLOCK_PORTS_UNDRIVEN)] && $::env(CLOCK_PORTS_UNDRIVEN)} {
-  set driven_inputs [all_inputs -no_clocks]
-} else {
-  set driven_inputs [all_inputs]
+if {![info exists ::env(CLOCK_PORTS_UNDRIVEN)] || !$::env(CLOCK_PORTS_UNDRIVEN)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk rx_clk}]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
+
+# Data inputs take any edge that the top may deliver at a pin: the 150 ps
+# budget in setup, and the libraries' fastest edge in hold, where a slower
+# edge would add delay and hide a miss. The flow repairs and the views are
+# written so, and the views' arcs then err safe in both checks. Sign-off
+# names a driving cell in INPUT_DRIVER instead, since its constraint check
+# wants one at both edges of every input, and no cell drives a pin as slowly
+# as the budget.
+set data_inputs [all_inputs -no_clocks]
+if {[info exists ::env(INPUT_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(INPUT_DRIVER) -pin Y $data_inputs
+} else {
+  set_input_transition -max 150 $data_inputs
+  set_input_transition -min 5   $data_inputs
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

@@ -29,7 +29,17 @@ set_case_analysis 1 [get_ports test_mode]
 # Environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk rx_clk}]
+
+# Data inputs take any edge that the top may deliver at a pin, or sign-off's
+# driving cell, as in the functional mode
+set data_inputs [all_inputs -no_clocks]
+if {[info exists ::env(INPUT_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(INPUT_DRIVER) -pin Y $data_inputs
+} else {
+  set_input_transition -max 150 $data_inputs
+  set_input_transition -min 5   $data_inputs
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

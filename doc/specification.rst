@@ -565,13 +565,15 @@ The partitions take their pins on the edges below.
    lane_quad  south   M5          rx_data, rx_clk, rx_rst_n, core_clk,
                                   core_rst_n
    lane_quad  east    M4          column, class, valid, avail, overflow and
-                                  lane status toward the engine, with rd_adv
-                                  and align_hold at mid height. Configuration
-                                  channel, rx_up and err_count low on the edge,
-                                  toward the corridor.
+                                  lane status toward the engine at y = 20 to
+                                  88 um, with rd_adv and align_hold at
+                                  y = 74 to 76 um. Configuration channel,
+                                  rx_up and err_count low on the edge, toward
+                                  the corridor.
    lane_quad  west    M4          scan and test
-   ra_engine  west    M4, M6      quad 1 on M4, quad 0 on M6, rd_adv and
-                                  align_hold at mid height
+   ra_engine  west    M4, M6      quad 1 on M4, quad 0 on M6 at y = 14 to
+                                  82 um, rd_adv and align_hold at y = 68 to
+                                  70 um
    ra_engine  east    M4, M6      quad 2 on M4, quad 3 on M6, configuration and
                                   events low on the edge
    ra_engine  north   M5, M3      host_col_*, alternating between the layers,
@@ -684,6 +686,55 @@ under 60 ps in the global-route estimate). The same step runs in A0's
 engine, since the scripts are shared; the quads' farthest register lies
 41.5 um from its buffer, so they have none.
 
+
+10.5 Port buffers and boundary bands
+------------------------------------
+
+Every signal pin of a partition has a port buffer, and every register that
+a data pin reaches at its D pin through repeaters alone, in either clock
+domain, stands in a band. The port buffers stand at their pins, and the boundary registers
+in a band along the pin's edge, so that the partition's wire to its pin is
+the same short stub at every pin and the view's output tables hold no wire of
+the partition. The floorplan step finds the pins, their edges and the cells
+behind them by query after global placement, moves the port buffers onto
+their pins and the boundary registers into their band, and then places the
+rest of the partition again around them (flow/common/boundary_band.tcl).
+Legalization and repair later move them only locally.
+
+A band's depth holds the cells behind its pins at half of its area. For an
+edge whose pins stand at a pitch p, with a port buffer of area A_b and
+boundary registers of area A_r behind each pin on average, the depth is
+(A_b + A_r) / (0.5 p), and at least 2 um. The depths measured in the
+placement run are given below.
+
+.. table:: Band depths (placement, run T4)
+
+   =========  ======  =====  =========  =========  ==========  ==========
+   Level      Edge    Pins   Span (um)  Registers  Area (um2)  Depth (um)
+   =========  ======  =====  =========  =========  ==========  ==========
+   lane_quad  east    349    83.7       339        149.0       3.6
+   lane_quad  south   266    51.3       265        116.0       4.5
+   ra_engine  west    628    67.8       623        272.9       8.1
+   ra_engine  east    666    79.8       660        289.1       7.3
+   ra_engine  north   1,059  95.9       1,058      462.8       9.7
+   =========  ======  =====  =========  =========  ==========  ==========
+
+The west edge of the quad (scan and test) and the south edge of the engine
+(clock, reset, scan and test) hold port buffers alone, in the least depth.
+The B0 engine's bands are those of A0, since its pins keep their spans.
+
+The quad's east pins end at y = 88 um, below the memories (y = 90.7 to
+124.3 um), because the memories' channels leave no row beside the east edge
+there and a port buffer could not stand at its pin. The engine's quad bands
+follow them, 6 um lower (Section 10.2).
+
+A register reached from pins on two edges joins the edge that holds most of
+them. Registers behind logic, such as the decision registers behind rd_adv
+in the engine, are placed by the placer. Scan and test pins reach their
+flops at SE and SI only, so no flop joins a band through them. The distance from every data pin to
+its first cell is bounded at 5 um, where a BUFx2 beside the pin drives or
+loads the stub: the port buffer of an input, or the driver of an output.
+
 11. Power
 =========
 
@@ -776,6 +827,16 @@ of the keep-out. Each
 tap hangs on the trunk net that passes it. The first trunk had a buffer at
 every tap and twelve stages to the column (377 ps at SS, run S6).
 
+Quads 0 and 1 stand near the west pin, and their trees are shorter than the
+engine's, so their taps need about 300 ps at SS beyond the trunk's arrival
+there. As chains of BUFx2 pads, that delay shrank less than the trunk's from
+SS to FF, and a balance that held at SS left quad 0 about 20 ps early at FF
+(record C1). Their taps therefore hang on a return branch: BUFx16f buffers
+70 um apart that leave the trunk at the column and run back along its route
+to quad 0, so that the delay ahead of every tap is made of the same buffers
+and wire as the trunk. Pads of BUFx2 make up only the rest, less than the
+return branch's one step.
+
 The tree builder grows the tree of the top's own registers below the column
 tap. Its registers behind the counters' clock gates came out about 30 ps later
 than the free-running ones, so each leaf net is padded to the latest leaf's
@@ -794,6 +855,22 @@ of its latest register, and balancing on it left the quads' boundary
 registers 40 to 50 ps early against the engine's (run S6). The taps are
 balanced after the tree and again on complete global routes, before the top
 is routed.
+
+Inside each partition, the boundary registers get clock leaves of their own.
+Once the tree is built, the boundary registers of every leaf net that also
+clocks internal registers move to a sibling of the leaf's buffer, the same
+cell fed from the same net and placed among them, which keeps their arrival.
+Each boundary leaf is then padded ahead of its buffer to the latest boundary
+leaf's mean arrival, weighted over the slow and fast corners, in three
+rounds, before the timing repair. Padding the boundary registers moves no
+internal register, so the paths inside the partition keep the tree's skew.
+Padding the shared leaves instead brought the engine's boundary registers
+within 18 ps of each other, but cost 27 ps of setup and 14 ps of hold inside
+it (run E1, record C1). Leaves that a clock gate drives keep their
+registers, since a buffer behind the gate would add a stage. The core reset
+counts as a data pin here, since it leaves a register of the top, so the
+reset register of each partition is a boundary register and leaves its
+free-running branch.
 
 The registers at both ends of every path between levels must see core_clk
 within 30 ps of each other, at the slow and at the fast corner. The latency
@@ -883,9 +960,14 @@ The host and management ports have these budgets.
 * In shift, every scan and test port has 40% of the 10 ns shift period, at
   every level.
 
-Each level's constraints drive its inputs with BUFx4_ASAP7_75t_L, about
-25 ps of slew at the pin, and the timing view of a partition gives each
-input pin scalar setup and hold arcs taken at that edge. The views carry
+A partition's constraints drive every data input over the range of edges
+that the top may deliver at its pin: 150 ps, the slew budget, for setup and
+5 ps, the libraries' fastest edge, for hold, since a slower edge adds delay
+and would hide a hold miss. The clock pins are driven by BUFx4_ASAP7_75t_L
+and left undriven when the views are written. Each view gives an input pin
+scalar setup and hold arcs taken at those edges, so that the top, which
+delivers an edge between them, reads a setup arc no shorter and a hold arc
+no longer than the partition's own paths behind the pin. The views carry
 their inputs' slew budget, 150 ps at every corner, as each input pin's
 max_transition, and the libraries' 320 ps on each output pin
 (flow/common/view_transition.tcl). The top's repair meets them by repeating
@@ -893,16 +975,15 @@ the long nets on either side of a partition pin in the channels and the
 column, and sign-off's slew check at the top holds them. Without them the
 top left the column buses of u_quad0 and u_quad3 bare from the quads'
 output buffers to the engine, and the flat design carried 93 (B0) and 104
-(A0) pins over the libraries' 320 ps at SS, up to 463 ps (record F5). The
-arcs still assume the faster edge, so a first cell behind a pin at 150 ps
-is slower than its arc says; the flat timing times the real edge and checks
-the slew at every pin. An output's view folds the partition's wire from its
-output buffer to the pin into a table taken with a lumped load: the quad
-leaves some output buffers up to 40 um from their pins (writing[0],
-am_lock[2], lane_num[11:8], over 2 kohm each), and behind them the top's
-reading of the slew at a load was up to 96 ps below the flat design's on
-trial E6 (record F6). The flat slew check covers these pins; holding the
-buffers at their pins would close the gap at its cause and was not done.
+(A0) pins over the libraries' 320 ps at SS, up to 463 ps (record F5).
+
+An output's view folds the partition's wire from its output buffer to the
+pin into a table taken with a lumped load. With the buffer beside its pin
+(Section 10.5) that wire is a stub of a few um. Before, the quad left some
+output buffers up to 40 um from their pins (writing[0], am_lock[2],
+lane_num[11:8], over 2 kohm each), and behind them the top's reading of the
+slew at a load was up to 96 ps below the flat design's (record F6). The
+flat timing times the real edges and checks the slew at every pin.
 The hand-off views carry the same budget on the block's inputs.
 
 12.3 Latency by tap

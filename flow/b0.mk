@@ -77,3 +77,7 @@ b0-signoff-%:
 b0-flat-timing:
 	FLAT_RESULTS_$(TOP)=$(call b0_results,$(TOP)) FLAT_RESULTS_ra_engine=$(call b0_results,ra_engine) \
 	  FLAT_OUT=$(abspath $(BUILD))/flat_b0 BUILD=$(BUILD) scripts/flat_timing.sh
+
+# Distance from each B0 engine pin to its cell
+b0-check-pin-cells-ra_engine:
+	$(call pin_cells,$(call b0_results,ra_engine)/$(CHECK_STAGE).odb,$(PIN_REACH))

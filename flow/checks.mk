@@ -11,8 +11,9 @@ SLVT_LIMIT  ?= 28
 own_db = $(call results,$(1))/$(CHECK_STAGE).odb
 
 .PHONY: own-checks own-checks-bad
-own-checks: check-scan-shift check-vt-mix check-reset-x check-latency
-own-checks-bad: check-scan-shift-bad check-scan-shift-top-bad check-vt-mix-bad check-reset-x-bad check-latency-bad
+own-checks: check-scan-shift check-vt-mix check-reset-x check-latency check-pin-cells
+own-checks-bad: check-scan-shift-bad check-scan-shift-top-bad check-vt-mix-bad check-reset-x-bad check-latency-bad \
+                check-pin-cells-bad
 
 # ==============================================================================
 # Scan shift through every chain
@@ -114,3 +115,29 @@ check-latency-bad:
 	  test $$status -ne 0 && \
 	  grep -q '^FAIL latency: up to [0-9]* cycles from memory read to the port, limit 4$$' $(OWN_WORK)/latency-bad.log && \
 	  echo "check-latency-bad: the limit of 4 fails as expected"
+
+# ==============================================================================
+# Distance from each partition pin to its cell
+# ==============================================================================
+
+# The bound is the specification's, for port buffers held at their pins.
+PIN_REACH ?= 5
+pin_cells  = CHECK_ODB=$(1) CHECK_PIN_REACH=$(2) openroad -exit -no_init scripts/check_pin_cells.tcl
+
+.PHONY: check-pin-cells check-pin-cells-bad
+check-pin-cells: $(addprefix check-pin-cells-,$(LEVELS))
+
+check-pin-cells-%:
+	$(call pin_cells,$(call own_db,$*),$(PIN_REACH))
+
+# The quad's rd_adv buffer moved 20 um from its pin
+check-pin-cells-bad:
+	mkdir -p $(OWN_WORK)
+	BAD_SOURCE=$(call own_db,lane_quad) BAD_ODB=$(OWN_WORK)/lane_quad_pin_bad.odb \
+	  openroad -exit -no_init tests/cases/pin_cells_bad.tcl
+	$(call pin_cells,$(OWN_WORK)/lane_quad_pin_bad.odb,$(PIN_REACH)) > $(OWN_WORK)/pin-bad.log 2>&1; \
+	  status=$$?; cat $(OWN_WORK)/pin-bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q '^FAIL rd_adv: .* at [0-9.]* um$$' $(OWN_WORK)/pin-bad.log && \
+	  grep -q '^PIN FAIL: 1 of [0-9]* pins over ' $(OWN_WORK)/pin-bad.log && \
+	  echo "check-pin-cells-bad: the moved buffer fails as expected"

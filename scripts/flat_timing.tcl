@@ -366,7 +366,8 @@ set partition_reader {
   foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis} {
     proc $command { args } "lappend ::kept \[list $command {*}\$args\]"
   }
-  foreach command {set_clock_uncertainty set_input_delay set_output_delay set_driving_cell set_load} {
+  foreach command {set_clock_uncertainty set_input_delay set_output_delay set_driving_cell
+                   set_input_transition set_load} {
     proc $command { args } { incr ::dropped }
   }
   proc create_clock { args } {

@@ -25,10 +25,12 @@ max_delay_ns = 1.0
 [[mode]]
 name = "func"
 sdc  = ["constraints/lane_quad_func.sdc"]
+vars = { INPUT_DRIVER = "BUFx4_ASAP7_75t_L" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lane_quad_shift.sdc"]
+vars = { INPUT_DRIVER = "BUFx4_ASAP7_75t_L" }
 
 # ==============================================================================
 # Memory

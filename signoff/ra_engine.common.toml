@@ -18,10 +18,12 @@ gds   = "$RESULTS/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ra_engine_func.sdc"]
+vars = { INPUT_DRIVER = "BUFx4_ASAP7_75t_L" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ra_engine_shift.sdc"]
+vars = { INPUT_DRIVER = "BUFx4_ASAP7_75t_L" }
 
 # ==============================================================================
 # Memory model

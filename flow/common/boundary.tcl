@@ -3,11 +3,12 @@
 # ==============================================================================
 
 # A boundary register takes a data input pin in its fan-in or reaches a data
-# output pin. Clock, reset, scan and test pins are left out, and the reset's
-# single register with them. The timing graph must be built first.
+# output pin. Clock, scan and test pins are left out, and the asynchronous
+# reset. The core reset comes from a register of the top, so the registers
+# that take it count. The timing graph must be built first.
 proc is_data_port { port } {
   set name [get_full_name $port]
-  foreach pattern {*clk core_rst_n rx_rst_n scan_* test_mode} {
+  foreach pattern {*clk rx_rst_n scan_* test_mode} {
     if { [string match $pattern $name] } {
       return 0
     }

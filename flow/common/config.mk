@@ -61,6 +61,12 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/common/detail_place_post.tcl
 
+# Port buffers stand at their pins and boundary registers in a band along
+# their edge (flow/common/boundary_band.tcl). A band's depth holds its cells
+# at half its area, and is at least 2 um.
+export BOUNDARY_BAND_FILL = 0.5
+export BOUNDARY_BAND_MIN  = 2
+
 # The flow's SDC_FILE is not kept past synthesis, so the placement checks and
 # the second read after the clock tree take the constraints under a name of
 # their own.
@@ -75,6 +81,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
+
+# The boundary registers get clock leaves of their own once the tree is
+# built, each padded to the latest (flow/common/leaf_balance.tcl).
+export BOUNDARY_LEAF_BALANCE = 1
 
 # A register farther than CLOCK_PIN_REACH (um) from the buffer of its clock
 # net moves to a sibling of that buffer placed beside it (cts_post.tcl). The

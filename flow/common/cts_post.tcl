@@ -220,50 +220,15 @@ estimate_parasitics -placement
 if { [info exists ::env(BOUNDARY_LEAF_BALANCE)] && $::env(BOUNDARY_LEAF_BALANCE) } {
   source $::env(FLOW_DIR)/common/leaf_balance.tcl
   balance_boundary_leaves 3
+
+  # The pads move the mean register arrival that the port budgets count from.
+  source $::env(CHECK_SDC_FILE)
+  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Scan inputs are joined to their chains after the port buffers are placed, so
-# they reach the first flop unbuffered. Each gets its buffer here, at its
-# first load, which gives hold repair a driver to delay.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach port [all_inputs -no_clocks] {
-  set bterm [sta::sta_to_db_port $port]
-  set net   [$bterm getNet]
-  if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
-    continue
-  }
-  set loads      [$net getITerms]
-  set first      [[lindex $loads 0] getInst]
-  set unbuffered 0
-  foreach load $loads {
-    if { ![string match BUF* [[[$load getInst] getMaster] getName]] } {
-      set unbuffered 1
-    }
-  }
-  if { !$unbuffered } {
-    continue
-  }
-
-  set name     [string map {[ _ ] _} [$bterm getName]]
-  set buffer   [odb::dbInst_create $block $port_buffer input_buffer_$name]
-  set buffered [odb::dbNet_create $block ${name}_buffered]
-  foreach load $loads {
-    $load disconnect
-    $load connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  $buffer setLocation {*}[$first getLocation]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 964 "[$bterm getName] buffered by [$buffer getName]."
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
 # The platform bars the HB delay cells with its low-drive cells. Hold repair
 # may use them here: one HB4xp67 gives two and a half times the delay of a
 # BUFx2 for 1.4 times its area, and the lane words need about 100 ps each.

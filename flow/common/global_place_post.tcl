@@ -1,8 +1,33 @@
 # ==============================================================================
-# global_place_post.tcl  Scan stitching and checks after global placement
+# global_place_post.tcl  Boundary bands, scan stitching and checks
 # ==============================================================================
 
+source $::env(FLOW_DIR)/common/boundary_band.tcl
+
+# ------------------------------------------------------------------------------
+# Boundary bands
+# ------------------------------------------------------------------------------
+# The port buffers go to their pins and the boundary registers into a band
+# along their edge. The rest is then placed again from where it stands
+# around them, held still.
+set banded [place_boundary_bands]
+foreach inst $banded {
+  $inst setPlacementStatus FIRM
+}
+global_placement -skip_initial_place -timing_driven -routability_driven \
+  -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+foreach inst $banded {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+buffer_bare_inputs
 
 # Port and timing buffers from the placer join the supplies here, as the
 # stock flow connects them only in its final report.

@@ -4,11 +4,90 @@
 
 # The engine's boundary registers came out 39 ps apart at SS and a quad's
 # 21 ps (runs S4, S5), more than the 30 ps between levels leaves for both
-# ends of a path. Each leaf net that clocks boundary registers is padded
-# ahead of its buffer to the latest such leaf's mean arrival, weighted over
-# the corners by the ratio of their mean register arrivals.
+# ends of a path. The boundary registers first get leaf nets of their own,
+# and each such leaf is then padded ahead of its buffer to the latest one's
+# mean arrival, weighted over the corners by the ratio of their mean
+# register arrivals. Padding a shared leaf moved the internal registers on
+# it as well (record C1).
 source $::env(FLOW_DIR)/common/boundary.tcl
 source $::env(FLOW_DIR)/common/clock_pads.tcl
+
+# ------------------------------------------------------------------------------
+# Leaves of their own
+# ------------------------------------------------------------------------------
+# The boundary registers of a leaf net that also clocks internal registers
+# move to a sibling of its buffer: the same cell, fed from the same net and
+# placed among them, so that they keep their arrival. A leaf that a clock
+# gate drives keeps its registers, since a buffer behind the gate would add
+# a stage.
+proc split_boundary_leaves { boundary } {
+  set block [ord::get_db_block]
+  set core  [dict create]
+  foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
+    dict set core [get_full_name $cell] 1
+  }
+  set index 0
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
+      continue
+    }
+    set source [$driver getInst]
+    set input  [$source findITerm A]
+    if { ![string match BUF* [[$source getMaster] getName]] || $input == "NULL" || [$input getNet] == "NULL" } {
+      continue
+    }
+    set outer {}
+    set inner 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [dict exists $boundary [$inst getName]] && [dict exists $core [$inst getName]] } {
+        lappend outer $iterm
+      } else {
+        incr inner
+      }
+    }
+    if { [llength $outer] == 0 || $inner == 0 } {
+      continue
+    }
+    lassign [clock_buffer $block [$source getMaster] boundary_leaf_$index \
+      boundary_leaf_net_$index [$input getNet]] sibling leaf
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $outer {
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      $iterm connect $leaf
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    $sibling setLocation [expr { $sum_x / [llength $outer] }] [expr { $sum_y / [llength $outer] }]
+    $sibling setPlacementStatus PLACED
+    incr moved [llength $outer]
+    incr index
+  }
+  set gated 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [dict exists $boundary [[$iterm getInst] getName]] } {
+        incr gated
+      }
+    }
+  }
+  utl::info FLW 968 "$moved boundary registers moved to $index leaves of their own,\
+    $gated left on leaves that a clock gate drives."
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Mean arrival (ps) of the boundary registers on each leaf net, by corner
 proc boundary_leaves { boundary } {
@@ -29,6 +108,8 @@ proc balance_boundary_leaves { rounds } {
   set pad_step 20.0
   sta::worst_slack_cmd max
   set boundary [boundary_registers]
+  split_boundary_leaves $boundary
+  sta::worst_slack_cmd max
   for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [boundary_leaves $boundary]
     set sums [dict create]

@@ -144,6 +144,8 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/dunlin_ra/cts_pre.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/dunlin_ra/cts_post.tcl
 export CLOCK_SPINE_STEP   = 70
 export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_RETURN_TAPS  = u_quad0 u_quad1
+export CLOCK_RETURN_FROM  = corridor_east
 
 # The taps are balanced again on the global route's wires.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dunlin_ra/global_route_pre.tcl

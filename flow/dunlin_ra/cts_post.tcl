@@ -6,7 +6,7 @@
 source /opt/signoff/sdc.tcl
 
 global block dbu trunk_master tap_master partition_clocks taps \
-  regions region_points region_taps trunk_stops insertion tap_nets
+  regions region_points region_taps trunk_stops insertion tap_nets spine_step
 
 # ------------------------------------------------------------------------------
 # Regional taps off the port
@@ -49,7 +49,7 @@ set route [list \
   [list {*}[tap_point core_clk u_quad1] u_quad1] \
   [list {*}[dict get $region_points center] center] \
   [list [lindex [tap_point core_clk u_engine] 0] $corridor_y u_engine] \
-  [list 238.0 $corridor_y {}] \
+  [list 238.0 $corridor_y corridor_east] \
   [list 238.0 [lindex [dict get $region_points column] 1] {}] \
   [list {*}[dict get $region_points column] column] \
   [list 288.0 2.0 {}] \
@@ -59,31 +59,59 @@ set route [list \
 
 set spine_step   $::env(CLOCK_SPINE_STEP)
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
-set trunk_stops  [dict create]
-set net      $port_net
-set index    0
-set distance 0.0
-set next     0.0
-lassign [lindex $route 0] x0 y0
-foreach point $route {
-  lassign $point x1 y1 name
-  set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-  while { $next <= $distance + $length } {
-    set fraction [expr { $length > 0 ? ($next - $distance) / $length : 0.0 }]
-    set trunk_net [add_clock_net core_clk_trunk_$index]
-    add_buffer $trunk_master core_clk_trunk_buffer_$index \
-      [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }] $net $trunk_net
-    set net $trunk_net
-    set next [expr { $next + $spine_step }]
-    incr index
+
+# Trunk buffers one spine step apart along a route of points {x y name},
+# fed from a net. Returns the trunk net that passes each named point.
+proc build_trunk { prefix route feed } {
+  global trunk_master spine_step
+  set stops    [dict create]
+  set net      $feed
+  set index    0
+  set distance 0.0
+  set next     0.0
+  lassign [lindex $route 0] x0 y0
+  foreach point $route {
+    lassign $point x1 y1 name
+    set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    while { $next <= $distance + $length } {
+      set fraction [expr { $length > 0 ? ($next - $distance) / $length : 0.0 }]
+      set trunk_net [add_clock_net ${prefix}_$index]
+      add_buffer $trunk_master ${prefix}_buffer_$index \
+        [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }] $net $trunk_net
+      set net $trunk_net
+      set next [expr { $next + $spine_step }]
+      incr index
+    }
+    if { $name != "" } {
+      dict set stops $name $net
+    }
+    set distance [expr { $distance + $length }]
+    lassign [list $x1 $y1] x0 y0
   }
-  if { $name != "" } {
-    dict set trunk_stops $name $net
-  }
-  set distance [expr { $distance + $length }]
-  lassign [list $x1 $y1] x0 y0
+  utl::info FLW 987 "$prefix: $index buffers over [format %.0f $distance] um."
+  return $stops
 }
-utl::info FLW 987 "core_clk trunk: $index buffers over [format %.0f $distance] um."
+
+set trunk_stops [build_trunk core_clk_trunk $route $port_net]
+
+# ------------------------------------------------------------------------------
+# Return branch
+# ------------------------------------------------------------------------------
+# Quads 0 and 1 stand near the west pin, and their trees are shorter than the
+# engine's, so they need about 300 ps at SS beyond the trunk's arrival there.
+# As BUFx2 pads that delay shrank less than the trunk's toward FF (record
+# C1). They hang instead on a branch of trunk buffers and wire that leaves
+# the trunk at the point CLOCK_RETURN_FROM and runs back along its route.
+# Pads make up only the rest, so the branch leaves early enough to arrive
+# before the taps need it.
+set return_from  $::env(CLOCK_RETURN_FROM)
+set return_taps  $::env(CLOCK_RETURN_TAPS)
+set first_return [tcl::mathfunc::min {*}[lmap name $return_taps { lsearch -index 2 $route $name }]]
+set return_route [lreverse [lrange $route $first_return [lsearch -index 2 $route $return_from]]]
+set return_stops [build_trunk core_clk_return $return_route [dict get $trunk_stops $return_from]]
+foreach name $return_taps {
+  dict set trunk_stops $name [dict get $return_stops $name]
+}
 
 # ------------------------------------------------------------------------------
 # Taps on the trunk

@@ -20,13 +20,13 @@ proc quad_band { quad } {
 }
 
 # The split matches the quad's own, 54 um of band below the read advance and
-# 44 um above it.
+# 12 um above it.
 foreach {edge quad layer} {west 1 M4  west 0 M6  east 2 M4  east 3 M6} {
   set band  [quad_band $quad]
-  set split [expr { round([llength $band] * 54.0 / 98.0) }]
-  place_pin_row $edge $layer 14.0 68.0  [lrange $band 0 [expr { $split - 1 }]]
-  place_pin_row $edge $layer 68.0 70.0  [list q${quad}_rd_adv q${quad}_align_hold]
-  place_pin_row $edge $layer 70.0 114.0 [lrange $band $split end]
+  set split [expr { round([llength $band] * 54.0 / 66.0) }]
+  place_pin_row $edge $layer 14.0 68.0 [lrange $band 0 [expr { $split - 1 }]]
+  place_pin_row $edge $layer 68.0 70.0 [list q${quad}_rd_adv q${quad}_align_hold]
+  place_pin_row $edge $layer 70.0 82.0 [lrange $band $split end]
 }
 
 # ------------------------------------------------------------------------------
