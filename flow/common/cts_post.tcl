@@ -229,6 +229,21 @@ if { [info exists ::env(BOUNDARY_LEAF_BALANCE)] && $::env(BOUNDARY_LEAF_BALANCE)
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# The nets between the pins and their port buffers stay as placed. Hold
+# repair had put HB4xp67 cells in front of the engine's input buffers, where
+# the 150 ps edge at the pin made each one take 232 ps at SS and miss setup
+# by 62 ps (run T4). Behind the buffer the edge is sharp again.
+set held_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match *clk [$bterm getName]] } {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr held_nets
+}
+utl::info FLW 969 "$held_nets pin nets held against repair."
+
 # The platform bars the HB delay cells with its low-drive cells. Hold repair
 # may use them here: one HB4xp67 gives two and a half times the delay of a
 # BUFx2 for 1.4 times its area, and the lane words need about 100 ps each.
