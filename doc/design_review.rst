@@ -18,7 +18,10 @@ The table below is the review record. Rows R1 to R15 come from the first
 reading of the plan, rows C1 to C7 from a second reading, and rows K1 to K10
 from a reading of the clock distribution, the budgets between levels and the
 grid as changed at closure (Sections 11 and 12), given only the requirements
-and the specification. Where the cover is a
+and the specification. Rows B1 to B17 come from a reading of the port
+buffers and boundary bands, the partitions' input edges and the changed
+clock plan (Sections 10.5, 12.1 and 12.2), given only the requirements and
+the specification, before the partitions were rebuilt. Where the cover is a
 testbench run, the run is named as in Section 14 of the specification.
 
 .. list-table:: Review record
@@ -330,6 +333,134 @@ testbench run, the run is named as in Section 14 of the specification.
      - Each sign-off run now takes the power of the layout that it judges,
        and the drops are against 0.7 V (11.4).
      - Runs S7 and S8.
+   * - B1
+     - The return branch replaces BUFx2 pads, which shrink less from SS to
+       FF than the trunk, with trunk buffers that shrink more, while what
+       quad 0 must track is the engine's and the top's trees.
+     - high
+     - None in the plan. The tap arrivals of the return branch against the
+       trunk and the partitions' boundary latency are measured at SS and FF
+       at the top's tree and global route (12.1).
+     - Open: judged at the top's tree (run T5).
+   * - B2
+     - A branch from the column back to quad 0 arrives at about 370 to
+       380 ps at SS, later than the 346 ps that quad 0's tap needed, so
+       every other tap would be padded up.
+     - high
+     - The branch leaves the trunk at the corner east of the engine
+       (corridor_east) instead of the column, and pads make up the rest
+       (12.1).
+     - Open: judged at the top's tree (run T5).
+   * - B3
+     - Padding the boundary registers moves the paths between them and the
+       internal registers by the pad delay, so the claim that no internal
+       register moves does not hold for those paths.
+     - high
+     - 12.1 says that the internal registers keep their clocks and that the
+       paths between the two groups take the pads as skew, which the repair
+       after the tree meets. After the pads the engine's boundary registers
+       lay 33 ps (SS) and 22 ps (FF) after its internal ones on average, the
+       quad's 28 and 15 ps.
+     - Run T4 at the tree: engine setup -13.0 ps and hold -10.4 ps before
+       global route, against +7.8 and +6.0 ps in run S4.
+   * - B4
+     - Boundary registers on leaves that a clock gate drives stay unpadded.
+     - high
+     - None needed in this design: no boundary register hangs straight on a
+       clock gate's output in either partition. The tree builder buffers
+       every gated branch.
+     - Run T4: 0 such registers in the quad and the engine (FLW-0968).
+   * - B5
+     - The 30 ps between levels is not shared out between the spreads
+       inside each level, the tap balance and the corners, and the top
+       balances on the mean of all of its registers.
+     - high
+     - None. The flat timing judges every pair.
+     - Open.
+   * - B6
+     - The partitions count their port budgets from the mean register
+       arrival, while the top lines up their boundary registers, which the
+       pads put later than the mean: input setup in a partition reads
+       optimistic by the difference and input hold pessimistic.
+     - high
+     - None. Sign-off's budget check wants the budgets counted from the
+       mean arrival. The difference is measured and the flat timing judges
+       the real paths (12.2).
+     - Run T4: boundary registers 25 ps after the mean at SS and 16 ps at FF
+       in the engine.
+   * - B7
+     - No hold budget between levels is stated.
+     - medium
+     - None. Every level meets hold against a minimum delay of 0 at its
+       ports, and the flat timing judges hold across levels at FF.
+     - Flat timing.
+   * - B8
+     - Sections 10.5 and 12.1 define a boundary register differently, and
+       the south band holds rx-domain registers.
+     - medium
+     - 10.5 states its own rule, a register that a data pin reaches at its D
+       pin through repeaters, in either domain. 12.1 keeps the timed-path
+       rule for core_clk. Scan and test pins count in neither.
+     - Text.
+   * - B9
+     - Scan chains mix padded and unpadded registers, so shift hold takes
+       the pad delay.
+     - medium
+     - None. The flow times the shift paths in the functional mode and
+       repairs their hold.
+     - Run T4: 1,673 hold buffers in the A0 engine at global route, most of
+       them on scan hops.
+   * - B10
+     - The reset register is padded, and its fan-out to every control
+       register of the engine loses the pad delay in setup.
+     - medium
+     - None. Its paths are timed in each partition's sign-off.
+     - Partition sign-off.
+   * - B11
+     - Section 12.3 gives SS and TT only, and its pads of about 300 ps for
+       quads 0 and 1 contradict the return branch.
+     - medium
+     - 12.3 is to be replaced by the rebuilt top's figures at SS, TT and FF.
+     - Open.
+   * - B12
+     - No B0 figure is given, and the return branch might crowd the channel
+       east of the B0 engine.
+     - medium
+     - The branch runs back west along the corridor from the channel's
+       south end and does not use the channel. B0 is built by the same
+       scripts.
+     - Runs T4 and T5, B0 engine.
+   * - B13
+     - Coupling between the return branch, the trunk and the rx clocks in
+       the corridor is not counted.
+     - medium
+     - None. Sign-off has no coupling analysis, and no shielding command
+       exists in the flow.
+     - Not checked.
+   * - B14
+     - The taps are balanced on global routes only, the views' clock drive
+       differs from the pads, and the ECO might swap clock cells.
+     - low
+     - The views are written with the clock pins undriven, and the ECO
+       leaves the clock network alone. The routed top is judged by the
+       flat timing.
+     - Flat timing.
+   * - B15
+     - A BUFx2 at the pin must drive the quad 3 column bus over u_quad2.
+     - medium
+     - The port buffers stay open to sizing. The views' 320 ps limit on
+       outputs makes the top repeat the net (12.2).
+     - Top sign-off, slew check.
+   * - B16
+     - The engine's band depths are missing.
+     - low
+     - Added to 10.5.
+     - Run T4.
+   * - B17
+     - The sentence on the hold arc reads backwards.
+     - low
+     - Reworded (12.2).
+     - Text.
 
 Two points were noted without a change. The decision-loop distances are about
 127 and 184 um from the middle of the engine, which still leaves about half

@@ -963,11 +963,17 @@ The host and management ports have these budgets.
 A partition's constraints drive every data input over the range of edges
 that the top may deliver at its pin: 150 ps, the slew budget, for setup and
 5 ps, the libraries' fastest edge, for hold, since a slower edge adds delay
-and would hide a hold miss. The clock pins are driven by BUFx4_ASAP7_75t_L
-and left undriven when the views are written. Each view gives an input pin
-scalar setup and hold arcs taken at those edges, so that the top, which
-delivers an edge between them, reads a setup arc no shorter and a hold arc
-no longer than the partition's own paths behind the pin. The views carry
+and would hide a hold miss. The flow repairs against this range and the
+views are written from it. Each view then gives an input pin a setup arc
+taken at the slowest edge, the longest that the top can meet, and a hold
+arc taken at the fastest edge, the largest hold requirement. Any edge that
+the top delivers within the budget needs no more than these arcs say. The
+sign-off command's constraint check wants a driving cell at both edges of
+every input, and no library cell drives a pin as slowly as 150 ps, so a
+partition's own sign-off drives its data inputs with BUFx4_ASAP7_75t_L,
+the specification's driver, through the INPUT_DRIVER variable of its modes.
+The clock pins are driven by BUFx4_ASAP7_75t_L and left undriven when the
+views are written. The views carry
 their inputs' slew budget, 150 ps at every corner, as each input pin's
 max_transition, and the libraries' 320 ps on each output pin
 (flow/common/view_transition.tcl). The top's repair meets them by repeating
