@@ -699,7 +699,11 @@ the partition. The floorplan step finds the pins, their edges and the cells
 behind them by query after global placement, moves the port buffers onto
 their pins and the boundary registers into their band, and then places the
 rest of the partition again around them (flow/common/boundary_band.tcl).
-Legalization and repair later move them only locally.
+The nets between the pins and their port buffers are held against repair
+after the tree. The hold cells that the repair adds then crowd the bands,
+and in run T5 their legalization moved port buffers up to 13 um from their
+pins in the quad's final layout and 19 um in the engine's global route, so
+the bound below is not met yet (record T4 and T5).
 
 A band's depth holds the cells behind its pins at half of its area. For an
 edge whose pins stand at a pitch p, with a port buffer of area A_b and

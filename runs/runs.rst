@@ -78,6 +78,12 @@ view is typical only, so partition figures are estimates.
    R4   9b4ba8c  dunlin_ra  release    +17.4   0.0     +10.0    0         0    n/a (B0)         r4_release_signoff.rst
    R4   9b4ba8c  A0, all    flat       +14     0.0     +2       n/a       n/a  n/a              r4_release_signoff.rst
    R4   9b4ba8c  B0, all    flat       +14     0.0     +5       n/a       n/a  n/a              r4_release_signoff.rst
+   T4   0ce8ad7  lane_quad  glob. rt.  +6.5    0.0     +8.0     0         n/a  n/a              t4_t5_boundaries.rst
+   T4   0ce8ad7  ra_engine  glob. rt.  -77.0   -88.1   -13.8    0         n/a  58%              t4_t5_boundaries.rst
+   T4   0ce8ad7  ra_engine  glob. rt.  +2.0    0.0     -2.9     0         n/a  n/a (B0)         t4_t5_boundaries.rst
+   T5   836cce0  lane_quad  sign-off   +8.36   0.0     +6.43    0         0    56.7% (57x126)   t4_t5_boundaries.rst
+   T5   836cce0  ra_engine  glob. rt.  -2.0    -2.0    +4.9     0         n/a  58% (98x136)     t4_t5_boundaries.rst
+   T5   836cce0  ra_engine  glob. rt.  -3.9    -4.2    -0.1     0         n/a  61% (100x127)    t4_t5_boundaries.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -120,4 +126,9 @@ of commit 9b4ba8c: its rows are the release runs of the five levels, the
 third the B0 engine and the fifth the B0 top, and the flat rows its own
 flat timing. Probe F6 (record F6) compares the
 top's and the flat design's slew at the loads of partition outputs on E6's
-layouts, and has no row.
+layouts, and has no row. T4 and T5 rebuild the three partitions with
+their port buffers at the pins, boundary bands, the top's range of input
+edges and boundary leaves of their own (record T4 and T5): the second and
+third rows of each are the A0 and B0 engines, the global-route figures the
+flow's own, and T5's quad row a whole sign-off run whose bench checks
+failed on a test under change at the time.
