@@ -207,6 +207,7 @@ include flow/flat.mk
 include flow/pins.mk
 include flow/handoff.mk
 include flow/b0.mk
+include flow/proofs.mk
 
 # ==============================================================================
 # Sign-off

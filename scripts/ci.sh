@@ -25,6 +25,8 @@ done
 for level in dunlin_ra ra_engine lane_quad; do
   step mutants-$level make mutants-$level
 done
+step prove-mutants make prove-mutants
+step prove-mutants-bad make prove-mutants-bad
 
 # ------------------------------------------------------------------------------
 # Placed partitions: constraints, floorplan and scan targets

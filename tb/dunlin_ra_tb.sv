@@ -170,6 +170,10 @@ module dunlin_ra_tb;
   bit  line_ready;
   real rx_release_at [QUADS];
 
+  // rx edges given, and the edge after which each clock stops
+  longint rx_edges   [QUADS];
+  longint rx_stop_at [QUADS];
+
   column_stream  stream;
   column_checker model;
 
@@ -211,6 +215,22 @@ module dunlin_ra_tb;
     high_lane = (low_lane + 1 + $urandom_range(LANES - 2)) % LANES;
     skew[low_lane]  = low;
     skew[high_lane] = high;
+  endfunction
+
+  // The lanes of quad 0 lead the others by four blocks or more, within
+  // three blocks of each other, so that they stand deepest in the memories.
+  // A lane of another quad keeps the full skew.
+  function automatic void lead_in_quad_zero();
+    for (int p = 0; p < LANES; p++) begin
+      if (p < 4) begin
+        skew[p] = $urandom_range(3);
+      end else if (skew[p] < 4) begin
+        skew[p] = $urandom_range(64, 4);
+      end
+    end
+    skew[$urandom_range(3)] = 0;
+    skew[4 + $urandom_range(LANES - 5)] = 64;
+    report_lanes();
   endfunction
 
   function automatic void configure_line(int skew_low, int skew_high, real line_ppm, int k);
@@ -336,10 +356,13 @@ module dunlin_ra_tb;
       wait (line_ready);
       next_edge = $realtime + 1.0 + rx_phase[q];
       edge_count      = 0;
+      rx_edges[q]     = 0;
+      rx_stop_at[q]   = -1;
       forever begin
-        // a paused clock resumes where the line left off
-        if (rx_paused[q]) begin
-          wait (!rx_paused[q]);
+        // A paused clock resumes where the line left off. A stop point
+        // pauses it once it has given that many edges.
+        if (rx_paused[q] || (rx_stop_at[q] >= 0 && edge_count >= rx_stop_at[q])) begin
+          wait (!rx_paused[q] && (rx_stop_at[q] < 0 || edge_count < rx_stop_at[q]));
           next_edge = $realtime + rx_period[q] / 2.0;
         end
         #(next_edge - $realtime);
@@ -353,6 +376,7 @@ module dunlin_ra_tb;
           rx_data[q] = quad_word(q, edge_count, next_edge + rx_period[q] / 2.0);
         end
         edge_count++;
+        rx_edges[q] = edge_count;
         next_edge = next_edge + rx_period[q] / 2.0;
         if (rx_release_at[q] > 0.0 && $realtime >= rx_release_at[q]) begin
           rx_rst_n[q]      = 1'b1;
@@ -384,6 +408,7 @@ module dunlin_ra_tb;
 
   longint transfers;
   longint ready_idle;
+  bit     host_seen;
   bit     ready_next;
   bit     held_valid;
   logic [1055:0] held_data;
@@ -471,6 +496,7 @@ module dunlin_ra_tb;
     host_mode       = HOST_LOW;
     transfers       = 0;
     ready_idle      = 0;
+    host_seen       = 1'b0;
     held_valid      = 1'b0;
     release_edges   = 0;
     measure_latency = 1'b0;
@@ -502,6 +528,9 @@ module dunlin_ra_tb;
       end
       if (host_col_valid !== 1'b0 && host_col_valid !== 1'b1) begin
         fail("host_col_valid is unknown out of reset");
+      end
+      if (host_col_valid) begin
+        host_seen = 1'b1;
       end
 
       // a waiting column stays unchanged
@@ -806,7 +835,9 @@ module dunlin_ra_tb;
     note($sformatf("%s: aligned at marker %0d after %0d cycles", what, model.origin, waited));
   endtask
 
-  task automatic wait_channels_idle(input bit [3:0] quads, input int timeout = 400);
+  // With held set, the engine must stay in HOLD and the host port idle
+  // while a channel is still pending or busy, as after a core reset.
+  task automatic wait_channels_idle(input bit [3:0] quads, input int timeout = 400, input bit held = 1'b0);
     bit [31:0] value;
     int waited;
     waited = 0;
@@ -814,6 +845,10 @@ module dunlin_ra_tb;
       read_done(ADDR_STATUS, value);
       if ((value[11:8] & quads) == 0 && (value[15:12] & quads) == 0) begin
         return;
+      end
+      if (held && (value[0] || host_seen)) begin
+        fail($sformatf("STATUS %h: the engine left HOLD or output a column before every channel settled after a core reset",
+                       value));
       end
       wait_cycles(8);
       waited += 16;
@@ -837,6 +872,7 @@ module dunlin_ra_tb;
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     realigns   = 0;
+    host_seen  = 1'b0;
     if (model != null) begin
       model.restart(slowest_done() - 8);
     end
@@ -962,6 +998,64 @@ module dunlin_ra_tb;
     end
     expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, {" (", what, ")"});
     expect_lane_map();
+  endtask
+
+  // One of the first accesses after a core reset alone. The engine leaves
+  // reset in HOLD, so no lane writes, and every channel sends the spacing
+  // again, so it is still pending or busy.
+  task automatic expect_status_after_core_reset(input string what);
+    bit [31:0] value;
+    read_done(ADDR_STATUS, value);
+    if (value[0] != 1'b0 || value[3:1] != 0 || value[7:4] != 4'hF || (value[11:8] | value[15:12]) != 4'hF ||
+        value[31:16] != 16'h0) begin
+      fail($sformatf("%s: STATUS reads %h, expected not running, all quads up, every channel pending or busy, no lane writing",
+                     what, value));
+    end
+  endtask
+
+  // First access after a core reset alone, with every lane locked long
+  // since. The read sides of the four quads leave reset on the same edge and
+  // see the same lane state, so each field of LANE_LOCK reads alike on all
+  // sixteen lanes, whether or not the lock is reported yet.
+  task automatic expect_lock_alike_after_core_reset(input string what);
+    bit [31:0] value;
+    read_done(ADDR_LANE_LOCK, value);
+    if ((value[15:0] != 16'h0 && value[15:0] != 16'hFFFF) || (value[31:16] != 16'h0 && value[31:16] != 16'hFFFF)) begin
+      fail($sformatf("%s: LANE_LOCK reads %h in the first access, so the quads left reset apart", what, value));
+    end
+  endtask
+
+  // State of every partition after a core reset alone, read from the ports.
+  // The lanes keep their lock and lane numbers, since no rx domain was
+  // reset, and the register file and the counters read their reset values.
+  task automatic expect_state_after_core_reset(input string what, input bit spacing_written,
+                                               input int expected [LANES]);
+    expect_read(ADDR_LANE_LOCK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, {" after ", what});
+    expect_lane_map();
+    if (!spacing_written) begin
+      expect_read(ADDR_AM_SPACING, 32'h0000_4000, 32'hFFFF_FFFF, {" after ", what});
+    end
+    expect_read(ADDR_THRESHOLDS, 32'h0000_1808, 32'hFFFF_FFFF, {" after ", what});
+    expect_read(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, {" after ", what});
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, {" after ", what});
+    expect_read(ADDR_INSERT_COUNT, 32'h0, 32'hFFFF_FFFF, {" after ", what});
+    expect_read(ADDR_DELETE_COUNT, 32'h0, 32'hFFFF_FFFF, {" after ", what});
+    expect_read(ADDR_REALIGN_COUNT, 32'h0, 32'hFFFF_FFFF, {" after ", what});
+    expect_error_counts(expected, {"after ", what});
+  endtask
+
+  // First access after an rx reset of one quad alone: its lanes have lost
+  // lock, so the engine has left RUN and no lane writes.
+  task automatic expect_state_after_rx_reset(input int quad, input string what);
+    bit [31:0] value;
+    read_done(ADDR_STATUS, value);
+    if (value[0] != 1'b0 || value[31:16] != 16'h0) begin
+      fail($sformatf("%s: STATUS reads %h, expected not running and no lane writing", what, value));
+    end
+    read_done(ADDR_LANE_LOCK, value);
+    if (value[4 * quad +: 4] != 0 || value[16 + 4 * quad +: 4] != 0) begin
+      fail($sformatf("%s: LANE_LOCK reads %h, expected no lock on the lanes of quad %0d", what, value, quad));
+    end
   endtask
 
   task automatic read_count(input int address, output int value);
@@ -1602,6 +1696,179 @@ module dunlin_ra_tb;
     expect_realigns("end of drain");
   endtask
 
+  // ==========================================================================
+  // Deepest fill
+  // ==========================================================================
+
+  // Once the host has stopped, O1, the output skid and X1 hold the three
+  // columns after the last transfer and the queue its 4 + D places, so the
+  // read count stands still. Stopping every rx clock after the same number
+  // of edges then fixes each lane's distance exactly and keeps the skew.
+  // This holds inside a packet, where no column is deleted, inserted or
+  // stripped.
+  localparam int HELD_COLUMNS = 3;
+  localparam int QUEUE_PLACES = 5;
+  localparam int DEEPEST      = 123;
+
+  // rx edges from a block's arrival at the pins to its write, measured
+  int write_lag;
+
+  function automatic int leading_lane();
+    int lane;
+    lane = 0;
+    for (int p = 1; p < LANES; p++) begin
+      if (lane_done[p] > lane_done[lane]) begin
+        lane = p;
+      end
+    end
+    return lane;
+  endfunction
+
+  function automatic int slowest_lane();
+    int lane;
+    lane = 0;
+    for (int p = 1; p < LANES; p++) begin
+      if (lane_done[p] < lane_done[lane]) begin
+        lane = p;
+      end
+    end
+    return lane;
+  endfunction
+
+  function automatic int lane_depth(int lane, int read_last);
+    return lane_done[lane] - write_lag - read_last;
+  endfunction
+
+  // host stopped; returns the last column read
+  task automatic stop_host(output int read_last);
+    set_host(HOST_LOW);
+    wait_cycles(40);
+    read_last = model.last_index + HELD_COLUMNS + QUEUE_PLACES;
+  endtask
+
+  // every rx clock stops after the given edge
+  task automatic stop_line(longint stop_edge);
+    rx_stop_at = '{default: stop_edge};
+    for (int q = 0; q < QUADS; q++) begin
+      while (rx_edges[q] < stop_edge) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_cycles(30);
+  endtask
+
+  // the leading lane stops depth columns past read_last
+  task automatic stop_at_depth(int read_last, int depth, output longint stop_edge);
+    int lead;
+    lead = leading_lane();
+    if (lane_depth(lead, read_last) >= depth) begin
+      fail($sformatf("lane %0d already stands at %0d entries before the line stops", lead,
+                     lane_depth(lead, read_last)));
+    end
+    stop_edge = rx_edges[lead / 4] + (depth - lane_depth(lead, read_last));
+    stop_line(stop_edge);
+    note($sformatf("line stopped with lane %0d at %0d entries, lanes 0 to 3 at %0d, %0d, %0d and %0d", lead,
+                   lane_depth(lead, read_last), lane_depth(0, read_last), lane_depth(1, read_last),
+                   lane_depth(2, read_last), lane_depth(3, read_last)));
+  endtask
+
+  task automatic resume_line();
+    rx_paused  = '{default: 1'b0};
+    rx_stop_at = '{default: -1};
+  endtask
+
+  // host ready until no column has come for 40 cycles
+  task automatic drain_paused(output int last);
+    longint count;
+    int     quiet;
+    set_host(HOST_HIGH);
+    count = transfers;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge core_clk);
+      quiet = (transfers == count) ? quiet + 1 : 0;
+      count = transfers;
+    end
+    last = model.last_index;
+  endtask
+
+  // Inside a long packet the host stops, and the line stops once the
+  // leading lane stands depth columns past the read count.
+  task automatic deep_round(int depth, output int read_last, output longint stop_edge);
+    int start;
+    start = plan_packet(400, 360);
+    wait_delivered(start + 30);
+    while (model.last_index < start + 4) begin
+      @(posedge core_clk);
+    end
+    stop_host(read_last);
+    stop_at_depth(read_last, depth, stop_edge);
+  endtask
+
+  // Every column that all lanes wrote is delivered and checked by the model.
+  task automatic drain_deep(input string what);
+    int last;
+    drain_paused(last);
+    if (last != lane_done[slowest_lane()] - write_lag) begin
+      fail($sformatf("%s: the drain ended at stream column %0d, but every lane had written column %0d", what, last,
+                     lane_done[slowest_lane()] - write_lag));
+    end
+    resume_line();
+    set_host(HOST_CADENCE, 200.0);
+    wait_cycles(300);
+  endtask
+
+  // A drain at a safe depth gives the write lag. The leading lanes, those of
+  // quad 0, then stand at 123 entries and every column is drained. Last, one
+  // more edge puts them at 124, which raises their overflow flags and no
+  // others.
+  task automatic deepest_fill(ref int counts [LANES]);
+    int        read_last;
+    int        last;
+    longint    stop_edge;
+    bit [15:0] flags;
+    bit [31:0] value;
+
+    write_lag = 0;
+    deep_round(100, read_last, stop_edge);
+    drain_paused(last);
+    write_lag = lane_done[slowest_lane()] - last;
+    note($sformatf("write lag %0d rx edges from a block's last word to its write", write_lag));
+    if (write_lag < 1 || write_lag > 6) begin
+      fail($sformatf("write lag of %0d rx edges measured, outside 1 to 6", write_lag));
+    end
+    resume_line();
+    set_host(HOST_CADENCE, 200.0);
+    wait_cycles(300);
+
+    deep_round(DEEPEST, read_last, stop_edge);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, $sformatf(" at %0d entries", DEEPEST));
+    expect_realigns($sformatf("%0d entries", DEEPEST));
+    drain_deep($sformatf("%0d entries", DEEPEST));
+
+    deep_round(DEEPEST, read_last, stop_edge);
+    expect_realign();
+    stop_line(stop_edge + 1);
+    flags = '0;
+    for (int p = 0; p < LANES; p++) begin
+      if (lane_depth(p, read_last) > DEEPEST) begin
+        flags[p] = 1'b1;
+        counts[p]++;
+      end
+    end
+    read_done(ADDR_STATUS, value);
+    if (value[0] != 1'b0) begin
+      fail($sformatf("STATUS %h: still running with lanes at %0d entries", value, DEEPEST + 1));
+    end
+    expect_read(ADDR_OVERFLOW_FLAGS, {16'd0, flags}, 32'hFFFF_FFFF, $sformatf(" at %0d entries", DEEPEST + 1));
+    expect_error_counts(counts, $sformatf("after an overflow at %0d entries", DEEPEST + 1));
+    resume_line();
+    set_host(HOST_CADENCE, 300.0);
+    wait_aligned($sformatf("overflow at %0d entries", DEEPEST + 1));
+    expect_write(ADDR_OVERFLOW_FLAGS, {16'd0, flags}, STATUS_DONE);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'h0, 32'hFFFF_FFFF, " after clearing the deepest overflow");
+  endtask
+
   // skew 64 over wraps, lossless stop, overflow, recovery, and commanded
   // realignments with write counts near the overflow window
   task automatic test_skew();
@@ -1616,6 +1883,7 @@ module dunlin_ra_tb;
     bit [31:0] lowest;
 
     configure_line(0, 64, real'($urandom_range(200)) - 100.0, 3);
+    lead_in_quad_zero();
     bring_up(200.0);
     wait_aligned("bring-up");
     earliest = earliest_lane();
@@ -1709,7 +1977,11 @@ module dunlin_ra_tb;
       fail($sformatf("REALIGN_COUNT is %0d after an overflow and two commanded realignments", realigns));
     end
     expect_error_counts(counts, "after commanded realignments");
+
+    // deepest fill, drained, then one block into the overflow window
+    deepest_fill(counts);
     wait_cycles(200);
+    expect_error_counts(counts, "end of skew");
     expect_steady("end of skew");
     expect_realigns("end of skew");
   endtask
@@ -1771,7 +2043,7 @@ module dunlin_ra_tb;
     expect_realign();
     rx_reset_pulse(quad);
     @(posedge core_clk);
-    read_done(ADDR_STATUS, value);
+    expect_state_after_rx_reset(quad, $sformatf("an rx reset of quad %0d alone", quad));
     watch_lock($sformatf("rx reset of quad %0d", quad));
     wait_aligned($sformatf("rx reset of quad %0d", quad), 16000);
     wait_delivered(marker + 10);
@@ -1858,17 +2130,17 @@ module dunlin_ra_tb;
     wait_aligned("bring-up");
     zero_counts(zero);
 
-    // core reset alone: the register file returns to its reset values and
-    // the quads take them again
+    // core reset alone: LANE_LOCK is the first access, the engine holds
+    // until the quads have taken the register file's reset values again,
+    // and every partition then reads its reset state
     wait_phase(300);
     expect_realign();
     core_reset_pulse();
     set_host(HOST_HIGH);
-    expect_read(ADDR_AM_SPACING, 32'h0000_4000, 32'hFFFF_FFFF, " after a core reset");
-    expect_read(ADDR_THRESHOLDS, 32'h0000_1808, 32'hFFFF_FFFF, " after a core reset");
-    expect_read(ADDR_INSERT_COUNT, 32'h0, 32'hFFFF_FFFF, " after a core reset");
-    expect_read(ADDR_REALIGN_COUNT, 32'h0, 32'hFFFF_FFFF, " after a core reset");
-    wait_channels_idle(4'hF);
+    expect_lock_alike_after_core_reset("a core reset alone");
+    expect_status_after_core_reset("a core reset alone");
+    wait_channels_idle(4'hF, 400, 1'b1);
+    expect_state_after_core_reset("a core reset alone", 1'b0, zero);
     set_host(HOST_CADENCE, 300.0);
 
     // spacing written twice, channels settle, output restarts
@@ -1882,7 +2154,7 @@ module dunlin_ra_tb;
     expect_realign();
     rx_reset_pulse(3);
     @(posedge core_clk);
-    read_done(ADDR_STATUS, value);
+    expect_state_after_rx_reset(3, "an rx reset of quad 3 alone");
     watch_lock("rx reset of quad 3");
     wait_aligned("rx reset of quad 3 after a core reset", 12000);
 
@@ -1892,6 +2164,8 @@ module dunlin_ra_tb;
     expect_realign();
     core_reset_pulse();
     first_access_spacing();
+    expect_status_after_core_reset("the second core reset alone");
+    expect_state_after_core_reset("the second core reset alone", 1'b1, zero);
     set_host(HOST_CADENCE, 300.0);
     wait_aligned("second core reset alone", 12000);
     expect_locked("after the second core reset");
@@ -1899,6 +2173,8 @@ module dunlin_ra_tb;
     expect_realign();
     core_reset_pulse();
     first_access_spacing();
+    expect_status_after_core_reset("the third core reset alone");
+    expect_state_after_core_reset("the third core reset alone", 1'b1, zero);
     set_host(HOST_CADENCE, 300.0);
     wait_aligned("third core reset alone", 12000);
     expect_error_counts(zero, "after core resets");
@@ -1910,7 +2186,7 @@ module dunlin_ra_tb;
       wait_cycles(k);
       rx_reset_pulse(k % QUADS);
       @(posedge core_clk);
-      read_done(ADDR_STATUS, value);
+      expect_state_after_rx_reset(k % QUADS, $sformatf("an rx reset of quad %0d in cycle %0d of a transfer", k % QUADS, k));
       wait_cycles(40);
     end
 
@@ -1920,6 +2196,7 @@ module dunlin_ra_tb;
       wait_cycles(k);
       core_reset_pulse();
       first_access_spacing();
+      expect_status_after_core_reset($sformatf("a core reset in cycle %0d of a transfer", k));
     end
 
     // all resets together from mid-traffic states
@@ -1952,9 +2229,10 @@ module dunlin_ra_tb;
     end
     expect_error_counts(counts, "before a core reset alone at nonzero running counts");
     core_reset_pulse();
+    expect_lock_alike_after_core_reset("a core reset alone at nonzero running counts");
     first_access_spacing();
-    wait_cycles(20);
-    expect_error_counts(zero, "after a core reset alone at nonzero running counts");
+    expect_status_after_core_reset("a core reset alone at nonzero running counts");
+    expect_state_after_core_reset("a core reset alone at nonzero running counts", 1'b1, zero);
     wait_cycles(200);
     expect_error_counts(zero, "200 cycles after a core reset alone at nonzero running counts");
   endtask
