@@ -1094,7 +1094,10 @@ runs below.
    skew      64 blocks of skew over many write-count wraps, a host stop
              inside the lossless time, a stop past it with the overflow
              flag, the error count and the recovery, and realignments
-             commanded while write counts pass 126 and 170.
+             commanded while write counts pass 126 and 170. Quad 0's lanes
+             lead and are held at 123 entries, the deepest fill, with
+             every column drained and checked, and one block more raises
+             exactly their overflow flags.
    errors    Invalid headers and BIP errors with exact counts, clear by
              write, an rx reset of one quad alone at nonzero counts, one quad
              held in reset and another without rx_clk while the management
@@ -1105,7 +1108,11 @@ runs below.
              register file, rx resets and core resets at their minimum
              length in each cycle of a configuration transfer, all
              resets together, and a core reset alone after invalid headers
-             on every lane, after which every error count reads 0.
+             on every lane, after which every error count reads 0. After
+             each reset alone the first accesses read each partition's
+             state: lock alike on all lanes, the engine in HOLD, no lane
+             writing, no output until the channels settle, and the counters
+             and flags at their reset values.
    lanes     Relocks through the lane maps j to (j + k) mod 16 for k = 6 to
              15 (the other runs take k = 0 to 5), so that every logical lane
              meets every physical lane, a BIP error and invalid headers on
@@ -1131,7 +1138,10 @@ last block (36 cycles), and the limit of Section 5.1 stands on the RTL's
 pipeline.
 
 The sign-off's mutant check runs from the first landing on which the
-testbench passes, and its coverage check from RTL freeze.
+testbench passes, and its coverage check from RTL freeze. A mutant that no
+run can catch at the ports is decided by an SBY proof in proofs/ (``make
+prove-mutants``), each with a bad copy of its property that must fail, or
+by a written argument (record M1).
 
 The RTL is frozen. The freeze was declared once the first whole sign-off
 runs at every level and the testbench's last additions called for no further

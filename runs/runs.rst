@@ -131,4 +131,6 @@ their port buffers at the pins, boundary bands, the top's range of input
 edges and boundary leaves of their own (record T4 and T5): the second and
 third rows of each are the A0 and B0 engines, the global-route figures the
 flow's own, and T5's quad row a whole sign-off run whose bench checks
-failed on a test under change at the time.
+failed on a test under change at the time. M1 (record M1) runs the bench,
+mutant checks and proofs that answer the surviving mutants of R4, and has
+no row.

@@ -107,10 +107,11 @@ T5 to the end
 The T5 quad was routed and signed off (make signoff-lane_quad). Every
 layout and timing check passed. Its bench, coverage, mutant and gate
 simulation checks failed on a new deep-fill test that was being written in
-the testbench at the same time, so that run does not judge the bench. The
-engines were still in detailed routing when the session ended, and no top
-was rebuilt on the T5 partitions, so the skew between levels and probes F5
-and F6 were not measured again.
+the testbench at the same time, so that run does not judge the bench (the
+finished bench passes, record M1). The engines' detailed routes were
+stopped unfinished after about 70 minutes, and no top was rebuilt on the
+T5 partitions, so the skew between levels and probes F5 and F6 were not
+measured again.
 
 .. table:: lane_quad, release run R4 against T5
 

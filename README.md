@@ -55,9 +55,15 @@ What stays open:
 - The register file has a typical-only view, so every figure on a path
   through it is an estimate.
 - Mutants that survive R4's release runs, within the bars: 2 in the quad,
-  3 in each engine and 4 in each top (record R4). The engine's three are
-  argued equivalent in a record, without proof; the quad's and the top's
-  have no better test yet.
+  3 in each engine and 4 in each top (record R4). Since then (run M1, on
+  main), a better reset check kills the top's quad 0 core reset stuck at
+  1, and SBY proofs on abc pdr decide the engine's three and three of the
+  top's (`make prove-mutants`, each with a bad task that must fail). The
+  top's lane-number load inverted differs at the ports only in LANE_MAP for
+  a lane without marker lock, which the specification leaves undefined, so
+  it stays open. The quad's two (a write enable stuck at 1, a header gate's
+  clock inverted) are argued equivalent in record M1 without a proof, and a
+  new deep-fill check at 123 entries does not kill the first.
 - The clone of R4 had no lock folder beside it, so its runs marked the lock
   check N/A; `signoff lock` in the project's checkout passes.
 - In R4, five release runs and the own checks side by side ran the machine
@@ -98,8 +104,9 @@ through every level's sign-off:
 - The T5 quad passed every layout and timing check of a whole sign-off run
   (setup +8.36 ps, hold +6.43 ps, IR 0.256%, 20.05 mW); that run's bench
   checks failed on a test under change at the time. The T5 engines reached
-  global route at -2.0 / +4.9 ps (A0) and -3.9 / -0.1 ps (B0) and were
-  still being routed when the session ended.
+  global route at -2.0 / +4.9 ps (A0) and -3.9 / -0.1 ps (B0); their
+  detailed routes were stopped unfinished, after about 70 minutes, to make
+  room for the continuous-integration run.
 
 Earlier runs that led here: R3, the clean run of commit 4ea5274, passed
 every level before the views carried slew limits; probe F5 found that the
@@ -136,11 +143,10 @@ register file rest on its typical-only view and are estimates.
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
 | coverage, lines / branches | 90% / 90% | quad 98.2% / 96.8%, engine 98.8% / 98.7%, top 98.9% / 98.1% | 9b4ba8c, R4 |
-| mutants caught, all / control | 85% / 70% | quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% | 9b4ba8c, R4 |
+| mutants caught, all / control | 85% / 70% | quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1 on main: top 93.3% / 95.0%, the others unchanged) | 9b4ba8c, R4; bacbdab, M1 |
 
-Mutants that survive are listed in record R4; the engine's three are argued
-equivalent in the system in runs/s4_s6_second_signoff.rst, and no proof of
-that was run. The scan shift through every chain, the four-state
+Mutants that survive are listed in records R4 and M1, with the test, proof
+or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
 reset run, the Vt mix, the memory power and the floorplan, channel,
 keep-out, pin and chain checks pass on the R4 databases. The runs and their
 records are listed in runs/runs.rst.
