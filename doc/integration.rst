@@ -18,7 +18,11 @@ databases of the release run R4 (commit 9b4ba8c), in which every level of
 A0 and B0 passed sign-off, and were read from the files that ``make
 handoff`` wrote in that run. The Status section of the project overview
 lists the items that are still open. Section numbers without a title refer
-to the specification, *dunlin-ra receive rate adaptation*.
+to the specification, *dunlin-ra receive rate adaptation*. The block's own
+pins are unchanged since then, but the lane partition that the project has
+built since release 1.0 takes its engine pins at y = 20 to 88 um (sections
+10.2 and 10.5), so its LEF, Liberty and GDS differ from the release 1.0
+hand-off described here until the next release.
 
 2. Outline and slot
 ===================
