@@ -76,3 +76,9 @@ foreach inst [$block getInsts] {
   }
   utl::info FLW 965 "[$inst getName]: $merged tied pins moved onto shared tie cells."
 }
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every legalization of this stage leaves the port buffers at their pins.
+source $::env(FLOW_DIR)/common/pin_hold.tcl

@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
+
+# The repairs of this stage legalize with the port buffers at their pins.
+source $::env(FLOW_DIR)/common/pin_hold.tcl

@@ -68,3 +68,10 @@ export SETUP_SLACK_MARGIN = 15
 # sibling of that buffer beside them: in the B0 engine such pins missed the
 # clock slew limit at TT (record C5).
 export CLOCK_PIN_REACH = 45
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# The repairs of this stage legalize with the port buffers at their pins, as
+# those after the tree do (flow/common/pin_hold.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pin_hold.tcl
