@@ -699,11 +699,19 @@ the partition. The floorplan step finds the pins, their edges and the cells
 behind them by query after global placement, moves the port buffers onto
 their pins and the boundary registers into their band, and then places the
 rest of the partition again around them (flow/common/boundary_band.tcl).
-The nets between the pins and their port buffers are held against repair
-after the tree. The hold cells that the repair adds then crowd the bands,
-and in run T5 their legalization moved port buffers up to 13 um from their
-pins in the quad's final layout and 19 um in the engine's global route, so
-the bound below is not met yet (record T4 and T5).
+Once the rest is placed, each port buffer takes the free site nearest its
+pin (seat_port_buffers), and from detailed placement on every legalization
+holds the port buffers there (flow/common/pin_hold.tcl): each call of
+detailed_placement or improve_placement locks them first, so that the band's
+registers, the tree's buffers and the hold cells that crowd a band move
+around them, and frees them after. A port buffer that repair has widened
+onto a fixed cell, past the core or onto another held buffer is left free
+for that call. The nets between the pins and their port buffers are held
+against repair after the tree. Without the hold, in run T5,
+legalization moved port buffers up to 13 um from their pins in the quad's
+final layout and 19 um in the engine's global route (record T4 and T5);
+locking them for a whole stage (trial T6) stopped the tree step where repair
+had widened one over an edge tap.
 
 A band's depth holds the cells behind its pins at half of its area. For an
 edge whose pins stand at a pitch p, with a port buffer of area A_b and

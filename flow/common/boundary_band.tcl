@@ -299,3 +299,117 @@ proc buffer_bare_inputs {} {
   }
   utl::info FLW 977 "[llength $added] scan inputs buffered at their pins."
 }
+
+# ------------------------------------------------------------------------------
+# Port buffers on free sites
+# ------------------------------------------------------------------------------
+# Once the rest is placed, each port buffer takes the free site nearest its
+# pin, so that it is legal before the bands are legalized and stays there
+# (flow/common/pin_hold.tcl). Where many pins crowd a corner, the legalizer
+# had otherwise pushed their buffers behind the band's registers: in trial T7
+# the engines kept 5 and 6 host_col_data buffers up to 6.6 um from their
+# pins in the north-west corner, where 55 pins share about 5 x 7 um. Rows
+# keep their taken intervals: the fixed cells first, then each buffer seated
+# before. A buffer's cost is the distance from the middle of its site to its
+# pin, over the rows within reach_um of the pin.
+proc seat_port_buffers { reach_um } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr { $reach_um * $dbu }]
+  set core  [$block getCoreArea]
+
+  # rows by their lower edge: x range, site width, upper edge and orientation
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box yMax] \
+      [$row getOrient]]
+  }
+  set ys [lsort -integer [dict keys $rows]]
+
+  # intervals taken by fixed cells in each row
+  set taken [dict create]
+  foreach y $ys {
+    dict set taken $y {}
+  }
+  foreach inst [$block getInsts] {
+    if { ![$inst isFixed] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y $ys {
+      if { [$box yMin] < [lindex [dict get $rows $y] 3] && [$box yMax] > $y } {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  set seated 0
+  set worst  0
+  set seen   [dict create]
+  foreach bterm [$block getBTerms] {
+    if { ![is_signal_port $bterm] } {
+      continue
+    }
+    set buffer [port_buffer $bterm]
+    if { $buffer == "NULL" || [dict exists $seen [$buffer getName]] } {
+      continue
+    }
+    dict set seen [$buffer getName] 1
+    lassign [$bterm getFirstPinLocation] found px py
+    set px     [expr { max([$core xMin], min($px, [$core xMax])) }]
+    set py     [expr { max([$core yMin], min($py, [$core yMax])) }]
+    set master [$buffer getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+
+    set best ""
+    foreach y $ys {
+      set dy [expr { abs($y + $height / 2 - $py) }]
+      if { $dy > $reach } {
+        continue
+      }
+      lassign [dict get $rows $y] x0 x1 site
+      set target [expr { $x0 + (($px - $width / 2 - $x0) / $site) * $site }]
+      # free gaps between the row's taken intervals
+      set cursor $x0
+      set gaps   {}
+      foreach interval [lsort -integer -index 0 [dict get $taken $y]] {
+        lassign $interval a b
+        if { $a > $cursor } {
+          lappend gaps [list $cursor $a]
+        }
+        set cursor [expr { max($cursor, $b) }]
+      }
+      if { $cursor < $x1 } {
+        lappend gaps [list $cursor $x1]
+      }
+      foreach gap $gaps {
+        lassign $gap g0 g1
+        set low  [expr { $x0 + (($g0 - $x0 + $site - 1) / $site) * $site }]
+        set high [expr { $x0 + (($g1 - $width - $x0) / $site) * $site }]
+        if { $high < $low } {
+          continue
+        }
+        set x    [expr { max($low, min($target, $high)) }]
+        set cost [expr { abs($x + $width / 2 - $px) + $dy }]
+        if { $best eq "" || $cost < [lindex $best 0] } {
+          set best [list $cost $x $y]
+        }
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 978 "[$buffer getName]: no free site within $reach_um um of its pin."
+      continue
+    }
+    lassign $best cost x y
+    $buffer setOrient [lindex [dict get $rows $y] 4]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend taken $y [list $x [expr { $x + $width }]]
+    incr seated
+    set worst [expr { max($worst, $cost) }]
+  }
+  utl::info FLW 979 [format "%d port buffers on free sites, the farthest %.1f um from its pin." \
+    $seated [expr { $worst / double($dbu) }]]
+}

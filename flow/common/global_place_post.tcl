@@ -29,6 +29,10 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 buffer_bare_inputs
 
+# Each port buffer on the free site nearest its pin, held there by every
+# legalization after (flow/common/pin_hold.tcl)
+seat_port_buffers 10
+
 # Port and timing buffers from the placer join the supplies here, as the
 # stock flow connects them only in its final report.
 global_connect

@@ -2,13 +2,16 @@
 # pin_hold.tcl  Port buffers held at their pins through every legalization
 # ==============================================================================
 
-# From the clock tree on, a partition's port buffers stay where the legal
-# placement left them beside their pins (flow/common/boundary_band.tcl). In
+# From detailed placement on, a partition's port buffers stay on the sites
+# beside their pins (flow/common/boundary_band.tcl). In
 # trial T5 the tree's hold cells crowded the bands, and legalization moved
 # port buffers up to 13 um from their pins (246 of the quad's 633 pins over
 # the 5 um bound of specification 10.5). This script wraps detailed_placement
-# for the rest of its stage: each call locks the port buffers first, so that
-# the cells around them move instead, and frees them after.
+# and improve_placement for the rest of its stage: each call locks the port
+# buffers first, so that the cells around them move instead, and frees them
+# after. Placement seats the buffers on free sites beside their pins
+# (seat_port_buffers in flow/common/boundary_band.tcl), and the stage that
+# legalizes them first holds them too.
 #
 # Repair may widen a port buffer in place, and in trial T6, which locked them
 # for the whole stage, a widened one stood over an edge tap and stopped the
@@ -114,13 +117,17 @@ proc pin_hold::release { held } {
   }
 }
 
-if { [info commands ::pin_hold::legalize] eq "" } {
-  rename ::detailed_placement ::pin_hold::legalize
-  proc ::detailed_placement { args } {
+# detailed_placement and improve_placement run with the port buffers held.
+foreach command {detailed_placement improve_placement} {
+  if { [info commands ::pin_hold::$command] ne "" } {
+    continue
+  }
+  rename ::$command ::pin_hold::$command
+  proc ::$command { args } [string map [list COMMAND $command] {
     set held [pin_hold::lock]
-    set failed [catch { pin_hold::legalize {*}$args } result options]
+    catch { pin_hold::COMMAND {*}$args } result options
     pin_hold::release $held
     return -options $options $result
-  }
-  utl::info FLW 984 "Port buffers are held at their pins in each detailed_placement."
+  }]
 }
+utl::info FLW 984 "Port buffers are held at their pins in each detailed_placement and improve_placement."

@@ -45,6 +45,10 @@ export PDN_TCL             = $(FLOW_DIR)/lane_quad/pdn.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY = 0.62
 
+# Detailed placement legalizes the bands around the port buffers, which
+# global placement left on free sites beside their pins.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/pin_hold.tcl
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

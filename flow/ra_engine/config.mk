@@ -44,6 +44,10 @@ export PDN_TCL       = $(FLOW_DIR)/ra_engine/pdn.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY = 0.58
 
+# Detailed placement legalizes the bands around the port buffers, which
+# global placement left on free sites beside their pins.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/pin_hold.tcl
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
