@@ -872,9 +872,12 @@ Inside each partition, the boundary registers get clock leaves of their own.
 Once the tree is built, the boundary registers of every leaf net that also
 clocks internal registers move to a sibling of the leaf's buffer, the same
 cell fed from the same net and placed among them, which keeps their arrival.
-Each boundary leaf is then padded ahead of its buffer to the latest boundary
-leaf's mean arrival, weighted over the slow and fast corners, in three
-rounds, before the timing repair. Padding the boundary registers moves no
+Each boundary leaf is then padded ahead of its buffer towards the latest
+boundary leaf's mean arrival, weighted over the slow and fast corners, in
+three rounds, before the timing repair. The target stays that of the first
+round, and a leaf takes only the whole 20 ps pads that fit below it: a pad
+ahead of a large leaf buffer can take twice that, and a target taken again
+each round chased its own overshoot (trial T8, record T7 and T8). Padding the boundary registers moves no
 internal register, so the paths inside the partition keep the tree's skew.
 Padding the shared leaves instead brought the engine's boundary registers
 within 18 ps of each other, but cost 27 ps of setup and 14 ps of hold inside

@@ -134,9 +134,19 @@ proc balance_boundary_leaves { rounds } {
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     utl::info FLW 966 [format "boundary round %d: %d registers on %d leaves from %.1f to %.1f ps" \
       $round [dict size $boundary] [dict size $arrivals] $earliest $latest]
+
+    # The target is the latest leaf of the first round, and each leaf takes
+    # the whole pads that fit below it. A pad ahead of a large leaf buffer
+    # can take twice the step, and with the target taken again each round,
+    # in trial T8's B0 engine, the rounds chased their own overshoot: the
+    # leaves went from 248.9-299.7 ps to 333.5-386.0 ps, and hold before
+    # repair from -81 to -173 ps.
+    if { $round == 1 } {
+      set target $latest
+    }
     set padded 0
     dict for {net arrival} $arrivals {
-      set count [expr { int(round(($latest - $arrival) / $pad_step)) }]
+      set count [expr { int(floor(($target - $arrival) / $pad_step)) }]
       set db_net [$block findNet $net]
       set driver [$db_net getFirstOutput]
       if { $count < 1 || $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
