@@ -387,7 +387,9 @@ testbench run, the run is named as in Section 14 of the specification.
        mean arrival. The difference is measured and the flat timing judges
        the real paths (12.2).
      - Run T4: boundary registers 25 ps after the mean at SS and 16 ps at FF
-       in the engine.
+       in the engine. Trial T7: at global route the B0 engine's align_hold
+       outputs missed setup by 17.8 ps, their register clocked 45 ps after
+       the mean arrival at SS (record T7 and T8).
    * - B7
      - No hold budget between levels is stated.
      - medium

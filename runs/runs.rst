@@ -84,6 +84,12 @@ view is typical only, so partition figures are estimates.
    T5   836cce0  lane_quad  sign-off   +8.36   0.0     +6.43    0         0    56.7% (57x126)   t4_t5_boundaries.rst
    T5   836cce0  ra_engine  glob. rt.  -2.0    -2.0    +4.9     0         n/a  58% (98x136)     t4_t5_boundaries.rst
    T5   836cce0  ra_engine  glob. rt.  -3.9    -4.2    -0.1     0         n/a  61% (100x127)    t4_t5_boundaries.rst
+   T7   b2fb7be  lane_quad  sign-off   +7.87   0.0     +5.27    0         0    56.7% (57x126)   t7_t8_pin_seats.rst
+   T7   b2fb7be  ra_engine  glob. rt.  +0.9    0.0     -2.2     0         n/a  58% (98x136)     t7_t8_pin_seats.rst
+   T7   b2fb7be  ra_engine  glob. rt.  -26.8   -33.4   -1.6     0         n/a  61% (100x127)    t7_t8_pin_seats.rst
+   T8   ee245fd  lane_quad  glob. rt.  +7.5    0.0     +5.5     0         n/a  57% (57x126)     t7_t8_pin_seats.rst
+   T8   ee245fd  ra_engine  glob. rt.  -0.1    -0.1    +3.9     0         n/a  58% (98x136)     t7_t8_pin_seats.rst
+   T8   ee245fd  ra_engine  glob. rt.  -4.1    -6.8    +1.4     0         n/a  60% (100x127)    t7_t8_pin_seats.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -133,4 +139,9 @@ third rows of each are the A0 and B0 engines, the global-route figures the
 flow's own, and T5's quad row a whole sign-off run whose bench checks
 failed on a test under change at the time. M1 (record M1) runs the bench,
 mutant checks and proofs that answer the surviving mutants of R4, and has
-no row.
+no row. T7 is ``SIGNOFF_RELEASE=1 make signoff`` at commit b2fb7be with the
+partitions restarted from the tree on T5's placements; it ended unfinished
+in the engines' detailed routes, so its quad row is a whole sign-off run
+and its engine rows the flow's global-route figures. T8 builds the
+placement of commit 6b256bc and the tree of commit ee245fd in a scratch
+build, to global route (record T7 and T8).

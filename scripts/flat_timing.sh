@@ -51,13 +51,7 @@ for mode in $modes; do
 done
 
 # Libraries as the lane partition's flow lists them, register file included
-libraries() {
-  make --no-print-directory -s -C "$flow_home" DESIGN_CONFIG="$PWD/flow/lane_quad/config.mk" \
-    PROJECT_ROOT="$PWD" WORK_HOME="$out/orfs" "print-$1" | sed -n "s/^$1: *//p"
-}
-declare -A library_files
-library_files[slow]=$(libraries SLOW_LIB_FILES)
-library_files[fast]=$(libraries FAST_LIB_FILES)
+source scripts/flow_libraries.sh
 for corner in $corners; do
   [ -n "${library_files[$corner]:-}" ] || miss "input: no libraries for the $corner corner"
   for file in ${library_files[$corner]:-}; do

@@ -71,42 +71,55 @@ What stays open:
   same clone. The partitions' release runs now follow one another (commit
   be17881); that order has not run in full.
 
-Since release 1.0, main holds the partition boundaries of trials T4 and
-T5 (runs/t4_t5_boundaries.rst), which are not released and have not been
-through every level's sign-off:
+Since release 1.0, main holds the partition boundaries of trials T4 to T8
+(runs/t4_t5_boundaries.rst, runs/t7_t8_pin_seats.rst), which are not
+released and have not been through every level's sign-off:
 
 - Each port buffer of lane_quad and ra_engine goes to its pin after global
   placement, and the registers behind the data pins into a band along the
-  edge (specification 10.5). The quad's east pins now end below the
-  memories, and the engine's quad bands follow them. An own check bounds
-  the distance from each pin to its first cell at 5 um (`make
-  check-pin-cells`). The flow of release 1.0 left the quad's worst pin
-  83.4 um and the engine's 69.6 um from their cells at placement (116 and
-  158 pins over 10 um); T5 placed every quad pin within 2.9 um, but after
-  the tree the hold cells crowded the bands and legalization pushed port
-  buffers away again: on the final T5 quad 246 pins are over the bound,
-  worst 13.1 um, 3 over 10 um, and the T5 engines were worse at global
-  route (worst 15.8 um in A0 and 18.7 um in B0). The check stands in
-  signoff/pending.
+  edge (specification 10.5). Once the rest is placed, each port buffer takes
+  the free site nearest its pin, and every legalization from detailed
+  placement on holds the port buffers there (commits b2fb7be and 6b256bc).
+  An own check bounds the distance from each pin to its first cell at 5 um
+  (`make check-pin-cells`). The flow of release 1.0 left the quad's worst
+  pin 83.4 um and the engine's 69.6 um from their cells at placement (116
+  and 158 pins over 10 um), and T5, whose legalization after the tree moved
+  the buffers, 13.1 um (quad, final) and 18.7 um (B0 engine, global route).
+  With the hold alone (trial T7) the final quad passes (worst 2.9 um) and
+  the engines keep 5 and 6 corner pins over the bound (worst 6.6 um); with
+  the seats (trial T8, commits 6b256bc and ee245fd) every pin is within
+  1.6 um in the quad, 3.2 um in the A0 engine and 2.2 um in the B0 engine
+  at global route. The check stays in signoff/pending until a
+  release run shows it on every final layout.
 - The flow repairs, and the views are written, with every data input at
   150 ps for setup and 5 ps for hold. Sign-off keeps BUFx4_ASAP7_75t_L on
   the data inputs through the INPUT_DRIVER variable of each mode, because
   its constraint check wants a driving cell at both edges of every input
   and no library cell drives a pin as slowly as 150 ps.
 - The boundary registers get clock leaves of their own after the tree, each
-  padded to the latest (specification 12.1), and the top's taps of quads 0
-  and 1 hang on a return branch of trunk buffers. The pads brought the
-  engine's boundary leaves from 38 to 18 ps apart and the quad's from 30 to
-  16 ps (weighted over SS and FF), but put the boundary registers 22 to
-  33 ps after the internal ones, which cost about 2,400 hold buffers in
-  each engine. No top was rebuilt on these partitions yet, so the skew
-  between levels is not measured.
-- The T5 quad passed every layout and timing check of a whole sign-off run
-  (setup +8.36 ps, hold +6.43 ps, IR 0.256%, 20.05 mW); that run's bench
-  checks failed on a test under change at the time. The T5 engines reached
-  global route at -2.0 / +4.9 ps (A0) and -3.9 / -0.1 ps (B0); their
-  detailed routes were stopped unfinished, after about 70 minutes, to make
-  room for the continuous-integration run.
+  padded towards the latest (specification 12.1), and the top's taps of
+  quads 0 and 1 hang on a return branch of trunk buffers. The pads brought
+  the engine's boundary leaves from 38 to 18 ps apart and the quad's from
+  30 to 16 ps (weighted over SS and FF), but put the boundary registers 22
+  to 33 ps after the internal ones, which cost about 2,400 hold buffers in
+  each engine. In T8's B0 engine the padding rounds chased their own
+  overshoot (leaves from 249-300 ps to 334-386 ps, hold before repair
+  -173 ps); the target is now fixed at the first round's latest leaf
+  (commit ee245fd; T8 at global route: quad +7.5 / +5.5 ps, A0 engine
+  -0.1 / +3.9 ps, B0 engine -4.1 / +1.4 ps). No top was rebuilt on these
+  partitions yet, so the skew between levels is not measured.
+- Trial T7, `SIGNOFF_RELEASE=1 make signoff` at commit b2fb7be with the
+  partitions restarted from the tree, signed off the quad (SIGNOFF PASS:
+  setup +7.87 ps, hold +5.27 ps, IR 0.257%, 20.05 mW, all pins within
+  2.9 um). Its engines reached global route at +0.9 / -2.2 ps (A0) and
+  -26.8 / -1.6 ps (B0); their detailed routes took over an hour a pass
+  (16,265 and 14,516 violations after the second pass) and had not ended
+  when the session did, so no top, flat timing or probe ran on them.
+- scripts/view_probe/ reads every partition pin as the top's sign-off sees
+  it and as the flat design does, at SS and FF in both revisions (probes F5
+  and F6 again: the input arcs' setup and hold slack, and the slew at each
+  load of an output). It has not run yet, since no top stands on these
+  partitions.
 
 Earlier runs that led here: R3, the clean run of commit 4ea5274, passed
 every level before the views carried slew limits; probe F5 found that the
@@ -138,7 +151,7 @@ register file rest on its typical-only view and are estimates.
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | FAIL: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 2.9 um at placement and 13.1 um final (3 over 10 um), engines at global route 15.8 um (A0) and 18.7 um (B0) | 11eaf4a, placement; 836cce0, T5 |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8 |
 | SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 18.7% top (A0) | 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
