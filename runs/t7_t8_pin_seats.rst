@@ -36,8 +36,8 @@ T7 is ``SIGNOFF_RELEASE=1 scripts/signoff.sh`` in the project's checkout at
 commit b2fb7be, on 15 cores, started at 02:30 UTC. The three partitions
 (quad, A0 engine, B0 engine) restarted from the clock tree on the placements
 of trial T5, whose flow before the tree is unchanged since commit 836cce0,
-and the tops' build folders were emptied. The session ended before T7 did:
-see the state at the end below.
+and the tops' build folders were emptied. T7 was stopped in the
+engines' detailed routes, as told below.
 
 .. table:: T7, worst setup at SS and hold at FF (ps), from the flow's stage reports
 
@@ -76,18 +76,20 @@ engines took 2 h 51 min and 3 h 5 min from the RTL to their views (run R4):
 
 .. table:: T7, detailed route of the engines (violations after each pass)
 
-   ==========  ==================  ==================  ===============
+   ==========  ==================  ==================  ==================
    Engine      Pass 0              Pass 1              Pass 2
-   ==========  ==================  ==================  ===============
-   A0          37,624 (61 min)     16,265 (79 min)     unfinished
-   B0          35,269 (61 min)     14,516 (64 min)     unfinished
-   ==========  ==================  ==================  ===============
+   ==========  ==================  ==================  ==================
+   A0          37,624 (61 min)     16,265 (79 min)     15,253 (88 min)
+   B0          35,269 (61 min)     14,516 (64 min)     13,723 (92 min)
+   ==========  ==================  ==================  ==================
 
-Two engines routed side by side on 14 threads, with a third job of up to
-seven threads beside them for part of the time. Most violations of pass 1
-lay on M2 and M3 (end-of-line keep-out, shorts and spacing), where the
-cells' pins are reached. Where they stand on the die was not read. At the
-session's end the second pass had not ended, so T7 built no top, and the
+Two engines routed side by side on 14 threads, with one or two jobs of up
+to seven threads beside them for most of the time. The third pass took off
+only 6 and 5% of the violations: the router does not converge. Most of them
+lie on M2 and M3, where the cells' pins are reached (A0 after pass 2: 5,361
+end-of-line keep-out, 1,156 shorts and 1,167 end-of-line on M2, 1,232
+spacing on M3). Where they stand on the die was not read. T7 was stopped
+in the fourth pass, so it built no top, and the
 skew between levels, probes F5 and F6 and the engines' sign-off were not
 reached. T7 is therefore no release run.
 
@@ -146,7 +148,9 @@ within 10 um of the die's edge are over 75% full, against 23 of the 345
 inner bins. That is where the repair's hold cells go and where the
 partition's pins are reached, and it is the likeliest cause of the long
 detailed routes; the router's own violation map was not read, since its
-first report comes after the fifth pass.
+first report comes after the fifth pass. The seats change little there:
+T8's A0 engine has 52 of 187 edge bins over 75% (inner 32 of 345), its B0
+engine 39 of 184 (inner 21 of 336), T7's B0 engine 47 of 184 (22 of 336).
 
 Open
 ====
@@ -154,9 +158,11 @@ Open
 * No release run has built and signed off the partitions with the seats
   and the fixed pad target, and no top stands on them, so the skew between
   levels and probes F5 and F6 (scripts/view_probe/) are still to run.
-* The engines' detailed routes with the bands take over an hour a pass;
-  a release run must allow for that, or the bands must hold their cells
-  at a lower density.
+* The engines' detailed routes with the bands take over an hour a pass and
+  do not converge (T7: 37,624, 16,265 and 15,253 violations in A0 after
+  three passes). The bands must hold their cells at a lower density, or
+  the cells at the edges need room for pin access, before a release run;
+  T8's layouts have not been routed to see whether the seats change it.
 * The B0 engine's boundary leaves spread over 51 ps after the pads, and
   its setup at global route in T7 missed on the align_hold outputs, whose
   register is clocked after the mean arrival that the port budget counts

@@ -112,9 +112,12 @@ released and have not been through every level's sign-off:
   partitions restarted from the tree, signed off the quad (SIGNOFF PASS:
   setup +7.87 ps, hold +5.27 ps, IR 0.257%, 20.05 mW, all pins within
   2.9 um). Its engines reached global route at +0.9 / -2.2 ps (A0) and
-  -26.8 / -1.6 ps (B0); their detailed routes took over an hour a pass
-  (16,265 and 14,516 violations after the second pass) and had not ended
-  when the session did, so no top, flat timing or probe ran on them.
+  -26.8 / -1.6 ps (B0); their detailed routes took over an hour a pass and
+  did not converge (A0: 37,624, 16,265 and 15,253 violations after three
+  passes, most on M2 and M3 where the cells' pins are reached; in the bins
+  within 10 um of the edge, where the bands are, 27% are over 75% full,
+  against 7% inside). T7 was stopped there, so no top, flat timing or probe
+  ran on it. The bands' density must come down before a release run.
 - scripts/view_probe/ reads every partition pin as the top's sign-off sees
   it and as the flat design does, at SS and FF in both revisions (probes F5
   and F6 again: the input arcs' setup and hold slack, and the slew at each
