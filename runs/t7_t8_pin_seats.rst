@@ -33,7 +33,7 @@ T7
 ==
 
 T7 is ``SIGNOFF_RELEASE=1 scripts/signoff.sh`` in the project's checkout at
-commit b2fb7be, on 15 cores, started at 02:30 UTC. The three partitions
+commit b2fb7be, on 15 cores, started on 2026-12-27 at 02:30 UTC. The three partitions
 (quad, A0 engine, B0 engine) restarted from the clock tree on the placements
 of trial T5, whose flow before the tree is unchanged since commit 836cce0,
 and the tops' build folders were emptied. T7 was stopped in the
@@ -41,14 +41,14 @@ engines' detailed routes, as told below.
 
 .. table:: T7, worst setup at SS and hold at FF (ps), from the flow's stage reports
 
-   ==========  ============  ============  ===============  ===========
-   Level       Tree          Global route  T5 global route  Pins over
-                                                            5 um
-   ==========  ============  ============  ===============  ===========
-   lane_quad   +6.3 / -4.0   +6.6 / +7.6   +7.0 / +7.6      0 of 633
-   ra_engine   -13.9 / -11.9 +0.9 / -2.2   -2.0 / +4.9      5 of 2,404
-   B0 engine   -4.7 / -13.9  -26.8 / -1.6  -3.9 / -0.1      6 of 2,404
-   ==========  ============  ============  ===============  ===========
+   ==========  ==============  ==============  ===============  ===========
+   Level       Tree            Global route    T5 global route  Pins over
+                                                                5 um
+   ==========  ==============  ==============  ===============  ===========
+   lane_quad   +6.3 / -4.0     +6.6 / +7.6     +7.0 / +7.6      0 of 633
+   ra_engine   -13.9 / -11.9   +0.9 / -2.2     -2.0 / +4.9      5 of 2,404
+   B0 engine   -4.7 / -13.9    -26.8 / -1.6    -3.9 / -0.1      6 of 2,404
+   ==========  ==============  ==============  ===============  ===========
 
 The pins over the bound are the same at placement, after the tree and at
 global route: in the quad none (worst 2.9 um at every stage, final
@@ -102,14 +102,14 @@ the tree and global route.
 
 .. table:: T8, worst setup at SS and hold at FF (ps), from the flow's stage reports
 
-   ==========  ============  ============  ============  ==============
-   Level       Tree, first   Tree          Global route  Farthest pin
-               pads          (ee245fd)     (ee245fd)     (um)
-   ==========  ============  ============  ============  ==============
-   lane_quad   +9.7 / -13.9  +10.2 / -3.7  +7.5 / +5.5   1.6
-   ra_engine   -12.6 / -10.6 -4.1 / +1.3   -0.1 / +3.9   3.2 
-   B0 engine   -71.5 / -18.3 +8.2 / -20.0  -4.1 / +1.4   2.2 
-   ==========  ============  ============  ============  ==============
+   ==========  ==============  ==============  ==============  ============
+   Level       Tree, first     Tree            Global route    Farthest
+               pads            (ee245fd)       (ee245fd)       pin (um)
+   ==========  ==============  ==============  ==============  ============
+   lane_quad   +9.7 / -13.9    +10.2 / -3.7    +7.5 / +5.5     1.6
+   ra_engine   -12.6 / -10.6   -4.1 / +1.3     -0.1 / +3.9     3.2
+   B0 engine   -71.5 / -18.3   +8.2 / -20.0    -4.1 / +1.4     2.2
+   ==========  ==============  ==============  ==============  ============
 
 The first tree column is the flow of commit 6b256bc, whose boundary pads
 take their target again each round. In the B0 engine those rounds chased
@@ -134,16 +134,18 @@ gained 6.1 ps of hold, and the B0 engine gained 22.7 ps of setup and
 The farthest pin is the own check's figure at global route (check_pin_cells
 on 5_1_grt.odb); every pin of every partition is within the 5 um bound
 there, as at placement (quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um).
-T8's placement passed the floorplan and scan targets (make check-targets)
-and sign-off's constraint checks on the placed partitions (make early),
-and the top's synthesis and constraint checks on their placed views
-(make abstracts synth-dunlin_ra early-dunlin_ra). No T8 layout was routed.
+The placed quad and A0 engine of T8 passed the floorplan and scan targets
+(make check-targets) and sign-off's constraint checks (make early), and the
+top's synthesis and constraint checks on their placed views (make abstracts
+synth-dunlin_ra early-dunlin_ra); the B0 engine's placement was not checked
+so. No T8 layout was routed.
 
 Cell density
 ============
 
 The bands pack their cells at the edges. On T7's A0 engine at global route,
-in 5 x 5 um bins of cell area (taps and fill aside), 50 of the 188 bins
+in 5 x 5 um bins of cell area (taps and fill aside, read by a scratch script
+that is not part of the project), 50 of the 188 bins
 within 10 um of the die's edge are over 75% full, against 23 of the 345
 inner bins. That is where the repair's hold cells go and where the
 partition's pins are reached, and it is the likeliest cause of the long
