@@ -184,6 +184,10 @@ data word.
                                                   saturating
    =======  ===============  ======  ===========  ==================================
 
+While a lane has no marker lock, its LANE_MAP field keeps the lane number of
+its last marker lock, or reads 0 if a core reset has followed that lock or an
+rx reset of its quad ended it.
+
 RO registers ignore writes with status 0. WC counters clear on any write.
 Unused bits read 0, and bits outside a register's fields are ignored on a
 write. An address that is not a multiple of 4 gets status 1.

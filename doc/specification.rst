@@ -1122,8 +1122,11 @@ runs below.
              on every lane, after which every error count reads 0. After
              each reset alone the first accesses read each partition's
              state: lock alike on all lanes, the engine in HOLD, no lane
-             writing, no output until the channels settle, and the counters
-             and flags at their reset values.
+             writing, no output until the channels settle, the counters
+             and flags at their reset values, and after an rx reset the
+             quad's lane map at 0. Block lock is then lost on every lane,
+             and LANE_MAP is read after the loss and again after a core
+             reset that comes before the lanes lock again.
    lanes     Relocks through the lane maps j to (j + k) mod 16 for k = 6 to
              15 (the other runs take k = 0 to 5), so that every logical lane
              meets every physical lane, a BIP error and invalid headers on

@@ -212,13 +212,33 @@ runs (load about 17), so the table gives the repeat.
 What stands
 ===========
 
-- Mutants 8, 12 and 109 of the top, 23, 91 and 99 of the engine, and 8 and
-  11 of the quad still survive the mutant check, since no test at the ports
+- Mutants 8 and 12 of the top, 23, 91 and 99 of the engine, and 8 and 11
+  of the quad still survive the mutant check, since no test at the ports
   can catch them. They are decided by the proofs above, or for the quad's
   two by written arguments that no proof checks.
-- Mutant 109 of the top is not equivalent at the ports. It changes LANE_MAP
-  for a lane without marker lock, which the specification leaves undefined.
-  A test could catch it only if the specification defined that value.
+- Mutant 109 of the top is now caught. Section 3 of the interface
+  description now defines LANE_MAP for a lane without marker lock as the
+  RTL holds it, which is the lane number of its last lock, or 0 after a
+  core reset or an rx reset that ended that lock. The resets run reads it
+  after block lock is lost on every lane and again after a core reset that
+  comes before the lanes lock again, and every rx reset check reads the
+  quad's fields at 0. The mutant check in a build folder of its own gave the
+  same draw with only mutant 109 changed. The control draw went from 95.0%
+  (19 of 20) to 100% (20 of 20), and the whole draw stayed at 93.3% (28 of
+  30). The resets run took 36 us instead of 34 us. The mutant fails the
+  resets run:
+
+  .. code-block:: text
+
+     BENCH FAIL: LANE_MAP gives logical lane 11 for physical lane 6, which carries lane 11,
+     expected 0 after a core reset with no marker lock (at 35566.500 ns, test resets, seed 16)
+
+  Each of the three new comparisons was run once with a wrong expected value,
+  in a bench built outside the sign-off, and failed: after the loss and
+  after the core reset in the resets run, and after the rx reset of quad 3
+  in the resets run and of quad 0 in the errors run. The proof
+  quad_status.unstable no longer decides a survivor and was not run again.
+  Gate simulation was not run with the new checks.
 - The system proofs cut the rx lanes, memories, engine datapath and
   management logic to free signals, and the rx facts enter quad_status_check
   as assumptions whose clock ratio rests on the argument, not on a proof.
@@ -228,5 +248,3 @@ What stands
   together here, over the 15 minutes that CI aims at. On this machine the
   three mutant checks alone took 18 minutes before the change as well.
 - ``make prove-mutants`` is not part of CI.
-- The specification's table of testbench runs does not yet list the skew
-  run's deepest fill or the resets run's state checks.

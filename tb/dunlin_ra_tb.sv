@@ -971,17 +971,22 @@ module dunlin_ra_tb;
     end
   endtask
 
-  task automatic expect_lane_map();
+  // Lanes in checked are compared, those in cleared against 0 and the rest
+  // against the lane number that they carry.
+  task automatic expect_lane_map(input bit [15:0] cleared = '0, input bit [15:0] checked = '1,
+                                 input string what = "");
     bit [31:0] low;
     bit [31:0] high;
     bit [63:0] map;
+    int        expected;
     read_done(ADDR_LANE_MAP_LO, low);
     read_done(ADDR_LANE_MAP_HI, high);
     map = {high, low};
     for (int p = 0; p < LANES; p++) begin
-      if (map[4 * p +: 4] != logical_of[p]) begin
-        fail($sformatf("LANE_MAP gives logical lane %0d for physical lane %0d, which carries lane %0d",
-                       map[4 * p +: 4], p, logical_of[p]));
+      expected = cleared[p] ? 0 : logical_of[p];
+      if (checked[p] && map[4 * p +: 4] != expected) begin
+        fail($sformatf("LANE_MAP gives logical lane %0d for physical lane %0d, which carries lane %0d, expected %0d%s",
+                       map[4 * p +: 4], p, logical_of[p], expected, what));
       end
     end
   endtask
@@ -1045,7 +1050,9 @@ module dunlin_ra_tb;
   endtask
 
   // First access after an rx reset of one quad alone: its lanes have lost
-  // lock, so the engine has left RUN and no lane writes.
+  // lock, so the engine has left RUN and no lane writes. Every caller resets
+  // a quad that is locked, or that hunts since an earlier rx reset, so the
+  // quad's lane map reads 0.
   task automatic expect_state_after_rx_reset(input int quad, input string what);
     bit [31:0] value;
     read_done(ADDR_STATUS, value);
@@ -1056,6 +1063,7 @@ module dunlin_ra_tb;
     if (value[4 * quad +: 4] != 0 || value[16 + 4 * quad +: 4] != 0) begin
       fail($sformatf("%s: LANE_LOCK reads %h, expected no lock on the lanes of quad %0d", what, value, quad));
     end
+    expect_lane_map(16'hF << (4 * quad), 16'hF << (4 * quad), {" after ", what});
   endtask
 
   task automatic read_count(input int address, output int value);
@@ -2235,6 +2243,27 @@ module dunlin_ra_tb;
     expect_state_after_core_reset("a core reset alone at nonzero running counts", 1'b1, zero);
     wait_cycles(200);
     expect_error_counts(zero, "200 cycles after a core reset alone at nonzero running counts");
+
+    // Block lock is lost on every lane early in a marker period, and both
+    // reads fall before the second marker, which is the first that can lock
+    // a lane again. The lane map keeps its numbers through the loss, and a
+    // core reset then clears them.
+    wait_phase(40);
+    for (int j = 0; j < LANES; j++) begin
+      stream.header_gap[j]     = 0;
+      stream.header_pending[j] = 31;
+    end
+    expect_realign();
+    while (headers_pending()) begin
+      wait_delivered(stream.generated + 10);
+    end
+    wait_delivered(stream.generated + 4);
+    expect_read(ADDR_LANE_LOCK, 32'h0, 32'hFFFF_0000, " after block lock was lost on every lane");
+    expect_lane_map('0, '1, " after block lock was lost on every lane");
+    core_reset_pulse();
+    first_access_spacing();
+    expect_read(ADDR_LANE_LOCK, 32'h0, 32'hFFFF_0000, " after a core reset with no marker lock");
+    expect_lane_map('1, '1, " after a core reset with no marker lock");
   endtask
 
 

@@ -59,9 +59,11 @@ What stays open:
   main), a better reset check kills the top's quad 0 core reset stuck at
   1, and SBY proofs on abc pdr decide the engine's three and three of the
   top's (`make prove-mutants`, each with a bad task that must fail). The
-  top's lane-number load inverted differs at the ports only in LANE_MAP for
-  a lane without marker lock, which the specification leaves undefined, so
-  it stays open. The quad's two (a write enable stuck at 1, a header gate's
+  top's lane-number load inverted is now caught: the interface description
+  defines LANE_MAP for a lane without marker lock as the RTL holds it, and
+  the resets run reads it after a loss of lock and after a core reset
+  (record M1; the top's mutant check then gave 28 of 30 and 20 of 20 of the
+  control draw, survivors 8 and 12, both decided by proofs). The quad's two (a write enable stuck at 1, a header gate's
   clock inverted) are argued equivalent in record M1 without a proof, and a
   new deep-fill check at 123 entries does not kill the first.
 - The clone of R4 had no lock folder beside it, so its runs marked the lock
