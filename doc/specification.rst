@@ -699,6 +699,13 @@ the partition. The floorplan step finds the pins, their edges and the cells
 behind them by query after global placement, moves the port buffers onto
 their pins and the boundary registers into their band, and then places the
 rest of the partition again around them (flow/common/boundary_band.tcl).
+In that second placement the bands are placement blockages, removed once
+it is done, so that a band holds its own cells at the fill given below and
+keeps the rest of its room for the cells that repair and the tree add
+later. The placer otherwise fills the free part of a bin beside fixed cells
+up to its target density: in trial T8 the engine's north band, between 1
+and 8 um from the edge, stood at 64 to 90% of its area at global route,
+and in trial T9 with the blockages at 37 to 62%.
 Once the rest is placed, each port buffer takes the free site nearest its
 pin (seat_port_buffers), and from detailed placement on every legalization
 holds the port buffers there (flow/common/pin_hold.tcl): each call of

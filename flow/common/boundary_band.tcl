@@ -154,6 +154,38 @@ proc into_band { inst side inset along } {
   $inst setLocation $x $y
 }
 
+# Box (dbu) of a band: its depth from the core edge, over the span of its
+# cells along the edge and 1 um past each end
+proc band_box { side low high depth } {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set micron [$block getDbUnitsPerMicron]
+  set depth  [expr { round($depth) }]
+  set from   [expr { $low - $micron }]
+  set to     [expr { $high + $micron }]
+  switch $side {
+    west  { set box [list [$core xMin] $from [expr { [$core xMin] + $depth }] $to] }
+    east  { set box [list [expr { [$core xMax] - $depth }] $from [$core xMax] $to] }
+    south { set box [list $from [$core yMin] $to [expr { [$core yMin] + $depth }]] }
+    north { set box [list $from [expr { [$core yMax] - $depth }] $to [$core yMax]] }
+  }
+  lassign $box x0 y0 x1 y1
+  list [expr { max($x0, [$core xMin]) }] [expr { max($y0, [$core yMin]) }] \
+    [expr { min($x1, [$core xMax]) }] [expr { min($y1, [$core yMax]) }]
+}
+
+# Placement blockages over the bands, which keep the rest of the partition
+# out of them while it is placed again around their cells. Returns them.
+proc reserve_bands {} {
+  set block [ord::get_db_block]
+  set reserved {}
+  dict for {side box} $::band_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend reserved [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  }
+  return $reserved
+}
+
 # Port buffers at their pins, and the registers behind them in a band along
 # each edge. Returns the cells that moved.
 proc place_boundary_bands {} {
@@ -219,10 +251,12 @@ proc place_boundary_bands {} {
     }
   }
   set depths [dict create]
+  set ::band_boxes [dict create]
   dict for {side total} $area {
     set span  [expr { max([dict get $high $side] - [dict get $low $side], 10 * $dbu) }]
     set depth [expr { max($least, $total / ($span * $fill)) }]
     dict set depths $side $depth
+    dict set ::band_boxes $side [band_box $side [dict get $low $side] [dict get $high $side] $depth]
     set count 0
     dict for {name cell} $band_cells {
       if { [lindex $cell 1] eq $side } {

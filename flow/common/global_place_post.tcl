@@ -9,15 +9,28 @@ source $::env(FLOW_DIR)/common/boundary_band.tcl
 # ------------------------------------------------------------------------------
 # The port buffers go to their pins and the boundary registers into a band
 # along their edge. The rest is then placed again from where it stands
-# around them, held still.
+# around them, held still, and kept out of the bands by blockages that go
+# once it is placed. The placer fills a bin beside fixed cells up to its
+# target density of the room left, so without them a band at half its area
+# reached 80 to 90% of its rows in trial T8, against about 65% inside, and
+# the engines' detailed routes did not converge (record T7 and T8).
 set banded [place_boundary_bands]
 foreach inst $banded {
   $inst setPlacementStatus FIRM
 }
+set reserved [reserve_bands]
+set uniform [gpl::get_global_placement_uniform_density \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+set density [expr { max([place_density_with_lb_addon], $uniform + 0.02) }]
+utl::info FLW 964 [format "bands reserved, uniform density %.3f, target %.3f" $uniform $density]
 global_placement -skip_initial_place -timing_driven -routability_driven \
-  -density [place_density_with_lb_addon] \
+  -density $density \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+foreach blockage $reserved {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $banded {
   $inst setPlacementStatus PLACED
 }
