@@ -90,6 +90,9 @@ view is typical only, so partition figures are estimates.
    T8   ee245fd  lane_quad  glob. rt.  +7.5    0.0     +5.5     0         n/a  57% (57x126)     t7_t8_pin_seats.rst
    T8   ee245fd  ra_engine  glob. rt.  -0.1    -0.1    +3.9     0         n/a  58% (98x136)     t7_t8_pin_seats.rst
    T8   ee245fd  ra_engine  glob. rt.  -4.1    -6.8    +1.4     0         n/a  60% (100x127)    t7_t8_pin_seats.rst
+   T9a  6c3a673  ra_engine  glob. rt.  -3.7    -6.3    +1.7     0         n/a  58% (98x136)     t9_engine_routes.rst
+   T9b  4c28925  ra_engine  glob. rt.  +14.3   0.0     +2.5     0         n/a  56% (98x136)     t9_engine_routes.rst
+   T9r  9b4ba8c  ra_engine  glob. rt.  +13.4   0.0     +6.0     0         n/a  57% (98x136)     t9_engine_routes.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -144,4 +147,8 @@ partitions restarted from the tree on T5's placements; it ended unfinished
 in the engines' detailed routes, so its quad row is a whole sign-off run
 and its engine rows the flow's global-route figures. T8 builds the
 placement of commit 6b256bc and the tree of commit ee245fd in a scratch
-build, to global route (record T7 and T8).
+build, to global route (record T7 and T8). T9 builds the A0 engine to
+global route in scratch builds from T8's floorplan with the bands at 30%
+fill (T9a) and with the bands reserved (T9b), and release 1.0's engine
+again from its RTL (T9r), to find where the engines' detailed routes spend
+their passes (record T9).

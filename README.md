@@ -114,12 +114,24 @@ released and have not been through every level's sign-off:
   partitions restarted from the tree, signed off the quad (SIGNOFF PASS:
   setup +7.87 ps, hold +5.27 ps, IR 0.257%, 20.05 mW, all pins within
   2.9 um). Its engines reached global route at +0.9 / -2.2 ps (A0) and
-  -26.8 / -1.6 ps (B0); their detailed routes took over an hour a pass and
-  did not converge (A0: 37,624, 16,265 and 15,253 violations after three
-  passes, most on M2 and M3 where the cells' pins are reached; in the bins
-  within 10 um of the edge, where the bands are, 27% are over 75% full,
-  against 7% inside). T7 was stopped there, so no top, flat timing or probe
-  ran on it. The bands' density must come down before a release run.
+  -26.8 / -1.6 ps (B0), and their detailed routes took over an hour a pass
+  (A0: 37,624, 16,265 and 15,253 violations after three passes). T7 was
+  stopped in the fourth pass, so no top, flat timing or probe ran on it.
+- Trial T9 (runs/t9_engine_routes.rst) read the router's violations: after
+  the second pass of T8's A0 engine, 11,989 of 16,682 stand more than 30 um
+  from every edge, in the middle where the crossbar's logic is, and 375
+  within 10 um of an edge, so the bands themselves are not where the
+  router works longest. Release 1.0's engine, rebuilt from its commit and
+  routed two passes the same way, leaves 14,026 violations of the same
+  rules, and the third pass removes few in every route of this router (the
+  quad in T7: 971, 690, then 28), so T7's engines, stopped early in the
+  fourth pass, were not shown not to converge. The bands are
+  now reserved as placement blockages while the rest is placed again
+  around them (commit 4c28925), which takes the engine's north band from
+  64-90% to 37-62% full; at global route the A0 engine gains 14.4 ps of
+  setup (+14.3 / +2.5 ps), the B0 engine 4.4 ps (+0.3 / +0.1 ps), and the
+  quad loses 3.2 ps (+4.3 / +6.2 ps), with every pin within 3.2 um. No
+  engine of the bands' flow has been routed to the end yet.
 - scripts/view_probe/ reads every partition pin as the top's sign-off sees
   it and as the flat design does, at SS and FF in both revisions (probes F5
   and F6 again: the input arcs' setup and hold slack, and the slew at each
@@ -156,7 +168,7 @@ register file rest on its typical-only view and are estimates.
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8 |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b |
 | SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 18.7% top (A0) | 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
