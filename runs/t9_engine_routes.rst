@@ -105,7 +105,10 @@ from T8's floorplans, to global route:
    ==========  =============  =============  ============  ============  ========
 
 The A0 engine of T9b has its farthest pin 3.2 um from its first cell, as in
-T8, and no layer of any T9b partition overflows.
+T8, and no layer of any T9b partition overflows. The placed quad and A0
+engine of T9b pass the floorplan and scan targets (make check-targets:
+utilization 53.0% and 50.2%, pins, layers, macros and chains); the B0
+engine's placement was not checked so.
 
 Open
 ====
