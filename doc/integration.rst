@@ -238,6 +238,9 @@ own clock.
                cycles           mgmt_out_tvalid fall as soon as it is
                                 asserted. The core logic leaves reset four
                                 core_clk edges after the pin is released.
+                                mgmt_in_tready first rises after the fifth
+                                core_clk edge, so the first word is taken on
+                                the sixth edge at the earliest.
    rxq_rst_n   16 rxq_clk       Resets quad q's rx domain alone. The engine
                cycles           stops output and realigns once all sixteen
                                 lanes lock again.

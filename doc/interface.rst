@@ -116,6 +116,10 @@ are on core_clk.
    scan_out[23:0]          out
    ======================  =====  ===============================================
 
+ev_insert and ev_delete are 1 in the cycle after their decision. Decisions
+after the second edge that follows a change of cfg_low or cfg_high use the
+new values.
+
 2. Management packets
 =====================
 
@@ -153,6 +157,8 @@ data word.
            Every word up to tlast is taken and nothing is written.
    ======  =====================================================================
 
+Status 3 takes precedence over 1 and 2.
+
 3. Registers
 ============
 
@@ -188,6 +194,10 @@ While a lane has no marker lock, its LANE_MAP field keeps the lane number of
 its last marker lock, or reads 0 if a core reset has followed that lock or an
 rx reset of its quad ended it.
 
+The fields of one LANE_LOCK or STATUS read cross from the rx domains
+separately, so they can be a few core cycles apart. A read can show rx_up 0
+with writing still 1, or marker lock a few nanoseconds after block lock fell.
+
 RO registers ignore writes with status 0. WC counters clear on any write.
 Unused bits read 0, and bits outside a register's fields are ignored on a
 write. An address that is not a multiple of 4 gets status 1.
@@ -210,9 +220,13 @@ Where requests meet on one register, the outcomes are these.
                                                 may never reach the quad
    refused AM_SPACING write                     nothing changes, no channel is set
                                                 pending
-   THRESHOLDS write while running               takes effect in the engine within
-                                                three cycles
-   CONTROL realignment while in HOLD            no effect
+   THRESHOLDS write while running               the register takes the value on
+                                                the edge that loads the write's
+                                                response header, and the engine
+                                                decides with it after the second
+                                                edge that follows
+   CONTROL realignment while in HOLD or         no effect
+   RELEASE
    ===========================================  ==================================
 
 OVERFLOW_FLAGS takes the engine's overflow events. The engine raises one for

@@ -77,14 +77,16 @@ or none (data registers have none).
 * rxq_rst_n is synchronized inside quad q and resets only that quad's rx
   domain. Its synchronized state also crosses to core_clk inside the quad as
   rx_up, and the core side forces the quad's lock, writing and marker flags
-  low while rx_up is 0. The rx registers take the synchronized reset three
+  low from the cycle after rx_up falls. The rx registers take the synchronized reset three
   rx_clk edges later, so rx_up has fallen in the core domain before a write
   count or an error count is cleared and could be sampled torn.
 * core_rst_n is synchronized once in the top. The synchronized reset then
   passes one register in the top and one register at the input pin of each
   partition, so that every core-domain register of the engine, the four read
   sides and the top logic leaves reset on the same edge, four core_clk edges
-  after the pin is released.
+  after the pin is released. mgmt_in_tready first rises after the fifth
+  core_clk edge, so the first word is taken on the sixth edge at the
+  earliest.
 
 While a domain is in reset, no port behind it accepts a transfer. The top
 forces host_col_valid, mgmt_in_tready and mgmt_out_tvalid low from the moment
@@ -136,6 +138,7 @@ Each rx_clk cycle brings one 66-bit word per lane, bit 0 first on the wire.
 After alignment a block B has its sync header in B[1:0] and its payload in
 B[65:2]. The header is 2'b01 for a data block and 2'b10 for a control block.
 Other values are invalid. The block type of a control block is B[9:2].
+The lanes carry unscrambled blocks.
 
 .. table:: Block classes
 
@@ -173,8 +176,8 @@ B[57:50], and the complement of BIP3 in B[65:58].
 BIP3 bit k is the even parity of the bits at positions S_k of every block from
 the previous marker (included) to the current marker (excluded), where
 S_k = {k+2, k+10, ..., k+58}, and S_3 and S_4 each also include both sync
-header positions 0 and 1. The first marker after marker lock is gained is not
-checked.
+header positions 0 and 1. Neither the marker that confirms marker lock nor the
+next one is checked.
 
 3.2 Gearbox and block lock
 --------------------------
@@ -198,7 +201,8 @@ marker spacing is again a marker of lane j, the lane gains marker lock and
 reports lane_num = j. In lock, the block at each expected position is checked.
 Four mismatches in a row drop marker lock. A BIP3 mismatch at a marker in lock
 is an error event. In lock, the BIP3 accumulation restarts at every expected
-position, whether a marker of the lane was found there or not. Marker lock drops with block lock.
+position, whether a marker of the lane was found there or not. Marker lock
+drops one rx_clk cycle after block lock.
 
 The marker spacing comes from the quad's configuration register (Section 7).
 It is a multiple of 256 blocks, so that every marker lands on write count 0
@@ -309,8 +313,10 @@ The engine keeps these counts, all modulo 256.
                 engine input (the engine may register comparisons of the four
                 values instead of their minimum). In cycle c it reflects every
                 rd_adv up to cycle c-3.
-   unread       written and not yet read: avail_q - rd_adv(c-1) - rd_adv(c-2)
-   fill         written and not yet consumed: unread + (R - K)
+   unread       written and not yet read, a register that in cycle c holds
+                avail_q(c-1) - rd_adv(c-1) - rd_adv(c-2) - rd_adv(c-3)
+   fill         written and not yet consumed, a register that in cycle c holds
+                unread + (R - K)
    ===========  ================================================================
 
 Fill is defined once, as written minus consumed. Written columns are those
@@ -392,7 +398,9 @@ stopped.
               last lane's writing rises more than 256 core cycles after the
               first. Leaves for RUN
               when all sixteen lanes write and their lane numbers form a
-              permutation of 0 to 15, loading the crossbar selects.
+              permutation of 0 to 15, loading the crossbar selects. Returns
+              to HOLD also when all sixteen lanes write and their lane
+              numbers are no permutation.
    RUN        Reads and decisions run. Returns to HOLD on a fault.
    =========  ==================================================================
 
