@@ -136,9 +136,10 @@ Both resets may be asserted together or in any order.
 
 Each rx_clk cycle brings one 66-bit word per lane, bit 0 first on the wire.
 After alignment a block B has its sync header in B[1:0] and its payload in
-B[65:2]. The header is 2'b01 for a data block and 2'b10 for a control block.
-Other values are invalid. The block type of a control block is B[9:2].
-The lanes carry unscrambled blocks.
+B[65:2]. As in IEEE 802.3 Clause 49, a data block is sent with sync bits 0
+then 1 and a control block with 1 then 0, so the header is 2'b10 for a data
+block and 2'b01 for a control block. Other values are invalid. The block type
+of a control block is B[9:2]. The lanes carry unscrambled blocks.
 
 .. table:: Block classes
 
@@ -146,12 +147,13 @@ The lanes carry unscrambled blocks.
    Class     Code   Rule
    ========  =====  ===========================================================
    other     2'b00  any block not below
-   idle      2'b01  header 2'b10, type 8'h1E, B[65:10] all zero
-   sequence  2'b10  header 2'b10, type 8'h4B, O code B[37:34] = 4'h0,
+   idle      2'b01  header 2'b01, type 8'h1E, B[65:10] all zero
+   sequence  2'b10  header 2'b01, type 8'h4B, O code B[37:34] = 4'h0,
                     B[65:38] all zero
-   marker    2'b11  header 2'b10, B[41:34], B[49:42], B[57:50] equal to the
-                    complement of B[9:2], B[17:10], B[25:18], and B[65:58] equal
-                    to the complement of B[33:26]
+   marker    2'b11  header 2'b01, B[9:2], B[17:10], B[25:18] equal to M0, M1,
+                    M2 of one logical lane, B[41:34], B[49:42], B[57:50] equal
+                    to their complements, and B[65:58] equal to the complement
+                    of B[33:26]
    ========  =====  ===========================================================
 
 An alignment marker of logical lane j holds M0, M1, M2 in B[9:2], B[17:10],
@@ -173,11 +175,15 @@ B[57:50], and the complement of BIP3 in B[65:58].
    7     7B    45    66        15    35    36    CD
    ====  ====  ====  ====      ====  ====  ====  ====
 
+No legal block type equals the M0 of a marker (IEEE 802.3 Table 82-2), so a
+frame's last bytes that happen to meet the complement rule stay in class
+other.
+
 BIP3 bit k is the even parity of the bits at positions S_k of every block from
 the previous marker (included) to the current marker (excluded), where
-S_k = {k+2, k+10, ..., k+58}, and S_3 and S_4 each also include both sync
-header positions 0 and 1. Neither the marker that confirms marker lock nor the
-next one is checked.
+S_k = {k+2, k+10, ..., k+58}, as in IEEE 802.3 Table 82-3. S_3 also includes
+sync header position 0, and S_4 position 1. Neither the marker that confirms
+marker lock nor the next one is checked.
 
 3.2 Gearbox and block lock
 --------------------------
@@ -207,6 +213,14 @@ drops one rx_clk cycle after block lock.
 The marker spacing comes from the quad's configuration register (Section 7).
 It is a multiple of 256 blocks, so that every marker lands on write count 0
 modulo 256 and therefore on memory address 0 in every lane.
+
+When the spacing changes, a candidate or locked lane keeps counting from its
+last expected position, and its next expected position is a whole number of
+new spacings after that one, within one new spacing and 256 blocks of the
+change. A lane that had already counted past the new spacing is therefore not
+left waiting for its count to wrap. The marker at the first check after a
+change closes a BIP3 accumulation that began under the old spacing, so its
+BIP3 is not checked.
 
 3.4 Deskew write
 ----------------
@@ -265,7 +279,11 @@ synchronized) the distance is d = (wcount - rd_count) mod 256.
 
 The quad also reports, synchronized to core_clk, block_lock, am_lock,
 lane_num (4 bits per lane, valid while am_lock is 1), writing, rx_up, and the
-decoded error counts.
+decoded error counts. lane_num is not synchronized bit by bit. The core side
+loads it only while rx_up is 1 and the synchronized am_lock has been 1 for two
+cycles, since the rx side changes it only as am_lock rises or when the rx
+reset clears it, after rx_up has fallen. When an rx reset ends a lock, the
+core side clears the lane's lane_num as rx_up falls.
 
 5. Engine
 =========

@@ -18,7 +18,12 @@ module lane_marker (
 
   logic        candidate;
   logic [3:0]  candidate_lane;
-  logic [15:0] position;
+  logic [7:0]  offset;
+  logic [8:0]  units;
+  logic [7:0]  spacing_last;
+  logic        spacing_changed;
+  logic        unit_end;
+  logic        beyond;
   logic [1:0]  miss_count;
   logic        bip_armed;
   logic [7:0]  bip;
@@ -27,7 +32,8 @@ module lane_marker (
   logic        at_marker;
   logic        restart;
 
-  // Block parity, with the sync header in bits 3 and 4
+  // Block parity as IEEE 802.3 Table 82-3: bit 3 also covers sync bit 0, and
+  // bit 4 sync bit 1
   for (genvar k = 0; k < 8; k++) begin : g_parity
     logic [7:0] column;
 
@@ -35,34 +41,52 @@ module lane_marker (
       assign column[m] = block[8*m + k + 2];
     end
 
-    if (k == 3 || k == 4) begin : g_header
-      assign block_parity[k] = ^column ^ block[0] ^ block[1];
+    if (k == 3) begin : g_sync0
+      assign block_parity[k] = ^column ^ block[0];
+    end else if (k == 4) begin : g_sync1
+      assign block_parity[k] = ^column ^ block[1];
     end else begin : g_payload
       assign block_parity[k] = ^column;
     end
   end
 
-  // Expected marker position
-  assign hunting      = !am_lock && !candidate;
-  assign at_marker    = position == {spacing - 8'd1, 8'hFF};
-  assign restart      = (hunting && marker_hit) || (!hunting && at_marker);
-  assign marker_found = am_lock && at_marker && marker_hit && marker_lane == lane_num;
-  assign bip_error    = marker_found && bip_armed && bip != block[33:26];
+  // Expected marker position. The position since the last restart is kept as
+  // a block offset within a unit of 256 blocks and a count of whole units,
+  // which is held modulo the spacing: when the spacing falls below the count,
+  // the count is reduced by the spacing once a cycle, within one unit, so the
+  // next check is at the next position that is a multiple of the new spacing.
+  // A spacing of 0 stands for 256 units, and nothing is beyond it.
+  assign unit_end        = offset == 8'hFF;
+  assign beyond          = spacing != 8'd0 && units >= {1'b0, spacing};
+  assign spacing_changed = spacing != spacing_last;
+  assign hunting         = !am_lock && !candidate;
+  assign at_marker       = unit_end && units == {1'b0, spacing - 8'd1};
+  assign restart         = (hunting && marker_hit) || (!hunting && at_marker);
+  assign marker_found    = am_lock && at_marker && marker_hit && marker_lane == lane_num;
+  assign bip_error       = marker_found && bip_armed && !spacing_changed && bip != block[33:26];
 
   // Position and parity are loaded on every restart before they are used
   always_ff @(posedge rx_clk) begin
+    spacing_last <= spacing;
     if (restart) begin
-      position <= '0;
-      bip      <= block_parity;
+      offset <= '0;
+      units  <= '0;
+      bip    <= block_parity;
     end else begin
-      position <= position + 16'd1;
-      bip      <= bip ^ block_parity;
+      offset <= offset + 8'd1;
+      bip    <= bip ^ block_parity;
+      if (unit_end) begin
+        units <= units + 9'd1;
+      end else if (beyond) begin
+        units <= units - {1'b0, spacing};
+      end
     end
   end
 
   // Lock states
-  // lane_num changes only as am_lock rises, so the core side can sample it
-  // whenever its synchronized am_lock has been high for two cycles.
+  // lane_num changes only as am_lock rises or with the rx reset, so the core
+  // side samples it while rx_up is 1 and its synchronized am_lock has been
+  // high for two cycles.
   always_ff @(posedge rx_clk) begin
     if (!rx_reset_n) begin
       am_lock        <= 1'b0;
@@ -93,14 +117,21 @@ module lane_marker (
           candidate <= 1'b0;
         end
       end
-    end else if (at_marker) begin
-      if (marker_hit && marker_lane == lane_num) begin
-        miss_count <= '0;
-        bip_armed  <= 1'b1;
-      end else if (miss_count == 2'd3) begin
-        am_lock <= 1'b0;
-      end else begin
-        miss_count <= miss_count + 2'd1;
+    end else begin
+      if (at_marker) begin
+        if (marker_hit && marker_lane == lane_num) begin
+          miss_count <= '0;
+          bip_armed  <= 1'b1;
+        end else if (miss_count == 2'd3) begin
+          am_lock <= 1'b0;
+        end else begin
+          miss_count <= miss_count + 2'd1;
+        end
+      end
+      // The first marker after a spacing change closes a BIP3 accumulation
+      // that began under the old spacing, so it is not checked
+      if (spacing_changed) begin
+        bip_armed <= 1'b0;
       end
     end
   end

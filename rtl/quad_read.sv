@@ -27,9 +27,11 @@ module quad_read (
   input  logic [7:0]   header_data
 );
 
-  function automatic logic [1:0] block_class(input logic [65:0] block);
+  // A control block has header 2'b01. A marker also carries the marker bytes
+  // of one logical lane, which no legal block type has as M0.
+  function automatic logic [1:0] block_class(input logic [65:0] block, input logic marker_code);
     logic control;
-    control = block[1:0] == 2'b10;
+    control = block[1:0] == 2'b01;
     if (control && block[9:2] == 8'h1E && block[65:10] == '0) begin
       return 2'b01;
     end
@@ -37,6 +39,7 @@ module quad_read (
       return 2'b10;
     end
     if (control
+        && marker_code
         && block[41:34] == ~block[9:2]
         && block[49:42] == ~block[17:10]
         && block[57:50] == ~block[25:18]
@@ -104,10 +107,22 @@ module quad_read (
   // Stage R1
   // ==========================================================================
 
+  logic [65:0] read_block [4];
+  logic [15:0] code_match [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_class
+    assign read_block[i] = {ram_data[64*i +: 64], header[2*i +: 2]};
+
+    lane_marker_code u_code (
+      .block (read_block[i]),
+      .match (code_match[i])
+    );
+  end
+
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
-      col_data[66*i +: 66]  <= {ram_data[64*i +: 64], header[2*i +: 2]};
-      col_class[2*i +: 2]   <= block_class({ram_data[64*i +: 64], header[2*i +: 2]});
+      col_data[66*i +: 66]  <= read_block[i];
+      col_class[2*i +: 2]   <= block_class(read_block[i], |code_match[i]);
     end
   end
 

@@ -97,7 +97,9 @@ module quad_status (
   logic [3:0] am_lock_previous;
   logic [3:0] lane_num_load;
 
-  assign lane_num_load = am_lock_sync & am_lock_previous;
+  // rx_up falls before the rx registers take the rx reset, which clears the
+  // lane numbers, so a load while rx_up is 1 samples a stable value.
+  assign lane_num_load = am_lock_sync & am_lock_previous & {4{rx_up}};
 
   // Flags from a quad in reset are forced low, because its rx registers keep
   // their last values while rx_clk is stopped.
@@ -110,15 +112,19 @@ module quad_status (
     end else begin
       block_lock       <= block_lock_sync & {4{rx_up}};
       am_lock_previous <= am_lock_sync;
-      am_lock          <= lane_num_load & {4{rx_up}};
+      am_lock          <= lane_num_load;
       writing          <= writing_sync & {4{rx_up}};
     end
   end
 
-  // Lane numbers, qualified by a stable synchronized am_lock
+  // Lane numbers, qualified by rx_up and a stable synchronized am_lock. An rx
+  // reset that ends a lock clears the lane's number as rx_up falls, while
+  // am_lock still holds the lock.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (!core_reset_n) begin
+        lane_num[4*i +: 4] <= '0;
+      end else if (!rx_up && am_lock[i]) begin
         lane_num[4*i +: 4] <= '0;
       end else if (lane_num_load[i]) begin
         lane_num[4*i +: 4] <= rx_lane_num[4*i +: 4];

@@ -125,7 +125,7 @@ reason = "the top holds the spacing stable from its request toggle until the syn
 scheme = "qualified"
 from   = ["g_lane*.u_rx.*lane_num"]
 to     = ["*lane_num"]
-reason = "lane numbers are loaded only while the synchronized marker lock has been high for two core cycles"
+reason = "lane numbers are loaded only while rx_up is 1 and the synchronized marker lock has been high for two core cycles; the rx side changes a lane number only as its marker lock rises or when the rx reset clears it, after rx_up has fallen"
 
 # The header register's enable comes from rd_adv, which the engine issues only
 # for columns that every lane's synchronized write count has passed.
