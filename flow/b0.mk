@@ -81,3 +81,14 @@ b0-flat-timing:
 # Distance from each B0 engine pin to its cell
 b0-check-pin-cells-ra_engine:
 	$(call pin_cells,$(call b0_results,ra_engine)/$(CHECK_STAGE).odb,$(PIN_REACH))
+
+# Scan shift through every chain and the SLVT share of the B0 engine and top,
+# which are placed, stitched and repaired anew
+.PHONY: b0-own-checks
+b0-own-checks: $(foreach level,$(B0_LEVELS),b0-check-scan-shift-$(level) b0-check-vt-mix-$(level))
+
+b0-check-scan-shift-%:
+	scripts/check_scan_shift.sh $* $(call b0_results,$*)/$(CHECK_STAGE).odb $(OWN_WORK)/scan-b0-$*
+
+b0-check-vt-mix-%:
+	$(call vt_mix,$(call b0_results,$*)/$(CHECK_STAGE).odb,$(SLVT_LIMIT))

@@ -118,6 +118,7 @@ await lane_quad.signoff ra_engine.signoff ra_engine_b0.signoff dunlin_ra.layout 
 step check-targets make check-targets CHECK_STAGE=3_place
 step check-targets-b0 make b0-check-targets-ra_engine b0-check-targets-dunlin_ra CHECK_STAGE=3_place
 step own-checks make own-checks CHECK_STAGE=6_final
+step own-checks-b0 make b0-own-checks CHECK_STAGE=6_final
 step pin-cells-b0 make b0-check-pin-cells-ra_engine CHECK_STAGE=6_final
 step memory-power make check-memory-power
 step flat-timing make flat-timing

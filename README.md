@@ -197,7 +197,9 @@ input. `eco-LEVEL` is the ECO stage on a routed database, between
 `route-LEVEL` and `final-LEVEL`, and `views-LEVEL` writes a partition's views
 and boundary latency for the top. Revision B0 has the same targets with a
 `b0-` prefix (`b0-final-ra_engine`, `b0-final-dunlin_ra`, `b0-signoff-LEVEL`,
-`b0-flat-timing`), and `check-pins-b0` compares the B0 pins with A0's.
+`b0-flat-timing`, and `b0-own-checks`, the scan shift through every chain and
+the Vt mix of the B0 engine and top), and `check-pins-b0` compares the B0 pins
+with A0's.
 `make signoff` builds both revisions from a clean checkout to GDS, runs the
 sign-off command at every level and every own check on the final layouts,
 and lists what fails. It runs the quad and both engines side by side, and
