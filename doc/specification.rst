@@ -217,7 +217,7 @@ modulo 256 and therefore on memory address 0 in every lane.
 When the spacing changes, a candidate or locked lane keeps counting from its
 last expected position, and its next expected position is a whole number of
 new spacings after that one, within one new spacing and 256 blocks of the
-change. A lane that had already counted past the new spacing is therefore not
+cycle in which the quad's configuration register takes the new spacing. A lane that had already counted past the new spacing is therefore not
 left waiting for its count to wrap. The marker at the first check after a
 change closes a BIP3 accumulation that began under the old spacing, so its
 BIP3 is not checked.

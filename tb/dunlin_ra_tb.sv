@@ -58,6 +58,12 @@ module dunlin_ra_tb;
   // phase, then rounds up by four cycles.
   localparam real LATENCY_LIMIT = 36.0;
 
+  // After the marker spacing falls, output must resume within this many
+  // marker periods of 256 blocks at the rx clock (5,243 cycles of 1 ns). The
+  // lanes find their next marker within two periods, and a release whose
+  // writes start one marker apart is retried at the next one.
+  localparam int CHANGE_PERIODS = 8;
+
   // ==========================================================================
   // Run options
   // ==========================================================================
@@ -430,6 +436,9 @@ module dunlin_ra_tb;
   int     repeat_count;
   logic [1055:0] repeat_last;
   logic [1055:0] last_transfer;
+  int     watch_index;
+  bit     watch_seen;
+  string  watch_what;
 
   function automatic void set_host(host_mode_t mode, real parameter_value = 0.0);
     host_mode = mode;
@@ -504,6 +513,8 @@ module dunlin_ra_tb;
     latency_count   = 0;
     window_armed    = 1'b0;
     repeat_armed    = 1'b0;
+    watch_index     = -1;
+    watch_seen      = 1'b0;
   end
 
   always @(posedge core_clk) begin
@@ -542,7 +553,11 @@ module dunlin_ra_tb;
         transferred = 1'b1;
         transfers++;
         if (!model.accept(host_col_data, host_col_am)) begin
-          fail($sformatf("host transfer %0d (host_col_am %b): %s", transfers, host_col_am, model.reason));
+          fail($sformatf("host transfer %0d (host_col_am %b): %s%s", transfers, host_col_am, model.reason,
+                         (watch_index >= 0 && !watch_seen) ? {", while ", watch_what, " was awaited"} : ""));
+        end
+        if (!model.last_inserted && model.last_index == watch_index) begin
+          watch_seen = 1'b1;
         end
         if (measure_latency && !model.last_inserted && model.last_index >= latency_from &&
             model.last_index <= latency_to) begin
@@ -1052,7 +1067,9 @@ module dunlin_ra_tb;
   // First access after an rx reset of one quad alone: its lanes have lost
   // lock, so the engine has left RUN and no lane writes. Every caller resets
   // a quad that is locked, or that hunts since an earlier rx reset, so the
-  // quad's lane map reads 0.
+  // quad's lane map reads 0. A core side that sampled lane_num while the rx
+  // reset clears it would read the same here, since the simulation has no
+  // delays.
   task automatic expect_state_after_rx_reset(input int quad, input string what);
     bit [31:0] value;
     read_done(ADDR_STATUS, value);
@@ -2430,6 +2447,170 @@ module dunlin_ra_tb;
     expect_realigns(what);
   endtask
 
+  // ==========================================================================
+  // Block format and spacing changes
+  // ==========================================================================
+
+  function automatic int change_bound();
+    return int'(CHANGE_PERIODS * 256 * rx_nominal / core_period);
+  endfunction
+
+  // Columns still to be generated before target, markers aside. The stream
+  // counts its waits down on traffic columns only.
+  function automatic int traffic_wait(int target);
+    int count;
+    count = 0;
+    for (int i = stream.generated; i < target; i++) begin
+      if (!stream.is_marker_index(i)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Two marker periods of idles, each with one packet that ends on logical
+  // lane 8. The second packet is one column longer, so every lane has an odd
+  // number of control blocks in one of the two periods, where its sync bits
+  // move BIP3 bits 3 and 4 apart. Then one BIP error on one lane. The first
+  // period starts after any packet already begun has ended.
+  task automatic bip_sync_bits(ref int expected [LANES], input int lane);
+    int first;
+    int marker;
+
+    // idles and one packet in each of two periods
+    idle_traffic();
+    stream.forced_split = LANES / 2;
+    first = stream.next_marker(stream.generated + stream.packet_max + 8);
+    stream.odd_floor = first + 1;
+    for (int j = 0; j < LANES; j++) begin
+      stream.odd_first[j] = -1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      stream.force_packet(first + k * stream.spacing + 40, 20 + k);
+      while (stream.generated < first + k * stream.spacing + 70) begin
+        wait_cycles(10);
+      end
+    end
+    while (stream.generated <= first + 2 * stream.spacing) begin
+      wait_cycles(10);
+    end
+    mixed_traffic();
+    stream.forced_split = -1;
+
+    // no error on any lane
+    wait_delivered(first + 2 * stream.spacing + 20);
+    wait_cycles(60);
+    for (int p = 0; p < LANES; p++) begin
+      if (stream.odd_first[logical_of[p]] < 0 || stream.odd_first[logical_of[p]] > first + 2 * stream.spacing) begin
+        fail($sformatf("physical lane %0d: no marker period with an odd number of control blocks after stream column %0d",
+                       p, first));
+      end
+    end
+    expect_error_counts(expected, "after marker periods with an odd number of control blocks");
+    note($sformatf("no BIP error over markers %0d and %0d, each lane odd in one of the two periods", first + stream.spacing,
+                   first + 2 * stream.spacing));
+
+    // one BIP error, counted once
+    marker = stream.next_marker(stream.generated);
+    stream.bip_pending[logical_of[lane]] = 1;
+    wait_delivered(marker + 20);
+    wait_cycles(60);
+    if (stream.bip_injected[logical_of[lane]] != 1) begin
+      fail($sformatf("lane %0d: %0d BIP errors injected, expected 1", lane, stream.bip_injected[logical_of[lane]]));
+    end
+    expected[lane]++;
+    expect_error_counts(expected, $sformatf("after one BIP error on lane %0d", lane));
+    expect_locked("after the BIP checks");
+  endtask
+
+  // A frame ending (type 8'hFF) whose data bytes meet the complement rule
+  // halfway between markers on one lane. It is class other, so it must reach
+  // the host as data in its own column, with no marker flag and no
+  // realignment.
+  task automatic frame_ending(input int lane);
+    int target;
+    int waited;
+
+    target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+    stream.ending_wait[logical_of[lane]] = traffic_wait(target);
+    watch_index = target;
+    watch_seen  = 1'b0;
+    watch_what  = $sformatf("the frame ending at stream column %0d of lane %0d", target, lane);
+
+    // placed, then passed
+    wait_delivered(target + 10);
+    if (stream.block(target, logical_of[lane]) != ending_block()) begin
+      fail($sformatf("the frame ending was not placed at stream column %0d of lane %0d", target, lane));
+    end
+    waited = 0;
+    while (model.last_index < target + 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("frame ending on lane %0d: output stopped before stream column %0d", lane, target + 16));
+      end
+    end
+    if (!watch_seen) begin
+      fail($sformatf("frame ending on lane %0d: stream column %0d never reached the host", lane, target));
+    end
+    watch_index = -1;
+    note($sformatf("frame ending at stream column %0d of lane %0d passed as data", target, lane));
+    expect_locked($sformatf("after a frame ending on lane %0d", lane));
+  endtask
+
+  // Spacing raised to 16,384 in lock, held for about 390 blocks after the
+  // quads have it, then lowered to 256 again, and a realignment. Every lane
+  // has counted past 256 blocks since its last expected marker.
+  task automatic spacing_lowered_in_lock(input int expected [LANES]);
+    // up and down again in lock
+    expect_write(ADDR_AM_SPACING, 16384, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    wait_cycles(1000);
+    expect_locked("at spacing 16,384");
+    expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    expect_locked("after the spacing fell from 16,384 to 256");
+
+    // realignment within the bound
+    expect_realign();
+    expect_write(ADDR_CONTROL, 32'h1, STATUS_DONE);
+    wait_aligned("realignment after the spacing fell from 16,384 to 256", change_bound());
+
+    // no error at the unchecked marker or the next ones
+    wait_delivered(stream.next_marker(slowest_done()) + 2 * stream.spacing + 20);
+    wait_cycles(60);
+    expect_locked("two markers after the spacing fell from 16,384 to 256");
+    expect_error_counts(expected, "after the spacing fell from 16,384 to 256");
+  endtask
+
+  // Core reset alone at spacing 256: the register file and every quad go
+  // back to 16,384, and 800 cycles after the release the spacing is written
+  // to 256 again. The core reset clears every ERROR_COUNT.
+  task automatic spacing_lowered_after_core_reset(output int expected [LANES]);
+    longint released;
+
+    // reset, and the quads at 16,384
+    core_reset_pulse();
+    released = core_cycles;
+    set_host(HOST_CADENCE, 300.0);
+    wait_channels_idle(4'hF, 400, 1'b1);
+    expect_read(ADDR_AM_SPACING, 32'h0000_4000, 32'hFFFF_FFFF, " after a core reset");
+
+    // lowered, output within the bound
+    while (core_cycles < released + 800) begin
+      @(posedge core_clk);
+    end
+    expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
+    wait_aligned("core reset, then the spacing lowered from 16,384 to 256", change_bound());
+
+    // no error at the unchecked marker or the next ones
+    wait_delivered(stream.next_marker(slowest_done()) + 2 * stream.spacing + 20);
+    wait_cycles(60);
+    zero_counts(expected);
+    expect_locked("two markers after a core reset and the spacing lowered");
+    expect_error_counts(expected, "after a core reset and the spacing lowered");
+  endtask
+
   // every lane set in turn, near-eligible columns, the servo at rest, and
   // error events on all lanes
   task automatic test_lanes();
@@ -2458,7 +2639,9 @@ module dunlin_ra_tb;
     expect_error_counts(expected, "end of lanes");
   endtask
 
-  // wrong, spurious and broken markers, and invalid-header bursts
+  // sync bits in BIP3, a frame ending that meets the complement rule, wrong,
+  // spurious and broken markers, invalid-header bursts, and the spacing
+  // lowered below the lanes' count
   task automatic test_markers();
     int        expected [LANES];
     int        counts [LANES];
@@ -2479,6 +2662,10 @@ module dunlin_ra_tb;
       lanes.push_back(p);
     end
     lanes.shuffle();
+
+    // sync bits in BIP3, and a frame ending that meets the complement rule
+    bip_sync_bits(expected, lanes[5]);
+    frame_ending(lanes[6]);
 
     // three markers of other lanes in a row keep marker lock on every lane
     marker = stream.next_marker(stream.generated + 4);
@@ -2600,6 +2787,10 @@ module dunlin_ra_tb;
     end
     wait_cycles(100);
     expect_locked("after blocks that break one complement rule");
+
+    // spacing lowered while the lanes have counted past it
+    spacing_lowered_in_lock(expected);
+    spacing_lowered_after_core_reset(expected);
 
     undisturbed(6, "end of markers");
     expect_error_counts(expected, "end of markers");

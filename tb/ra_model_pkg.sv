@@ -15,13 +15,18 @@ package ra_model_pkg;
   typedef bit [65:0]   block_t;
   typedef bit [1055:0] column_t;
 
-  localparam bit [1:0] HEADER_DATA    = 2'b01;
-  localparam bit [1:0] HEADER_CONTROL = 2'b10;
+  // IEEE 802.3 Clause 49: data sync bits 0 then 1, control 1 then 0
+  localparam bit [1:0] HEADER_DATA    = 2'b10;
+  localparam bit [1:0] HEADER_CONTROL = 2'b01;
 
   localparam bit [7:0] TYPE_IDLE      = 8'h1E;
   localparam bit [7:0] TYPE_SEQUENCE  = 8'h4B;
   localparam bit [7:0] TYPE_START     = 8'h78;
   localparam bit [7:0] TYPE_TERMINATE = 8'h87;
+  localparam bit [7:0] TYPE_LAST_7    = 8'hFF;
+
+  // D0 to D6 of a frame ending (type 8'hFF) that meets every complement rule
+  localparam bit [55:0] ENDING_BYTES = 56'hDD_E6_50_00_22_19_AF;
 
   typedef enum int {
     CLASS_OTHER    = 0,
@@ -52,6 +57,15 @@ package ra_model_pkg;
     endcase
   endfunction
 
+  function automatic bit is_marker_code(bit [23:0] code);
+    for (int j = 0; j < LANES; j++) begin
+      if (code == marker_bytes(j)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic block_t marker_block(int lane, bit [7:0] bip);
     bit [23:0] code;
     code = marker_bytes(lane);
@@ -64,6 +78,10 @@ package ra_model_pkg;
 
   function automatic block_t sequence_block(bit [23:0] payload);
     return {28'd0, 4'h0, payload, TYPE_SEQUENCE, HEADER_CONTROL};
+  endfunction
+
+  function automatic block_t ending_block();
+    return {ENDING_BYTES, TYPE_LAST_7, HEADER_CONTROL};
   endfunction
 
   // Payloads look scrambled, so that no bit offset but the true one sees
@@ -102,14 +120,14 @@ package ra_model_pkg;
     if (b[9:2] == TYPE_SEQUENCE && b[37:34] == 4'h0 && b[65:38] == '0) begin
       return CLASS_SEQUENCE;
     end
-    if (b[41:34] == ~b[9:2] && b[49:42] == ~b[17:10] && b[57:50] == ~b[25:18] &&
-        b[65:58] == ~b[33:26]) begin
+    if (is_marker_code(b[25:2]) && b[41:34] == ~b[9:2] && b[49:42] == ~b[17:10] &&
+        b[57:50] == ~b[25:18] && b[65:58] == ~b[33:26]) begin
       return CLASS_MARKER;
     end
     return CLASS_OTHER;
   endfunction
 
-  // BIP3 contribution of one block
+  // BIP3 contribution of one block, sync bits as in IEEE 802.3 Table 82-3
   function automatic bit [7:0] bip_of(block_t b);
     bit [7:0] parity;
     parity = '0;
@@ -118,8 +136,8 @@ package ra_model_pkg;
         parity[k] ^= b[k + 2 + 8 * i];
       end
     end
-    parity[3] ^= b[0] ^ b[1];
-    parity[4] ^= b[0] ^ b[1];
+    parity[3] ^= b[0];
+    parity[4] ^= b[1];
     return parity;
   endfunction
 
@@ -177,10 +195,19 @@ package ra_model_pkg;
     int idle_max;
     int marker_pad;
 
-    // forced long packet or run of distinct sequence columns
+    // After this many columns without a packet of eight columns or more,
+    // the next segment is a packet, so that no lane sees 64 control blocks
+    // in a row in mixed traffic. Such a run also shows valid headers at other
+    // bit offsets, where a hunting lane could take block lock.
+    int packet_gap_max;
+    int packet_gap;
+
+    // forced long packet or run of distinct sequence columns, and the lane
+    // on which packets end (-1 for a random lane)
     int       forced_start;
     int       forced_length;
     segment_t forced_segment;
+    int       forced_split;
 
     // near-eligible columns take their odd lane from the physical order
     int near_order [LANES];
@@ -198,6 +225,13 @@ package ra_model_pkg;
     int marker_swap     [LANES];
     int spurious_wait   [LANES];
     int spurious_rule   [LANES];
+    int ending_wait     [LANES];
+
+    // first marker from odd_floor on that closes a period with an odd
+    // number of control blocks, by logical lane
+    bit control_parity [LANES];
+    int odd_floor;
+    int odd_first      [LANES];
 
     bit [7:0] bip_running [LANES];
     segment_t segment;
@@ -220,9 +254,13 @@ package ra_model_pkg;
       packet_max      = 40;
       idle_max        = 12;
       marker_pad      = 0;
+      packet_gap_max  = 48;
+      packet_gap      = 0;
+      odd_floor       = 0;
       forced_start    = -1;
       forced_length   = 0;
       forced_segment  = SEGMENT_PACKET;
+      forced_split    = -1;
       segment_left    = 0;
       near_next       = 0;
       for (int j = 0; j < LANES; j++) begin
@@ -230,6 +268,9 @@ package ra_model_pkg;
         marker_swap[j]     = 0;
         spurious_wait[j]   = -1;
         spurious_rule[j]   = 0;
+        ending_wait[j]     = -1;
+        control_parity[j]  = 1'b0;
+        odd_first[j]       = -1;
         bip_pending[j]     = 0;
         header_pending[j]  = 0;
         header_gap[j]      = 8;
@@ -316,7 +357,10 @@ package ra_model_pkg;
       end
       total = weight_packet + weight_idle + weight_sequence + weight_mixed + weight_near;
       pick  = $urandom_range(total - 1);
-      if (pick < weight_packet) begin
+      if (weight_packet > 0 && packet_gap >= packet_gap_max) begin
+        segment      = SEGMENT_PACKET;
+        segment_left = $urandom_range(packet_max, (packet_min > 8) ? packet_min : 8);
+      end else if (pick < weight_packet) begin
         segment      = SEGMENT_PACKET;
         segment_left = $urandom_range(packet_max, packet_min);
       end else if (pick < weight_packet + weight_idle) begin
@@ -366,7 +410,7 @@ package ra_model_pkg;
           if (position == 0) begin
             c[65:0] = control_block(TYPE_START, index, 0, salt);
           end else if (segment_left == 1) begin
-            split = $urandom_range(LANES - 1);
+            split = (forced_split >= 0) ? forced_split : $urandom_range(LANES - 1);
             c[66 * split +: 66] = control_block(TYPE_TERMINATE, index, split, salt);
             for (int j = split + 1; j < LANES; j++) begin
               c[66 * j +: 66] = idle_block();
@@ -449,10 +493,15 @@ package ra_model_pkg;
           end
           c[66 * j +: 66] = b;
           bip_running[j] = bip_of(b);
+          if (control_parity[j] && index >= odd_floor && odd_first[j] < 0) begin
+            odd_first[j] = index;
+          end
+          control_parity[j] = b[0];
         end
         columns[slot]  = c;
         marker[slot]   = 1'b1;
         eligible[slot] = 1'b0;
+        packet_gap++;
         return;
       end
 
@@ -464,6 +513,13 @@ package ra_model_pkg;
         choose_segment(index);
       end
       c = segment_column(index);
+
+      // a packet of eight columns or more gives every lane data blocks
+      if (segment == SEGMENT_PACKET && segment_length >= 8) begin
+        packet_gap = 0;
+      end else begin
+        packet_gap++;
+      end
 
       // Marker-shaped data blocks; rule 0 keeps all four complement rules.
       // The BIP3 field never matches the running parity, so that a lane that
@@ -482,6 +538,16 @@ package ra_model_pkg;
         end
       end
 
+      // frame endings whose data bytes meet every complement rule
+      for (int j = 0; j < LANES; j++) begin
+        if (ending_wait[j] > 0) begin
+          ending_wait[j]--;
+        end else if (ending_wait[j] == 0) begin
+          c[66 * j +: 66] = ending_block();
+          ending_wait[j]  = -1;
+        end
+      end
+
       // invalid headers
       for (int j = 0; j < LANES; j++) begin
         if (header_wait[j] > 0) begin
@@ -492,7 +558,8 @@ package ra_model_pkg;
           header_injected[j]++;
           header_wait[j] = header_gap[j];
         end
-        bip_running[j] ^= bip_of(lane_block(c, j));
+        bip_running[j]    ^= bip_of(lane_block(c, j));
+        control_parity[j] ^= c[66 * j];
       end
 
       columns[slot]  = c;
