@@ -15,6 +15,7 @@ rtl/engine_skid.sv
 rtl/engine_window.sv
 rtl/lane_header_array.sv
 rtl/lane_marker.sv
+rtl/lane_marker_code.sv
 rtl/lane_quad.sv
 rtl/lane_ram.sv
 rtl/lane_rx.sv
