@@ -38,7 +38,35 @@ A0 takes, its pins pass the comparison with A0's, and `make handoff` built
 and checked every view of both revisions and of the lane partition
 (doc/integration.rst).
 
+Main also holds the lane partition's receive rules mended to IEEE 802.3
+(record L1, commits 9f4604a and 86f1653): control blocks take sync header
+2'b01 and data blocks 2'b10 (Clause 49), BIP3 takes sync bit 0 into bit 3
+and sync bit 1 into bit 4 (Table 82-3), a block is class marker only with
+the marker bytes of one logical lane, a lane whose marker spacing is lowered
+below its count checks again within one new spacing and 256 blocks, and a
+lane number crosses into core_clk only while rx_up is 1. Release 1.0 has
+the old rules: its lanes find no marker of a standard transmitter, count
+BIP errors on a clean link with the swapped headers, wait up to 65,536
+blocks after a lowered spacing, and realign the port on a frame ending
+that meets the complement rule. The mended lane partition passes a whole
+sign-off run (SIGNOFF PASS, run L1). The engines and tops have not been
+signed off on it, so main has no release yet. The next release run
+rebuilds every level of both revisions and now also runs the scan shift
+and the Vt mix on the B0 engine and top (`make b0-own-checks`), which
+were never measured before.
+
 What stays open:
+
+- No release of main: the engines and both tops are not yet built and
+  signed off with the mended lane partition (record L1), so the flat
+  timing, the B0 own checks, the B0 pin comparison and the hand-off views
+  have not run on it.
+- The testbench's workload, drain and skew runs fail at about 12 to 15 in
+  800 seeds other than the bench's own, as they did before L1 (for example
+  "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
+  the traffic that a seed draws; this is not mended. Coverage leaves a
+  candidate lane's wrong or missing confirming marker unreached, so a
+  spacing change on a candidate lane is not exercised (record L1).
 
 - The core_clk skew between levels, an own check of the flat timing: up
   to 41.6 ps at SS and 31.0 ps at FF in A0, 41.8 and 33.9 ps in B0,
@@ -152,7 +180,7 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS, release bars | PASS and release PASS: setup +0.58 ps, hold +8.6 ps, IR 0.248%, DRC 0, clock slew 28.2 ps, power 19.95 mW | 9b4ba8c, R4 |
+| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +10.5 ps, hold +7.1 ps, IR 0.236%, DRC 0, clock slew 31.5 ps, power 20.18 mW (release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 9f4604a, L1 |
 | ra_engine sign-off (A0) | SIGNOFF PASS, release bars | PASS and release PASS: setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW | 9b4ba8c, R4 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | release PASS (29 checks; run again alone after the memory limit stopped the first, record R4): setup +12.6 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 28.4 ps, die area 63,000 um2, power 93.65 mW | 9b4ba8c, R4 |
 | ra_engine sign-off (B0) | SIGNOFF PASS, release bars | PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW | 9b4ba8c, R4 |
@@ -164,16 +192,16 @@ register file rest on its typical-only view and are estimates.
 | slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (before the views' limits, E4: 104 pins over in A0, up to 463 ps) | 9b4ba8c, R4 |
 | core_clk skew between levels | at most 30 ps | FAIL, pending: A0 up to 41.6 ps at SS (u_quad0 to the engine) and 31.0 ps at FF; B0 41.8 ps at SS, 33.9 ps at FF (S6: 119.6 ps); three attempts, record C1 | 9b4ba8c, R4 |
 | memory power, each register file | at least 2 mW | 4 instances, 15.55 mW in all (3.88 to 3.89 mW each in R2) | 9b4ba8c, R4, own memory power check |
-| lane_quad utilization at placement | 53 +/- 2% | 53.0% (56.5% final, R4) | e33234b, S5 |
+| lane_quad utilization at placement | 53 +/- 2% | 54.3% (58.0% final; release 1.0: 53.0% and 56.5%, S5 and R4) | 9f4604a, L1 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b |
-| SLVT share of cells | at most 28% | 24.6% quad, 18.9% engine, 18.7% top (A0) | 9b4ba8c, R4, own Vt check |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 quad final 1.6 um (PASS, 633 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1 |
+| SLVT share of cells | at most 28% | 26.4% quad (L1); 18.9% engine, 18.7% top (A0, R4); B0 engine and top not yet measured, since make signoff runs their check only from commit 0153021 | 9f4604a, L1; 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
-| coverage, lines / branches | 90% / 90% | quad 98.2% / 96.8%, engine 98.8% / 98.7%, top 98.9% / 98.1% | 9b4ba8c, R4 |
-| mutants caught, all / control | 85% / 70% | quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1 on main: top 93.3% / 95.0%, the others unchanged) | 9b4ba8c, R4; bacbdab, M1 |
+| coverage, lines / branches | 90% / 90% | quad 98.3% / 97.0%, top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 86f1653, L1; 9b4ba8c, R4 |
+| mutants caught, all / control | 85% / 70% | L1: quad 93.3% / 95.0%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 86f1653, L1; 9b4ba8c, R4; bacbdab, M1 |
 
 Mutants that survive are listed in records R4 and M1, with the test, proof
 or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
