@@ -93,6 +93,7 @@ view is typical only, so partition figures are estimates.
    T9a  6c3a673  ra_engine  glob. rt.  -3.7    -6.3    +1.7     0         n/a  58% (98x136)     t9_engine_routes.rst
    T9b  4c28925  ra_engine  glob. rt.  +14.3   0.0     +2.5     0         n/a  56% (98x136)     t9_engine_routes.rst
    T9r  9b4ba8c  ra_engine  glob. rt.  +13.4   0.0     +6.0     0         n/a  57% (98x136)     t9_engine_routes.rst
+   L1   9f4604a  lane_quad  sign-off   +10.5   0.0     +7.1     0         0    58.0% (57x126)   l1_lane_receive.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -151,4 +152,6 @@ build, to global route (record T7 and T8). T9 builds the A0 engine to
 global route in scratch builds from T8's floorplan with the bands at 30%
 fill (T9a) and with the bands reserved (T9b), and release 1.0's engine
 again from its RTL (T9r), to find where the engines' detailed routes spend
-their passes (record T9).
+their passes (record T9). L1 signs off the lane partition with the lane
+receive rules mended (record L1), built from synthesis in an empty build
+folder.
