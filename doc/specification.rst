@@ -1165,7 +1165,12 @@ runs below.
              meets every physical lane, a BIP error and invalid headers on
              every lane with exact counts, and block lock kept at 15 invalid
              headers in 64 and lost at 31.
-   markers   Marker lock kept at three missed markers and lost at four, on
+   markers   Marker periods with an odd number of control blocks on every
+             lane (no error) and one BIP error, a frame ending of type
+             8'hFF that meets every complement rule passed as data, the
+             spacing lowered from 16,384 to 256 in lock and after a core
+             reset (output within 8 marker periods, no error), marker lock
+             kept at three missed markers and lost at four, on
              one lane and on all, each lane's own marker placed mid-stream
              on all sixteen lanes (one realignment, no error), marker-shaped
              blocks away from a marker with a wrong BIP3, blocks breaking
