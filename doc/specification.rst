@@ -77,9 +77,10 @@ or none (data registers have none).
 * rxq_rst_n is synchronized inside quad q and resets only that quad's rx
   domain. Its synchronized state also crosses to core_clk inside the quad as
   rx_up, and the core side forces the quad's lock, writing and marker flags
-  low from the cycle after rx_up falls. The rx registers take the synchronized reset three
-  rx_clk edges later, so rx_up has fallen in the core domain before a write
-  count or an error count is cleared and could be sampled torn.
+  low from the cycle after rx_up falls. The rx registers take the
+  synchronized reset three rx_clk edges later, so rx_up has fallen in the
+  core domain before a write count or an error count is cleared and could be
+  sampled torn.
 * core_rst_n is synchronized once in the top. The synchronized reset then
   passes one register in the top and one register at the input pin of each
   partition, so that every core-domain register of the engine, the four read
