@@ -221,7 +221,9 @@ new spacings after that one, within one new spacing and 256 blocks of the
 cycle in which the quad's configuration register takes the new spacing. A lane that had already counted past the new spacing is therefore not
 left waiting for its count to wrap. The marker at the first check after a
 change closes a BIP3 accumulation that began under the old spacing, so its
-BIP3 is not checked.
+BIP3 is not checked. A configured spacing that is a multiple of the link's
+keeps marker lock, and each checked marker's BIP3 then covers several link
+periods, so it counts an error unless their parities happen to agree.
 
 3.4 Deskew write
 ----------------
@@ -236,9 +238,9 @@ synchronizer.
 1. While align_hold is 1, or while the rx domain is in reset, the lane does
    not write, holds wcount at 0 and reports writing = 0.
 2. When align_hold falls, the lane waits until wcount has been 0 for at least
-   three rx_clk cycles, then writes its next marker (in marker lock) at count
-   0, reports writing = 1 from that write on, and writes one block at every
-   rx_clk cycle after it.
+   three rx_clk cycles, then writes its next marker found at an expected
+   position (in marker lock) at count 0, reports writing = 1 from that write
+   on, and writes one block at every rx_clk cycle after it.
 3. writing falls only with align_hold or an rx reset.
 
 Because wcount is held at 0 for three or more cycles before its first
@@ -1132,7 +1134,8 @@ runs below.
              mgmt_out back-pressure, runs of passes broken by one to four
              hold cycles, random host_col_ready, and the marker flag on an
              inserted copy and past deleted columns.
-   drain     A stall and then a drain at one column per cycle with no
+   drain     At a marker spacing of 1,280 blocks, a stall and then a drain
+             at one column per cycle with no
              unwritten or stale column, read-to-output latency at line rate
              with host_col_ready high, and long frames under a fast host at
              LOW = 0, HIGH = 56 and at the defaults.
@@ -1170,7 +1173,10 @@ runs below.
              lane (no error) and one BIP error, a frame ending of type
              8'hFF that meets every complement rule passed as data, the
              spacing lowered from 16,384 to 256 in lock and after a core
-             reset (output within 8 marker periods, no error), marker lock
+             reset (output within 8 marker periods, no error), the spacing
+             raised to 32,768 and lowered to 16,384 past the lanes' count
+             (the next check one new spacing later, each lane's BIP error
+             there counted exactly), marker lock
              kept at three missed markers and lost at four, on
              one lane and on all, each lane's own marker placed mid-stream
              on all sixteen lanes (one realignment, no error), marker-shaped

@@ -43,6 +43,10 @@ module dunlin_ra_tb;
   localparam int MGMT_TIMEOUT      = 400;
   localparam int WATCHDOG_CYCLES   = 120000;
 
+  // The markers run holds spacings of 16,384 and 32,768 blocks on a link
+  // whose markers come every 256, for about 50,000 blocks.
+  localparam int MARKERS_WATCHDOG_CYCLES = 240000;
+
   // Marker lock is seen in LANE_LOCK a few blocks after the confirming
   // marker arrives: lane pipeline, synchronizers, status capture and read.
   localparam int LOCK_MARGIN = 32;
@@ -1664,6 +1668,8 @@ module dunlin_ra_tb;
     int     waited;
     longint idle_before;
 
+    // the only run whose spacing / 256 is above 4
+    spacing = 1280;
     configure_line(0, 4, real'($urandom_range(100)) - 50.0, 2);
     bring_up(300.0);
     wait_aligned("bring-up");
@@ -2611,6 +2617,76 @@ module dunlin_ra_tb;
     expect_error_counts(expected, "after a core reset and the spacing lowered");
   endtask
 
+  // core cycles until the slowest lane reaches a stream column, with margin
+  function automatic int cycles_to(int index);
+    return int'((index - slowest_done()) * rx_nominal / core_period * 1.01) + 2000;
+  endfunction
+
+  // Spacing raised to 32,768 in lock, then lowered to 16,384 once every lane
+  // has counted more than 16,384 blocks since its last expected marker. The
+  // next check is 32,768 blocks after that marker and is not BIP-checked.
+  // The one 16,384 blocks later compares 64 link periods against the BIP3
+  // of one, so it counts an error wherever the other 63 periods' parities do
+  // not cancel.
+  task automatic spacing_lowered_past_count(ref int expected [LANES]);
+    int last;
+    int first_check;
+    int checked;
+    int errors;
+
+    // raised between two markers
+    wait_phase(40);
+    last = slowest_done() - 40;
+    expect_write(ADDR_AM_SPACING, 32768, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    if (lane_done[leading_lane()] > last + stream.spacing - LOCK_MARGIN) begin
+      fail($sformatf("spacing 32,768 taken by stream column %0d, too near the marker at %0d",
+                     lane_done[leading_lane()], last + stream.spacing));
+    end
+
+    // lowered once every lane has counted past 16,384
+    wait_delivered(last + 16384 + LOCK_MARGIN, cycles_to(last + 16384 + LOCK_MARGIN));
+    expect_write(ADDR_AM_SPACING, 16384, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    expect_read(ADDR_AM_SPACING, 16384);
+    expect_locked("after the spacing fell from 32,768 to 16,384");
+    first_check = last + 2 * 16384;
+    checked     = first_check + 16384;
+
+    // Nothing counted up to just before the second check. The reads must
+    // end before the leading lane reaches it.
+    wait_delivered(checked - stream.spacing, cycles_to(checked - stream.spacing));
+    expect_error_counts(expected, "between the first two checks after the spacing fell to 16,384");
+    expect_locked("between the first two checks after the spacing fell to 16,384");
+    if (lane_done[leading_lane()] >= checked) begin
+      fail($sformatf("error counts read as late as stream column %0d, past the check at %0d",
+                     lane_done[leading_lane()], checked));
+    end
+
+    // second check
+    wait_delivered(checked + 20, cycles_to(checked + 20));
+    wait_cycles(60);
+    errors = 0;
+    for (int p = 0; p < LANES; p++) begin
+      if (stream.bip_differs(logical_of[p], first_check, checked)) begin
+        expected[p]++;
+        errors++;
+      end
+    end
+    expect_error_counts(expected, $sformatf("at the check 16,384 blocks after stream column %0d", first_check));
+    expect_locked("at the second check at spacing 16,384");
+    note($sformatf("spacing 16,384 from past 16,384 blocks: checks at stream columns %0d and %0d, %0d BIP errors",
+                   first_check, checked, errors));
+
+    // back to 256, first marker unchecked
+    expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
+    wait_channels_idle(4'hF);
+    wait_delivered(stream.next_marker(slowest_done()) + 2 * stream.spacing + 20);
+    wait_cycles(60);
+    expect_locked("two markers after the spacing fell from 16,384 to 256");
+    expect_error_counts(expected, "two markers after the spacing fell from 16,384 to 256");
+  endtask
+
   // every lane set in turn, near-eligible columns, the servo at rest, and
   // error events on all lanes
   task automatic test_lanes();
@@ -2791,6 +2867,7 @@ module dunlin_ra_tb;
     // spacing lowered while the lanes have counted past it
     spacing_lowered_in_lock(expected);
     spacing_lowered_after_core_reset(expected);
+    spacing_lowered_past_count(expected);
 
     undisturbed(6, "end of markers");
     expect_error_counts(expected, "end of markers");
@@ -2824,8 +2901,11 @@ module dunlin_ra_tb;
   end
 
   initial begin
-    #(WATCHDOG_CYCLES * 1.0);
-    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, WATCHDOG_CYCLES));
+    int limit;
+    #0.1;
+    limit = (test_name == "markers") ? MARKERS_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    #(limit * 1.0 - 0.1);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit));
   end
 
 endmodule

@@ -8,9 +8,10 @@ package ra_model_pkg;
   // Formats
   // ==========================================================================
 
-  localparam int LANES       = 16;
-  localparam int SPACING     = 1024;
-  localparam int STORE_DEPTH = 16384;
+  localparam int LANES        = 16;
+  localparam int SPACING      = 1024;
+  localparam int STORE_DEPTH  = 16384;
+  localparam int PERIOD_DEPTH = 1024;
 
   typedef bit [65:0]   block_t;
   typedef bit [1055:0] column_t;
@@ -234,6 +235,12 @@ package ra_model_pkg;
     int odd_first      [LANES];
 
     bit [7:0] bip_running [LANES];
+
+    // Running sum of the parity of every marker period, by marker number,
+    // for BIP3 taken over several periods
+    bit [7:0] period_total [LANES];
+    bit [7:0] period_sum   [PERIOD_DEPTH][LANES];
+
     segment_t segment;
     int       segment_left;
     int       segment_length;
@@ -278,6 +285,7 @@ package ra_model_pkg;
         bip_injected[j]    = 0;
         header_injected[j] = 0;
         bip_running[j]     = '0;
+        period_total[j]    = '0;
       end
     endfunction
 
@@ -290,6 +298,17 @@ package ra_model_pkg;
         return marker_offset;
       end
       return marker_offset + ((index - marker_offset + spacing - 1) / spacing) * spacing;
+    endfunction
+
+    // BIP3 of a lane over the blocks from the marker at first (included) to
+    // the marker at last (excluded) differs from the BIP3 carried at last
+    function bit bip_differs(int lane, int first, int last);
+      bit [7:0] parity;
+      block_t   marker_at_last;
+      parity = period_sum[((first - marker_offset) / spacing) % PERIOD_DEPTH][lane] ^
+               period_sum[((last - marker_offset) / spacing) % PERIOD_DEPTH][lane];
+      marker_at_last = block(last, lane);
+      return parity != marker_at_last[33:26];
     endfunction
 
     function column_t column(int index);
@@ -492,6 +511,8 @@ package ra_model_pkg;
             marker_swap[j]--;
           end
           c[66 * j +: 66] = b;
+          period_total[j] ^= bip_running[j];
+          period_sum[((index - marker_offset) / spacing) % PERIOD_DEPTH][j] = period_total[j];
           bip_running[j] = bip_of(b);
           if (control_parity[j] && index >= odd_floor && odd_first[j] < 0) begin
             odd_first[j] = index;
