@@ -79,12 +79,27 @@ mended only up to it:
    first marker                        expected 16
    ==================================  =========================================================
 
+The sign-off run's mutant check left two new survivors in the marker
+position count: its bit 2 stuck at 0, which no spacing of four units of
+256 blocks or fewer uses, and bit 6 of the spacing stuck at 0 in the guard
+of the reduction, which matters only when the spacing falls to 16,384 past
+a lane's count. Commit 4950216 runs the drain run at a spacing of 1,280
+blocks (no lane confirms marker lock with the first mutant) and adds to the
+markers run a spacing raised to 32,768 and lowered to 16,384 once every
+lane has counted past 16,384 blocks, with each lane's BIP error at the
+next check one new spacing on computed by the model (with the second
+mutant lane 0 counts 0 errors where 1 is due). ``make mutants-lane_quad``
+then gives 29 of 30 and 20 of 20; the one survivor is the header gate's
+clock inverted (record M1). The eight runs take 7.3 s (dunlin_ra) and
+7.9 s (lane_quad) in sign-off.
+
 The lane number load cannot be shown in simulation, which has no delays. The
 resets run reads LANE_MAP at 0 for the quad's lanes after each rx reset, and
 the sign-off crossing check reads the corrected reason.
 
-The eight bench runs took 2.83 s of CPU (2.70 s before) in a scratch
-Verilator build, and 4.4 s (dunlin_ra) and 5.1 s (lane_quad) in sign-off.
+The eight bench runs of commit 86f1653 took 2.83 s of CPU (2.70 s before)
+in a scratch Verilator build, and 4.4 s (dunlin_ra) and 5.1 s (lane_quad)
+in sign-off.
 At seeds other than the bench's, the workload, drain and skew runs fail at
 about 12 to 15 in 800 runs, at the same rate on the testbench and RTL before
 this change (for example "drain gave 39 transfers in 40 ready cycles" and
@@ -115,7 +130,9 @@ build folder, and signed off with the testbench of 86f1653:
    power                           19.95 mW                20.18 mW
    DRC                             0                       0
    coverage, lines / branches      98.2% / 96.8%           98.3% / 97.0%
-   mutants, all / control          93.3% / 100%            93.3% / 95.0%
+   mutants, all / control          93.3% / 100%            93.3% / 95.0%, and
+                                                           96.7% / 100% with the
+                                                           testbench of 4950216
    SLVT share (own check)          24.6%                   26.4%
    pin to first cell (own check)   83.4 um at placement    1.6 um, final
    ==============================  ======================  ======================

@@ -93,7 +93,13 @@ What stays open:
   (record M1; the top's mutant check then gave 28 of 30 and 20 of 20 of the
   control draw, survivors 8 and 12, both decided by proofs). The quad's two (a write enable stuck at 1, a header gate's
   clock inverted) are argued equivalent in record M1 without a proof, and a
-  new deep-fill check at 123 entries does not kill the first.
+  new deep-fill check at 123 entries does not kill the first. With the
+  lane receive mends (record L1) the quad's draw changed: two new
+  survivors in the marker position count were caught by better tests
+  (the drain run at a marker spacing of 1,280 blocks, and a spacing
+  lowered from 32,768 to 16,384 in the markers run), and its mutant check
+  gives 29 of 30 and 20 of 20, the one survivor the header gate's clock
+  inverted.
 - The clone of R4 had no lock folder beside it, so its runs marked the lock
   check N/A; `signoff lock` in the project's checkout passes.
 - In R4, five release runs and the own checks side by side ran the machine
@@ -201,7 +207,7 @@ register file rest on its typical-only view and are estimates.
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
 | coverage, lines / branches | 90% / 90% | quad 98.3% / 97.0%, top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 86f1653, L1; 9b4ba8c, R4 |
-| mutants caught, all / control | 85% / 70% | L1: quad 93.3% / 95.0%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 86f1653, L1; 9b4ba8c, R4; bacbdab, M1 |
+| mutants caught, all / control | 85% / 70% | L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
 
 Mutants that survive are listed in records R4 and M1, with the test, proof
 or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
