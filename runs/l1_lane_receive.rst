@@ -142,10 +142,43 @@ power check gives 15.57 mW over the four register files, and the latency
 check 5 cycles. Figures on paths through the register file rest on its
 typical-only view and are estimates.
 
+Engines
+=======
+
+The engines' inputs did not change in this work, so both engines were built
+from synthesis in the same empty build folder while the lane partition was
+mended, starting at commit d53bf58 (engine RTL, constraints and flow
+identical at 4950216), the A0 and the B0 engine side by side on seven
+threads each. They are the first engines of the boundary bands' flow
+(specification 10.5, commit 4c28925) routed to the end. The router's
+violations after each pass:
+
+.. code-block:: text
+
+   A0: 42490 16689 14746 1322 181 30 3 3 0          (detailed route 3 h 45 min)
+   B0: 44828 17228 16495 2066 450 100 65 21 13 13 11 11 ...
+
+So the third pass removes most violations, as in the quad, and the reading
+of trial T7 (stopped in the fourth pass) as not converging was wrong. The
+A0 engine's final layout, from the flow's own report and the own checks:
+
+.. table:: Run L1, A0 engine (commit d53bf58, engine inputs as at 4950216)
+
+   ==============================  ======================  ======================
+   Figure                          R4 (release 1.0)        L1
+   ==============================  ======================  ======================
+   setup / hold at global route                            +14.3 / +2.5 ps
+   setup / hold final (flow)                               +9.2 / +0.9 ps
+   utilization, final              56.7%                   56.1%
+   pin to first cell (own check)   69.6 um at placement    3.2 um, final (PASS)
+   SLVT share (own check)          18.9%                   19.1%
+   scan shift (own check)          PASS                    PASS, 24 chains
+   ==============================  ======================  ======================
+
 Not run
 =======
 
-The engines and both tops of this checkout, their sign-off, flat timing,
+Both tops of this checkout, the B0 engine's sign-off, flat timing,
 the B0 own checks (scan shift and Vt mix of the B0 engine and top), the B0
 pin comparison, the view probe and the hand-off views were not run on the
 mended lane partition, so nothing of this design has a release yet.

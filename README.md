@@ -164,8 +164,11 @@ released and have not been through every level's sign-off:
   around them (commit 4c28925), which takes the engine's north band from
   64-90% to 37-62% full; at global route the A0 engine gains 14.4 ps of
   setup (+14.3 / +2.5 ps), the B0 engine 4.4 ps (+0.3 / +0.1 ps), and the
-  quad loses 3.2 ps (+4.3 / +6.2 ps), with every pin within 3.2 um. No
-  engine of the bands' flow has been routed to the end yet.
+  quad loses 3.2 ps (+4.3 / +6.2 ps), with every pin within 3.2 um. In
+  run L1 the A0 engine of this flow routed to the end (42,490, 16,689,
+  14,746, 1,322, 181, 30, 3, 3 and 0 violations after its passes, 3 h
+  45 min beside the B0 engine), at +9.2 / +0.9 ps in the flow's final
+  report, with every pin within 3.2 um of its cell (record L1).
 - scripts/view_probe/ reads every partition pin as the top's sign-off sees
   it and as the flat design does, at SS and FF in both revisions (probes F5
   and F6 again: the input arcs' setup and hold slack, and the slew at each
@@ -202,8 +205,8 @@ register file rest on its typical-only view and are estimates.
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 quad final 1.6 um (PASS, 633 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1 |
-| SLVT share of cells | at most 28% | 26.4% quad (L1); 18.9% engine, 18.7% top (A0, R4); B0 engine and top not yet measured, since make signoff runs their check only from commit 0153021 | 9f4604a, L1; 9b4ba8c, R4, own Vt check |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1 |
+| SLVT share of cells | at most 28% | 26.4% quad, 19.1% A0 engine (L1); 18.7% top (A0, R4); B0 engine and top not yet measured, since make signoff runs their check only from commit 0153021 | 9f4604a, L1; 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
 | coverage, lines / branches | 90% / 90% | quad 98.3% / 97.0%, top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 86f1653, L1; 9b4ba8c, R4 |
