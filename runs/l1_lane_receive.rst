@@ -156,7 +156,7 @@ violations after each pass:
 .. code-block:: text
 
    A0: 42490 16689 14746 1322 181 30 3 3 0          (detailed route 3 h 45 min)
-   B0: 44828 17228 16495 2066 450 100 65 21 13 13 11 11 ...
+   B0: 44828 17228 16495 2066 450 100 65 21 13 13 11 11 0   (detailed route 4 h 22 min)
 
 So the third pass removes most violations, as in the quad, and the reading
 of trial T7 (stopped in the fourth pass) as not converging was wrong. The
@@ -174,6 +174,23 @@ A0 engine's final layout, from the flow's own report and the own checks:
    SLVT share (own check)          18.9%                   19.1%
    scan shift (own check)          PASS                    PASS, 24 chains
    ==============================  ======================  ======================
+
+A whole sign-off run of the A0 engine (``make signoff-ra_engine``) passes
+setup and hold at every corner and mode (slack, 30 items), routing,
+crossings, power, bench and coverage, and fails the electrical check on
+slew at 18 crossbar pins at SS in func and shift, 3 at TT and 1 at FF:
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst u_crossbar/_29387_/A2 0.3408 ns (at most 0.32),
+        u_crossbar/_27009_/A2 0.3406 ns (at most 0.32)
+   fail slew/func/FF: 1 pins over; worst u_crossbar/_29387_/A2 0.3202 ns (at most 0.32)
+
+Release 1.0's engine passed with the same SLEW_MARGIN of 30% (record R4),
+so the bands' placement leaves a few crossbar nets longer than the repair
+before routing allows for, and the ECO stage swaps Vt only for timing. The
+repair of these pins (a slew round in the ECO stage on the routed database,
+or more margin before routing) is the next work on the engine.
 
 Not run
 =======

@@ -57,10 +57,14 @@ were never measured before.
 
 What stays open:
 
-- No release of main: the engines and both tops are not yet built and
-  signed off with the mended lane partition (record L1), so the flat
-  timing, the B0 own checks, the B0 pin comparison and the hand-off views
-  have not run on it.
+- No release of main: both tops are not yet built on the mended lane
+  partition (record L1), so the flat timing, the B0 own checks, the B0 pin
+  comparison and the hand-off views have not run on it. The A0 engine of
+  the boundary bands' flow, routed to the end in L1, passes setup and hold
+  in sign-off but fails its slew check at 18 crossbar pins at SS (worst
+  340.8 ps against 320 ps), where release 1.0's engine passed; its repair
+  is the next work on the engine. The B0 engine was routed in L1 (0
+  violations after 13 passes) and not yet signed off.
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
