@@ -169,16 +169,20 @@ A0 engine's final layout, from the flow's own report and the own checks:
    ==============================  ======================  ======================
    setup / hold at global route                            +14.3 / +2.5 ps
    setup / hold final (flow)                               +9.2 / +0.9 ps
+   setup / hold in sign-off        +5.7 / +3.4 ps          +15.9 / +4.0 ps
+   slew in sign-off                PASS                    FAIL, 18 pins over
    utilization, final              56.7%                   56.1%
    pin to first cell (own check)   69.6 um at placement    3.2 um, final (PASS)
    SLVT share (own check)          18.9%                   19.1%
    scan shift (own check)          PASS                    PASS, 24 chains
    ==============================  ======================  ======================
 
-A whole sign-off run of the A0 engine (``make signoff-ra_engine``) passes
-setup and hold at every corner and mode (slack, 30 items), routing,
-crossings, power, bench and coverage, and fails the electrical check on
-slew at 18 crossbar pins at SS in func and shift, 3 at TT and 1 at FF:
+A whole sign-off run of the A0 engine (``make signoff-ra_engine``) gives
+SIGNOFF FAIL on one check of 26: it passes setup (+15.9 ps at SS) and hold
+(+4.0 ps at FF), DRC (0), IR drop (0.271%), clock slew (33.6 ps), power
+(11.27 mW), mutants (96.7% / 90.0%) and the rest, and fails the electrical
+check on slew at 18 crossbar pins at SS in func and shift, 3 at TT and 1 at
+FF:
 
 .. code-block:: text
 

@@ -94,6 +94,7 @@ view is typical only, so partition figures are estimates.
    T9b  4c28925  ra_engine  glob. rt.  +14.3   0.0     +2.5     0         n/a  56% (98x136)     t9_engine_routes.rst
    T9r  9b4ba8c  ra_engine  glob. rt.  +13.4   0.0     +6.0     0         n/a  57% (98x136)     t9_engine_routes.rst
    L1   9f4604a  lane_quad  sign-off   +10.5   0.0     +7.1     0         0    58.0% (57x126)   l1_lane_receive.rst
+   L1   4950216  ra_engine  sign-off   +15.9   0.0     +4.0     0         0    56.1% (98x136)   l1_lane_receive.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -154,4 +155,5 @@ fill (T9a) and with the bands reserved (T9b), and release 1.0's engine
 again from its RTL (T9r), to find where the engines' detailed routes spend
 their passes (record T9). L1 signs off the lane partition with the lane
 receive rules mended (record L1), built from synthesis in an empty build
-folder.
+folder, and its engine row is the A0 engine of the bands' flow, which
+fails sign-off on slew alone.

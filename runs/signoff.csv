@@ -50,18 +50,18 @@ lane_quad,wire_length_um,122310
 ra_engine,bench_column_rate,1
 ra_engine,bench_cycles,10655
 ra_engine,bench_latency_cycles,21.66
-ra_engine,cell_area_um2,7204.14
+ra_engine,cell_area_um2,7133.29
 ra_engine,core_area_um2,12803.1
 ra_engine,die_area_um2,13328
 ra_engine,excepted_endpoints,0
 ra_engine,exceptions,4
-ra_engine,hold_slack_ns,0.003381
+ra_engine,hold_slack_ns,0.004017
 ra_engine,period_ns,1
-ra_engine,power_mw,11.1158
-ra_engine,setup_slack_ns,0.005678
+ra_engine,power_mw,11.273
+ra_engine,setup_slack_ns,0.015906
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
-ra_engine,wire_length_um,470662
+ra_engine,wire_length_um,484412
 ra_engine_b0,bench_column_rate,1
 ra_engine_b0,bench_cycles,10655
 ra_engine_b0,bench_latency_cycles,21.66

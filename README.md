@@ -60,9 +60,10 @@ What stays open:
 - No release of main: both tops are not yet built on the mended lane
   partition (record L1), so the flat timing, the B0 own checks, the B0 pin
   comparison and the hand-off views have not run on it. The A0 engine of
-  the boundary bands' flow, routed to the end in L1, passes setup and hold
-  in sign-off but fails its slew check at 18 crossbar pins at SS (worst
-  340.8 ps against 320 ps), where release 1.0's engine passed; its repair
+  the boundary bands' flow, routed to the end in L1, passes setup
+  (+15.9 ps) and hold (+4.0 ps) in sign-off but fails its slew check at 18
+  crossbar pins at SS (worst 340.8 ps against 320 ps), where release 1.0's
+  engine passed; its repair
   is the next work on the engine. The B0 engine was routed in L1 (0
   violations after 13 passes) and not yet signed off.
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
@@ -194,7 +195,7 @@ register file rest on its typical-only view and are estimates.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +10.5 ps, hold +7.1 ps, IR 0.236%, DRC 0, clock slew 31.5 ps, power 20.18 mW (release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 9f4604a, L1 |
-| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | PASS and release PASS: setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW | 9b4ba8c, R4 |
+| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW (R4); main with the bands: FAIL on slew alone, 18 pins up to 340.8 ps at SS, setup +15.9 ps, hold +4.0 ps, IR 0.271%, DRC 0, clock slew 33.6 ps, 11.27 mW (L1) | 9b4ba8c, R4; 4950216, L1 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | release PASS (29 checks; run again alone after the memory limit stopped the first, record R4): setup +12.6 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 28.4 ps, die area 63,000 um2, power 93.65 mW | 9b4ba8c, R4 |
 | ra_engine sign-off (B0) | SIGNOFF PASS, release bars | PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW | 9b4ba8c, R4 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | release PASS (29 checks): setup +17.4 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 29.3 ps, die area 59,220 um2, power 93.84 mW | 9b4ba8c, R4 |
