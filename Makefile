@@ -59,10 +59,14 @@ global-route-%:
 route-%:
 	$(call orfs,$*,route)
 
-# Timing and slew repair on the routed database, which rewrites 5_route.odb.
+# Slew repair with new wiring (flow/common/eco_slew.tcl, routed alone by
+# flow/common/eco_slew_route.tcl), then Vt swaps for timing (flow/common/eco.tcl),
+# on the routed database, which rewrites 5_route.odb.
 # A stamp newer than the filled routing marks it done.
 # Arguments: level, extra make arguments of the flow, results folder.
 eco_run = if [ ! -e $(3)/5_4_eco.stamp ] || [ $(3)/5_3_fillcell.odb -nt $(3)/5_4_eco.stamp ]; then \
+            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew) && \
+            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_route) && \
             $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
             $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
             touch $(3)/5_4_eco.stamp; \

@@ -102,6 +102,18 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/stage_report.tcl
 
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/common/fill_pre.tcl
 
+# The slew repair on the routed database (flow/common/eco_slew.tcl) takes the
+# nets over the libraries' limit less ECO_SLEW_MARGIN percent, and buffers
+# them on estimated wires to the limit less ECO_SLEW_REPAIR percent.
+export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_REPAIR = 30
+
+# The repaired nets are routed with every other net held (flow/common/
+# eco_slew_route.tcl), in rounds of ECO_SLEW_ROUTE_PASSES router passes, at
+# most ECO_SLEW_ROUTE_ROUNDS of them.
+export ECO_SLEW_ROUTE_PASSES = 10
+export ECO_SLEW_ROUTE_ROUNDS = 4
+
 # ------------------------------------------------------------------------------
 # Final report and views
 # ------------------------------------------------------------------------------

@@ -1,0 +1,294 @@
+# ==============================================================================
+# eco_slew_route.tcl  Detailed routing of the slew repair's nets alone
+# ==============================================================================
+# The detailed router of this version routes every regular net of a block
+# again, however few lost their wires: on the routed A0 engine it began a
+# full route (all nets in track assignment, 1.1 million violations at 40% of
+# its first pass, 23 GB), which takes hours. So every other net is held: its
+# wire is copied into special wiring of the same shapes and the net is marked
+# special, which the router keeps as fixed metal. Only the nets that
+# eco_slew.tcl listed stay regular and are routed, on its guides. Then the
+# held nets lose the copies and become regular again, with their wires as
+# they were. Without the repair's files the stage has nothing to do.
+
+set patched $::env(RESULTS_DIR)/5_4_slew_patched.odb
+set guides  $::env(RESULTS_DIR)/5_4_slew.guide
+set listed  $::env(RESULTS_DIR)/5_4_slew_nets.txt
+set kept    $::env(RESULTS_DIR)/5_4_slew_listed.guide
+if { ![file exists $patched] } {
+  utl::info FLW 950 "No slew repair to route."
+  exit
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_slew_patched.odb 2_floorplan.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+set stream [open $listed]
+set routed [dict create]
+foreach name [split [read $stream] \n] {
+  if { $name != "" } {
+    dict set routed $name 1
+  }
+}
+close $stream
+
+# ------------------------------------------------------------------------------
+# Guides
+# ------------------------------------------------------------------------------
+# Each net's guide lines as written by eco_slew.tcl ("x0 y0 x1 y1 layer")
+set stream [open $guides]
+set lines  [split [read $stream] \n]
+close $stream
+set guide [dict create]
+set index 0
+while { $index < [llength $lines] } {
+  set name [string trim [lindex $lines $index]]
+  if { $name == "" } {
+    incr index
+    continue
+  }
+  set end [lsearch -exact -start $index $lines ")"]
+  if { $end < 0 || [lindex $lines [expr { $index + 1 }]] != "(" } {
+    utl::error FLW 953 "Guide of $name is not in the written form."
+  }
+  dict set guide $name [lrange $lines [expr { $index + 2 }] [expr { $end - 1 }]]
+  set index [expr { $end + 1 }]
+}
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+# Each shape of a held net's wire, as the wire path gives it (segments with
+# their end extensions, vias at their origin), becomes a special box.
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set item  [odb::dbWirePathShape]
+proc hold { net } {
+  global paths path item
+  set swire [odb::dbSWire_create $net ROUTED]
+  $paths begin [$net getWire]
+  set count 0
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $item] } {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set point [odb::dbWirePathShape_point_get $item]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  $net setSpecial
+  return $count
+}
+
+set held   [dict create]
+set shapes 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] == "NULL" } {
+    continue
+  }
+  incr shapes [hold $net]
+  dict set held [$net getName] $net
+}
+foreach name [dict keys $routed] {
+  if { [$block findNet $name] == "NULL" } {
+    utl::error FLW 951 "Listed net $name is not in the block."
+  }
+  if { ![dict exists $guide $name] } {
+    utl::error FLW 958 "Listed net $name has no guide."
+  }
+}
+utl::info FLW 952 "[dict size $held] nets held as $shapes special shapes, [dict size $routed] nets to route."
+
+# A held net goes back to regular wiring
+proc unhold { net } {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+# ------------------------------------------------------------------------------
+# Routing, with the arguments of the flow's detailed route, in rounds
+# ------------------------------------------------------------------------------
+# Held, the neighbours leave the router little room: on the B0 engine 187
+# violations (shorts and end-of-line spacing between new and held wires)
+# remained after two passes and 6 to 13 after forty, and releasing every
+# net in the new nets' guides (8,500) gave 23,000 in the first pass. So each
+# round runs ECO_SLEW_ROUTE_PASSES passes, and each violation that remains
+# releases the held nets that it names and those with a shape within 1 um of
+# it: they lose their wires and are routed again on their own guides in the
+# next round. A violation left after the last round stops the stage.
+set arguments {-verbose 1}
+foreach {variable flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if { [env_var_exists_and_non_empty $variable] } {
+    lappend arguments $flag $::env($variable)
+  }
+}
+
+# Violations of a router report: {names x0 y0 x1 y1} in dbu
+proc markers { report } {
+  set units  [[ord::get_db_block] getDbUnitsPerMicron]
+  set result {}
+  set names  {}
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set names {}
+      foreach source [split [string trim $sources]] {
+        if { [string match net:* $source] } {
+          lappend names [string range $source 4 end]
+        }
+      }
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+                  $line -> x0 y0 x1 y1] } {
+      lappend result [list $names {*}[lmap value [list $x0 $y0 $x1 $y1] \
+                                        { expr { round($value * $units) } }]]
+    } elseif { [regexp {^violation type:} $line] } {
+      set names {}
+    } elseif { [string trim $line] != "" } {
+      close $stream
+      utl::error FLW 959 "Unread line of the router's report: $line"
+    }
+  }
+  close $stream
+  return $result
+}
+
+# The held nets that a violation names or that have a shape near it
+proc release_near { found reach } {
+  global held routed guide
+  set block [ord::get_db_block]
+  set boxes {}
+  set names {}
+  foreach marker $found {
+    lassign $marker sources x0 y0 x1 y1
+    lappend boxes [list [expr { $x0 - $reach }] [expr { $y0 - $reach }] \
+                        [expr { $x1 + $reach }] [expr { $y1 + $reach }]]
+    foreach name $sources {
+      if { [dict exists $held $name] } {
+        dict set names $name 1
+      }
+    }
+  }
+  dict for {name net} $held {
+    if { [dict exists $names $name] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if { [$sbox xMin] <= $x1 && $x0 <= [$sbox xMax] && [$sbox yMin] <= $y1 && $y0 <= [$sbox yMax] } {
+            dict set names $name 1
+            break
+          }
+        }
+        if { [dict exists $names $name] } {
+          break
+        }
+      }
+      if { [dict exists $names $name] } {
+        break
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    if { ![dict exists $guide $name] } {
+      continue
+    }
+    set net [dict get $held $name]
+    unhold $net
+    odb::dbWire_destroy [$net getWire]
+    dict unset held $name
+    dict set routed $name 1
+    incr count
+  }
+  return $count
+}
+
+set report $::env(REPORTS_DIR)/5_4_slew_drc.rpt
+set reach  [expr { [$block getDbUnitsPerMicron] }]
+for { set round 1 } { 1 } { incr round } {
+  # Guides of the nets to route
+  set out [open $kept w]
+  foreach name [dict keys $routed] {
+    puts $out $name
+    puts $out "("
+    puts $out [join [dict get $guide $name] \n]
+    puts $out ")"
+  }
+  close $out
+  read_guides $kept
+
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $::env(ECO_SLEW_ROUTE_PASSES) {*}$arguments
+  set found [expr { [file exists $report] ? [markers $report] : {} }]
+  utl::info FLW 968 "Round $round: [llength $found] violations after [dict size $routed] nets routed."
+  if { [llength $found] == 0 } {
+    break
+  }
+  if { $round == $::env(ECO_SLEW_ROUTE_ROUNDS) } {
+    utl::error FLW 969 "The slew repair's routing left [llength $found] violations\
+      after $round rounds ($report)."
+  }
+  utl::info FLW 949 "Round $round: [release_near $found $reach] held nets released."
+}
+
+# ------------------------------------------------------------------------------
+# Held nets back to regular wiring
+# ------------------------------------------------------------------------------
+dict for {name net} $held {
+  unhold $net
+}
+foreach name [dict keys $routed] {
+  if { [[$block findNet $name] getWire] == "NULL" } {
+    utl::error FLW 954 "The slew repair left $name unrouted."
+  }
+}
+if { ![design_is_routed] } {
+  utl::error FLW 955 "The slew repair left unrouted nets."
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_slew_antennas.log
+
+# Fill as in the route stage (flow/common/fill_pre.tcl)
+filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) DECAP*]
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_slew.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(CHECK_SDC_FILE)
+set_propagated_clock [all_clocks]
+utl::info FLW 956 "After the slew repair: [sta::max_slew_violation_count] max slew and\
+  [sta::max_capacitance_violation_count] max capacitance violations."
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+file delete $spef
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file delete $patched $guides $listed $kept
+utl::info FLW 957 "Slew repair routed and written to 5_route.odb."
