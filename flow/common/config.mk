@@ -111,7 +111,7 @@ export ECO_SLEW_REPAIR = 30
 # The repaired nets are routed with every other net held (flow/common/
 # eco_slew_route.tcl), in rounds of ECO_SLEW_ROUTE_PASSES router passes, at
 # most ECO_SLEW_ROUTE_ROUNDS of them.
-export ECO_SLEW_ROUTE_PASSES = 10
+export ECO_SLEW_ROUTE_PASSES = 5
 export ECO_SLEW_ROUTE_ROUNDS = 4
 
 # ------------------------------------------------------------------------------

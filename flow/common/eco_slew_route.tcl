@@ -222,6 +222,13 @@ proc release_near { found reach } {
 
 set report $::env(REPORTS_DIR)/5_4_slew_drc.rpt
 set reach  [expr { [$block getDbUnitsPerMicron] }]
+# The router keeps the pin access points of the last route in the database,
+# and with the new buffers it stopped on them as it wrote its result (a
+# segmentation fault in dbITerm::setAccessPoint): they are computed again.
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
 for { set round 1 } { 1 } { incr round } {
   # Guides of the nets to route
   set out [open $kept w]
