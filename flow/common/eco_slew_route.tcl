@@ -61,14 +61,19 @@ while { $index < [llength $lines] } {
 # Held nets
 # ------------------------------------------------------------------------------
 # Each shape of a held net's wire, as the wire path gives it (segments with
-# their end extensions, vias at their origin), becomes a special box.
+# their end extensions, vias at their origin), becomes a special box, and
+# the wire itself is detached from the net until routing is done: left on a
+# special net, the router's result drops it (in a test on the B0 engine all
+# 50,479 held nets had lost their wires after one pass).
 set paths [odb::dbWirePathItr]
 set path  [odb::dbWirePath]
 set item  [odb::dbWirePathShape]
+set saved [dict create]
 proc hold { net } {
-  global paths path item
+  global paths path item saved
+  set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  $paths begin [$net getWire]
+  $paths begin $wire
   set count 0
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $item] } {
@@ -88,6 +93,8 @@ proc hold { net } {
       incr count
     }
   }
+  $wire detach
+  dict set saved [$net getName] $wire
   $net setSpecial
   return $count
 }
@@ -111,12 +118,21 @@ foreach name [dict keys $routed] {
 }
 utl::info FLW 952 "[dict size $held] nets held as $shapes special shapes, [dict size $routed] nets to route."
 
-# A held net goes back to regular wiring
-proc unhold { net } {
+# A held net goes back to regular wiring, with its own wire or, when it is
+# released, with none
+proc unhold { net keep } {
+  global saved
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  set wire [dict get $saved [$net getName]]
+  dict unset saved [$net getName]
+  if { $keep } {
+    $wire attach $net
+  } else {
+    odb::dbWire_destroy $wire
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -211,8 +227,7 @@ proc release_near { found reach } {
       continue
     }
     set net [dict get $held $name]
-    unhold $net
-    odb::dbWire_destroy [$net getWire]
+    unhold $net 0
     dict unset held $name
     dict set routed $name 1
     incr count
@@ -259,7 +274,7 @@ for { set round 1 } { 1 } { incr round } {
 # Held nets back to regular wiring
 # ------------------------------------------------------------------------------
 dict for {name net} $held {
-  unhold $net
+  unhold $net 1
 }
 foreach name [dict keys $routed] {
   if { [[$block findNet $name] getWire] == "NULL" } {
