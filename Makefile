@@ -59,14 +59,14 @@ global-route-%:
 route-%:
 	$(call orfs,$*,route)
 
-# Slew repair with new wiring (flow/common/eco_slew.tcl, routed alone by
-# flow/common/eco_slew_route.tcl), then Vt swaps for timing (flow/common/eco.tcl),
-# on the routed database, which rewrites 5_route.odb.
+# Vt swaps for timing (flow/common/eco.tcl) on the routed database, which
+# rewrite 5_route.odb. The slew repair with new wiring (flow/common/
+# eco_slew.tcl and eco_slew_route.tcl, then this stage) is not part of it
+# yet: its routing does not finish (record L2), and it runs by hand with
+# eco-slew-LEVEL.
 # A stamp newer than the filled routing marks it done.
 # Arguments: level, extra make arguments of the flow, results folder.
 eco_run = if [ ! -e $(3)/5_4_eco.stamp ] || [ $(3)/5_3_fillcell.odb -nt $(3)/5_4_eco.stamp ]; then \
-            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew) && \
-            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_route) && \
             $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
             $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
             touch $(3)/5_4_eco.stamp; \
@@ -74,6 +74,12 @@ eco_run = if [ ! -e $(3)/5_4_eco.stamp ] || [ $(3)/5_3_fillcell.odb -nt $(3)/5_4
 
 eco-%: route-%
 	$(call eco_run,$*,,$(call results,$*))
+
+# The slew repair by hand, on a routed database that the ECO stage has not
+# yet rewritten (record L2)
+eco-slew-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew)
+	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_route)
 
 # Fill, the final report with extraction, and the GDS
 final-%:

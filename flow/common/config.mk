@@ -102,7 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/stage_report.tcl
 
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/common/fill_pre.tcl
 
-# The slew repair on the routed database (flow/common/eco_slew.tcl) takes the
+# The slew repair on the routed database (flow/common/eco_slew.tcl, run by
+# hand with eco-slew-LEVEL and not yet part of the ECO stage) takes the
 # nets over the libraries' limit less ECO_SLEW_MARGIN percent, and buffers
 # them on estimated wires to the limit less ECO_SLEW_REPAIR percent.
 export ECO_SLEW_MARGIN = 10

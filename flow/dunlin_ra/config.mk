@@ -158,8 +158,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dunlin_ra/global_route_pre.tcl
 # and the column. The margin leaves room for the routed wires.
 export SLEW_MARGIN = 30
 
-# The slew repair on the routed database (flow/common/eco_slew.tcl) takes
-# only nets over the limit itself: the tops' worst routed pin stood at
+# The slew repair on the routed database (flow/common/eco_slew.tcl, by hand)
+# takes only nets over the limit itself: the tops' worst routed pin stood at
 # 313.6 ps in release run R4 and needed none, and the partitions' 10% stays
 # for the engine's crossbar nets.
 export ECO_SLEW_MARGIN = 0

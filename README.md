@@ -236,10 +236,12 @@ from each partition pin to its first cell),
 `check-memory-power`, `flat-timing` and `clock-table` (core_clk latency by
 tap). Each own check has a `-bad` target that shows it failing on a bad
 input. `eco-LEVEL` is the ECO stage on a routed database, between
-`route-LEVEL` and `final-LEVEL`: the nets whose routed slew is over 90% of
-the libraries' limit are buffered and routed alone, every other net held as
-it is (flow/common/eco_slew.tcl and eco_slew_route.tcl), and then Vt swaps
-take the last setup and hold misses (flow/common/eco.tcl). And `views-LEVEL` writes a partition's views
+`route-LEVEL` and `final-LEVEL`, where Vt swaps take the last setup and
+hold misses (flow/common/eco.tcl). `eco-slew-LEVEL` buffers the nets whose
+routed slew is over 90% of the libraries' limit and routes them with every
+other net held (flow/common/eco_slew.tcl and eco_slew_route.tcl); its
+routing does not yet finish on the engine (record L2), so it is not part of
+the ECO stage or of `make signoff`. And `views-LEVEL` writes a partition's views
 and boundary latency for the top. Revision B0 has the same targets with a
 `b0-` prefix (`b0-final-ra_engine`, `b0-final-dunlin_ra`, `b0-signoff-LEVEL`,
 `b0-flat-timing`, and `b0-own-checks`, the scan shift through every chain and
