@@ -67,6 +67,10 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/common/detail_place_post.tcl
 export BOUNDARY_BAND_FILL = 0.5
 export BOUNDARY_BAND_MIN  = 2
 
+# The bands are reserved by placement blockages while the rest is placed
+# again around them (flow/common/global_place_post.tcl).
+export BOUNDARY_BAND_RESERVE = 1
+
 # The flow's SDC_FILE is not kept past synthesis, so the placement checks and
 # the second read after the clock tree take the constraints under a name of
 # their own.

@@ -18,12 +18,19 @@ set banded [place_boundary_bands]
 foreach inst $banded {
   $inst setPlacementStatus FIRM
 }
-set reserved [reserve_bands]
-set uniform [gpl::get_global_placement_uniform_density \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
-set density [expr { max([place_density_with_lb_addon], $uniform + 0.02) }]
-utl::info FLW 964 [format "bands reserved, uniform density %.3f, target %.3f" $uniform $density]
+# At the top, whose bands hold only 35 registers, the placer's uniform
+# density call ended the session without a message (GPL-0304), so the top
+# sets BOUNDARY_BAND_RESERVE to 0 and is placed again without blockages.
+set reserved {}
+set density  [place_density_with_lb_addon]
+if { $::env(BOUNDARY_BAND_RESERVE) } {
+  set reserved [reserve_bands]
+  set uniform [gpl::get_global_placement_uniform_density \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+  set density [expr { max($density, $uniform + 0.02) }]
+  utl::info FLW 964 [format "bands reserved, uniform density %.3f, target %.3f" $uniform $density]
+}
 global_placement -skip_initial_place -timing_driven -routability_driven \
   -density $density \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
