@@ -65,15 +65,15 @@ ra_engine,wire_length_um,484412
 ra_engine_b0,bench_column_rate,1
 ra_engine_b0,bench_cycles,10655
 ra_engine_b0,bench_latency_cycles,21.66
-ra_engine_b0,cell_area_um2,7260.46
+ra_engine_b0,cell_area_um2,7147.26
 ra_engine_b0,core_area_um2,12198.8
 ra_engine_b0,die_area_um2,12700
 ra_engine_b0,excepted_endpoints,0
 ra_engine_b0,exceptions,4
-ra_engine_b0,hold_slack_ns,0.002485
+ra_engine_b0,hold_slack_ns,0.001014
 ra_engine_b0,period_ns,1
-ra_engine_b0,power_mw,11.3258
-ra_engine_b0,setup_slack_ns,0.003071
+ra_engine_b0,power_mw,11.3517
+ra_engine_b0,setup_slack_ns,0.002202
 ra_engine_b0,synth_cells,43471
 ra_engine_b0,timed_endpoints,37614
-ra_engine_b0,wire_length_um,479489
+ra_engine_b0,wire_length_um,465138

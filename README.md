@@ -57,15 +57,19 @@ were never measured before.
 
 What stays open:
 
-- No release of main: both tops are not yet built on the mended lane
-  partition (record L1), so the flat timing, the B0 own checks, the B0 pin
-  comparison and the hand-off views have not run on it. The A0 engine of
-  the boundary bands' flow, routed to the end in L1, passes setup
-  (+15.9 ps) and hold (+4.0 ps) in sign-off but fails its slew check at 18
-  crossbar pins at SS (worst 340.8 ps against 320 ps), where release 1.0's
-  engine passed; its repair
-  is the next work on the engine. The B0 engine was routed in L1 (0
-  violations after 13 passes) and not yet signed off.
+- No release of main. Run L2 (record L2) signed off every level of both
+  revisions on the mended lane partition with `make signoff`, not in
+  release mode. The lane partition passes (SIGNOFF PASS). Both engines of
+  the boundary bands' flow fail sign-off on slew alone: A0 at 18 crossbar
+  pins at SS (worst 340.8 ps against 320 ps, also 3 at TT and 1 at FF;
+  setup +15.9 ps, hold +4.0 ps), B0 at 13 pins at SS (worst 326.3 ps) and
+  41 at FF (worst 351.8 ps at u_output/_08266_/A2; setup +2.2 ps, hold
+  +1.0 ps). Release 1.0's engines passed this check. A slew repair on the
+  routed database (`make eco-slew-LEVEL`, flow/common/eco_slew.tcl and
+  eco_slew_route.tcl) buffers the nine worst nets of each engine, but its
+  routing with every other net held does not yet finish (record L2), so it
+  is not part of the ECO stage, and the engines' routed databases are
+  those of run L1.
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
@@ -195,9 +199,9 @@ register file rest on its typical-only view and are estimates.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +10.5 ps, hold +7.1 ps, IR 0.236%, DRC 0, clock slew 31.5 ps, power 20.18 mW (release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 9f4604a, L1 |
-| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW (R4); main with the bands: FAIL on slew alone, 18 pins up to 340.8 ps at SS, setup +15.9 ps, hold +4.0 ps, IR 0.271%, DRC 0, clock slew 33.6 ps, 11.27 mW (L1) | 9b4ba8c, R4; 4950216, L1 |
+| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW (R4); main with the bands: FAIL on slew alone, 18 pins up to 340.8 ps at SS (3 at TT, 1 at FF), setup +15.9 ps, hold +4.0 ps, IR 0.271%, DRC 0, clock slew 33.6 ps, 11.27 mW (L1, and the same layout again in L2) | 9b4ba8c, R4; 4950216, L1; 276ca89, L2 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | release PASS (29 checks; run again alone after the memory limit stopped the first, record R4): setup +12.6 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 28.4 ps, die area 63,000 um2, power 93.65 mW | 9b4ba8c, R4 |
-| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW | 9b4ba8c, R4 |
+| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW (R4); main with the bands: FAIL on slew alone, 13 pins up to 326.3 ps at SS and 41 up to 351.8 ps at FF, setup +2.2 ps (SS), hold +1.0 ps (FF), IR 0.336%, DRC 0, clock slew 29.1 ps, 11.35 mW (L2) | 9b4ba8c, R4; 276ca89, L2 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | release PASS (29 checks): setup +17.4 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 29.3 ps, die area 59,220 um2, power 93.84 mW | 9b4ba8c, R4 |
 | top static IR drop | at most 2.5% | 1.754% in A0 and in B0 (4.29% and 4.70% in S6) | 9b4ba8c, R4 |
 | core_clk latency, top registers' mean (SS / TT / FF) | 520 ps at SS | A0 475.2 / 365.1 / 300.9 ps, B0 459.5 / 352.9 / 290.8 ps (724 / 712 ps at SS / TT in S6) | 9b4ba8c, R4 hand-off |
