@@ -133,3 +133,45 @@ Every other check of the three partitions passed (25 each, among them
 equivalence, LVS, crossings, gate simulation, bench, coverage and mutants:
 the B0 engine 96.7% / 90.0%, with the three survivors that the proofs of
 record M1 decide).
+
+Tops
+====
+
+Started again at 08:28 on commit 276ca89, both tops passed global
+placement, the tree and their repairs (71% utilization of the A0 top's
+core, counting the partitions, after detailed placement), and then stayed
+in the first global route of their PRE_GLOBAL_ROUTE hook
+(flow/dunlin_ra/global_route_pre.tcl, which routes the block to balance the
+core_clk taps): from 08:42 the log had no new line, and at 09:30 a stack
+trace of each process showed FastRoute's maze routing
+(grt::FastRouteCore::mazeRouteMSMD), one thread each. Release 1.0's tops,
+on the partitions before the boundary bands, took about 40 minutes for the
+whole layout (record R4). The tops were stopped at 09:31, so no top was
+routed or signed off, and the flat timing, the top's own checks, the B0
+pin comparison, the hand-off views and the view probe did not run. The
+cause of the routing time (the top's placement with the boundary-band code
+that it now shares with the partitions, or the partitions' new views) was
+not found; the congestion map was not read, since global routing never
+ended.
+
+Own checks
+==========
+
+Run by hand on the final layouts once the tops were stopped (the check
+targets of ``make signoff``):
+
+.. table:: Run L2, own checks
+
+   ===============================  =====================================================
+   Check                            Result
+   ===============================  =====================================================
+   B0 engine scan shift             PASS: 24 chains of 463 bits (366 or 367 stages each)
+   B0 engine Vt mix                 PASS: SLVT 9,515 of 50,213 cells, 18.9% (at most 28%)
+   B0 engine pin to first cell      PASS: 2,404 pins within 5 um, worst 2.8 um
+   floorplan and scan targets,      PASS (lane_quad and the A0 engine, at placement)
+   partitions
+   ===============================  =====================================================
+
+The B0 top's scan shift and Vt mix (item 6 of the B0 own checks) wait for
+a B0 top.
+

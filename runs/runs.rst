@@ -95,6 +95,7 @@ view is typical only, so partition figures are estimates.
    T9r  9b4ba8c  ra_engine  glob. rt.  +13.4   0.0     +6.0     0         n/a  57% (98x136)     t9_engine_routes.rst
    L1   9f4604a  lane_quad  sign-off   +10.5   0.0     +7.1     0         0    58.0% (57x126)   l1_lane_receive.rst
    L1   4950216  ra_engine  sign-off   +15.9   0.0     +4.0     0         0    56.1% (98x136)   l1_lane_receive.rst
+   L2   276ca89  ra_engine  sign-off   +2.2    0.0     +1.0     0         0    59.0% (100x127)  l2_slew_eco_signoff.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -156,4 +157,8 @@ again from its RTL (T9r), to find where the engines' detailed routes spend
 their passes (record T9). L1 signs off the lane partition with the lane
 receive rules mended (record L1), built from synthesis in an empty build
 folder, and its engine row is the A0 engine of the bands' flow, which
-fails sign-off on slew alone.
+fails sign-off on slew alone. L2 signs off every level of both revisions on
+the lane partition of L1 with ``make signoff`` (not a release run), on the
+engines' routed databases of L1 after trials of a slew repair on them
+(record L2); its row is the B0 engine, the quad and A0 engine giving L1's
+figures again.

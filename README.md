@@ -49,11 +49,11 @@ the old rules: its lanes find no marker of a standard transmitter, count
 BIP errors on a clean link with the swapped headers, wait up to 65,536
 blocks after a lowered spacing, and realign the port on a frame ending
 that meets the complement rule. The mended lane partition passes a whole
-sign-off run (SIGNOFF PASS, run L1). The engines and tops have not been
-signed off on it, so main has no release yet. The next release run
-rebuilds every level of both revisions and now also runs the scan shift
-and the Vt mix on the B0 engine and top (`make b0-own-checks`), which
-were never measured before.
+sign-off run (SIGNOFF PASS, runs L1 and L2). In run L2 both engines fail
+sign-off on slew alone, and both tops stopped in global routing, so main
+has no release yet (below). The B0 engine's scan shift, Vt mix and pin
+distances, measured for the first time in L2, pass; the B0 top's wait for
+a B0 top.
 
 What stays open:
 
@@ -70,6 +70,15 @@ What stays open:
   routing with every other net held does not yet finish (record L2), so it
   is not part of the ECO stage, and the engines' routed databases are
   those of run L1.
+- No top stands on the mended lane partition and the boundary bands'
+  partitions. In L2 both tops first stopped in global placement (GPL-0304
+  from the placer's uniform density call with the bands reserved; the top
+  now places again without the reservation, commit 276ca89), and then
+  stayed in the first global route of their tap balancing for 50 minutes
+  in FastRoute's maze routing, where release 1.0's whole top layout took
+  40 minutes; they were stopped, and the cause was not found. So the flat
+  timing, the tops' sign-off and own checks, the B0 pin comparison, the
+  hand-off views and the view probe have not run on main (record L2).
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
@@ -214,8 +223,8 @@ register file rest on its typical-only view and are estimates.
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1 |
-| SLVT share of cells | at most 28% | 26.4% quad, 19.1% A0 engine (L1); 18.7% top (A0, R4); B0 engine and top not yet measured, since make signoff runs their check only from commit 0153021 | 9f4604a, L1; 9b4ba8c, R4, own Vt check |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins); L2 final: B0 engine 2.8 um (PASS, 2,404 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1; 276ca89, L2 |
+| SLVT share of cells | at most 28% | 26.4% quad, 19.1% A0 engine (L1); 18.9% B0 engine (L2, first measured); 18.7% top (A0, R4); B0 top not yet measured | 9f4604a, L1; 276ca89, L2; 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
 | coverage, lines / branches | 90% / 90% | quad 98.3% / 97.0%, top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 86f1653, L1; 9b4ba8c, R4 |
