@@ -151,8 +151,17 @@ routed or signed off, and the flat timing, the top's own checks, the B0
 pin comparison, the hand-off views and the view probe did not run. The
 cause of the routing time (the top's placement with the boundary-band code
 that it now shares with the partitions, or the partitions' new views) was
-not found; the congestion map was not read, since global routing never
-ended.
+not found in this run. A diagnostic global route on the A0 top's tree
+database afterwards (edge blockages as in the hook, two congestion
+iterations, ``-allow_congestion``, 1 min 25 s) ended with a total overflow
+of 483,040 (M2 227,217, M4 116,720, M6 64,325, M3 48,857; 35% of the
+derated resources used). The first 20,000 congestion markers, most of them
+at gcells of capacity 0, lie mostly within 40 um of the south edge, where
+the top's 1,056 south ports stand (12,574 of them), and between x = 150
+and 240 um (12,095). Release 1.0's tops routed with no overflow (record
+R4), so the top's placement in this flow, which now also runs the
+partitions' band and port-buffer code (flow/common/global_place_post.tcl),
+is the first place to look.
 
 Own checks
 ==========

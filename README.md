@@ -76,7 +76,10 @@ What stays open:
   now places again without the reservation, commit 276ca89), and then
   stayed in the first global route of their tap balancing for 50 minutes
   in FastRoute's maze routing, where release 1.0's whole top layout took
-  40 minutes; they were stopped, and the cause was not found. So the flat
+  40 minutes; they were stopped. A diagnostic global route of the A0
+  top's tree database overflows by 483,040, mostly within 40 um of the
+  south edge where the top's 1,056 south ports stand; the cause is not yet
+  found. So the flat
   timing, the tops' sign-off and own checks, the B0 pin comparison, the
   hand-off views and the view probe have not run on main (record L2).
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
