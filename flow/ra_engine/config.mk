@@ -36,8 +36,9 @@ endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-export FOOTPRINT_TCL = $(FLOW_DIR)/ra_engine/pins.tcl
-export PDN_TCL       = $(FLOW_DIR)/ra_engine/pdn.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/ra_engine/pins.tcl
+export PDN_TCL            = $(FLOW_DIR)/ra_engine/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ra_engine/floorplan_post.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
