@@ -62,14 +62,11 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/common/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/common/detail_place_post.tcl
 
 # Port buffers stand at their pins and boundary registers in a band along
-# their edge (flow/common/boundary_band.tcl). A band's depth holds its cells
-# at half its area, and is at least 2 um.
+# their edge (flow/common/boundary_band.tcl), in the partitions. A band's
+# depth holds its cells at half its area, and is at least 2 um.
+export BOUNDARY_BANDS     = 1
 export BOUNDARY_BAND_FILL = 0.5
 export BOUNDARY_BAND_MIN  = 2
-
-# The bands are reserved by placement blockages while the rest is placed
-# again around them (flow/common/global_place_post.tcl).
-export BOUNDARY_BAND_RESERVE = 1
 
 # The flow's SDC_FILE is not kept past synthesis, so the placement checks and
 # the second read after the clock tree take the constraints under a name of

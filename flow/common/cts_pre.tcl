@@ -80,5 +80,8 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Every legalization of this stage leaves the port buffers at their pins.
-source $::env(FLOW_DIR)/common/pin_hold.tcl
+# Every legalization of this stage leaves a partition's port buffers at
+# their pins.
+if { $::env(BOUNDARY_BANDS) } {
+  source $::env(FLOW_DIR)/common/pin_hold.tcl
+}

@@ -14,44 +14,45 @@ source $::env(FLOW_DIR)/common/boundary_band.tcl
 # target density of the room left, so without them a band at half its area
 # reached 80 to 90% of its rows in trial T8, against about 65% inside, and
 # the engines' detailed routes did not converge (record T7 and T8).
-set banded [place_boundary_bands]
-foreach inst $banded {
-  $inst setPlacementStatus FIRM
-}
-# At the top, whose bands hold only 35 registers, the placer's uniform
-# density call ended the session without a message (GPL-0304), so the top
-# sets BOUNDARY_BAND_RESERVE to 0 and is placed again without blockages.
-set reserved {}
-set density  [place_density_with_lb_addon]
-if { $::env(BOUNDARY_BAND_RESERVE) } {
+#
+# Only the partitions have bands (BOUNDARY_BANDS). The top has no
+# pin-to-cell bound, and with bands and seated port buffers its global route
+# overflowed the channels around the engine (run L2).
+if { $::env(BOUNDARY_BANDS) } {
+  set banded [place_boundary_bands]
+  foreach inst $banded {
+    $inst setPlacementStatus FIRM
+  }
   set reserved [reserve_bands]
-  set uniform [gpl::get_global_placement_uniform_density \
+  set uniform  [gpl::get_global_placement_uniform_density \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
-  set density [expr { max($density, $uniform + 0.02) }]
+  set density  [expr { max([place_density_with_lb_addon], $uniform + 0.02) }]
   utl::info FLW 964 [format "bands reserved, uniform density %.3f, target %.3f" $uniform $density]
+  global_placement -skip_initial_place -timing_driven -routability_driven \
+    -density $density \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  foreach blockage $reserved {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $banded {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
 }
-global_placement -skip_initial_place -timing_driven -routability_driven \
-  -density $density \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-foreach blockage $reserved {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $banded {
-  $inst setPlacementStatus PLACED
-}
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
-buffer_bare_inputs
 
 # Each port buffer on the free site nearest its pin, held there by every
 # legalization after (flow/common/pin_hold.tcl)
-seat_port_buffers 10
+if { $::env(BOUNDARY_BANDS) } {
+  buffer_bare_inputs
+  seat_port_buffers 10
+}
 
 # Port and timing buffers from the placer join the supplies here, as the
 # stock flow connects them only in its final report.

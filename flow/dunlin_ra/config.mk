@@ -117,9 +117,10 @@ export MACRO_PLACE_HALO   = 1 1
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY = 0.55
 
-# The top's bands (35 registers) are not reserved while it is placed again:
-# the placer's uniform density call ended the session there (GPL-0304).
-export BOUNDARY_BAND_RESERVE = 0
+# The top places its port buffers by its own hook and has no bands: with the
+# partitions' bands and seated port buffers, its placement overflowed the
+# channels around the engine at global route (record L2).
+export BOUNDARY_BANDS = 0
 
 # Timing-driven placement stops in the resizer while it rebuffers the scan
 # enable net across the die (RSZ-2008), so the top is placed by wirelength
