@@ -139,6 +139,63 @@ proc swap_round { kind margin guard } {
 # matched (lvs gds/wires, min-area markers), so the swaps are written to a
 # list that a second session applies to the routed database as read.
 set swap_list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+# Requirement 9 allows at most 28% of the logic cells in SLVT. Synthesis maps
+# with every flavor, and the lane partition of run L3 came out at 28.6%. The
+# SLVT cells with the most setup slack go to LVT until the share is 26%, each
+# with at least 100 ps at every pin. Clock cells and cells without a timed
+# path are left alone. The timing rounds below follow.
+set slvt_target 26.0
+set slvt_guard  100.0
+set logic_total 0
+set slvt_cells  {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name] } {
+    continue
+  }
+  if { ![regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavor] } {
+    continue
+  }
+  incr logic_total
+  if { $flavor == "SL" } {
+    lappend slvt_cells $inst
+  }
+}
+set excess [expr { [llength $slvt_cells] - int(floor($logic_total * $slvt_target / 100.0)) }]
+set recovered 0
+if { $excess > 0 } {
+  set ranked {}
+  foreach inst $slvt_cells {
+    set cell [get_cells [$inst getName]]
+    if { [lsearch -exact [lmap pin [get_pins -of_objects $cell] { sta::is_clock $pin }] 1] >= 0 } {
+      continue
+    }
+    set slack [instance_slack $cell max]
+    if { $slack >= $slvt_guard && $slack < 1e9 } {
+      lappend ranked [list $slack $inst]
+    }
+  }
+  foreach pair [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { $excess - 1 }]] {
+    set inst   [lindex $pair 1]
+    set target [flavor_of [[$inst getMaster] getName] 1]
+    if { $target == "" } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    puts $swap_list [list [$inst getName] $target]
+    incr recovered
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+utl::info FLW 942 [format "SLVT %d of %d logic cells, %d moved to LVT (target %.0f%%)." \
+  [llength $slvt_cells] $logic_total $recovered $slvt_target]
+eco_report "After the SLVT recovery"
 foreach {kind margin guard} [list min $::env(HOLD_SLACK_MARGIN) 40 \
                                   max $::env(SETUP_SLACK_MARGIN) 20 \
                                   min $::env(HOLD_SLACK_MARGIN) 40] {
