@@ -147,15 +147,19 @@ of a control block is B[9:2]. The lanes carry unscrambled blocks.
    ========  =====  ===========================================================
    Class     Code   Rule
    ========  =====  ===========================================================
-   other     2'b00  any block not below
-   idle      2'b01  header 2'b01, type 8'h1E, B[65:10] all zero
-   sequence  2'b10  header 2'b01, type 8'h4B, O code B[37:34] = 4'h0,
-                    B[65:38] all zero
-   marker    2'b11  header 2'b01, B[9:2], B[17:10], B[25:18] equal to M0, M1,
-                    M2 of one logical lane, B[41:34], B[49:42], B[57:50] equal
-                    to their complements, and B[65:58] equal to the complement
-                    of B[33:26]
+   marker    2'b11  written at the lane's expected marker position in marker
+                    lock (Section 3.4), whatever its content
+   idle      2'b01  not a marker, header 2'b01, type 8'h1E, B[65:10] all zero
+   sequence  2'b10  not a marker, header 2'b01, type 8'h4B, O code
+                    B[37:34] = 4'h0, B[65:38] all zero
+   other     2'b00  any other block
    ========  =====  ===========================================================
+
+The marker class follows the lane's position count, not the block's content.
+A marker with a bit error is therefore stripped with its column and counts as
+the lane's miss (Section 3.3), and its bits enter the BIP3 of the next marker,
+which counts one error. A frame ending that happens to meet the complement
+rule below passes as data.
 
 An alignment marker of logical lane j holds M0, M1, M2 in B[9:2], B[17:10],
 B[25:18], BIP3 in B[33:26], the complements of M0 to M2 in B[41:34] to
@@ -176,9 +180,10 @@ B[57:50], and the complement of BIP3 in B[65:58].
    7     7B    45    66        15    35    36    CD
    ====  ====  ====  ====      ====  ====  ====  ====
 
-No legal block type equals the M0 of a marker (IEEE 802.3 Table 82-2), so a
-frame's last bytes that happen to meet the complement rule stay in class
-other.
+Marker detection (Section 3.3) takes a block as a marker of lane j when it has
+header 2'b01, M0 to M2 of lane j, and the complements of M0 to M2 and of BIP3
+in their places. No legal block type equals the M0 of a marker (IEEE 802.3
+Table 82-2).
 
 BIP3 bit k is the even parity of the bits at positions S_k of every block from
 the previous marker (included) to the current marker (excluded), where
@@ -211,6 +216,22 @@ is an error event. In lock, the BIP3 accumulation restarts at every expected
 position, whether a marker of the lane was found there or not. Marker lock
 drops one rx_clk cycle after block lock.
 
+A lane without marker lock keeps counting positions one spacing apart, from
+its last candidate marker or its last position. A block-locked lane that has
+not gained marker lock at its fourth position since block lock (or since it
+lost marker lock) drops block lock and slips once, unless that position
+confirms its candidate. A run of idle blocks gives valid headers at three
+false offsets (one bit early, and two and six bits late), where no marker is
+ever found, so the limit moves the lane on to the true offset. On an
+error-free link of any traffic, idles alone included, a lane therefore gains
+marker lock within 14 spacings and 600 blocks of the start of its hunt, that
+is of power-up, of the end of its rx reset, or of its loss of lock, with the
+spacing that is configured during the hunt. At the true offset a lane
+confirms its candidate at its second position, or at its fourth after one
+errored marker. The position count starts at the end of the rx reset. A lane
+held at a false offset sees an invalid header at each marker in block lock,
+so its error count rises by up to four during a hunt.
+
 The marker spacing comes from the quad's configuration register (Section 7).
 It is a multiple of 256 blocks, so that every marker lands on write count 0
 modulo 256 and therefore on memory address 0 in every lane.
@@ -223,14 +244,23 @@ left waiting for its count to wrap. The marker at the first check after a
 change closes a BIP3 accumulation that began under the old spacing, so its
 BIP3 is not checked. A configured spacing that is a multiple of the link's
 keeps marker lock, and each checked marker's BIP3 then covers several link
-periods, so it counts an error unless their parities happen to agree.
+periods, so it counts an error unless their parities happen to agree. The
+link's markers between the checked positions then reach the host as data,
+since the class follows the configured positions (Section 3.1). A change
+that reaches the lanes of a skewed link after one lane's marker and before
+another's leaves their positions one link period apart for good, so the
+engine faults and cannot release (Section 6.1) until the spacing is written
+again. The configured spacing must therefore equal the link's.
 
 3.4 Deskew write
 ----------------
 
 Each lane writes into its own fakeregfile_128x64 (payload B[65:2]) and a 128 x
-2 flop array (header B[1:0]) at address wcount[6:0]. wcount is an 8-bit count
-whose value also crosses to core_clk in Gray code.
+3 flop array (header B[1:0] and a marker flag) at address wcount[6:0]. The
+flag is 1 for a block written at an expected marker position in marker lock,
+whether or not a marker was found there, and gives the block's class on the
+read side (Section 3.1). wcount is an 8-bit count whose value also crosses to
+core_clk in Gray code.
 
 Writing is controlled by the engine's align_hold level, seen through a
 synchronizer.
@@ -361,7 +391,10 @@ The decision is made in one cycle from registers: fill, the head's class, the
 head's valid bit, X1's state, the output skid's full state and the thresholds
 LOW and HIGH. A head column is eligible when all sixteen lanes are idle, or all
 sixteen are sequence ordered sets with equal payloads. A marker column has all
-sixteen lanes of class marker.
+sixteen lanes of class marker. Since the class follows each lane's expected
+marker position, a column with some but not all lanes of class marker means
+that a lane is out of step with the others. A marker with a bit error does not
+cause it, since its lane still counts the position.
 
 .. table:: Decision rules, in priority order
 
@@ -1149,7 +1182,10 @@ runs below.
    errors    Invalid headers and BIP errors with exact counts, clear by
              write, an rx reset of one quad alone at nonzero counts, one quad
              held in reset and another without rx_clk while the management
-             stream goes on, and their recovery.
+             stream goes on, and their recovery. A spacing write that lands
+             between the leading and the lagging lanes' markers leaves them
+             out of step: the engine faults, no release completes, and
+             writing the spacing back restores output.
    resets    A core reset alone in mid-traffic at 300, 600 and 900 blocks
              after a marker with an access
              in the first cycle after it, the quads reloaded from the
@@ -1168,7 +1204,11 @@ runs below.
              15 (the other runs take k = 0 to 5), so that every logical lane
              meets every physical lane, a BIP error and invalid headers on
              every lane with exact counts, and block lock kept at 15 invalid
-             headers in 64 and lost at 31.
+             headers in 64 and lost at 31. An idle link from power-up, every
+             lane at a random bit offset and one lane of each quad at 65 bits, and
+             rx resets of one quad for 16 rxq_clk cycles on an idle link
+             with its lanes moved to new offsets: every lane locks and the
+             port runs within the bound of Section 3.3 and one realignment.
    markers   Marker periods with an odd number of control blocks on every
              lane (no error) and one BIP error, a frame ending of type
              8'hFF that meets every complement rule passed as data, the
@@ -1178,8 +1218,13 @@ runs below.
              (the next check one new spacing later, each lane's BIP error
              there counted exactly), marker lock
              kept at three missed markers and lost at four, on
-             one lane and on all, each lane's own marker placed mid-stream
-             on all sixteen lanes (one realignment, no error), marker-shaped
+             one lane and on all, one bit flipped in one lane's marker at
+             six markers (bits 6, 20, 30, 45, 64 and one drawn bit: column
+             stripped, no realignment, the BIP error at the next marker),
+             two errored markers in one quad's search after an rx reset,
+             each lane's own marker placed mid-stream on one lane, on all
+             sixteen and on part of a column (passed as data, no
+             realignment), marker-shaped
              blocks away from a marker with a wrong BIP3, blocks breaking
              each complement rule on every lane passed as data, columns
              that miss eligibility in one lane, and fill held exact by

@@ -23,20 +23,24 @@ module lane_marker_check #(
   logic       am_lock;
   logic [3:0] lane_num;
   logic       marker_found;
+  logic       marker_position;
+  logic       search_expired;
   logic       bip_error;
 
   lane_marker u_marker (
-    .rx_clk       (rx_clk),
-    .rx_reset_n   (rx_reset_n),
-    .block_lock   (block_lock),
-    .marker_hit   (marker_hit),
-    .marker_lane  (marker_lane),
-    .block        (block),
-    .spacing      (spacing),
-    .am_lock      (am_lock),
-    .lane_num     (lane_num),
-    .marker_found (marker_found),
-    .bip_error    (bip_error)
+    .rx_clk          (rx_clk),
+    .rx_reset_n      (rx_reset_n),
+    .block_lock      (block_lock),
+    .marker_hit      (marker_hit),
+    .marker_lane     (marker_lane),
+    .block           (block),
+    .spacing         (spacing),
+    .am_lock         (am_lock),
+    .lane_num        (lane_num),
+    .marker_found    (marker_found),
+    .marker_position (marker_position),
+    .search_expired  (search_expired),
+    .bip_error       (bip_error)
   );
 
   always_comb begin
@@ -74,6 +78,11 @@ module lane_marker_check #(
       if (am_lock && !am_lock_before) begin
         assert (unlocked_cycles >= (BAD ? 9'd300 : 9'd255));
       end
+    end
+    // Inductive strengthening: a candidate counts its position from a
+    // restart that came after marker lock fell
+    if (started && !am_lock && u_marker.candidate) begin
+      assert (unlocked_cycles >= {1'b0, u_marker.offset});
     end
     if (started && reset_before) begin
       assert (!am_lock && lane_num == 4'd0);

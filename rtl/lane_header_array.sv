@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_header_array.sv  Sync header store, 128 x 2 flops behind a clock gate
+// lane_header_array.sv  Header and marker flag store, 128 x 3 flops
 // ============================================================================
 
 module lane_header_array (
@@ -7,15 +7,15 @@ module lane_header_array (
   input  logic       write_clk,
   input  logic       write_enable,
   input  logic [6:0] write_address,
-  input  logic [1:0] write_data,
+  input  logic [2:0] write_data,
   input  logic       test_mode,
 
   // read side, core_clk
   input  logic [6:0] read_address,
-  output logic [1:0] read_data
+  output logic [2:0] read_data
 );
 
-  logic [255:0] entries;
+  logic [383:0] entries;
   logic         gated_clk;
 
   // One clock gate for the lane's array, open only in write cycles
@@ -28,15 +28,15 @@ module lane_header_array (
 
   // Entries
   for (genvar e = 0; e < 128; e++) begin : g_entry
-    logic [1:0] header;
+    logic [2:0] entry;
 
     always_ff @(posedge gated_clk) begin
       if (write_address == 7'(e)) begin
-        header <= write_data;
+        entry <= write_data;
       end
     end
 
-    assign entries[2*e +: 2] = header;
+    assign entries[3*e +: 3] = entry;
   end
 
   // Read mux
@@ -44,6 +44,6 @@ module lane_header_array (
   // read side addresses only entries whose write count has passed through the
   // write-count synchronizers, so the selected entry is stable for several
   // core cycles before it is sampled.
-  assign read_data = entries[2*read_address +: 2];
+  assign read_data = entries[3*read_address +: 3];
 
 endmodule

@@ -13,6 +13,8 @@ module lane_marker (
   output logic        am_lock,
   output logic [3:0]  lane_num,
   output logic        marker_found,
+  output logic        marker_position,
+  output logic        search_expired,
   output logic        bip_error
 );
 
@@ -31,6 +33,8 @@ module lane_marker (
   logic        hunting;
   logic        at_marker;
   logic        restart;
+  logic        confirming;
+  logic [1:0]  search_count;
 
   // Block parity as IEEE 802.3 Table 82-3: bit 3 also covers sync bit 0, and
   // bit 4 sync bit 1
@@ -55,26 +59,46 @@ module lane_marker (
   // which is held modulo the spacing: when the spacing falls below the count,
   // the count is reduced by the spacing once a cycle, within one unit, so the
   // next check is at the next position that is a multiple of the new spacing.
-  // A spacing of 0 stands for 256 units, and nothing is beyond it.
+  // A spacing of 0 stands for 256 units, and nothing is beyond it. A hunting
+  // lane restarts at each marker and at each position, so its positions mark
+  // whole spacings for the search limit below.
   assign unit_end        = offset == 8'hFF;
   assign beyond          = spacing != 8'd0 && units >= {1'b0, spacing};
   assign spacing_changed = spacing != spacing_last;
   assign hunting         = !am_lock && !candidate;
   assign at_marker       = unit_end && units == {1'b0, spacing - 8'd1};
-  assign restart         = (hunting && marker_hit) || (!hunting && at_marker);
+  assign restart         = (hunting && marker_hit) || at_marker;
+  assign confirming      = candidate && at_marker && marker_hit && marker_lane == candidate_lane;
   assign marker_found    = am_lock && at_marker && marker_hit && marker_lane == lane_num;
+  assign marker_position = am_lock && at_marker;
   assign bip_error       = marker_found && bip_armed && !spacing_changed && bip != block[33:26];
 
-  // Position and parity are loaded on every restart before they are used
+  // Search limit
+  // A block-locked lane that has not gained marker lock by its fourth position
+  // is locked at a false offset (idle blocks give valid headers one bit early,
+  // and two and six bits late), so the lane slips and hunts again.
+  assign search_expired = block_lock && !am_lock && at_marker && search_count == 2'd3 && !confirming;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n || !block_lock || am_lock) begin
+      search_count <= '0;
+    end else if (at_marker) begin
+      search_count <= search_count + 2'd1;
+    end
+  end
+
+  // Position, and parity loaded on every restart before it is used
   always_ff @(posedge rx_clk) begin
     spacing_last <= spacing;
-    if (restart) begin
+    bip          <= restart ? block_parity : bip ^ block_parity;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n || restart) begin
       offset <= '0;
       units  <= '0;
-      bip    <= block_parity;
     end else begin
       offset <= offset + 8'd1;
-      bip    <= bip ^ block_parity;
       if (unit_end) begin
         units <= units + 9'd1;
       end else if (beyond) begin

@@ -105,12 +105,13 @@ module lane_quad (
   logic         read_enable;
   logic [6:0]   read_address;
   logic [255:0] ram_data;
-  logic [7:0]   header_data;
+  logic [11:0]  header_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     logic        write_enable;
     logic [6:0]  write_address;
     logic [65:0] write_block;
+    logic        write_marker;
 
     lane_rx u_rx (
       .rx_clk        (rx_clk),
@@ -126,7 +127,8 @@ module lane_quad (
       .error_gray    (rx_error_gray[6*i +: 6]),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_block   (write_block)
+      .write_block   (write_block),
+      .write_marker  (write_marker)
     );
 
     lane_ram u_ram (
@@ -144,10 +146,10 @@ module lane_quad (
       .write_clk     (rx_clk),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (write_block[1:0]),
+      .write_data    ({write_marker, write_block[1:0]}),
       .test_mode     (test_mode),
       .read_address  (read_address),
-      .read_data     (header_data[2*i +: 2])
+      .read_data     (header_data[3*i +: 3])
     );
   end
 

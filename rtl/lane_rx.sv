@@ -20,7 +20,8 @@ module lane_rx (
   // deskew write
   output logic        write_enable,
   output logic [6:0]  write_address,
-  output logic [65:0] write_block
+  output logic [65:0] write_block,
+  output logic        write_marker
 );
 
   // ==========================================================================
@@ -52,6 +53,7 @@ module lane_rx (
   logic [5:0] header_count;
   logic [3:0] invalid_count;
   logic       header_error;
+  logic       search_expired;
 
   assign header_valid = aligned[0] ^ aligned[1];
   assign next_slip    = (slip == 7'd65) ? 7'd0 : slip + 7'd1;
@@ -77,7 +79,7 @@ module lane_rx (
         end else begin
           header_count <= header_count + 6'd1;
         end
-      end else if (!header_valid && invalid_count == 4'd15) begin
+      end else if (search_expired || (!header_valid && invalid_count == 4'd15)) begin
         block_lock    <= 1'b0;
         slip          <= next_slip;
         header_count  <= '0;
@@ -143,20 +145,23 @@ module lane_rx (
   // ==========================================================================
 
   logic marker_found;
+  logic marker_position;
   logic bip_error;
 
   lane_marker u_marker (
-    .rx_clk       (rx_clk),
-    .rx_reset_n   (rx_reset_n),
-    .block_lock   (block_lock),
-    .marker_hit   (marker_hit),
-    .marker_lane  (marker_lane),
-    .block        (block),
-    .spacing      (spacing),
-    .am_lock      (am_lock),
-    .lane_num     (lane_num),
-    .marker_found (marker_found),
-    .bip_error    (bip_error)
+    .rx_clk          (rx_clk),
+    .rx_reset_n      (rx_reset_n),
+    .block_lock      (block_lock),
+    .marker_hit      (marker_hit),
+    .marker_lane     (marker_lane),
+    .block           (block),
+    .spacing         (spacing),
+    .am_lock         (am_lock),
+    .lane_num        (lane_num),
+    .marker_found    (marker_found),
+    .marker_position (marker_position),
+    .search_expired  (search_expired),
+    .bip_error       (bip_error)
   );
 
   // ==========================================================================
@@ -201,6 +206,7 @@ module lane_rx (
     .wcount_gray   (wcount_gray)
   );
 
-  assign write_block = block;
+  assign write_block  = block;
+  assign write_marker = marker_position;
 
 endmodule

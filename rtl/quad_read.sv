@@ -24,27 +24,24 @@ module quad_read (
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [255:0] ram_data,
-  input  logic [7:0]   header_data
+  input  logic [11:0]  header_data
 );
 
-  // A control block has header 2'b01. A marker also carries the marker bytes
-  // of one logical lane, which no legal block type has as M0.
-  function automatic logic [1:0] block_class(input logic [65:0] block, input logic marker_code);
+  // A block written at its lane's expected marker position is a marker,
+  // whatever its content, so an errored marker is stripped and a look-alike
+  // elsewhere passes as data. The others are classed by content, and a
+  // control block has header 2'b01.
+  function automatic logic [1:0] block_class(input logic [65:0] block, input logic marker);
     logic control;
     control = block[1:0] == 2'b01;
+    if (marker) begin
+      return 2'b11;
+    end
     if (control && block[9:2] == 8'h1E && block[65:10] == '0) begin
       return 2'b01;
     end
     if (control && block[9:2] == 8'h4B && block[37:34] == 4'h0 && block[65:38] == '0) begin
       return 2'b10;
-    end
-    if (control
-        && marker_code
-        && block[41:34] == ~block[9:2]
-        && block[49:42] == ~block[17:10]
-        && block[57:50] == ~block[25:18]
-        && block[65:58] == ~block[33:26]) begin
-      return 2'b11;
     end
     return 2'b00;
   endfunction
@@ -85,8 +82,8 @@ module quad_read (
   // Stage R0
   // ==========================================================================
 
-  logic [7:0] header;
-  logic       read_valid;
+  logic [11:0] header;
+  logic        read_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -96,7 +93,7 @@ module quad_read (
     end
   end
 
-  // Header bits hold with the memory read data between reads
+  // Header bits and marker flags hold with the memory read data between reads
   always_ff @(posedge core_clk) begin
     if (read_enable) begin
       header <= header_data;
@@ -108,21 +105,15 @@ module quad_read (
   // ==========================================================================
 
   logic [65:0] read_block [4];
-  logic [15:0] code_match [4];
 
-  for (genvar i = 0; i < 4; i++) begin : g_class
-    assign read_block[i] = {ram_data[64*i +: 64], header[2*i +: 2]};
-
-    lane_marker_code u_code (
-      .block (read_block[i]),
-      .match (code_match[i])
-    );
+  for (genvar i = 0; i < 4; i++) begin : g_block
+    assign read_block[i] = {ram_data[64*i +: 64], header[3*i +: 2]};
   end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
-      col_data[66*i +: 66]  <= read_block[i];
-      col_class[2*i +: 2]   <= block_class(read_block[i], |code_match[i]);
+      col_data[66*i +: 66] <= read_block[i];
+      col_class[2*i +: 2]  <= block_class(read_block[i], header[3*i + 2]);
     end
   end
 

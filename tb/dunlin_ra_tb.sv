@@ -44,12 +44,37 @@ module dunlin_ra_tb;
   localparam int WATCHDOG_CYCLES   = 120000;
 
   // The markers run holds spacings of 16,384 and 32,768 blocks on a link
-  // whose markers come every 256, for about 50,000 blocks.
+  // whose markers come every 256, for about 50,000 blocks. The lanes run
+  // has four hunts on an idle link, each up to 11,694 cycles.
   localparam int MARKERS_WATCHDOG_CYCLES = 240000;
+  localparam int LANES_WATCHDOG_CYCLES   = 200000;
 
   // Marker lock is seen in LANE_LOCK a few blocks after the confirming
   // marker arrives: lane pipeline, synchronizers, status capture and read.
   localparam int LOCK_MARGIN = 32;
+
+  // Search limit. A lane gains marker lock within 14 spacings and 600 blocks
+  // of the end of its rx reset, and LANE_LOCK shows it LOCK_MARGIN blocks
+  // later. The port then runs after one release: each lane writes from its
+  // next marker, up to one spacing after align_hold falls, the last lane
+  // starts within the skew of 64 blocks, and the synchronizers, read issue
+  // and output pipeline take less than 32 blocks. At spacing 256 this gives
+  // 14 x 256 + 600 + 32 = 4,216 blocks to LANE_LOCK and 4,216 + 256 + 64 +
+  // 32 = 4,568 blocks to the first column, 10,793 and 11,694 core cycles at
+  // 2.56 ns. The bench scales both by its slowest rx period.
+  localparam int SEARCH_SPACINGS = 14;
+  localparam int SEARCH_BLOCKS   = 600;
+  localparam int RELEASE_SKEW    = 64;
+  localparam int RELEASE_MARGIN  = 32;
+
+  // At a false offset on an idle link only the marker and the block after it
+  // can show an invalid header, each an error event while the lane holds
+  // block lock there.
+  localparam int HUNT_ERRORS = 2 * (SEARCH_SPACINGS + 1);
+
+  // Blocks from the last word of a spacing write to the quads taking the
+  // value: decoder, channel request, two synchronizer stages and the capture
+  localparam int CHANGE_BLOCKS = 6;
 
   // Logical lane order behind the cyclic shifts. Sixteen shifts of one
   // order put every logical lane on every physical lane once.
@@ -179,6 +204,7 @@ module dunlin_ra_tb;
   int  lane_done  [LANES];
   bit  line_ready;
   real rx_release_at [QUADS];
+  real rx_reset_end  [QUADS];
 
   // rx edges given, and the edge after which each clock stops
   longint rx_edges   [QUADS];
@@ -304,6 +330,28 @@ module dunlin_ra_tb;
     return lane;
   endfunction
 
+  function automatic int latest_lane();
+    int lane;
+    lane = 0;
+    for (int p = 1; p < LANES; p++) begin
+      if (skew[p] > skew[lane]) begin
+        lane = p;
+      end
+    end
+    return lane;
+  endfunction
+
+  function automatic real slowest_rx_period();
+    real longest;
+    longest = 0.0;
+    for (int q = 0; q < QUADS; q++) begin
+      if (rx_period[q] > longest) begin
+        longest = rx_period[q];
+      end
+    end
+    return longest;
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -357,6 +405,10 @@ module dunlin_ra_tb;
   endfunction
 
   for (genvar q = 0; q < QUADS; q++) begin : rx_quad
+    always @(posedge rx_rst_n[q]) begin
+      rx_reset_end[q] = $realtime;
+    end
+
     initial begin
       real    next_edge;
       longint edge_count;
@@ -952,7 +1004,9 @@ module dunlin_ra_tb;
     expect_write(ADDR_AM_SPACING, spacing, STATUS_DONE);
   endtask
 
-  task automatic bring_up(input real host_ppm = 200.0);
+  // On an idle link a lane may hold block lock at a false offset for up to
+  // four positions, so the lock is held to the search limit instead.
+  task automatic bring_up(input real host_ppm = 200.0, input bit idle = 1'b0);
     rx_rst_n   = 4'h0;
     core_rst_n = 1'b0;
     wait (line_ready);
@@ -961,7 +1015,11 @@ module dunlin_ra_tb;
     first_access_spacing();
     expect_read(ADDR_AM_SPACING, spacing);
     set_host(HOST_CADENCE, host_ppm);
-    watch_lock("bring-up");
+    if (idle) begin
+      watch_hunt("bring-up on an idle link", 4'hF);
+    end else begin
+      watch_lock("bring-up");
+    end
   endtask
 
   // ==========================================================================
@@ -1147,6 +1205,71 @@ module dunlin_ra_tb;
       wait_cycles(4);
     end
     note($sformatf("%s: all lanes locked after %0d cycles", what, core_cycles - start));
+  endtask
+
+  // ns from the end of an rx reset to LANE_LOCK showing marker lock on every
+  // lane, and to the first column at the port
+  function automatic real lock_limit();
+    return (SEARCH_SPACINGS * stream.spacing + SEARCH_BLOCKS + LOCK_MARGIN) * slowest_rx_period();
+  endfunction
+
+  function automatic real run_limit();
+    return lock_limit() + (stream.spacing + RELEASE_SKEW + RELEASE_MARGIN) * slowest_rx_period();
+  endfunction
+
+  // The quads in the mask hunt from the end of their rx reset. Every lane
+  // must show block and marker lock, and the port must run and pass a
+  // column, within the search limit and one release.
+  task automatic watch_hunt(input string what, input bit [3:0] quads);
+    bit [31:0] value;
+    real       start;
+    longint    first;
+
+    // The release time is read an edge later, once its process has run.
+    for (int q = 0; q < QUADS; q++) begin
+      if (quads[q]) begin
+        wait (rx_rst_n[q] === 1'b1);
+      end
+    end
+    @(posedge core_clk);
+    start = 0.0;
+    for (int q = 0; q < QUADS; q++) begin
+      if (quads[q] && rx_reset_end[q] > start) begin
+        start = rx_reset_end[q];
+      end
+    end
+
+    // lock
+    forever begin
+      read_done(ADDR_LANE_LOCK, value);
+      if (value == 32'hFFFF_FFFF) begin
+        break;
+      end
+      if ($realtime - start > lock_limit()) begin
+        fail($sformatf("%s: LANE_LOCK reads %h %0d cycles after the end of the rx reset, where the search limit allows %0d",
+                       what, value, int'(($realtime - start) / core_period), int'(lock_limit() / core_period)));
+      end
+      wait_cycles(8);
+    end
+    note($sformatf("%s: all lanes locked %0d cycles after the end of the rx reset (limit %0d)", what,
+                   int'(($realtime - start) / core_period), int'(lock_limit() / core_period)));
+
+    // running, with a column at the port
+    first = transfers;
+    forever begin
+      read_done(ADDR_STATUS, value);
+      if (value[0] && transfers > first) begin
+        break;
+      end
+      if ($realtime - start > run_limit()) begin
+        fail($sformatf("%s: STATUS reads %h and %0d columns reached the host %0d cycles after the end of the rx reset, where the search limit and one release allow %0d",
+                       what, value, transfers - first, int'(($realtime - start) / core_period),
+                       int'(run_limit() / core_period)));
+      end
+      wait_cycles(4);
+    end
+    note($sformatf("%s: running %0d cycles after the end of the rx reset (limit %0d)", what,
+                   int'(($realtime - start) / core_period), int'(run_limit() / core_period)));
   endtask
 
   // ==========================================================================
@@ -2017,8 +2140,58 @@ module dunlin_ra_tb;
     expect_realigns("end of skew");
   endtask
 
+  // A spacing change that the leading lanes take after a marker and the
+  // lagging lanes before it. Each lane counts from its own last expected
+  // position, so at twice the link spacing the two groups expect alternate
+  // markers. The marker column has some but not all lanes of class marker
+  // and the engine faults. No release completes while the lanes are out of
+  // step, because their first writes fall a link period apart. Writing the
+  // link spacing again puts every lane on every marker, and output resumes.
+  task automatic spacing_out_of_step();
+    int        lead;
+    int        lag;
+    int        marker;
+    int        from;
+    bit [31:0] value;
+
+    lead   = earliest_lane();
+    lag    = latest_lane();
+    marker = stream.next_marker(lane_done[lead] + 64);
+    if (skew[lag] - skew[lead] < 24) begin
+      fail($sformatf("skew of %0d blocks between lanes %0d and %0d, too small to place a marker between them",
+                     skew[lag] - skew[lead], lead, lag));
+    end
+
+    // taken with the marker halfway between the lanes
+    while (lane_done[lag] < marker - (skew[lag] - skew[lead]) / 2 - CHANGE_BLOCKS) begin
+      @(posedge core_clk);
+    end
+    expect_realign();
+    from = slowest_done();
+    expect_write(ADDR_AM_SPACING, 2 * SPACING, STATUS_DONE);
+    stream.move_positions(from, 2 * SPACING);
+    note($sformatf("spacing %0d written with lane %0d at stream column %0d and lane %0d at %0d, marker at %0d",
+                   2 * SPACING, lead, lane_done[lead], lag, lane_done[lag], marker));
+
+    // out of step for two link periods
+    wait_delivered(marker + 2 * SPACING + 64);
+    expect_read(ADDR_LANE_LOCK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, " with the lanes out of step");
+    read_done(ADDR_STATUS, value);
+    if (value[0]) begin
+      fail($sformatf("STATUS %h: running with the lanes expecting markers a link period apart", value));
+    end
+    expect_realigns("lanes out of step");
+
+    // in step again
+    from = slowest_done();
+    expect_write(ADDR_AM_SPACING, SPACING, STATUS_DONE);
+    stream.move_positions(from, SPACING);
+    wait_aligned("spacing written back");
+    expect_locked("spacing written back");
+  endtask
+
   // BIP errors, invalid headers, clear, reference after an rx reset, a quad
-  // held in reset and a quad without a clock
+  // held in reset and a quad without a clock, and lanes out of step
   task automatic test_errors();
     int        expected [LANES];
     int        counts [LANES];
@@ -2036,6 +2209,9 @@ module dunlin_ra_tb;
     wait_aligned("bring-up");
     zero_counts(expected);
     expect_error_counts(expected, "before injection");
+
+    spacing_out_of_step();
+    expect_error_counts(expected, "after the lanes were out of step");
 
     // invalid headers on one quad and one other lane, BIP errors at the
     // next marker on two more
@@ -2317,6 +2493,60 @@ module dunlin_ra_tb;
     expect_lane_map();
   endtask
 
+  // Error events of a hunt on an idle link. Lanes in hunted count at most
+  // HUNT_ERRORS more, the others none. The counts read become the expected
+  // ones.
+  task automatic hunt_errors(input bit [15:0] hunted, ref int expected [LANES], input string what);
+    int counts [LANES];
+    int most;
+    read_error_counts(counts);
+    most = 0;
+    for (int p = 0; p < LANES; p++) begin
+      if (counts[p] < expected[p] || counts[p] > expected[p] + (hunted[p] ? HUNT_ERRORS : 0)) begin
+        fail($sformatf("%s: ERROR_COUNT of physical lane %0d went from %0d to %0d, expected at most %0d more",
+                       what, p, expected[p], counts[p], hunted[p] ? HUNT_ERRORS : 0));
+      end
+      if (counts[p] - expected[p] > most) begin
+        most = counts[p] - expected[p];
+      end
+    end
+    note($sformatf("%s: at most %0d error events on one lane during the hunt", what, most));
+    expected = counts;
+  endtask
+
+  // The link carries idles and markers only, and one quad is held in rx
+  // reset for its minimum length while its lanes move to new bit offsets:
+  // one 64 or 65 bits off, which meets all three false offsets on its way,
+  // one 60 to 63 bits off, which meets two, and two from 1 to 59 bits off,
+  // which meet one. Mixed traffic then checks the column order again.
+  task automatic idle_rx_reset(input int quad, ref int expected [LANES]);
+    int    offsets [$];
+    string what;
+
+    what = $sformatf("idle link, rx reset of quad %0d", quad);
+    idle_traffic();
+    wait_delivered(stream.generated + stream.packet_max + 4);
+
+    // reset, with the new offsets set while it is held
+    offsets = '{64 + $urandom_range(1), $urandom_range(63, 60), $urandom_range(59, 1), $urandom_range(59, 1)};
+    offsets.shuffle();
+    expect_realign();
+    rx_rst_n[quad] = 1'b0;
+    #(rx_period[quad] * 8);
+    for (int i = 0; i < 4; i++) begin
+      offset[4 * quad + i] = offsets[i];
+    end
+    note($sformatf("%s: bit offsets %0d, %0d, %0d and %0d", what, offsets[0], offsets[1], offsets[2], offsets[3]));
+    #(rx_period[quad] * (RX_RESET_CYCLES - 8) + 0.01);
+    rx_rst_n[quad] = 1'b1;
+    watch_hunt(what, 4'b0001 << quad);
+
+    mixed_traffic();
+    wait_aligned(what);
+    expect_lane_map();
+    hunt_errors(16'hF << (4 * quad), expected, what);
+  endtask
+
   // Eligibility is decided over all sixteen lanes. Columns that miss it in
   // one lane go through at fill HIGH, where the idles around them are
   // deleted, and at fill LOW, where the idles are copied.
@@ -2535,45 +2765,246 @@ module dunlin_ra_tb;
   // realignment.
   task automatic frame_ending(input int lane);
     int target;
-    int waited;
 
     target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
     stream.ending_wait[logical_of[lane]] = traffic_wait(target);
-    watch_index = target;
-    watch_seen  = 1'b0;
-    watch_what  = $sformatf("the frame ending at stream column %0d of lane %0d", target, lane);
-
-    // placed, then passed
-    wait_delivered(target + 10);
+    expect_passed(target, $sformatf("the frame ending at stream column %0d of lane %0d", target, lane));
     if (stream.block(target, logical_of[lane]) != ending_block()) begin
       fail($sformatf("the frame ending was not placed at stream column %0d of lane %0d", target, lane));
     end
-    waited = 0;
-    while (model.last_index < target + 16) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > 2000) begin
-        fail($sformatf("frame ending on lane %0d: output stopped before stream column %0d", lane, target + 16));
-      end
-    end
-    if (!watch_seen) begin
-      fail($sformatf("frame ending on lane %0d: stream column %0d never reached the host", lane, target));
-    end
-    watch_index = -1;
     note($sformatf("frame ending at stream column %0d of lane %0d passed as data", target, lane));
     expect_locked($sformatf("after a frame ending on lane %0d", lane));
   endtask
 
+  // The stream column, not yet output, reaches the host in a transfer of its
+  // own, and output goes on past it.
+  task automatic expect_passed(input int target, input string what);
+    int waited;
+    watch_index = target;
+    watch_seen  = 1'b0;
+    watch_what  = what;
+    waited      = 0;
+    while (model.last_index < target + 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: output stopped before stream column %0d", what, target + 16));
+      end
+    end
+    if (!watch_seen) begin
+      fail($sformatf("%s: stream column %0d never reached the host", what, target));
+    end
+    watch_index = -1;
+  endtask
+
+  // A marker of the lane's own number between markers, with every
+  // complement rule and a wrong BIP3. It is class other, so it passes as
+  // data, with no error and no realignment. First on one lane, then on every
+  // lane in one column, then on half of the lanes in one column and on the
+  // other half three columns later.
+  task automatic look_alike_markers(input int lane);
+    int target;
+    int logical;
+
+    target  = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+    logical = logical_of[lane];
+    stream.spurious_rule[logical] = 0;
+    stream.spurious_wait[logical] = traffic_wait(target);
+    expect_passed(target, $sformatf("the marker-shaped block at stream column %0d of lane %0d", target, lane));
+    if (!is_marker_block(stream.block(target, logical))) begin
+      fail($sformatf("no marker-shaped block was placed at stream column %0d of lane %0d", target, lane));
+    end
+    expect_locked($sformatf("after a marker-shaped block on lane %0d", lane));
+
+    target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+    for (int j = 0; j < LANES; j++) begin
+      stream.spurious_rule[j] = 0;
+      stream.spurious_wait[j] = traffic_wait(target);
+    end
+    expect_passed(target, $sformatf("the column of marker-shaped blocks at stream column %0d", target));
+    for (int j = 0; j < LANES; j++) begin
+      if (!is_marker_block(stream.block(target, j))) begin
+        fail($sformatf("no marker-shaped block was placed at stream column %0d of logical lane %0d", target, j));
+      end
+    end
+    expect_locked("after a column of marker-shaped blocks");
+
+    target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
+    for (int j = 0; j < LANES; j++) begin
+      stream.spurious_rule[j] = 0;
+      stream.spurious_wait[j] = traffic_wait(target + ((j < LANES / 2) ? 0 : 3));
+    end
+    // The model lets no column of class other go unseen, so output past
+    // target + 3 has passed both.
+    expect_passed(target + 3, $sformatf("the marker-shaped blocks on eight lanes at stream column %0d", target + 3));
+    expect_locked("after marker-shaped blocks on every lane");
+  endtask
+
+  // One bit of one lane's marker flipped at each of six markers in a row: in
+  // M0, M2, BIP3, the complement of M1, the complement of BIP3, and one more
+  // bit anywhere in B[65:2]. The marker is a miss, its column is still
+  // stripped with the flag on the next column, and the lane keeps marker
+  // lock. The next marker's BIP3 covers the errored block, so the lane counts
+  // one error there.
+  task automatic errored_markers(ref int expected [LANES], input int lanes [$]);
+    int bits [$];
+    int first;
+    int logical;
+
+    bits  = '{6, 20, 30, 45, 64, 2 + $urandom_range(63)};
+    first = stream.next_marker(stream.generated + 4);
+    for (int i = 0; i < bits.size(); i++) begin
+      logical = logical_of[lanes[i]];
+      stream.error_column[logical] = first + i * stream.spacing;
+      stream.error_bit[logical]    = bits[i];
+    end
+
+    // Each check ends well before the next marker, so it sees the error of
+    // the marker before the last only.
+    for (int i = 0; i <= bits.size(); i++) begin
+      wait_delivered(first + i * stream.spacing + 20);
+      wait_cycles(60);
+      if (i > 0) begin
+        expected[lanes[i - 1]]++;
+      end
+      if (i < bits.size()) begin
+        logical = logical_of[lanes[i]];
+        if (stream.error_injected[logical] != 1 || is_marker_block(stream.block(first + i * stream.spacing, logical))) begin
+          fail($sformatf("bit %0d of the marker at stream column %0d of lane %0d was not flipped", bits[i],
+                         first + i * stream.spacing, lanes[i]));
+        end
+        note($sformatf("marker at stream column %0d: bit %0d flipped on lane %0d", first + i * stream.spacing, bits[i],
+                       lanes[i]));
+      end
+      expect_error_counts(expected, $sformatf("after the marker at stream column %0d", first + i * stream.spacing));
+      expect_locked($sformatf("after the marker at stream column %0d", first + i * stream.spacing));
+    end
+  endtask
+
+  // An rx reset of one quad, released 150 blocks before a marker M. Its
+  // lanes take block lock before M and before their first position, which
+  // lies one spacing after the end of the reset, so M is their candidate and
+  // positions are counted from it. The next two markers are errored: on two
+  // lanes one bit of each is flipped, on the other two the first is a marker
+  // of another lane, which becomes the candidate, and the second has a bit
+  // flipped. The marker after them is a new candidate on every lane, and the
+  // one after that confirms it at the fourth position since block lock.
+  // That position must not end the search, and no lane may lose block lock.
+  task automatic errored_markers_in_search(input int quad);
+    int        marker;
+    int        confirm;
+    int        issued [LANES];
+    int        injected [4];
+    longint    start_edge;
+    bit [3:0]  held;
+    bit [31:0] value;
+    bit        waiting;
+    block_t    swapped;
+    string     what;
+
+    what    = $sformatf("errored markers in the search of quad %0d", quad);
+    marker  = stream.next_marker(stream.generated + 400);
+    confirm = marker + 4 * stream.spacing;
+    for (int i = 0; i < 4; i++) begin
+      injected[i] = stream.error_injected[logical_of[4 * quad + i]];
+      stream.error_bit[logical_of[4 * quad + i]] = 2 + $urandom_range(63);
+    end
+    for (int i = 0; i < 2; i++) begin
+      stream.error_column[logical_of[4 * quad + i]] = marker + stream.spacing;
+    end
+
+    // Lane p carries stream column e + 64 - skew[p] at rx edge e. Bit
+    // offsets up to 20 give block lock within 110 blocks of the release.
+    start_edge = marker - 150 - 64 - RX_RESET_CYCLES;
+    while (rx_edges[quad] < start_edge) begin
+      @(posedge core_clk);
+    end
+    expect_realign();
+    rx_rst_n[quad] = 1'b0;
+    #(rx_period[quad] * 8);
+    for (int i = 0; i < 4; i++) begin
+      offset[4 * quad + i] = $urandom_range(20);
+    end
+    #(rx_period[quad] * (RX_RESET_CYCLES - 8) + 0.01);
+    rx_rst_n[quad] = 1'b1;
+    note($sformatf("%s: released at rx edge %0d, candidate at stream column %0d, confirmation at %0d", what,
+                   rx_edges[quad], marker, confirm));
+
+    // Errors are placed once the marker before them is generated. Block lock
+    // is kept once seen, and marker lock comes no earlier than the
+    // confirmation.
+    held = '0;
+    do begin
+      if (stream.generated > marker && stream.generated < marker + stream.spacing) begin
+        stream.marker_swap[logical_of[4 * quad + 2]] = 1;
+        stream.marker_swap[logical_of[4 * quad + 3]] = 1;
+      end
+      if (stream.generated > marker + stream.spacing && stream.generated < marker + 2 * stream.spacing) begin
+        for (int i = 0; i < 4; i++) begin
+          stream.error_column[logical_of[4 * quad + i]] = marker + 2 * stream.spacing;
+        end
+      end
+      foreach (issued[p]) begin
+        issued[p] = lane_done[p];
+      end
+      read_done(ADDR_LANE_LOCK, value);
+      waiting = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (value[4 * quad + i]) begin
+          held[i] = 1'b1;
+        end else if (held[i]) begin
+          fail($sformatf("%s: lane %0d lost block lock at stream column %0d", what, 4 * quad + i, issued[4 * quad + i]));
+        end
+        if (value[16 + 4 * quad + i] && issued[4 * quad + i] < confirm) begin
+          fail($sformatf("%s: lane %0d gained marker lock before stream column %0d, which is the first marker that can confirm it",
+                         what, 4 * quad + i, confirm));
+        end
+        if (issued[4 * quad + i] < confirm + LOCK_MARGIN) begin
+          waiting = 1'b1;
+        end
+      end
+      wait_cycles(8);
+    end while (waiting);
+    if (value[16 + 4 * quad +: 4] != 4'hF) begin
+      fail($sformatf("%s: LANE_LOCK reads %h %0d blocks after the marker that confirms every lane", what, value,
+                     LOCK_MARGIN));
+    end
+
+    // the errors were placed
+    for (int i = 0; i < 4; i++) begin
+      swapped = stream.block(marker + stream.spacing, logical_of[4 * quad + i]);
+      if (stream.error_injected[logical_of[4 * quad + i]] - injected[i] != ((i < 2) ? 2 : 1) || (i >= 2) !=
+          (is_marker_block(swapped) && swapped[25:2] != marker_bytes(logical_of[4 * quad + i]))) begin
+        fail($sformatf("%s: the errored markers were not placed on lane %0d", what, 4 * quad + i));
+      end
+    end
+    wait_aligned(what);
+    expect_locked(what);
+  endtask
+
+  // Spacing write in lock, 64 blocks past a link marker. Every lane then
+  // takes the new spacing between the same two markers, counts from the same
+  // last position and stays in step with the others. The model strips the
+  // columns at the new positions from there on.
+  task automatic write_spacing_in_step(input int value);
+    int from;
+    wait_phase(64);
+    from = slowest_done();
+    expect_write(ADDR_AM_SPACING, value, STATUS_DONE);
+    stream.move_positions(from, value);
+  endtask
+
   // Spacing raised to 16,384 in lock, held for about 390 blocks after the
   // quads have it, then lowered to 256 again, and a realignment. Every lane
-  // has counted past 256 blocks since its last expected marker.
+  // has counted past 256 blocks since its last expected marker. The link's
+  // markers in between are not at expected positions and pass as data.
   task automatic spacing_lowered_in_lock(input int expected [LANES]);
     // up and down again in lock
-    expect_write(ADDR_AM_SPACING, 16384, STATUS_DONE);
+    write_spacing_in_step(16384);
     wait_channels_idle(4'hF);
     wait_cycles(1000);
     expect_locked("at spacing 16,384");
-    expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
+    write_spacing_in_step(256);
     wait_channels_idle(4'hF);
     expect_locked("after the spacing fell from 16,384 to 256");
 
@@ -2595,8 +3026,10 @@ module dunlin_ra_tb;
   task automatic spacing_lowered_after_core_reset(output int expected [LANES]);
     longint released;
 
-    // reset, and the quads at 16,384
+    // Reset, and the quads at 16,384. The engine holds until the spacing is
+    // lowered, so the columns at the 16,384 positions are never read.
     core_reset_pulse();
+    stream.move_positions(slowest_done(), 16384);
     released = core_cycles;
     set_host(HOST_CADENCE, 300.0);
     wait_channels_idle(4'hF, 400, 1'b1);
@@ -2606,6 +3039,7 @@ module dunlin_ra_tb;
     while (core_cycles < released + 800) begin
       @(posedge core_clk);
     end
+    stream.move_positions(slowest_done(), 256);
     expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
     wait_aligned("core reset, then the spacing lowered from 16,384 to 256", change_bound());
 
@@ -2638,6 +3072,7 @@ module dunlin_ra_tb;
     wait_phase(40);
     last = slowest_done() - 40;
     expect_write(ADDR_AM_SPACING, 32768, STATUS_DONE);
+    stream.move_positions(last + 40, 32768);
     wait_channels_idle(4'hF);
     if (lane_done[leading_lane()] > last + stream.spacing - LOCK_MARGIN) begin
       fail($sformatf("spacing 32,768 taken by stream column %0d, too near the marker at %0d",
@@ -2646,6 +3081,7 @@ module dunlin_ra_tb;
 
     // lowered once every lane has counted past 16,384
     wait_delivered(last + 16384 + LOCK_MARGIN, cycles_to(last + 16384 + LOCK_MARGIN));
+    stream.move_positions(slowest_done(), 16384);
     expect_write(ADDR_AM_SPACING, 16384, STATUS_DONE);
     wait_channels_idle(4'hF);
     expect_read(ADDR_AM_SPACING, 16384);
@@ -2679,7 +3115,7 @@ module dunlin_ra_tb;
                    first_check, checked, errors));
 
     // back to 256, first marker unchecked
-    expect_write(ADDR_AM_SPACING, 256, STATUS_DONE);
+    write_spacing_in_step(256);
     wait_channels_idle(4'hF);
     wait_delivered(stream.next_marker(slowest_done()) + 2 * stream.spacing + 20);
     wait_cycles(60);
@@ -2687,22 +3123,33 @@ module dunlin_ra_tb;
     expect_error_counts(expected, "two markers after the spacing fell from 16,384 to 256");
   endtask
 
-  // every lane set in turn, near-eligible columns, the servo at rest, and
-  // error events on all lanes
+  // power-up on an idle link, every lane set in turn, rx resets on an idle
+  // link, near-eligible columns, the servo at rest, and error events on all
+  // lanes
   task automatic test_lanes();
     int expected [LANES];
+    int quads [$];
 
     spacing = 256;
     configure_line(0, 6, real'($urandom_range(200)) - 100.0, 6);
+    idle_traffic();
+    bring_up(300.0, 1'b1);
     mixed_traffic();
-    bring_up(300.0);
     wait_aligned("bring-up");
+    zero_counts(expected);
+    hunt_errors(16'hFFFF, expected, "bring-up on an idle link");
+
     for (int k = 7; k < LANES; k++) begin
       wait_cycles(100);
       relock_lanes(k);
     end
-    zero_counts(expected);
     expect_error_counts(expected, "after the lane sets");
+
+    quads = '{0, 1, 2, 3};
+    quads.shuffle();
+    for (int round = 0; round < 3; round++) begin
+      idle_rx_reset(quads[round], expected);
+    end
 
     near_columns();
     expect_locked("after near-eligible columns");
@@ -2716,8 +3163,8 @@ module dunlin_ra_tb;
   endtask
 
   // sync bits in BIP3, a frame ending that meets the complement rule, wrong,
-  // spurious and broken markers, invalid-header bursts, and the spacing
-  // lowered below the lanes' count
+  // errored, spurious and broken markers, errored markers in a search,
+  // invalid-header bursts, and the spacing lowered below the lanes' count
   task automatic test_markers();
     int        expected [LANES];
     int        counts [LANES];
@@ -2753,6 +3200,9 @@ module dunlin_ra_tb;
       expect_locked($sformatf("%0d markers of other lanes", m < 3 ? m + 1 : 3));
     end
     expect_error_counts(expected, "after three wrong markers");
+
+    // markers with one bit in error, in lock
+    errored_markers(expected, lanes[7:$]);
 
     // four in a row on one lane drop its marker lock
     lane    = lanes[0];
@@ -2823,34 +3273,13 @@ module dunlin_ra_tb;
     expected = counts;
     expect_locked("after block lock was lost");
 
-    // a marker of the lane's own number between markers faults the head
-    for (int round = 0; round < 2; round++) begin
-      lane    = lanes[3 + round];
-      logical = logical_of[lane];
-      target  = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
-      stream.spurious_rule[logical] = 0;
-      stream.spurious_wait[logical] = target - stream.generated - 1;
-      expect_realign();
-      wait_delivered(target + 10);
-      wait_aligned($sformatf("marker-shaped block on lane %0d", lane));
-      expect_locked($sformatf("after a marker-shaped block on lane %0d", lane));
-    end
-    expect_error_counts(expected, "after marker-shaped blocks");
+    // two errored markers in the search of one quad
+    errored_markers_in_search($urandom_range(QUADS - 1));
+    expect_error_counts(expected, "after errored markers in the search");
 
-    // Own markers away from the expected position on every lane, half of
-    // them three columns after the others. Their BIP3 is wrong, and only a
-    // marker at the expected position is checked, so no lane counts an error.
-    target = stream.next_marker(stream.generated + 4) + stream.spacing / 2;
-    for (int i = 0; i < LANES; i++) begin
-      logical = logical_of[lanes[i]];
-      stream.spurious_rule[logical] = 0;
-      stream.spurious_wait[logical] = target - stream.generated - 1 + ((i < LANES / 2) ? 0 : 3);
-    end
-    expect_realign();
-    wait_delivered(target + 10);
-    wait_aligned("marker-shaped blocks on every lane");
-    expect_locked("after marker-shaped blocks on every lane");
-    expect_error_counts(expected, "after marker-shaped blocks on every lane");
+    // own markers away from the expected position pass as data
+    look_alike_markers(lanes[3]);
+    expect_error_counts(expected, "after marker-shaped blocks");
 
     // one complement rule broken: class other, passed as data, on every lane
     for (int rule = 1; rule <= 4; rule++) begin
@@ -2903,7 +3332,8 @@ module dunlin_ra_tb;
   initial begin
     int limit;
     #0.1;
-    limit = (test_name == "markers") ? MARKERS_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    limit = (test_name == "markers") ? MARKERS_WATCHDOG_CYCLES :
+            (test_name == "lanes")   ? LANES_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     #(limit * 1.0 - 0.1);
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit));
   end

@@ -67,6 +67,13 @@ package ra_model_pkg;
     return 1'b0;
   endfunction
 
+  // marker of any logical lane with every complement rule, as detection
+  // takes it
+  function automatic bit is_marker_block(block_t b);
+    return b[1:0] == HEADER_CONTROL && is_marker_code(b[25:2]) && b[41:34] == ~b[9:2] &&
+           b[49:42] == ~b[17:10] && b[57:50] == ~b[25:18] && b[65:58] == ~b[33:26];
+  endfunction
+
   function automatic block_t marker_block(int lane, bit [7:0] bip);
     bit [23:0] code;
     code = marker_bytes(lane);
@@ -111,6 +118,10 @@ package ra_model_pkg;
     return {bits, HEADER_CONTROL};
   endfunction
 
+  // Class of a block away from its lane's expected marker positions, by
+  // content, so a marker-shaped block there is class other. A block at an
+  // expected position is class marker whatever it holds, which the stream's
+  // expected_position() gives.
   function automatic block_class_t block_class(block_t b);
     if (b[1:0] != HEADER_CONTROL) begin
       return CLASS_OTHER;
@@ -120,10 +131,6 @@ package ra_model_pkg;
     end
     if (b[9:2] == TYPE_SEQUENCE && b[37:34] == 4'h0 && b[65:38] == '0) begin
       return CLASS_SEQUENCE;
-    end
-    if (is_marker_code(b[25:2]) && b[41:34] == ~b[9:2] && b[49:42] == ~b[17:10] &&
-        b[57:50] == ~b[25:18] && b[65:58] == ~b[33:26]) begin
-      return CLASS_MARKER;
     end
     return CLASS_OTHER;
   endfunction
@@ -222,6 +229,13 @@ package ra_model_pkg;
     int bip_injected    [LANES];
     int header_injected [LANES];
 
+    // one bit flipped in the marker at a given column, by logical lane, and
+    // the parity change that the received block carries into the next period
+    int       error_column   [LANES];
+    int       error_bit      [LANES];
+    int       error_injected [LANES];
+    bit [7:0] parity_error   [LANES];
+
     // marker-shaped blocks by logical lane
     int marker_swap     [LANES];
     int spurious_wait   [LANES];
@@ -240,6 +254,12 @@ package ra_model_pkg;
     // for BIP3 taken over several periods
     bit [7:0] period_total [LANES];
     bit [7:0] period_sum   [PERIOD_DEPTH][LANES];
+
+    // Expected marker positions of the lanes, which follow the configured
+    // spacing. Segment k holds for the columns after position_from[k].
+    int position_from    [$];
+    int position_anchor  [$];
+    int position_spacing [$];
 
     segment_t segment;
     int       segment_left;
@@ -270,8 +290,15 @@ package ra_model_pkg;
       forced_split    = -1;
       segment_left    = 0;
       near_next       = 0;
+      position_from.push_back(-1);
+      position_anchor.push_back(first_marker);
+      position_spacing.push_back(marker_spacing);
       for (int j = 0; j < LANES; j++) begin
         near_order[j]      = j;
+        error_column[j]    = -1;
+        error_bit[j]       = 0;
+        error_injected[j]  = 0;
+        parity_error[j]    = '0;
         marker_swap[j]     = 0;
         spurious_wait[j]   = -1;
         spurious_rule[j]   = 0;
@@ -291,6 +318,30 @@ package ra_model_pkg;
 
     function bit is_marker_index(int index);
       return index >= marker_offset && ((index - marker_offset) % spacing) == 0;
+    endfunction
+
+    function bit expected_position(int index);
+      int k;
+      k = position_from.size() - 1;
+      while (k > 0 && index <= position_from[k]) begin
+        k--;
+      end
+      return index >= position_anchor[k] && ((index - position_anchor[k]) % position_spacing[k]) == 0;
+    endfunction
+
+    // The lanes take a new spacing after column from. Each keeps its last
+    // expected position and counts whole new spacings from there.
+    function void move_positions(int from, int new_spacing);
+      int k;
+      int anchor;
+      k      = position_from.size() - 1;
+      anchor = position_anchor[k];
+      if (from > anchor) begin
+        anchor += ((from - anchor) / position_spacing[k]) * position_spacing[k];
+      end
+      position_from.push_back(from);
+      position_anchor.push_back(anchor);
+      position_spacing.push_back(new_spacing);
     endfunction
 
     function int next_marker(int index);
@@ -511,9 +562,18 @@ package ra_model_pkg;
             marker_swap[j]--;
           end
           c[66 * j +: 66] = b;
-          period_total[j] ^= bip_running[j];
+          period_total[j] ^= bip_running[j] ^ parity_error[j];
           period_sum[((index - marker_offset) / spacing) % PERIOD_DEPTH][j] = period_total[j];
-          bip_running[j] = bip_of(b);
+          bip_running[j]  = bip_of(b);
+          parity_error[j] = '0;
+
+          // The far end computed its parity before the error, so the next
+          // marker's BIP3 differs from the received blocks.
+          if (error_column[j] == index) begin
+            c[66 * j + error_bit[j]] = !c[66 * j + error_bit[j]];
+            parity_error[j] = bip_of(lane_block(c, j)) ^ bip_of(b);
+            error_injected[j]++;
+          end
           if (control_parity[j] && index >= odd_floor && odd_first[j] < 0) begin
             odd_first[j] = index;
           end
@@ -658,8 +718,8 @@ package ra_model_pkg;
           lane = j;
         end
       end
-      text = $sformatf("stream column %0d (marker %0b, eligible %0b)", index,
-                       stream.is_marker(index), stream.is_eligible(index));
+      text = $sformatf("stream column %0d (marker %0b, marker position %0b, eligible %0b)", index,
+                       stream.is_marker(index), stream.expected_position(index), stream.is_eligible(index));
       if (lane >= 0) begin
         text = {text, $sformatf(", first differing logical lane %0d: got %h expected %h",
                                 lane, lane_block(o, lane), stream.block(index, lane))};
@@ -674,7 +734,7 @@ package ra_model_pkg;
       why = "";
 
       // the next column passed
-      if (!am && t.pos < stream.generated && !stream.is_marker(t.pos) && stream.column(t.pos) == o) begin
+      if (!am && t.pos < stream.generated && !stream.expected_position(t.pos) && stream.column(t.pos) == o) begin
         t.last       = t.pos;
         t.last_valid = 1'b1;
         t.pos++;
@@ -699,7 +759,7 @@ package ra_model_pkg;
           why = $sformatf("no stream column matches from %0d", t.pos);
           return 1'b0;
         end
-        if (stream.is_marker(k)) begin
+        if (stream.expected_position(k)) begin
           if (crossed) begin
             why = $sformatf("more than one marker passed after column %0d", t.pos);
             return 1'b0;
@@ -759,6 +819,9 @@ package ra_model_pkg;
       // a realignment restarts after a marker, with the flag set
       if (armed && am) begin
         for (int m = stream.next_marker(floor_index); m < stream.generated; m += stream.spacing) begin
+          if (!stream.expected_position(m)) begin
+            continue;
+          end
           t.pos         = m;
           t.last        = 0;
           t.last_valid  = 1'b0;
@@ -803,7 +866,7 @@ package ra_model_pkg;
           flag_before_copy++;
         end
         if (am && tracks[0].deleted > deleted && stream.is_eligible(last_index - 1) &&
-            !stream.is_marker(last_index - 1)) begin
+            !stream.expected_position(last_index - 1)) begin
           flag_after_delete++;
         end
         last_flagged = am;
