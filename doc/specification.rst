@@ -256,10 +256,12 @@ again. The configured spacing must therefore equal the link's.
 ----------------
 
 Each lane writes into its own fakeregfile_128x64 (payload B[65:2]) and a 128 x
-3 flop array (header B[1:0] and a marker flag) at address wcount[6:0]. The
-flag is 1 for a block written at an expected marker position in marker lock,
-whether or not a marker was found there, and gives the block's class on the
-read side (Section 3.1). wcount is an 8-bit count whose value also crosses to
+2 flop array (header B[1:0]) at address wcount[6:0]. Every expected marker
+position falls on write count 0 modulo 256, so on address 0, and a single
+marker flag is written with each block at address 0. The flag is 1 for a
+block written at an expected marker position in marker lock, whether or not a
+marker was found there, and gives the block's class on the read side
+(Section 3.1). wcount is an 8-bit count whose value also crosses to
 core_clk in Gray code.
 
 Writing is controlled by the engine's align_hold level, seen through a

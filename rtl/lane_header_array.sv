@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_header_array.sv  Header and marker flag store, 128 x 3 flops
+// lane_header_array.sv  Sync headers and marker flag behind a clock gate
 // ============================================================================
 
 module lane_header_array (
@@ -7,15 +7,18 @@ module lane_header_array (
   input  logic       write_clk,
   input  logic       write_enable,
   input  logic [6:0] write_address,
-  input  logic [2:0] write_data,
+  input  logic [1:0] write_data,
+  input  logic       write_marker,
   input  logic       test_mode,
 
   // read side, core_clk
   input  logic [6:0] read_address,
-  output logic [2:0] read_data
+  output logic [1:0] read_data,
+  output logic       read_marker
 );
 
-  logic [383:0] entries;
+  logic [255:0] entries;
+  logic         marker;
   logic         gated_clk;
 
   // One clock gate for the lane's array, open only in write cycles
@@ -28,15 +31,25 @@ module lane_header_array (
 
   // Entries
   for (genvar e = 0; e < 128; e++) begin : g_entry
-    logic [2:0] entry;
+    logic [1:0] header;
 
     always_ff @(posedge gated_clk) begin
       if (write_address == 7'(e)) begin
-        entry <= write_data;
+        header <= write_data;
       end
     end
 
-    assign entries[3*e +: 3] = entry;
+    assign entries[2*e +: 2] = header;
+  end
+
+  // Marker flag
+  // Every expected marker position falls on write count 0 modulo 256, so on
+  // address 0, and one flag for that entry is enough. A write of address 0 at
+  // count 128 clears it.
+  always_ff @(posedge gated_clk) begin
+    if (write_address == 7'd0) begin
+      marker <= write_marker;
+    end
   end
 
   // Read mux
@@ -44,6 +57,7 @@ module lane_header_array (
   // read side addresses only entries whose write count has passed through the
   // write-count synchronizers, so the selected entry is stable for several
   // core cycles before it is sampled.
-  assign read_data = entries[3*read_address +: 3];
+  assign read_data   = entries[2*read_address +: 2];
+  assign read_marker = marker && read_address == 7'd0;
 
 endmodule

@@ -105,7 +105,8 @@ module lane_quad (
   logic         read_enable;
   logic [6:0]   read_address;
   logic [255:0] ram_data;
-  logic [11:0]  header_data;
+  logic [7:0]   header_data;
+  logic [3:0]   marker_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     logic        write_enable;
@@ -146,10 +147,12 @@ module lane_quad (
       .write_clk     (rx_clk),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    ({write_marker, write_block[1:0]}),
+      .write_data    (write_block[1:0]),
+      .write_marker  (write_marker),
       .test_mode     (test_mode),
       .read_address  (read_address),
-      .read_data     (header_data[3*i +: 3])
+      .read_data     (header_data[2*i +: 2]),
+      .read_marker   (marker_data[i])
     );
   end
 
@@ -196,7 +199,8 @@ module lane_quad (
     .read_enable  (read_enable),
     .read_address (read_address),
     .ram_data     (ram_data),
-    .header_data  (header_data)
+    .header_data  (header_data),
+    .marker_data  (marker_data)
   );
 
   // ==========================================================================

@@ -24,7 +24,8 @@ module quad_read (
   output logic         read_enable,
   output logic [6:0]   read_address,
   input  logic [255:0] ram_data,
-  input  logic [11:0]  header_data
+  input  logic [7:0]   header_data,
+  input  logic [3:0]   marker_data
 );
 
   // A block written at its lane's expected marker position is a marker,
@@ -82,8 +83,9 @@ module quad_read (
   // Stage R0
   // ==========================================================================
 
-  logic [11:0] header;
-  logic        read_valid;
+  logic [7:0] header;
+  logic [3:0] marker_flag;
+  logic       read_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -97,6 +99,7 @@ module quad_read (
   always_ff @(posedge core_clk) begin
     if (read_enable) begin
       header <= header_data;
+      marker_flag <= marker_data;
     end
   end
 
@@ -107,13 +110,13 @@ module quad_read (
   logic [65:0] read_block [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_block
-    assign read_block[i] = {ram_data[64*i +: 64], header[3*i +: 2]};
+    assign read_block[i] = {ram_data[64*i +: 64], header[2*i +: 2]};
   end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
       col_data[66*i +: 66] <= read_block[i];
-      col_class[2*i +: 2]  <= block_class(read_block[i], header[3*i + 2]);
+      col_class[2*i +: 2]  <= block_class(read_block[i], marker_flag[i]);
     end
   end
 
