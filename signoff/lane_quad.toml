@@ -127,13 +127,14 @@ from   = ["g_lane*.u_rx.*lane_num"]
 to     = ["*lane_num"]
 reason = "lane numbers are loaded only while rx_up is 1 and the synchronized marker lock has been high for two core cycles; the rx side changes a lane number only as its marker lock rises or when the rx reset clears it, after rx_up has fallen"
 
-# The header register's enable comes from rd_adv, which the engine issues only
-# for columns that every lane's synchronized write count has passed.
+# The enable of the header and marker flag registers comes from rd_adv, which
+# the engine issues only for columns that every lane's synchronized write
+# count has passed.
 [[crossing]]
 scheme = "other"
 from   = ["g_lane*.u_headers.*"]
-to     = ["u_read.header"]
-reason = "the read side addresses only entries whose write count has passed the Gray synchronizers, several core cycles after they were written"
+to     = ["u_read.header", "u_read.marker_flag"]
+reason = "the read side addresses only entries whose write count has passed the Gray synchronizers, several core cycles after they were written; the marker flag is written with the entry at address 0 and read only with it"
 
 # ==============================================================================
 # Scan
