@@ -96,6 +96,10 @@ view is typical only, so partition figures are estimates.
    L1   9f4604a  lane_quad  sign-off   +10.5   0.0     +7.1     0         0    58.0% (57x126)   l1_lane_receive.rst
    L1   4950216  ra_engine  sign-off   +15.9   0.0     +4.0     0         0    56.1% (98x136)   l1_lane_receive.rst
    L2   276ca89  ra_engine  sign-off   +2.2    0.0     +1.0     0         0    59.0% (100x127)  l2_slew_eco_signoff.rst
+   L3   437b7d8  lane_quad  sign-off   +11.6   0.0     +10.1    0         0    57% (57x126)     l3_idle_lock_marker_class.rst
+   L3   4fbcc85  ra_engine  glob. rt.  +16.6   0.0     +6.0     0         n/a  56% (98x136)     l3_idle_lock_marker_class.rst
+   L3   4fbcc85  ra_engine  glob. rt.  +15.1   0.0     -8.8     0         n/a  58% (100x127)    l3_idle_lock_marker_class.rst
+   L3   ac5773c  dunlin_ra  glob. rt.  -6.0    -7.3    +10.0    0         n/a  70% (420x150)    l3_idle_lock_marker_class.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -161,4 +165,7 @@ fails sign-off on slew alone. L2 signs off every level of both revisions on
 the lane partition of L1 with ``make signoff`` (not a release run), on the
 engines' routed databases of L1 after trials of a slew repair on them
 (record L2); its row is the B0 engine, the quad and A0 engine giving L1's
-figures again.
+figures again. L3 signs off the lane partition with the idle-link search
+limit and the marker class by position, and takes both engines with a fanout
+limit and the A0 top without the boundary bands (on L1's partition views) to
+global route (record L3).

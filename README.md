@@ -41,53 +41,62 @@ and checked every view of both revisions and of the lane partition
 Main also holds the lane partition's receive rules mended to IEEE 802.3
 (record L1, commits 9f4604a and 86f1653): control blocks take sync header
 2'b01 and data blocks 2'b10 (Clause 49), BIP3 takes sync bit 0 into bit 3
-and sync bit 1 into bit 4 (Table 82-3), a block is class marker only with
-the marker bytes of one logical lane, a lane whose marker spacing is lowered
-below its count checks again within one new spacing and 256 blocks, and a
-lane number crosses into core_clk only while rx_up is 1. Release 1.0 has
-the old rules: its lanes find no marker of a standard transmitter, count
-BIP errors on a clean link with the swapped headers, wait up to 65,536
-blocks after a lowered spacing, and realign the port on a frame ending
-that meets the complement rule. The mended lane partition passes a whole
-sign-off run (SIGNOFF PASS, runs L1 and L2). In run L2 both engines fail
-sign-off on slew alone, and both tops stopped in global routing, so main
-has no release yet (below). The B0 engine's scan shift, Vt mix and pin
-distances, measured for the first time in L2, pass; the B0 top's wait for
-a B0 top.
+and sync bit 1 into bit 4 (Table 82-3), a lane whose marker spacing is
+lowered below its count checks again within one new spacing and 256
+blocks, and a lane number crosses into core_clk only while rx_up is 1.
+Since record L3 (commits 8efa467 and 9626975), a block-locked lane that has
+not gained marker lock by its fourth marker position slips and hunts again,
+so an idle link comes up within 14 spacings and 600 blocks, and a block's
+class is marker exactly where its lane expected a marker in lock, so a
+marker with a bit error is stripped without a realignment and a look-alike
+elsewhere passes as data. Release 1.0 has none of these rules: its lanes
+find no marker of a standard transmitter, count BIP errors on a clean link,
+wait up to 65,536 blocks after a lowered spacing, realign the port on a
+frame ending that meets the complement rule, stay at a false offset on an
+idle link, and realign on one bit error in a marker.
 
 What stays open:
 
-- No release of main. Run L2 (record L2) signed off every level of both
-  revisions on the mended lane partition with `make signoff`, not in
-  release mode. The lane partition passes (SIGNOFF PASS). Both engines of
-  the boundary bands' flow fail sign-off on slew alone: A0 at 18 crossbar
-  pins at SS (worst 340.8 ps against 320 ps, also 3 at TT and 1 at FF;
-  setup +15.9 ps, hold +4.0 ps), B0 at 13 pins at SS (worst 326.3 ps) and
-  41 at FF (worst 351.8 ps at u_output/_08266_/A2; setup +2.2 ps, hold
-  +1.0 ps). Release 1.0's engines passed this check. A slew repair on the
-  routed database (`make eco-slew-LEVEL`, flow/common/eco_slew.tcl and
-  eco_slew_route.tcl) buffers the nine worst nets of each engine, but its
-  routing with every other net held does not yet finish (record L2), so it
-  is not part of the ECO stage, and the engines' routed databases are
-  those of run L1.
-- No top stands on the mended lane partition and the boundary bands'
-  partitions. In L2 both tops first stopped in global placement (GPL-0304
-  from the placer's uniform density call with the bands reserved; the top
-  now places again without the reservation, commit 276ca89), and then
-  stayed in the first global route of their tap balancing for 50 minutes
-  in FastRoute's maze routing, where release 1.0's whole top layout took
-  40 minutes; they were stopped. A diagnostic global route of the A0
-  top's tree database overflows by 483,040, mostly within 40 um of the
-  south edge where the top's 1,056 south ports stand; the cause is not yet
-  found. So the flat
-  timing, the tops' sign-off and own checks, the B0 pin comparison, the
-  hand-off views and the view probe have not run on main (record L2).
+- No release of main. In run L3 (record L3, `make signoff-lane_quad`, not
+  in release mode) the lane partition with these rules passes a whole
+  sign-off run (SIGNOFF PASS: setup +11.6 ps, hold +10.1 ps, IR 0.230%,
+  20.10 mW), and its own checks pass (SLVT 24.3%, pins within 1.6 um, scan
+  shift through 8 chains). The engines and tops of this checkout were not
+  signed off, and no release run was made.
+- The engines of the boundary bands' flow failed sign-off on slew alone in
+  run L2 (A0: 18 pins at SS, worst 340.8 ps; B0: 13 at SS, 41 at FF, worst
+  351.8 ps), on nets of 34 to 110 loads. The engine's flow now limits the
+  resizer to 24 loads a net (commit 4fbcc85); at global route no net is
+  over it and the resizer finds no slew violator (record L3). Their
+  detailed routes had not ended when L3 was recorded, so their routed
+  slew is not yet measured. The B0 engine's scan shift, Vt mix and pin
+  distances, first measured on L2's layout, pass. The slew repair on the routed database (`make eco-slew-LEVEL`,
+  flow/common/eco_slew.tcl and eco_slew_route.tcl, as of commit 72c8fb0)
+  stays in the tree, outside `make signoff` and CI; its routing did not
+  finish on L1's engines (record L2).
+- No top stands on the mended partitions. In L2 the tops' global routes
+  stalled; the top's placement ran the partitions' band code. The top now
+  places without it (commit ac5773c), and a trial A0 top on L1's partition
+  views reached global route with no overflow in 13.4 minutes (setup
+  -6.0 ps, hold +10.0 ps) and 4,909 violations after its first detailed
+  routing pass, where it was stopped (record L3). So the flat timing, the
+  tops' sign-off and own checks, the B0 pin comparison, the hand-off views
+  and the view probe have not run on main.
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
   the traffic that a seed draws; this is not mended. Coverage leaves a
   candidate lane's wrong or missing confirming marker unreached, so a
   spacing change on a candidate lane is not exercised (record L1).
+- The marker flag written without the lane's marker lock (at_marker alone)
+  passes every bench run: a lane without marker lock flags the same
+  columns, and the engine leaves RUN on the loss of lock before those
+  columns are read. This was found by hand, not by the mutant draw.
+- A configured marker spacing above the link's keeps marker lock, and the
+  link's markers between the checked positions then reach the host as data.
+  If such a write reaches a skewed link between one lane's marker and
+  another's, the lanes stay one link period out of step and the port does
+  not release until the spacing is written again (specification 3.3).
 
 - The core_clk skew between levels, an own check of the flat timing: up
   to 41.6 ps at SS and 31.0 ps at FF in A0, 41.8 and 33.9 ps in B0,
@@ -210,7 +219,7 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +10.5 ps, hold +7.1 ps, IR 0.236%, DRC 0, clock slew 31.5 ps, power 20.18 mW (release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 9f4604a, L1 |
+| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 437b7d8, L3; 9f4604a, L1 |
 | ra_engine sign-off (A0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW (R4); main with the bands: FAIL on slew alone, 18 pins up to 340.8 ps at SS (3 at TT, 1 at FF), setup +15.9 ps, hold +4.0 ps, IR 0.271%, DRC 0, clock slew 33.6 ps, 11.27 mW (L1, and the same layout again in L2) | 9b4ba8c, R4; 4950216, L1; 276ca89, L2 |
 | dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | release PASS (29 checks; run again alone after the memory limit stopped the first, record R4): setup +12.6 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 28.4 ps, die area 63,000 um2, power 93.65 mW | 9b4ba8c, R4 |
 | ra_engine sign-off (B0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW (R4); main with the bands: FAIL on slew alone, 13 pins up to 326.3 ps at SS and 41 up to 351.8 ps at FF, setup +2.2 ps (SS), hold +1.0 ps (FF), IR 0.336%, DRC 0, clock slew 29.1 ps, 11.35 mW (L2) | 9b4ba8c, R4; 276ca89, L2 |
@@ -222,16 +231,16 @@ register file rest on its typical-only view and are estimates.
 | slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (before the views' limits, E4: 104 pins over in A0, up to 463 ps) | 9b4ba8c, R4 |
 | core_clk skew between levels | at most 30 ps | FAIL, pending: A0 up to 41.6 ps at SS (u_quad0 to the engine) and 31.0 ps at FF; B0 41.8 ps at SS, 33.9 ps at FF (S6: 119.6 ps); three attempts, record C1 | 9b4ba8c, R4 |
 | memory power, each register file | at least 2 mW | 4 instances, 15.55 mW in all (3.88 to 3.89 mW each in R2) | 9b4ba8c, R4, own memory power check |
-| lane_quad utilization at placement | 53 +/- 2% | 54.3% (58.0% final; release 1.0: 53.0% and 56.5%, S5 and R4) | 9f4604a, L1 |
+| lane_quad utilization at placement | 53 +/- 2% | 53.7% (57% final; L1 54.3% and 58.0%; release 1.0: 53.0% and 56.5%, S5 and R4) | 9626975, L3 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
 | B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins); L2 final: B0 engine 2.8 um (PASS, 2,404 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1; 276ca89, L2 |
-| SLVT share of cells | at most 28% | 26.4% quad, 19.1% A0 engine (L1); 18.9% B0 engine (L2, first measured); 18.7% top (A0, R4); B0 top not yet measured | 9f4604a, L1; 276ca89, L2; 9b4ba8c, R4, own Vt check |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins); L2 final: B0 engine 2.8 um (PASS, 2,404 pins); L3 final: quad 1.6 um (PASS, 633 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1; 276ca89, L2; 9626975, L3 |
+| SLVT share of cells | at most 28% | 24.3% quad (L3); 19.1% A0 engine (L1); 18.9% B0 engine (L2, first measured); 18.7% top (A0, R4); B0 top not yet measured | 9626975, L3; 9f4604a, L1; 276ca89, L2; 9b4ba8c, R4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
-| coverage, lines / branches | 90% / 90% | quad 98.3% / 97.0%, top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 86f1653, L1; 9b4ba8c, R4 |
-| mutants caught, all / control | 85% / 70% | L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
+| coverage, lines / branches | 90% / 90% | quad 100% / 99.1% (L3); top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 437b7d8, L3; 86f1653, L1; 9b4ba8c, R4 |
+| mutants caught, all / control | 85% / 70% | L3: quad 93.3% / 100% (survivors: memory write enable stuck at 1, header gate's clock inverted); L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 437b7d8, L3; 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
 
 Mutants that survive are listed in records R4 and M1, with the test, proof
 or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
@@ -252,8 +261,9 @@ from each partition pin to its first cell),
 `check-memory-power`, `flat-timing` and `clock-table` (core_clk latency by
 tap). Each own check has a `-bad` target that shows it failing on a bad
 input. `eco-LEVEL` is the ECO stage on a routed database, between
-`route-LEVEL` and `final-LEVEL`, where Vt swaps take the last setup and
-hold misses (flow/common/eco.tcl). `eco-slew-LEVEL` buffers the nets whose
+`route-LEVEL` and `final-LEVEL`, where Vt swaps bring the SLVT share down
+to 26% where setup slack allows and then take the last setup and hold
+misses (flow/common/eco.tcl). `eco-slew-LEVEL` buffers the nets whose
 routed slew is over 90% of the libraries' limit and routes them with every
 other net held (flow/common/eco_slew.tcl and eco_slew_route.tcl); its
 routing does not yet finish on the engine (record L2), so it is not part of
