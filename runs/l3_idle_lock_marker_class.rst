@@ -115,6 +115,15 @@ before this change too (record M1). A third weakness was found by hand and
 not drawn: the marker flag written without marker lock passes every run,
 since the engine leaves RUN on a loss of lock before such columns are read.
 
+The top's and the engine's mutant checks were run again on the new bench
+(``make mutants-dunlin_ra``, ``make mutants-ra_engine``): PASS at 93.3% /
+90.0% and 96.7% / 90.0%. Two control survivors of the top stand in the new
+search limit: mutant 102, the clear of the search count stuck at 0, and
+mutant 107, the position term of the expiry inverted (a search that ends
+after three positions). Neither has a better test yet: the bench's search
+cases run on some lanes only, and none watches block lock through a relock
+after four missed markers.
+
 Top
 ===
 
@@ -131,9 +140,11 @@ stopped to free memory for the engines' routes; no top was routed.
 Not run
 =======
 
-The engines' detailed routes were still running when this record was
-written (A0 at 15,581 violations after its third pass, B0 at 18,845 after
-its second), so neither engine nor any top of this checkout is signed off,
+The engines' detailed routes had not ended when the run stopped (A0 at
+15,581 violations after its third pass and 8,700 at 60% of its fourth, B0
+at 17,680 after its third; L1's A0 engine left 14,746 after its third and
+1,322 after its fourth), so neither engine nor any top of this checkout is
+signed off,
 and the flat timing, the tops' own checks, the B0 pin comparison, the
 hand-off views and the view probe did not run. No release run was made.
 The bench's CPU time grew from 5.7 s to 9.4 s for its eight runs.
