@@ -220,17 +220,34 @@ A lane without marker lock keeps counting positions one spacing apart, from
 its last candidate marker or its last position. A block-locked lane that has
 not gained marker lock at its fourth position since block lock (or since it
 lost marker lock) drops block lock and slips once, unless that position
-confirms its candidate. A run of idle blocks gives valid headers at three
-false offsets (one bit early, and two and six bits late), where no marker is
-ever found, so the limit moves the lane on to the true offset. On an
-error-free link of any traffic, idles alone included, a lane therefore gains
-marker lock within 14 spacings and 600 blocks of the start of its hunt, that
-is of power-up, of the end of its rx reset, or of its loss of lock, with the
-spacing that is configured during the hunt. At the true offset a lane
-confirms its candidate at its second position, or at its fourth after one
-errored marker. The position count starts at the end of the rx reset. A lane
-held at a false offset sees an invalid header at each marker in block lock,
-so its error count rises by up to four during a hunt.
+confirms its candidate. A bit offset at which the traffic gives 64 valid
+headers in a row, other than the true one, is a false offset. Each false offset
+holds a lane for up to four spacings, since its first position comes within
+one spacing of block lock. Idles show three false offsets (one bit early, and
+two and six bits late), |LF| and |RF| ordered sets nine, and a long run of
+constant data up to 65. At the true offset a lane confirms its candidate at
+its second position, or at its fourth after one errored marker. Out of block
+lock a lane spends at most 64 blocks at each bit offset that it tries, and it
+moves only forward, so on an error-free link it tries each of the 66 offsets
+at most once before it locks at the true one. On an error-free link a lane
+therefore gains marker lock within 4F + 2 spacings and 4,226 blocks of the
+start of its hunt, where F is the number of false offsets that the traffic
+shows: 64 blocks at each offset tried and two blocks of pipeline. On idles
+every other offset fails at its first header, so the block term is at most
+330. That is 14 spacings and 330 blocks on an idle link and 38 spacings and
+4,226 blocks on a link in fault signalling. The start of a hunt is power-up,
+the end of the lane's rx reset or its loss of lock, and the spacing is the one
+configured during the hunt. The position count starts at the end of the rx
+reset.
+
+A lane in block lock at a false offset counts an error event at each invalid
+header there. Where every block other than a marker gives a valid header at
+that offset, as idles, ordered sets and constant data do, only the marker can
+give one, or at one bit early the marker and the block after it. Each false
+offset therefore counts up to one error event at each marker there, and one
+bit early up to two, so a lane's error count rises by up to 4F + 4 during a
+hunt on such traffic, and by up to 4F where the block before a marker ends in
+B[65] = 0, as idles and ordered sets do.
 
 The marker spacing comes from the quad's configuration register (Section 7).
 It is a multiple of 256 blocks, so that every marker lands on write count 0
@@ -1210,7 +1227,8 @@ runs below.
              lane at a random bit offset and one lane of each quad at 65 bits, and
              rx resets of one quad for 16 rxq_clk cycles on an idle link
              with its lanes moved to new offsets: every lane locks and the
-             port runs within the bound of Section 3.3 and one realignment.
+             port runs within the bound of Section 3.3 for idles and one
+             realignment.
    markers   Marker periods with an odd number of control blocks on every
              lane (no error) and one BIP error, a frame ending of type
              8'hFF that meets every complement rule passed as data, the

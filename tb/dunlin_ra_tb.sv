@@ -53,8 +53,10 @@ module dunlin_ra_tb;
   // marker arrives: lane pipeline, synchronizers, status capture and read.
   localparam int LOCK_MARGIN = 32;
 
-  // Search limit. A lane gains marker lock within 14 spacings and 600 blocks
-  // of the end of its rx reset, and LANE_LOCK shows it LOCK_MARGIN blocks
+  // Search limit. On an idle link a lane gains marker lock within the bound
+  // of specification 3.3 (14 spacings and 330 blocks), which the bench takes
+  // as 14 spacings and 600 blocks of the end of its rx reset, and LANE_LOCK
+  // shows it LOCK_MARGIN blocks
   // later. The port then runs after one release: each lane writes from its
   // next marker, up to one spacing after align_hold falls, the last lane
   // starts within the skew of 64 blocks, and the synchronizers, read issue

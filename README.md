@@ -44,16 +44,17 @@ Main also holds the lane partition's receive rules mended to IEEE 802.3
 and sync bit 1 into bit 4 (Table 82-3), a lane whose marker spacing is
 lowered below its count checks again within one new spacing and 256
 blocks, and a lane number crosses into core_clk only while rx_up is 1.
-Since record L3 (commits 8efa467 and 9626975), a block-locked lane that has
-not gained marker lock by its fourth marker position slips and hunts again,
-so an idle link comes up within 14 spacings and 600 blocks, and a block's
-class is marker exactly where its lane expected a marker in lock, so a
-marker with a bit error is stripped without a realignment and a look-alike
-elsewhere passes as data. Release 1.0 has none of these rules: its lanes
-find no marker of a standard transmitter, count BIP errors on a clean link,
-wait up to 65,536 blocks after a lowered spacing, realign the port on a
-frame ending that meets the complement rule, stay at a false offset on an
-idle link, and realign on one bit error in a marker.
+Since record L3 (commits 8efa467 and 9626975), a block-locked lane that
+has not gained marker lock by its fourth marker position slips and hunts
+again, so a link comes up within the bound of specification 3.3 (14
+spacings and 330 blocks on an idle link), and a block's class is marker
+exactly where its lane expected a marker in lock, so a marker with a bit
+error is stripped without a realignment and a look-alike elsewhere passes
+as data. Release 1.0 has none of these rules: its lanes find no marker of
+a standard transmitter, count BIP errors on a clean link, wait up to
+65,536 blocks after a lowered spacing, realign the port on a frame ending
+that meets the complement rule, stay at a false offset on an idle link,
+and realign on one bit error in a marker.
 
 What stays open:
 
