@@ -100,6 +100,13 @@ view is typical only, so partition figures are estimates.
    L3   4fbcc85  ra_engine  glob. rt.  +16.6   0.0     +6.0     0         n/a  56% (98x136)     l3_idle_lock_marker_class.rst
    L3   4fbcc85  ra_engine  glob. rt.  +15.1   0.0     -8.8     0         n/a  58% (100x127)    l3_idle_lock_marker_class.rst
    L3   ac5773c  dunlin_ra  glob. rt.  -6.0    -7.3    +10.0    0         n/a  70% (420x150)    l3_idle_lock_marker_class.rst
+   L4   e012a63  lane_quad  sign-off   +11.6   0.0     +10.1    0         0    57% (57x126)     l4_full_rebuild.rst
+   L4   e012a63  ra_engine  sign-off   +17.3   0.0     +6.0     0         0    56% (98x136)     l4_full_rebuild.rst
+   L4   e012a63  ra_engine  sign-off   -3.0    -5.9    +1.4     0         0    59% (100x127)    l4_full_rebuild.rst
+   L4   e012a63  dunlin_ra  sign-off   +6.9    0.0     +10.0    0         1    70% (420x150)    l4_full_rebuild.rst
+   L4   e012a63  dunlin_ra  sign-off   +8.0    0.0     +10.1    0         0    74% (420x141)    l4_full_rebuild.rst
+   L4   e012a63  A0, all    flat       -10     -10     +6       n/a       n/a  n/a              l4_full_rebuild.rst
+   L4   e012a63  B0, all    flat       -25     -25     +1       n/a       n/a  n/a              l4_full_rebuild.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -168,4 +175,7 @@ engines' routed databases of L1 after trials of a slew repair on them
 figures again. L3 signs off the lane partition with the idle-link search
 limit and the marker class by position, and takes both engines with a fanout
 limit and the A0 top without the boundary bands (on L1's partition views) to
-global route (record L3).
+global route (record L3). L4 is one ``make signoff`` of commit e012a63 in an
+empty build folder (not a release run): its rows are the quad, the A0 and
+B0 engines, the A0 and B0 tops and the own flat timing of both revisions
+(record L4).

@@ -15,7 +15,7 @@ The design is described in doc/specification.rst (the plan, floorplan and
 clocking) and doc/interface.rst (ports, packets and registers). The review of
 the plan is doc/design_review.rst.
 
-![dunlin_ra routed (release run R4)](runs/dunlin_ra_routed.png)
+![dunlin_ra routed (run L4, commit e012a63)](runs/dunlin_ra_routed.png)
 
 ## Status
 
@@ -58,31 +58,28 @@ and realign on one bit error in a marker.
 
 What stays open:
 
-- No release of main. In run L3 (record L3, `make signoff-lane_quad`, not
-  in release mode) the lane partition with these rules passes a whole
-  sign-off run (SIGNOFF PASS: setup +11.6 ps, hold +10.1 ps, IR 0.230%,
-  20.10 mW), and its own checks pass (SLVT 24.3%, pins within 1.6 um, scan
-  shift through 8 chains). The engines and tops of this checkout were not
-  signed off, and no release run was made.
-- The engines of the boundary bands' flow failed sign-off on slew alone in
-  run L2 (A0: 18 pins at SS, worst 340.8 ps; B0: 13 at SS, 41 at FF, worst
-  351.8 ps), on nets of 34 to 110 loads. The engine's flow now limits the
-  resizer to 24 loads a net (commit 4fbcc85); at global route no net is
-  over it and the resizer finds no slew violator (record L3). Their
-  detailed routes had not ended when L3 was recorded, so their routed
-  slew is not yet measured. The B0 engine's scan shift, Vt mix and pin
-  distances, first measured on L2's layout, pass. The slew repair on the routed database (`make eco-slew-LEVEL`,
-  flow/common/eco_slew.tcl and eco_slew_route.tcl, as of commit 72c8fb0)
-  stays in the tree, outside `make signoff` and CI; its routing did not
-  finish on L1's engines (record L2).
-- No top stands on the mended partitions. In L2 the tops' global routes
-  stalled; the top's placement ran the partitions' band code. The top now
-  places without it (commit ac5773c), and a trial A0 top on L1's partition
-  views reached global route with no overflow in 13.4 minutes (setup
-  -6.0 ps, hold +10.0 ps) and 4,909 violations after its first detailed
-  routing pass, where it was stopped (record L3). So the flat timing, the
-  tops' sign-off and own checks, the B0 pin comparison, the hand-off views
-  and the view probe have not run on main.
+- No release of main. Run L4 (record L4, one `make signoff` of commit
+  e012a63 in an empty build folder, not a release run) built every level
+  of both revisions on the mended receive rules. The lane partition and
+  the A0 engine pass whole sign-off runs (SIGNOFF PASS; engine setup
+  +17.3 ps, hold +6.0 ps, IR 0.302%, 11.27 mW), and the engines' slew
+  misses of L2 are gone (worst data pin 294 ps at SS against 320 ps, no
+  net over 24 loads). Every own check passes on both revisions, the flat
+  timing and the skew between levels excepted (below).
+- The B0 engine fails sign-off on setup alone: two output ports (q0_rd_adv
+  and q1_rd_adv) miss by 3.0 ps at SS on a path whose cells are all SLVT
+  already, behind a 22.5 fF wire from u_output to u_decision; it had
+  +15.1 ps at global route (L4). A setup repair with new cells on the
+  routed database stalled in its detailed route and is not in the flow.
+- The A0 top fails sign-off on one router violation alone: a clock leaf
+  wire ends 15 nm above the keep-out's obstruction on M3, because its
+  buffer stands west of the keep-out at its height and its flops in the
+  rows just above it. Every other check passes (setup +6.9 ps, hold
+  +10.0 ps, IR 1.767%, DRC deck clean, 94.47 mW). Two reroutes of the
+  nets around it did not clear it (L4).
+- The B0 top fails only the levels check, which reads the B0 engine's
+  failed run; every check of its own passes (setup +8.0 ps, hold +10.1 ps,
+  IR 1.768%, 0 router violations, 94.32 mW, L4).
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
@@ -106,11 +103,14 @@ What stays open:
   another's, the lanes stay one link period out of step and the port does
   not release until the spacing is written again (specification 3.3).
 
-- The core_clk skew between levels, an own check of the flat timing: up
-  to 41.6 ps at SS and 31.0 ps at FF in A0, 41.8 and 33.9 ps in B0,
-  against 30 ps (R4). It stands in signoff/pending after three different
-  attempts (record C1); setup and hold across the levels pass in the flat
-  design in both modes and revisions, with the skew inside them.
+- The flat timing, an own check: in L4 A0 misses setup by 10 ps at SS and
+  B0 by 25 ps, each on a scan output of quad 3 timed in the functional
+  mode (u_quad3/u_status to scan_out[30] and scan_out[31]), which the
+  tops' sign-off on the partitions' views passes; shift mode and hold
+  pass. The core_clk skew between levels reads 30.5 ps (SS) and 30.1 ps
+  (FF) in A0, and 38.2 and 42.2 ps in B0, against 30 ps (R4: 41.6 and
+  31.0 ps in A0). It stands in signoff/pending after three different
+  attempts (record C1).
 - The views' input arcs are taken at a 25 ps edge, while the budget allows
   150 ps at a partition input (record F5), and their output tables fold the
   wire from a partition's output buffer to its pin into a lumped load: the
@@ -227,28 +227,28 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 437b7d8, L3; 9f4604a, L1 |
-| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, IR 0.262%, DRC 0, clock slew 30.2 ps, power 11.12 mW (R4); main with the bands: FAIL on slew alone, 18 pins up to 340.8 ps at SS (3 at TT, 1 at FF), setup +15.9 ps, hold +4.0 ps, IR 0.271%, DRC 0, clock slew 33.6 ps, 11.27 mW (L1, and the same layout again in L2) | 9b4ba8c, R4; 4950216, L1; 276ca89, L2 |
-| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | release PASS (29 checks; run again alone after the memory limit stopped the first, record R4): setup +12.6 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 28.4 ps, die area 63,000 um2, power 93.65 mW | 9b4ba8c, R4 |
-| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | release 1.0: PASS and release PASS: setup +3.1 ps (SS), hold +2.5 ps (FF), clock slew 48.7 ps, IR 0.255%, DRC 0, power 11.33 mW (R4); main with the bands: FAIL on slew alone, 13 pins up to 326.3 ps at SS and 41 up to 351.8 ps at FF, setup +2.2 ps (SS), hold +1.0 ps (FF), IR 0.336%, DRC 0, clock slew 29.1 ps, 11.35 mW (L2) | 9b4ba8c, R4; 276ca89, L2 |
-| dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | release PASS (29 checks): setup +17.4 ps (SS), hold +10.0 ps (FF), IR 1.754%, DRC 0, router check 0, LVS, levels, clock slew 29.3 ps, die area 59,220 um2, power 93.84 mW | 9b4ba8c, R4 |
-| top static IR drop | at most 2.5% | 1.754% in A0 and in B0 (4.29% and 4.70% in S6) | 9b4ba8c, R4 |
+| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW, the same in L3 and L4 (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | e012a63, L4; 437b7d8, L3 |
+| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +17.3 ps, hold +6.0 ps, IR 0.302%, DRC 0, clock slew 31.8 ps, worst data slew 294 ps at SS, power 11.27 mW (L4); release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, 11.12 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | FAIL on routing alone, one router violation (a clock leaf wire 15 nm from the keep-out's M3 obstruction): setup +6.9 ps (SS), hold +10.0 ps (FF), IR 1.767%, DRC deck 0, LVS, levels, clock slew 32.0 ps, power 94.47 mW (L4); release 1.0: release PASS, setup +12.6 ps, hold +10.0 ps, 93.65 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | FAIL on setup alone: -3.0 ps at SS on q0_rd_adv and q1_rd_adv, hold +1.4 ps (FF), IR 0.310%, DRC 0, clock slew 27.7 ps, no slew miss, 11.13 mW (L4); release 1.0: PASS and release PASS, setup +3.1 ps, hold +2.5 ps, 11.33 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | FAIL on levels alone (the B0 engine's run): setup +8.0 ps (SS), hold +10.1 ps (FF), IR 1.768%, DRC deck 0, router check 0, LVS, clock slew 32.2 ps, power 94.32 mW (L4); release 1.0: release PASS, setup +17.4 ps, hold +10.0 ps, 93.84 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| top static IR drop | at most 2.5% | 1.767% in A0 and 1.768% in B0 (L4); 1.754% in both (R4) | e012a63, L4 |
 | core_clk latency, top registers' mean (SS / TT / FF) | 520 ps at SS | A0 475.2 / 365.1 / 300.9 ps, B0 459.5 / 352.9 / 290.8 ps (724 / 712 ps at SS / TT in S6) | 9b4ba8c, R4 hand-off |
-| flat timing across the levels (A0) | clean | setup and hold PASS in func and shift at SS and FF: func setup +14 ps (SS), hold +2 ps (FF); shift setup +101 ps (SS), hold +6 ps (FF); skew between levels fails (row below) | 9b4ba8c, R4 |
-| flat timing across the levels (B0) | clean | setup and hold PASS: func setup +14 ps (SS), hold +5 ps (FF); shift setup +88 ps (SS), hold +8 ps (FF); skew between levels fails (row below) | 9b4ba8c, R4 |
-| slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (before the views' limits, E4: 104 pins over in A0, up to 463 ps) | 9b4ba8c, R4 |
-| core_clk skew between levels | at most 30 ps | FAIL, pending: A0 up to 41.6 ps at SS (u_quad0 to the engine) and 31.0 ps at FF; B0 41.8 ps at SS, 33.9 ps at FF (S6: 119.6 ps); three attempts, record C1 | 9b4ba8c, R4 |
-| memory power, each register file | at least 2 mW | 4 instances, 15.55 mW in all (3.88 to 3.89 mW each in R2) | 9b4ba8c, R4, own memory power check |
+| flat timing across the levels (A0) | clean | FAIL: func setup -10 ps at SS (u_quad3 scan output to scan_out[30], in the functional mode), hold +6 ps (FF); shift setup +115 ps, hold +6 ps; skew (row below) (L4); R4: setup and hold PASS | e012a63, L4; 9b4ba8c, R4 |
+| flat timing across the levels (B0) | clean | FAIL: func setup -25 ps at SS (u_quad3 scan output to scan_out[31]), hold +1 ps (FF); shift setup +117 ps, hold +1 ps; skew (row below) (L4); R4: setup and hold PASS | e012a63, L4; 9b4ba8c, R4 |
+| slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (L4 and R4) | e012a63, L4 |
+| core_clk skew between levels | at most 30 ps | FAIL, pending: A0 30.5 ps at SS (u_quad3 to the engine) and 30.1 ps at FF (u_quad0 to the engine); B0 38.2 ps at SS, 42.2 ps at FF (L4); R4: A0 41.6 / 31.0 ps, B0 41.8 / 33.9 ps; three attempts, record C1 | e012a63, L4 |
+| memory power, each register file | at least 2 mW | 4 instances, 15.56 mW in all, 3.88 to 3.90 mW each (L4) | e012a63, L4, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.7% (57% final; L1 54.3% and 58.0%; release 1.0: 53.0% and 56.5%, S5 and R4) | 9626975, L3 |
-| ra_engine utilization at placement | 50 +/- 2% | 50.3% (56.7% final, R4) | e33234b, S4 |
-| B0 engine utilization at placement | at most 54% | 52.8% (59.9% final, R4) | 9e1e5ff, B2 |
+| ra_engine utilization at placement | 50 +/- 2% | 50.6% (L4; 50.3% in S4) | e012a63, L4 |
+| B0 engine utilization at placement | at most 54% | 53.0% (L4; 52.8% in B2) | e012a63, L4 |
 | B0 top outline and pins | 420 x 141 um, pins as A0 | abstract 420 x 141 um; west 128, south 1,056 and east 70 pins identical to A0's, north 1,059 in the same order | 9b4ba8c, R4 |
-| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins); L2 final: B0 engine 2.8 um (PASS, 2,404 pins); L3 final: quad 1.6 um (PASS, 633 pins) | 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1; 276ca89, L2; 9626975, L3 |
-| SLVT share of cells | at most 28% | 24.3% quad (L3); 19.1% A0 engine (L1); 18.9% B0 engine (L2, first measured); 18.7% top (A0, R4); B0 top not yet measured | 9626975, L3; 9f4604a, L1; 276ca89, L2; 9b4ba8c, R4, own Vt check |
+| partition pin to its first cell | at most 5 um (specification 10.5) | pending, no release run yet: release 1.0's flow at placement, quad worst 83.4 um (116 pins over 10 um), engine 69.6 um (158 over 10 um); T5 quad 13.1 um final, engines 15.8 um (A0) and 18.7 um (B0) at global route; T7 quad 2.9 um final (PASS), engines 6.6 um (A0, 5 pins over) and 6.2 um (B0, 6 over) at global route; T8 at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.2 um; T9b at global route, all PASS: quad 1.6 um, A0 engine 3.2 um, B0 engine 2.8 um; L1 final: quad 1.6 um (PASS, 633 pins), A0 engine 3.2 um (PASS, 2,404 pins); L2 final: B0 engine 2.8 um (PASS, 2,404 pins); L3 final: quad 1.6 um (PASS, 633 pins); L4 final: quad 1.6 um, A0 engine 3.5 um, B0 engine 3.8 um (PASS) | e012a63, L4; 11eaf4a, placement; 836cce0, T5; b2fb7be, T7; ee245fd, T8; 4c28925, T9b; 9f4604a, L1; 276ca89, L2; 9626975, L3 |
+| SLVT share of cells | at most 28% | L4: 24.3% quad, 18.9% A0 engine, 18.7% B0 engine, 18.4% A0 top, 18.4% B0 top | e012a63, L4, own Vt check |
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
-| coverage, lines / branches | 90% / 90% | quad 100% / 99.1% (L3); top 99.0% / 98.1% (L1); engine 98.8% / 98.7% (R4) | 437b7d8, L3; 86f1653, L1; 9b4ba8c, R4 |
-| mutants caught, all / control | 85% / 70% | L3: quad 93.3% / 100% (survivors: memory write enable stuck at 1, header gate's clock inverted), top 93.3% / 90.0% (two control survivors in the marker search limit, listed above), engine 96.7% / 90.0%; L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | 437b7d8, L3; 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
+| coverage, lines / branches | 90% / 90% | L4: quad 100% / 99.1%, engine 98.8% / 98.7%, top 99.7% / 98.9% | e012a63, L4 |
+| mutants caught, all / control | 85% / 70% | L4: quad 93.3% / 100%, engines 96.7% / 90.0%, tops 93.3% / 90.0% (the same survivors as L3); L3: quad 93.3% / 100% (survivors: memory write enable stuck at 1, header gate's clock inverted), top 93.3% / 90.0% (two control survivors in the marker search limit, listed above), engine 96.7% / 90.0%; L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | e012a63, L4; 437b7d8, L3; 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
 
 Mutants that survive are listed in records R4 and M1, with the test, proof
 or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
