@@ -1238,7 +1238,11 @@ runs below.
              (the next check one new spacing later, each lane's BIP error
              there counted exactly), marker lock
              kept at three missed markers and lost at four, on
-             one lane and on all, one bit flipped in one lane's marker at
+             one lane and on all, six missed markers on every lane in four
+             rounds 4k + 1 markers apart (marker lock again at the fourth
+             position since the loss, block lock kept, no error), seven
+             (block lock dropped at that position and every lane relocked),
+             one bit flipped in one lane's marker at
              six markers (bits 6, 20, 30, 45, 64 and one drawn bit: column
              stripped, no realignment, the BIP error at the next marker),
              two errored markers in one quad's search after an rx reset,

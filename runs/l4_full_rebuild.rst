@@ -118,6 +118,27 @@ The mutant checks of L4 give the figures of record L3: quad 93.3% / 100%,
 each engine 96.7% / 90.0%, each top 93.3% / 90.0%. The top's two control
 survivors are still the search limit's mutants 102 and 107.
 
+After L4 the markers run gained a relock test on every lane: each lane's
+markers lose one bit of M0 to M2 at six positions in a row, in four rounds
+4k + 1 markers apart, and then at seven. With six, every lane must regain
+marker lock at the fourth position since the loss without dropping block
+lock or counting an error; with seven, every lane must drop block lock at
+that position and lock again (specification 3.3). The bench passes on the
+RTL of commit e012a63 (``--only lock,design,bench,coverage``: bench 15 of
+15, coverage PASS), and the top's mutant check on it, run from a checkout
+with the new bench, catches both survivors::
+
+   102 (search count's clear stuck at 0, u_quad1.g_lane[3]): lane 7 lost
+   block lock at stream column 10695, 263 blocks after the fourth miss
+   107 (expiry's position term inverted, u_quad2.g_lane[2]): lane 10 lost
+   block lock at stream column 10441, 777 blocks after the fourth miss
+
+   mutants: 93.333 % (at least 85), 28 of 30 caught; 100 % (at least 70),
+   20 of 20 caught
+
+No layout depends on the bench, so the levels' layouts and figures above
+stand; their mutant figures are those of the bench of e012a63.
+
 Not run
 =======
 

@@ -44,9 +44,10 @@ module dunlin_ra_tb;
   localparam int WATCHDOG_CYCLES   = 120000;
 
   // The markers run holds spacings of 16,384 and 32,768 blocks on a link
-  // whose markers come every 256, for about 50,000 blocks. The lanes run
-  // has four hunts on an idle link, each up to 11,694 cycles.
-  localparam int MARKERS_WATCHDOG_CYCLES = 240000;
+  // whose markers come every 256, for about 50,000 blocks, and loses marker
+  // lock on one lane five times for about 16,000 more. The lanes run has
+  // four hunts on an idle link, each up to 11,694 cycles.
+  localparam int MARKERS_WATCHDOG_CYCLES = 300000;
   localparam int LANES_WATCHDOG_CYCLES   = 200000;
 
   // Marker lock is seen in LANE_LOCK a few blocks after the confirming
@@ -2883,6 +2884,94 @@ module dunlin_ra_tb;
     end
   endtask
 
+  // Marker lock lost at the true offset and searched for again, on every
+  // lane at once. One bit of M0 to M2 is flipped in each lane's markers at a
+  // run of positions. That breaks the complement rule, so no lane takes the
+  // block as a marker, and the sync header stays valid. The fourth miss
+  // drops marker lock, and the search limit counts positions from there.
+  // With six misses the first good marker is the third position since the
+  // loss and the fourth confirms it, so every lane must gain marker lock
+  // there and never drop block lock. With seven the fourth position confirms
+  // nothing, so every lane must drop block lock there, slip and hunt again.
+  // No miss, candidate or confirmation is BIP-checked and mixed traffic
+  // shows no false offset, so no lane counts an error.
+  task automatic missed_markers(input int misses, input int first, ref int expected [LANES]);
+    int        loss;
+    int        position;
+    int        issued [LANES];
+    int        returned [LANES];
+    int        injected [LANES];
+    bit        pending;
+    bit [31:0] value;
+    string     what;
+
+    what     = $sformatf("%0d missed markers on every lane from stream column %0d", misses, first);
+    loss     = first + 3 * stream.spacing;
+    position = loss + 4 * stream.spacing;
+    for (int j = 0; j < LANES; j++) begin
+      injected[j]             = stream.error_injected[j];
+      stream.error_column[j]  = first;
+      stream.error_bit[j]     = 2 + $urandom_range(23);
+      stream.error_repeat[j]  = misses - 1;
+    end
+    expect_realign();
+    note($sformatf("%s: marker lock lost at %0d, fourth position since at %0d", what, loss, position));
+
+    // lock watched on every lane through the loss and the search
+    do begin
+      foreach (issued[p]) begin
+        issued[p] = lane_done[p];
+      end
+      read_done(ADDR_LANE_LOCK, value);
+      foreach (returned[p]) begin
+        returned[p] = lane_done[p];
+      end
+      pending = 0;
+      for (int p = 0; p < LANES; p++) begin
+        if (returned[p] < loss && !value[16 + p]) begin
+          fail($sformatf("%s: lane %0d lost marker lock at stream column %0d, before the fourth miss", what, p,
+                         returned[p]));
+        end
+        if (issued[p] > loss + LOCK_MARGIN && returned[p] < position && value[16 + p]) begin
+          fail($sformatf("%s: lane %0d has marker lock at stream column %0d, between the fourth miss and the fourth position since",
+                         what, p, returned[p]));
+        end
+        if (!value[p] && (misses < 7 || returned[p] < position)) begin
+          fail($sformatf("%s: lane %0d lost block lock at stream column %0d, %0d blocks after the fourth miss", what, p,
+                         returned[p], returned[p] - loss));
+        end
+        if (misses < 7 && issued[p] > position + LOCK_MARGIN && !value[16 + p]) begin
+          fail($sformatf("%s: lane %0d has no marker lock %0d blocks after the fourth position since the loss, which confirms the candidate",
+                         what, p, issued[p] - position));
+        end
+        if (misses >= 7 && issued[p] > position + LOCK_MARGIN && value[p]) begin
+          fail($sformatf("%s: lane %0d kept block lock %0d blocks after the fourth position since the loss, which confirms nothing",
+                         what, p, issued[p] - position));
+        end
+        if (issued[p] <= position + LOCK_MARGIN) begin
+          pending = 1;
+        end
+      end
+      wait_cycles(4);
+    end while (pending);
+
+    // back in lock and running, with no error counted
+    if (misses >= 7) begin
+      watch_lock(what);
+    end
+    wait_aligned(what);
+    wait_delivered(stream.next_marker(slowest_done()) + 2 * stream.spacing + 20);
+    wait_cycles(60);
+    for (int j = 0; j < LANES; j++) begin
+      if (stream.error_injected[j] - injected[j] != misses || stream.error_repeat[j] != 0 ||
+          stream.error_column[j] != first + (misses - 1) * stream.spacing) begin
+        fail($sformatf("%s: the errored markers of logical lane %0d were not placed", what, j));
+      end
+    end
+    expect_locked(what);
+    expect_error_counts(expected, $sformatf("after %s", what));
+  endtask
+
   // An rx reset of one quad, released 150 blocks before a marker M. Its
   // lanes take block lock before M and before their first position, which
   // lies one spacing after the end of the reset, so M is their candidate and
@@ -3233,6 +3322,23 @@ module dunlin_ra_tb;
     wait_aligned("four wrong markers on every lane");
     expect_locked("after four wrong markers on every lane");
     expect_error_counts(expected, "after four wrong markers");
+
+    // Marker lock lost and found again on every lane in four rounds. Each
+    // round starts 4k + 1 markers after the one before, so that a position
+    // count carried through marker lock would meet the rounds at all four
+    // of its phases.
+    marker = stream.next_marker(stream.generated + 4);
+    for (int round = 0; round < 4; round++) begin
+      missed_markers(6, marker, expected);
+      target = stream.next_marker(stream.generated + 4);
+      while (((target - marker) / stream.spacing) % 4 != 1) begin
+        target += stream.spacing;
+      end
+      marker = target;
+    end
+
+    // and lost for good at the fourth position since the loss
+    missed_markers(7, marker, expected);
 
     // fifteen invalid headers within 64 blocks keep block lock
     lane    = lanes[1];

@@ -229,10 +229,12 @@ package ra_model_pkg;
     int bip_injected    [LANES];
     int header_injected [LANES];
 
-    // one bit flipped in the marker at a given column, by logical lane, and
-    // the parity change that the received block carries into the next period
+    // One bit flipped in the marker at a given column, by logical lane, and
+    // in error_repeat markers after it, and the parity change that the
+    // received block carries into the next period
     int       error_column   [LANES];
     int       error_bit      [LANES];
+    int       error_repeat   [LANES];
     int       error_injected [LANES];
     bit [7:0] parity_error   [LANES];
 
@@ -297,6 +299,7 @@ package ra_model_pkg;
         near_order[j]      = j;
         error_column[j]    = -1;
         error_bit[j]       = 0;
+        error_repeat[j]    = 0;
         error_injected[j]  = 0;
         parity_error[j]    = '0;
         marker_swap[j]     = 0;
@@ -573,6 +576,10 @@ package ra_model_pkg;
             c[66 * j + error_bit[j]] = !c[66 * j + error_bit[j]];
             parity_error[j] = bip_of(lane_block(c, j)) ^ bip_of(b);
             error_injected[j]++;
+            if (error_repeat[j] > 0) begin
+              error_column[j] += spacing;
+              error_repeat[j]--;
+            end
           end
           if (control_parity[j] && index >= odd_floor && odd_first[j] < 0) begin
             odd_first[j] = index;

@@ -86,13 +86,11 @@ What stays open:
   the traffic that a seed draws; this is not mended. Coverage leaves a
   candidate lane's wrong or missing confirming marker unreached, so a
   spacing change on a candidate lane is not exercised (record L1).
-- Two mutants of the marker search limit survive the top's mutant check
-  (run L3, 93.3% / 90.0% with them, above the bars) and still need better
-  tests: the clear of the search count stuck at 0 (a stale count can end a
-  search early after a loss of marker lock), and the position term of the
-  expiry inverted (a search ends after three positions instead of four).
-  The bench's search cases run on some lanes only, and none watches block
-  lock through a relock after four missed markers.
+- The top's two control survivors of L4 in the marker search limit (the
+  search count's clear stuck at 0, the expiry's position term inverted)
+  are caught by the relock test on every lane that the markers run gained
+  after L4: the top's mutant check on that bench gives 93.3% / 100%
+  (record L4). The levels' sign-off runs of L4 ran the earlier bench.
 - The marker flag written without the lane's marker lock (at_marker alone)
   passes every bench run: a lane without marker lock flags the same
   columns, and the engine leaves RUN on the loss of lock before those
@@ -248,7 +246,7 @@ register file rest on its typical-only view and are estimates.
 | read-to-output latency | at most 8 cycles at LOOKAHEAD 1 | 5 cycles | 9b4ba8c, R4, own latency check |
 | bench_column_rate | at least 1.0 | 1.0 | 9b4ba8c, R4 |
 | coverage, lines / branches | 90% / 90% | L4: quad 100% / 99.1%, engine 98.8% / 98.7%, top 99.7% / 98.9% | e012a63, L4 |
-| mutants caught, all / control | 85% / 70% | L4: quad 93.3% / 100%, engines 96.7% / 90.0%, tops 93.3% / 90.0% (the same survivors as L3); L3: quad 93.3% / 100% (survivors: memory write enable stuck at 1, header gate's clock inverted), top 93.3% / 90.0% (two control survivors in the marker search limit, listed above), engine 96.7% / 90.0%; L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | e012a63, L4; 437b7d8, L3; 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
+| mutants caught, all / control | 85% / 70% | top on the relock bench added after L4: 93.3% / 100%; L4: quad 93.3% / 100%, engines 96.7% / 90.0%, tops 93.3% / 90.0% (the same survivors as L3); L3: quad 93.3% / 100% (survivors: memory write enable stuck at 1, header gate's clock inverted), top 93.3% / 90.0% (two control survivors in the marker search limit, listed above), engine 96.7% / 90.0%; L1: quad 96.7% / 100%, top 96.7% / 100%; R4: quad 93.3% / 100%, engine 96.7% / 90.0%, top 90.0% / 95.0% (M1: top 93.3% / 95.0%) | e012a63, L4; 437b7d8, L3; 4950216, L1; 9b4ba8c, R4; bacbdab, M1 |
 
 Mutants that survive are listed in records R4 and M1, with the test, proof
 or argument that answers each (runs/m1_mutants.rst). The scan shift through every chain, the four-state
