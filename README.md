@@ -71,6 +71,10 @@ What stays open:
   already, behind a 22.5 fF wire from u_output to u_decision; it had
   +15.1 ps at global route (L4). A setup repair with new cells on the
   routed database stalled in its detailed route and is not in the flow.
+  The slew repair on the routed database (`make eco-slew-LEVEL`,
+  flow/common/eco_slew.tcl and eco_slew_route.tcl, as of commit 72c8fb0)
+  stays in the tree, outside `make signoff` and CI; its routing did not
+  finish on L1's engines (record L2).
 - The A0 top fails sign-off on one router violation alone: a clock leaf
   wire ends 15 nm above the keep-out's obstruction on M3, because its
   buffer stands west of the keep-out at its height and its flops in the
@@ -178,8 +182,9 @@ released and have not been through every level's sign-off:
   overshoot (leaves from 249-300 ps to 334-386 ps, hold before repair
   -173 ps); the target is now fixed at the first round's latest leaf
   (commit ee245fd; T8 at global route: quad +7.5 / +5.5 ps, A0 engine
-  -0.1 / +3.9 ps, B0 engine -4.1 / +1.4 ps). No top was rebuilt on these
-  partitions yet, so the skew between levels is not measured.
+  -0.1 / +3.9 ps, B0 engine -4.1 / +1.4 ps). The tops of run L4 on these
+  partitions read 30.5 ps of skew between levels in A0 and 42.2 ps in B0
+  (record L4).
 - Trial T7, `SIGNOFF_RELEASE=1 make signoff` at commit b2fb7be with the
   partitions restarted from the tree, signed off the quad (SIGNOFF PASS:
   setup +7.87 ps, hold +5.27 ps, IR 0.257%, 20.05 mW, all pins within
