@@ -12,6 +12,12 @@
 # legalized with every other cell locked, and the nets whose pins changed
 # lose their wires, for eco_slew_route.tcl to route them alone. Without such
 # a net the database is left as it is, and the stage ends.
+#
+# Not mended: this session writes its database after the extraction, which
+# orders every wire of the block again and drops the route's patch
+# rectangles; the setup repair of the ECO stage gave a GDS that lacked 6 nm
+# at 12 wire ends so (run L5), and plans in one session and edits in
+# another (flow/common/eco_setup.tcl and eco_setup_apply.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 2_floorplan.sdc

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_slew_route.tcl  Detailed routing of the slew repair's nets alone
+# eco_slew_route.tcl  Detailed routing of an ECO's nets alone (slew or setup repair)
 # ==============================================================================
 # The detailed router of this version routes every regular net of a block
 # again, however few lost their wires: on the routed A0 engine it began a
@@ -11,17 +11,22 @@
 # held nets lose the copies and become regular again, with their wires as
 # they were. Without the repair's files the stage has nothing to do.
 
-set patched $::env(RESULTS_DIR)/5_4_slew_patched.odb
-set guides  $::env(RESULTS_DIR)/5_4_slew.guide
-set listed  $::env(RESULTS_DIR)/5_4_slew_nets.txt
-set kept    $::env(RESULTS_DIR)/5_4_slew_listed.guide
+#
+# The same routing serves the setup buffers of eco_setup.tcl: ECO_ROUTE_STEM
+# names the files of the repair to route, 5_4_slew (the default) or
+# 5_4_setup.
+set stem    [expr { [info exists ::env(ECO_ROUTE_STEM)] ? $::env(ECO_ROUTE_STEM) : "5_4_slew" }]
+set patched $::env(RESULTS_DIR)/${stem}_patched.odb
+set guides  $::env(RESULTS_DIR)/$stem.guide
+set listed  $::env(RESULTS_DIR)/${stem}_nets.txt
+set kept    $::env(RESULTS_DIR)/${stem}_listed.guide
 if { ![file exists $patched] } {
-  utl::info FLW 950 "No slew repair to route."
+  utl::info FLW 950 "No repair to route ($stem)."
   exit
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_slew_patched.odb 2_floorplan.sdc
+load_design ${stem}_patched.odb 2_floorplan.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -117,6 +122,18 @@ foreach name [dict keys $routed] {
   }
 }
 utl::info FLW 952 "[dict size $held] nets held as $shapes special shapes, [dict size $routed] nets to route."
+
+# The listed nets are routed at twice the spacing on every layer. In run L5
+# the router reported no violation, yet the setup buffer's new net came
+# closer to a held net's M3 wire, corner to corner, than the 20 nm that
+# sign-off's routing check and the deck's M3.S.6 ask: against the held
+# shapes the router did not keep the corner spacing.
+if { [$block findNonDefaultRule eco_route_spacing] == "NULL" } {
+  create_ndr -name eco_route_spacing -spacing 2*
+}
+foreach name [dict keys $routed] {
+  assign_ndr -ndr eco_route_spacing -net $name
+}
 
 # A held net goes back to regular wiring, with its own wire or, when it is
 # released, with none
@@ -235,7 +252,7 @@ proc release_near { found reach } {
   return $count
 }
 
-set report $::env(REPORTS_DIR)/5_4_slew_drc.rpt
+set report $::env(REPORTS_DIR)/${stem}_drc.rpt
 set reach  [expr { [$block getDbUnitsPerMicron] }]
 # The router keeps the pin access points of the last route in the database,
 # and with the new buffers it stopped on them as it wrote its result (a
@@ -264,7 +281,7 @@ for { set round 1 } { 1 } { incr round } {
     break
   }
   if { $round == $::env(ECO_SLEW_ROUTE_ROUNDS) } {
-    utl::error FLW 969 "The slew repair's routing left [llength $found] violations\
+    utl::error FLW 969 "The repair's routing ($stem) left [llength $found] violations\
       after $round rounds ($report)."
   }
   utl::info FLW 949 "Round $round: [release_near $found $reach] held nets released."
@@ -278,13 +295,13 @@ dict for {name net} $held {
 }
 foreach name [dict keys $routed] {
   if { [[$block findNet $name] getWire] == "NULL" } {
-    utl::error FLW 954 "The slew repair left $name unrouted."
+    utl::error FLW 954 "The repair ($stem) left $name unrouted."
   }
 }
 if { ![design_is_routed] } {
-  utl::error FLW 955 "The slew repair left unrouted nets."
+  utl::error FLW 955 "The repair ($stem) left unrouted nets."
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_slew_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 # Fill as in the route stage (flow/common/fill_pre.tcl)
 filler_placement [lsearch -all -inline -not $::env(FILL_CELLS) DECAP*]
@@ -294,9 +311,17 @@ global_connect
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
+# The database is written ahead of the extraction, which orders every wire of
+# the block again (the router's path form, without the patch rectangles of
+# the route): written after it, in run L5, the GDS lacked 6 nm at 12 segment
+# ends of the database's wires (sign-off's gds/wires).
+write_db $::env(RESULTS_DIR)/5_route.odb
+file delete $patched $guides $listed $kept
+utl::info FLW 957 "Repair ($stem) routed and written to 5_route.odb."
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_slew.spef
+set spef $::env(RESULTS_DIR)/$stem.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -304,13 +329,9 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 source $::env(CHECK_SDC_FILE)
 set_propagated_clock [all_clocks]
-utl::info FLW 956 "After the slew repair: [sta::max_slew_violation_count] max slew and\
+utl::info FLW 956 "After the repair ($stem): [sta::max_slew_violation_count] max slew and\
   [sta::max_capacitance_violation_count] max capacitance violations."
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 file delete $spef
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-file delete $patched $guides $listed $kept
-utl::info FLW 957 "Slew repair routed and written to 5_route.odb."

@@ -274,11 +274,17 @@ tap). Each own check has a `-bad` target that shows it failing on a bad
 input. `eco-LEVEL` is the ECO stage on a routed database, between
 `route-LEVEL` and `final-LEVEL`, where Vt swaps bring the SLVT share down
 to 26% where setup slack allows and then take the last setup and hold
-misses (flow/common/eco.tcl). `eco-slew-LEVEL` buffers the nets whose
-routed slew is over 90% of the libraries' limit and routes them with every
-other net held (flow/common/eco_slew.tcl and eco_slew_route.tcl); its
-routing does not yet finish on the engine (record L2), so it is not part of
-the ECO stage or of `make signoff`. And `views-LEVEL` writes a partition's views
+misses (flow/common/eco.tcl). In a partition, a setup miss that the swaps
+leave (slack under 5 ps) then gets a buffer halfway along its path's
+longest wire, where that wire takes over 30 ps, and only the changed nets
+are routed, with every other net held (flow/common/eco_setup.tcl plans on
+the extracted database, eco_setup_apply.tcl places, eco_slew_route.tcl
+routes); on the lane partition and the A0 engine it finds nothing to do.
+`eco-slew-LEVEL` buffers the nets whose routed slew is over 90% of the
+libraries' limit and routes them the same way (flow/common/eco_slew.tcl);
+its routing of 18 and more nets did not finish on the engines (record L2),
+and it writes its database after an extraction, which rewrites every wire
+(record L5), so it is not part of the ECO stage or of `make signoff`. And `views-LEVEL` writes a partition's views
 and boundary latency for the top. Revision B0 has the same targets with a
 `b0-` prefix (`b0-final-ra_engine`, `b0-final-dunlin_ra`, `b0-signoff-LEVEL`,
 `b0-flat-timing`, and `b0-own-checks`, the scan shift through every chain and
