@@ -107,6 +107,9 @@ view is typical only, so partition figures are estimates.
    L4   e012a63  dunlin_ra  sign-off   +8.0    0.0     +10.1    0         0    74% (420x141)    l4_full_rebuild.rst
    L4   e012a63  A0, all    flat       -10     -10     +6       n/a       n/a  n/a              l4_full_rebuild.rst
    L4   e012a63  B0, all    flat       -25     -25     +1       n/a       n/a  n/a              l4_full_rebuild.rst
+   L5   bc48a43  dunlin_ra  sign-off   +9.5    0.0     +10.0    0         0    70% (420x150)    l5_setup_eco_row_cut.rst
+   L5   bc48a43  A0, all    flat       -11     n/a     +6       n/a       n/a  n/a              l5_setup_eco_row_cut.rst
+   L5   bc48a43  ra_engine  ECO        +14.1   0.0     +1.4     n/a       0    n/a (B0)         l5_setup_eco_row_cut.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -178,4 +181,8 @@ limit and the A0 top without the boundary bands (on L1's partition views) to
 global route (record L3). L4 is one ``make signoff`` of commit e012a63 in an
 empty build folder (not a release run): its rows are the quad, the A0 and
 B0 engines, the A0 and B0 tops and the own flat timing of both revisions
-(record L4).
+(record L4). L5 takes L4's build on by hand with the flow scripts of
+commit bc48a43 (record L5): its rows are the A0 top rebuilt from its
+floorplan with the rows cut above the keep-out (a whole sign-off run,
+SIGNOFF PASS), that top's own flat timing, and the flow's figures of the
+B0 engine after the setup buffer's third round, which was not signed off.
