@@ -66,24 +66,31 @@ What stays open:
   misses of L2 are gone (worst data pin 294 ps at SS against 320 ps, no
   net over 24 loads). Every own check passes on both revisions, the flat
   timing and the skew between levels excepted (below).
-- The B0 engine fails sign-off on setup alone: two output ports (q0_rd_adv
-  and q1_rd_adv) miss by 3.0 ps at SS on a path whose cells are all SLVT
-  already, behind a 22.5 fF wire from u_output to u_decision; it had
-  +15.1 ps at global route (L4). A setup repair with new cells on the
-  routed database stalled in its detailed route and is not in the flow.
+- The B0 engine failed sign-off in L4 on setup alone: q0_rd_adv and
+  q1_rd_adv missed by 3.0 ps at SS behind a 22.5 fF wire from u_output to
+  u_decision, on a path of SLVT cells only. The ECO stage now buffers the
+  longest wire of such a miss on the routed database and routes the changed
+  nets alone (commit bc48a43). On L4's build by hand (record L5) one buffer
+  took the flow's slack to +14.14 ps (hold +1.40 ps); a sign-off of the
+  round before the routed nets got double spacing gave setup +23.2 ps and
+  failed on one M3 corner spacing next to a held net, and the round with
+  the double spacing routed with no violation but was not signed off. A
+  full build on commit bc48a43 is the first to sign it off.
   The slew repair on the routed database (`make eco-slew-LEVEL`,
-  flow/common/eco_slew.tcl and eco_slew_route.tcl, as of commit 72c8fb0)
-  stays in the tree, outside `make signoff` and CI; its routing did not
-  finish on L1's engines (record L2).
-- The A0 top fails sign-off on one router violation alone: a clock leaf
-  wire ends 15 nm above the keep-out's obstruction on M3, because its
-  buffer stands west of the keep-out at its height and its flops in the
-  rows just above it. Every other check passes (setup +6.9 ps, hold
-  +10.0 ps, IR 1.767%, DRC deck clean, 94.47 mW). Two reroutes of the
-  nets around it did not clear it (L4).
-- The B0 top fails only the levels check, which reads the B0 engine's
-  failed run; every check of its own passes (setup +8.0 ps, hold +10.1 ps,
-  IR 1.768%, 0 router violations, 94.32 mW, L4).
+  flow/common/eco_slew.tcl, as of commit 72c8fb0) stays in the tree,
+  outside `make signoff` and CI; its routing did not finish on L1's engines
+  (record L2), and it writes its database after an extraction (record L5).
+- The A0 top failed sign-off in L4 on one router violation: a clock leaf
+  wire ended 15 nm above the keep-out's M3 obstruction, at a flop in the
+  row just above the keep-out, whose bottom edge lies 0.11 um under the
+  keep-out's top. The rows are now cut up to one row above the keep-out in
+  both revisions (commit bc48a43). Rebuilt so on L4's partitions by hand,
+  the A0 top routed clean and gave SIGNOFF PASS: setup +9.5 ps at SS (an
+  output; +17.8 ps on register paths), hold +10.0 ps (FF), IR 1.767%,
+  94.47 mW (record L5).
+- The B0 top failed only the levels check in L4, which reads the B0
+  engine's failed run; every check of its own passed (setup +8.0 ps, hold
+  +10.1 ps, IR 1.768%, 0 router violations, 94.32 mW, L4).
 - The testbench's workload, drain and skew runs fail at about 12 to 15 in
   800 seeds other than the bench's own, as they did before L1 (for example
   "drain gave 39 transfers in 40 ready cycles"). Their checks depend on
@@ -105,14 +112,16 @@ What stays open:
   another's, the lanes stay one link period out of step and the port does
   not release until the spacing is written again (specification 3.3).
 
-- The flat timing, an own check: in L4 A0 misses setup by 10 ps at SS and
+- The flat timing, an own check: in L4 A0 missed setup by 10 ps at SS and
   B0 by 25 ps, each on a scan output of quad 3 timed in the functional
   mode (u_quad3/u_status to scan_out[30] and scan_out[31]), which the
   tops' sign-off on the partitions' views passes; shift mode and hold
-  pass. The core_clk skew between levels reads 30.5 ps (SS) and 30.1 ps
+  pass. The core_clk skew between levels read 30.5 ps (SS) and 30.1 ps
   (FF) in A0, and 38.2 and 42.2 ps in B0, against 30 ps (R4: 41.6 and
-  31.0 ps in A0). It stands in signoff/pending after three different
-  attempts (record C1).
+  31.0 ps in A0). L5's A0 top, placed again with the rows cut, read
+  -11 ps on the same scan output and 39.2 ps of skew at SS. The skew
+  stands in signoff/pending after four different attempts (record C1 and
+  the boundary leaves of records T4 to T8); neither miss has a mend yet.
 - The views' input arcs are taken at a 25 ps edge, while the budget allows
   150 ps at a partition input (record F5), and their output tables fold the
   wire from a partition's output buffer to its pin into a lumped load: the
@@ -232,15 +241,15 @@ register file rest on its typical-only view and are estimates.
 |---|---|---|---|
 | lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW, the same in L3 and L4 (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | e012a63, L4; 437b7d8, L3 |
 | ra_engine sign-off (A0) | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +17.3 ps, hold +6.0 ps, IR 0.302%, DRC 0, clock slew 31.8 ps, worst data slew 294 ps at SS, power 11.27 mW (L4); release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, 11.12 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
-| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | FAIL on routing alone, one router violation (a clock leaf wire 15 nm from the keep-out's M3 obstruction): setup +6.9 ps (SS), hold +10.0 ps (FF), IR 1.767%, DRC deck 0, LVS, levels, clock slew 32.0 ps, power 94.47 mW (L4); release 1.0: release PASS, setup +12.6 ps, hold +10.0 ps, 93.65 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
-| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | FAIL on setup alone: -3.0 ps at SS on q0_rd_adv and q1_rd_adv, hold +1.4 ps (FF), IR 0.310%, DRC 0, clock slew 27.7 ps, no slew miss, 11.13 mW (L4); release 1.0: PASS and release PASS, setup +3.1 ps, hold +2.5 ps, 11.33 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | PASS (whole run, no release run): setup +9.5 ps at SS (scan_out[30]; register paths +17.8 ps), hold +10.0 ps (FF), IR 1.767%, 0 router violations, clock slew 30.0 ps, 94.47 mW, with the rows cut above the keep-out, on L4's partitions (L5); L4: FAIL on routing alone, one router violation (a clock leaf wire 15 nm from the keep-out's M3 obstruction): setup +6.9 ps (SS), hold +10.0 ps (FF), IR 1.767%, DRC deck 0, LVS, levels, clock slew 32.0 ps, power 94.47 mW (L4); release 1.0: release PASS, setup +12.6 ps, hold +10.0 ps, 93.65 mW (R4) | bc48a43, L5; e012a63, L4; 9b4ba8c, R4 |
+| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | not signed off since L4: the ECO stage's setup buffer gave +14.14 ps / +1.40 ps in the flow on L4's routing (L5), not signed off; L4: FAIL on setup alone: -3.0 ps at SS on q0_rd_adv and q1_rd_adv, hold +1.4 ps (FF), IR 0.310%, DRC 0, clock slew 27.7 ps, no slew miss, 11.13 mW (L4); release 1.0: PASS and release PASS, setup +3.1 ps, hold +2.5 ps, 11.33 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
 | dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | FAIL on levels alone (the B0 engine's run): setup +8.0 ps (SS), hold +10.1 ps (FF), IR 1.768%, DRC deck 0, router check 0, LVS, clock slew 32.2 ps, power 94.32 mW (L4); release 1.0: release PASS, setup +17.4 ps, hold +10.0 ps, 93.84 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
 | top static IR drop | at most 2.5% | 1.767% in A0 and 1.768% in B0 (L4); 1.754% in both (R4) | e012a63, L4 |
 | core_clk latency, top registers' mean (SS / TT / FF) | 520 ps at SS | A0 475.2 / 365.1 / 300.9 ps, B0 459.5 / 352.9 / 290.8 ps (724 / 712 ps at SS / TT in S6) | 9b4ba8c, R4 hand-off |
-| flat timing across the levels (A0) | clean | FAIL: func setup -10 ps at SS (u_quad3 scan output to scan_out[30], in the functional mode), hold +6 ps (FF); shift setup +115 ps, hold +6 ps; skew (row below) (L4); R4: setup and hold PASS | e012a63, L4; 9b4ba8c, R4 |
+| flat timing across the levels (A0) | clean | FAIL: func setup -11 ps at SS (u_quad3/u_status/am_lock_previous[2] to scan_out[30]), hold +6 ps (FF), on L5's top; L4: func setup -10 ps at SS (u_quad3 scan output to scan_out[30], in the functional mode), hold +6 ps (FF); shift setup +115 ps, hold +6 ps; skew (row below) (L4); R4: setup and hold PASS | bc48a43, L5; e012a63, L4; 9b4ba8c, R4 |
 | flat timing across the levels (B0) | clean | FAIL: func setup -25 ps at SS (u_quad3 scan output to scan_out[31]), hold +1 ps (FF); shift setup +117 ps, hold +1 ps; skew (row below) (L4); R4: setup and hold PASS | e012a63, L4; 9b4ba8c, R4 |
 | slew at every pin of the flat design | at most 320 ps | 0 pins over in A0 and B0, func and shift, SS and FF (L4 and R4) | e012a63, L4 |
-| core_clk skew between levels | at most 30 ps | FAIL, pending: A0 30.5 ps at SS (u_quad3 to the engine) and 30.1 ps at FF (u_quad0 to the engine); B0 38.2 ps at SS, 42.2 ps at FF (L4); R4: A0 41.6 / 31.0 ps, B0 41.8 / 33.9 ps; three attempts, record C1 | e012a63, L4 |
+| core_clk skew between levels | at most 30 ps | FAIL, pending: A0 39.2 ps at SS on L5's top (u_quad1 to the engine; -41.0 ps top to u_quad1); L4: A0 30.5 ps at SS (u_quad3 to the engine) and 30.1 ps at FF (u_quad0 to the engine); B0 38.2 ps at SS, 42.2 ps at FF (L4); R4: A0 41.6 / 31.0 ps, B0 41.8 / 33.9 ps; three attempts, record C1 | bc48a43, L5; e012a63, L4 |
 | memory power, each register file | at least 2 mW | 4 instances, 15.56 mW in all, 3.88 to 3.90 mW each (L4) | e012a63, L4, own memory power check |
 | lane_quad utilization at placement | 53 +/- 2% | 53.7% (57% final; L1 54.3% and 58.0%; release 1.0: 53.0% and 56.5%, S5 and R4) | 9626975, L3 |
 | ra_engine utilization at placement | 50 +/- 2% | 50.6% (L4; 50.3% in S4) | e012a63, L4 |
