@@ -80,6 +80,19 @@ proc drive_scan_output { block name net } {
   }
 }
 
+# Location of a port's first pin (database units)
+proc scan_output_location { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 921 "No port $name."
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if { !$found } {
+    utl::error FLW 927 "Port $name has no pin placed."
+  }
+  return [list $x $y]
+}
+
 set stitched 0
 foreach {clock first last} $::env(SCAN_CHAINS) {
   set count [expr { $last - $first + 1 }]
@@ -122,19 +135,36 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
       }
     }
 
-    # A chain must not end on a synchronizer's first stage, whose output
-    # would then reach a port. The nearest other flop moves to the end.
-    set tail [expr { [llength $order] - 1 }]
-    while { $tail >= 0 && [string match "*stage1*" [[lindex $order $tail] getName]] } {
-      incr tail -1
+    # The chain ends on its flop nearest to its scan output's pin, so that
+    # the last flop's weak output drives a short wire to the port buffer.
+    # Ending where the walk ends, a lane quad's core chain ran 116 um from
+    # its last flop to the port buffer at the pin (262 ps of slew, 185 ps
+    # from the clock pin to the wire's end), on the path that the flat
+    # timing of records L4 and L5 failed across the top. The link from the
+    # walk's end to the moved flop is a shift path alone. A chain must not
+    # end on a synchronizer's first stage, whose output would then reach a
+    # port, so those are passed over.
+    set port [expr { $first + $chain }]
+    lassign [scan_output_location $block "scan_out\[$port\]"] pin_x pin_y
+    set tail -1
+    set tail_distance 0
+    for { set index 0 } { $index < [llength $order] } { incr index } {
+      set flop [lindex $order $index]
+      if { [string match "*stage1*" [$flop getName]] } {
+        continue
+      }
+      lassign [$flop getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $tail < 0 || $distance < $tail_distance } {
+        set tail $index
+        set tail_distance $distance
+      }
     }
     if { $tail < 0 } {
-      utl::error FLW 923 "Chain $clock [expr { $first + $chain }] holds only synchronizer stages."
+      utl::error FLW 923 "Chain $clock $port holds only synchronizer stages."
     }
     set last_flop [lindex $order $tail]
     set order [concat [lreplace $order $tail $tail] [list $last_flop]]
-
-    set port [expr { $first + $chain }]
     set net [scan_input_net $block "scan_in\[$port\]"]
     foreach flop $order {
       attach [$flop findITerm SI] $net
@@ -145,7 +175,8 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
       }
     }
     drive_scan_output $block "scan_out\[$port\]" $net
-    utl::info FLW 924 "Chain $port on $clock: [llength $order] flops."
+    utl::info FLW 924 [format "Chain %d on %s: %d flops, the last %.1f um from its pin." $port $clock \
+                         [llength $order] [expr { double($tail_distance) / [$block getDbUnitsPerMicron] }]]
     incr stitched [llength $order]
   }
 }
