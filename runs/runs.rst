@@ -110,6 +110,7 @@ view is typical only, so partition figures are estimates.
    L5   bc48a43  dunlin_ra  sign-off   +9.5    0.0     +10.0    0         0    70% (420x150)    l5_setup_eco_row_cut.rst
    L5   bc48a43  A0, all    flat       -11     n/a     +6       n/a       n/a  n/a              l5_setup_eco_row_cut.rst
    L5   bc48a43  ra_engine  ECO        +14.1   0.0     +1.4     n/a       0    n/a (B0)         l5_setup_eco_row_cut.rst
+   Q1   38977c3  lane_quad  final      +7.1    0.0     +7.1     0         0    n/a              q1_chain_ends.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -185,4 +186,7 @@ B0 engines, the A0 and B0 tops and the own flat timing of both revisions
 commit bc48a43 (record L5): its rows are the A0 top rebuilt from its
 floorplan with the rows cut above the keep-out (a whole sign-off run,
 SIGNOFF PASS), that top's own flat timing, and the flow's figures of the
-B0 engine after the setup buffer's third round, which was not signed off.
+B0 engine after the setup buffer's third round, which was not signed off. Q1
+builds the lane partition with its scan chains ending at their pins, from
+the floorplan of the release run's build, in a scratch build (record Q1);
+its figures are the flow's final report.
