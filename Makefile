@@ -75,9 +75,12 @@ route-%:
 #
 # Setup slack under which an endpoint's path is looked at, the wire delay
 # over which its longest wire is buffered (ps), the reach of the loads that
-# move to the buffer (um), and the buffer.
+# move to the buffer (um), and the buffer. The ECO's routing releases the
+# held nets corner to corner within ECO_ROUTE_CLEARANCE um of its wires, over up to
+# ECO_SLEW_ROUTE_ROUNDS rounds.
+ECO_ROUTE_ARGS := ECO_ROUTE_CLEARANCE=0.04 ECO_SLEW_ROUTE_ROUNDS=10
 ECO_SETUP_ARGS := ECO_SETUP_MARGIN=5 ECO_SETUP_WIRE=30 ECO_SETUP_CLUSTER=20 \
-                  ECO_SETUP_BUFFER=BUFx6f_ASAP7_75t_SL ECO_ROUTE_STEM=5_4_setup
+                  ECO_SETUP_BUFFER=BUFx6f_ASAP7_75t_SL ECO_ROUTE_STEM=5_4_setup $(ECO_ROUTE_ARGS)
 eco_setup_run = $(if $(filter $(TOP),$(1)),true, \
                   $(call orfs,$(1),$(2) $(ECO_SETUP_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl \
                     RUN_LOG_NAME_STEM=5_4_eco_setup) && \
@@ -100,7 +103,7 @@ eco-%: route-%
 # yet rewritten (record L2)
 eco-slew-%:
 	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew)
-	$(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_route)
+	$(call orfs,$*,$(ECO_ROUTE_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew_route.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_route)
 
 # Fill, the final report with extraction, and the GDS
 final-%:

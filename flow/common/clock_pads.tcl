@@ -32,3 +32,30 @@ proc pad_clock_driver { net count prefix } {
   }
   $input connect $feed
 }
+
+# Remove the pad next to a clock net's driving buffer, made by
+# pad_clock_driver with the given prefix: the buffer takes the pad's feed.
+# Returns 1, or 0 where the buffer has no such pad.
+proc remove_clock_pad { net prefix } {
+  set block  [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  set input [[$driver getInst] findITerm A]
+  if { $input == "NULL" || [$input getNet] == "NULL" } {
+    return 0
+  }
+  set pad_net [$input getNet]
+  set source  [$pad_net getFirstOutput]
+  if { $source == "NULL" || ![regexp "^${prefix}_buffer_\[0-9\]+\$" [[$source getInst] getName]] } {
+    return 0
+  }
+  set pad  [$source getInst]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  return 1
+}

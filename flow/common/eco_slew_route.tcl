@@ -252,8 +252,144 @@ proc release_near { found reach } {
   return $count
 }
 
+# The router keeps no corner spacing to the held nets' special shapes: in
+# the B0 engine of run R5, with the double spacing above, sign-off still
+# found two corners on M3 closer than the 20 nm asked, each between a new
+# net and a held one, and the router had reported none. So once a round
+# routes clean, each held net with a shape on the same layer that stands
+# corner to corner with a routed wire, less than ECO_ROUTE_CLEARANCE um
+# apart in x and in y, is released and routed in the next round with the
+# rest, as a regular net whose spacing the router keeps, until no held
+# shape stands so. Any shape within 0.1 um released 220 nets in the first
+# round, since wires on the next track stand 18 nm apart on M3. Each
+# layer's shapes of the routed nets: {layer x0 y0 x1 y1} in dbu
+proc routed_boxes {} {
+  global routed
+  set block [ord::get_db_block]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  set boxes {}
+  foreach name [dict keys $routed] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $item] } {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set point [odb::dbWirePathShape_point_get $item]
+          foreach box [$via getBoxes] {
+            if { [$box getTechLayer] == "NULL" } {
+              continue
+            }
+            lappend boxes [list [[$box getTechLayer] getName] \
+                             [expr { [$box xMin] + [$point getX] }] [expr { [$box yMin] + [$point getY] }] \
+                             [expr { [$box xMax] + [$point getX] }] [expr { [$box yMax] + [$point getY] }]]
+          }
+        } else {
+          set box [$shape getBox]
+          lappend boxes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Layer boxes of a special box: its own, or its via's at its origin
+proc sbox_boxes { sbox } {
+  if { ![$sbox isVia] } {
+    return [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+  }
+  set via [$sbox getTechVia]
+  if { $via == "NULL" } {
+    set via [$sbox getBlockVia]
+  }
+  lassign [$sbox getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if { [$box getTechLayer] != "NULL" } {
+      lappend boxes [list [[$box getTechLayer] getName] [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }] \
+                       [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }]]
+    }
+  }
+  return $boxes
+}
+
+# Release the held nets with a shape corner to corner with a routed wire on
+# its layer, within reach (dbu), found through buckets of 5 um; returns
+# their count
+proc release_close { reach } {
+  global held routed guide
+  set bucket [expr { 5 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set grid [dict create]
+  foreach box [routed_boxes] {
+    lassign $box layer x0 y0 x1 y1
+    for { set i [expr { ($x0 - $reach) / $bucket }] } { $i <= ($x1 + $reach) / $bucket } { incr i } {
+      for { set j [expr { ($y0 - $reach) / $bucket }] } { $j <= ($y1 + $reach) / $bucket } { incr j } {
+        dict lappend grid "$layer $i $j" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set names {}
+  dict for {name net} $held {
+    if { ![dict exists $guide $name] } {
+      continue
+    }
+    set close 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        foreach box [sbox_boxes $sbox] {
+          lassign $box layer x0 y0 x1 y1
+          for { set i [expr { $x0 / $bucket }] } { !$close && $i <= $x1 / $bucket } { incr i } {
+            for { set j [expr { $y0 / $bucket }] } { !$close && $j <= $y1 / $bucket } { incr j } {
+              if { ![dict exists $grid "$layer $i $j"] } {
+                continue
+              }
+              foreach near [dict get $grid "$layer $i $j"] {
+                lassign $near a0 b0 a1 b1
+                # Corner to corner: apart in both x and y, by less than
+                # the reach in each.
+                set dx [expr { max($a0 - $x1, $x0 - $a1) }]
+                set dy [expr { max($b0 - $y1, $y0 - $b1) }]
+                if { $dx > 0 && $dy > 0 && $dx < $reach && $dy < $reach } {
+                  set close 1
+                  break
+                }
+              }
+            }
+          }
+          if { $close } break
+        }
+        if { $close } break
+      }
+      if { $close } break
+    }
+    if { $close } {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    unhold [dict get $held $name] 0
+    dict unset held $name
+    dict set routed $name 1
+  }
+  return [llength $names]
+}
+
 set report $::env(REPORTS_DIR)/${stem}_drc.rpt
 set reach  [expr { [$block getDbUnitsPerMicron] }]
+if { ![info exists ::env(ECO_ROUTE_CLEARANCE)] } {
+  utl::error FLW 946 "ECO_ROUTE_CLEARANCE is not set."
+}
+set clearance [expr { round($::env(ECO_ROUTE_CLEARANCE) * [$block getDbUnitsPerMicron]) }]
 # The router keeps the pin access points of the last route in the database,
 # and with the new buffers it stopped on them as it wrote its result (a
 # segmentation fault in dbITerm::setAccessPoint): they are computed again.
@@ -278,7 +414,17 @@ for { set round 1 } { 1 } { incr round } {
   set found [expr { [file exists $report] ? [markers $report] : {} }]
   utl::info FLW 968 "Round $round: [llength $found] violations after [dict size $routed] nets routed."
   if { [llength $found] == 0 } {
-    break
+    set near [release_close $clearance]
+    if { $near == 0 } {
+      break
+    }
+    utl::info FLW 948 "Round $round: $near held nets corner to corner within\
+      $::env(ECO_ROUTE_CLEARANCE) um of the routed wires released."
+    if { $round == $::env(ECO_SLEW_ROUTE_ROUNDS) } {
+      utl::error FLW 947 "The repair's routing ($stem) left held nets corner to corner\
+        within $::env(ECO_ROUTE_CLEARANCE) um of its wires after $round rounds."
+    }
+    continue
   }
   if { $round == $::env(ECO_SLEW_ROUTE_ROUNDS) } {
     utl::error FLW 969 "The repair's routing ($stem) left [llength $found] violations\

@@ -40,8 +40,15 @@ proc split_boundary_leaves { boundary } {
     }
     set outer {}
     set inner 0
+    set branch {}
+    set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      # A buffer that drives a net: the tree's dummy loads drive none.
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+           [$inst findITerm Y] != "NULL" && [[$inst findITerm Y] getNet] != "NULL" } {
+        incr buffers
+      }
       if { ![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
         continue
       }
@@ -50,6 +57,18 @@ proc split_boundary_leaves { boundary } {
       } else {
         incr inner
       }
+      set name [string map {\\ ""} [$inst getName]]
+      if { [dict exists $boundary $name] && [dict exists $core $name] } {
+        lappend branch $iterm
+      }
+    }
+    # A boundary register on a net that also feeds clock buffers moves
+    # too: the pads ahead of its net would delay every leaf below it. Its
+    # name is matched as the timer gives it, without the database's
+    # escapes.
+    if { $buffers > 0 && [llength $branch] > 0 } {
+      set outer $branch
+      set inner $buffers
     }
     if { [llength $outer] == 0 || $inner == 0 } {
       continue
@@ -103,6 +122,30 @@ proc boundary_leaves { boundary } {
   return $leaves
 }
 
+# Mean arrival (ps) of each leaf's boundary registers, the slow corner's
+# and the fast corner's weighted by the ratio of their sums
+proc leaf_arrivals { leaves } {
+  set sums [dict create]
+  dict for {net list} $leaves {
+    foreach corners $list {
+      dict for {corner seconds} $corners {
+        dict lappend sums $corner [expr { $seconds * 1e12 }]
+      }
+    }
+  }
+  lassign [lsort [dict keys $sums]] fast slow
+  set weight [expr { [tcl::mathop::+ {*}[dict get $sums $slow]] / [tcl::mathop::+ {*}[dict get $sums $fast]] }]
+  set arrivals [dict create]
+  dict for {net list} $leaves {
+    set total 0.0
+    foreach corners $list {
+      set total [expr { $total + ([dict get $corners $slow] + $weight * [dict get $corners $fast]) * 0.5e12 }]
+    }
+    dict set arrivals $net [expr { $total / [llength $list] }]
+  }
+  return $arrivals
+}
+
 proc balance_boundary_leaves { rounds } {
   set block [ord::get_db_block]
   set pad_step 20.0
@@ -111,25 +154,7 @@ proc balance_boundary_leaves { rounds } {
   split_boundary_leaves $boundary
   sta::worst_slack_cmd max
   for {set round 1} {$round <= $rounds} {incr round} {
-    set leaves [boundary_leaves $boundary]
-    set sums [dict create]
-    dict for {net list} $leaves {
-      foreach corners $list {
-        dict for {corner seconds} $corners {
-          dict lappend sums $corner [expr { $seconds * 1e12 }]
-        }
-      }
-    }
-    lassign [lsort [dict keys $sums]] fast slow
-    set weight [expr { [tcl::mathop::+ {*}[dict get $sums $slow]] / [tcl::mathop::+ {*}[dict get $sums $fast]] }]
-    set arrivals [dict create]
-    dict for {net list} $leaves {
-      set total 0.0
-      foreach corners $list {
-        set total [expr { $total + ([dict get $corners $slow] + $weight * [dict get $corners $fast]) * 0.5e12 }]
-      }
-      dict set arrivals $net [expr { $total / [llength $list] }]
-    }
+    set arrivals [leaf_arrivals [boundary_leaves $boundary]]
     set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     utl::info FLW 966 [format "boundary round %d: %d registers on %d leaves from %.1f to %.1f ps" \
@@ -156,6 +181,33 @@ proc balance_boundary_leaves { rounds } {
       incr padded
     }
     if { $padded == 0 } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # Since a pad can take up to twice the step, a leaf that took two or more
+  # pads can overshoot the target by tens of ps, and its registers then
+  # stand far after the mean arrival that sign-off holds port registers to.
+  # While a leaf stands more than half a step after the target, it loses
+  # the pad next to its buffer, one a round. Where no leaf overshoots, this
+  # changes nothing.
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals [leaf_arrivals [boundary_leaves $boundary]]
+    set trimmed 0
+    dict for {net arrival} $arrivals {
+      if { $arrival <= $target + $pad_step / 2 } {
+        continue
+      }
+      if { [remove_clock_pad [$block findNet $net] boundary_pad] } {
+        incr trimmed
+      }
+    }
+    utl::info FLW 965 [format "boundary trim round %d: leaves from %.1f to %.1f ps, %d pads removed" \
+      $round [tcl::mathfunc::min {*}[dict values $arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $arrivals]] $trimmed]
+    if { $trimmed == 0 } {
       break
     }
     detailed_placement
