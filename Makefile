@@ -61,11 +61,13 @@ route-%:
 
 # The ECO stage on the routed database, which rewrites 5_route.odb from the
 # filled routing:
-# 1. Vt swaps for timing (flow/common/eco.tcl and eco_apply.tcl).
+# 1. Vt swaps for timing and for the slew of routed nets (flow/common/eco.tcl
+#    and eco_apply.tcl).
 # 2. In a partition, buffers on the long wires of the setup misses that the
-#    swaps leave (flow/common/eco_setup.tcl plans them on the extracted
-#    database, eco_setup_apply.tcl places them on the database as routed),
-#    routed alone with every other net held (flow/common/eco_slew_route.tcl).
+#    swaps leave, and delay cells ahead of the hold misses that they leave
+#    (flow/common/eco_setup.tcl plans them on the extracted database,
+#    eco_setup_apply.tcl places them on the database as routed), routed
+#    alone with every other net held (flow/common/eco_slew_route.tcl).
 #    Without such a miss nothing changes. It was not tried at the top.
 # The slew repair with new wiring (flow/common/eco_slew.tcl, then the same
 # routing) is not part of it: in record L2 its routing of 18 and more nets
@@ -73,14 +75,22 @@ route-%:
 # A stamp newer than the filled routing marks it done.
 # Arguments: level, extra make arguments of the flow, results folder.
 #
+# The slew swaps take the drivers of nets with a load within ECO_SLEW_SWAP
+# percent of the slew limit.
+ECO_SWAP_ARGS := ECO_SLEW_SWAP=5
+#
 # Setup slack under which an endpoint's path is looked at, the wire delay
 # over which its longest wire is buffered (ps), the reach of the loads that
-# move to the buffer (um), and the buffer. The ECO's routing releases the
-# held nets corner to corner within ECO_ROUTE_CLEARANCE um of its wires, over up to
+# move to the buffer (um), and the buffer. Hold slack under which a register
+# data pin gets a delay cell, the setup slack that it needs for one (ps),
+# and the cell. The ECO's routing releases the held nets corner to corner
+# within ECO_ROUTE_CLEARANCE um of its wires, over up to
 # ECO_SLEW_ROUTE_ROUNDS rounds.
 ECO_ROUTE_ARGS := ECO_ROUTE_CLEARANCE=0.04 ECO_SLEW_ROUTE_ROUNDS=10
 ECO_SETUP_ARGS := ECO_SETUP_MARGIN=5 ECO_SETUP_WIRE=30 ECO_SETUP_CLUSTER=20 \
-                  ECO_SETUP_BUFFER=BUFx6f_ASAP7_75t_SL ECO_ROUTE_STEM=5_4_setup $(ECO_ROUTE_ARGS)
+                  ECO_SETUP_BUFFER=BUFx6f_ASAP7_75t_SL \
+                  ECO_HOLD_MARGIN=3 ECO_HOLD_GUARD=60 ECO_HOLD_BUFFER=HB1xp67_ASAP7_75t_R \
+                  ECO_ROUTE_STEM=5_4_setup $(ECO_ROUTE_ARGS)
 eco_setup_run = $(if $(filter $(TOP),$(1)),true, \
                   $(call orfs,$(1),$(2) $(ECO_SETUP_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl \
                     RUN_LOG_NAME_STEM=5_4_eco_setup) && \
@@ -90,7 +100,7 @@ eco_setup_run = $(if $(filter $(TOP),$(1)),true, \
                     RUN_LOG_NAME_STEM=5_4_eco_setup_route))
 eco_run = if [ ! -e $(3)/5_4_eco.stamp ] || [ $(3)/5_3_fillcell.odb -nt $(3)/5_4_eco.stamp ]; then \
             cp $(3)/5_3_fillcell.odb $(3)/5_route.odb && \
-            $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+            $(call orfs,$(1),$(2) $(ECO_SWAP_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
             $(call orfs,$(1),$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply) && \
             $(call eco_setup_run,$(1),$(2)) && \
             touch $(3)/5_4_eco.stamp; \

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl  Threshold-voltage swaps for the last timing misses
+# eco.tcl  Threshold-voltage swaps for the last timing and slew misses
 # ==============================================================================
 
 # The ASAP7 cells of one function and size share one footprint and pin
@@ -212,6 +212,99 @@ foreach {kind margin guard} [list min $::env(HOLD_SLACK_MARGIN) 40 \
     }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+# Repair sizes and buffers on estimated wires, and a routed net can come out
+# slower at its loads than estimated. The driver of each signal net with a
+# load pin within ECO_SLEW_SWAP percent of the slew limit at the slow corner
+# (macro pins aside) takes a faster flavor, where every pin of the driver keeps at least 20 ps
+# of hold slack, in up to two rounds. A net that a port, a macro or a
+# partition drives, or whose driver is of the fastest flavor, is reported
+# and left. Clock nets are left to the tree.
+if { ![info exists ::env(ECO_SLEW_SWAP)] } {
+  utl::error FLW 975 "ECO_SLEW_SWAP is not set."
+}
+set slew_limit  [sta::max_slew_check_limit]
+set slew_target [expr { $slew_limit * (1.0 - $::env(ECO_SLEW_SWAP) / 100.0) }]
+
+# Signal nets with a load pin over the target: {net pin slew}
+proc slow_nets { target } {
+  set found {}
+  set seen [dict create]
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if { $db_net == "NULL" || [$db_net getSigType] != "SIGNAL" } {
+      continue
+    }
+    # A net that crosses the hierarchy is listed once for each level.
+    if { [dict exists $seen [$db_net getName]] } {
+      continue
+    }
+    dict set seen [$db_net getName] 1
+    set pins [get_pins -quiet -of_objects $net]
+    if { [lsearch -exact [lmap pin $pins { sta::is_clock $pin }] 1] >= 0 } {
+      continue
+    }
+    set worst 0
+    set worst_pin ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      # Macro pins are left out, as in eco_slew.tcl: the register file's
+      # view gives them no limit.
+      if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin $pin
+      }
+    }
+    if { $worst > $target } {
+      lappend found [list $db_net $worst_pin $worst]
+    }
+  }
+  return $found
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set slow [slow_nets $slew_target]
+  utl::info FLW 976 [format "slew round %d: %d nets over %.1f ps at a load." $round [llength $slow] $slew_target]
+  set swaps 0
+  foreach entry $slow {
+    lassign $entry db_net pin slew
+    set driver [$db_net getFirstOutput]
+    set label [format "%s: %.1f ps at %s" [$db_net getName] $slew [get_full_name $pin]]
+    if { $driver == "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+      utl::warn FLW 977 "$label, driven by a port or a macro; left."
+      continue
+    }
+    set inst   [$driver getInst]
+    set target [flavor_of [[$inst getMaster] getName] -1]
+    if { $target == "" } {
+      utl::warn FLW 978 "$label, [$inst getName] has no faster flavor; left."
+      continue
+    }
+    set hold [instance_slack [get_cells [$inst getName]] min]
+    if { $hold < 20 } {
+      utl::warn FLW 979 [format "%s, %s keeps %.1f ps of hold slack; left." $label [$inst getName] $hold]
+      continue
+    }
+    utl::info FLW 971 "$label: [$inst getName] [[$inst getMaster] getName] to $target (slew)."
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    puts $swap_list [list [$inst getName] $target]
+    incr swaps
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  if { $swaps == 0 } {
+    break
+  }
+}
+utl::info FLW 976 [format "%d nets over %.1f ps at a load after the slew swaps." \
+                     [llength [slow_nets $slew_target]] $slew_target]
 
 close $swap_list
 eco_report "After the swaps"

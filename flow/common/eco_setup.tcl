@@ -1,5 +1,6 @@
 # ==============================================================================
-# eco_setup.tcl  Buffers on the long wires of the routed setup misses
+# eco_setup.tcl  Buffers on the long wires of the routed setup misses, and
+#                delay cells ahead of the routed hold misses
 # ==============================================================================
 
 # Repair after global routing sizes and buffers on estimated wires. Routed,
@@ -14,7 +15,8 @@
 # slack is under ECO_SETUP_MARGIN (ps) the net of the worst path with the
 # longest wire delay is taken, when that delay exceeds ECO_SETUP_WIRE (ps).
 # Its loads within ECO_SETUP_CLUSTER (um) of that path's load are to get a
-# buffer halfway between the driver and them. This session writes that plan
+# buffer halfway between the driver and them. The hold misses that the swaps
+# leave get delay cells (below). This session writes that plan
 # to 5_4_setup_plan.txt and leaves the database as it is: the extraction
 # orders every wire of the block again (the router's path form, without the
 # patch rectangles of the route), and a database written after it gave a GDS
@@ -30,7 +32,8 @@ set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-foreach variable {ECO_SETUP_MARGIN ECO_SETUP_WIRE ECO_SETUP_CLUSTER ECO_SETUP_BUFFER} {
+foreach variable {ECO_SETUP_MARGIN ECO_SETUP_WIRE ECO_SETUP_CLUSTER ECO_SETUP_BUFFER
+                  ECO_HOLD_MARGIN ECO_HOLD_GUARD ECO_HOLD_BUFFER} {
   if { ![info exists ::env($variable)] } {
     utl::error FLW 940 "$variable is not set."
   }
@@ -118,9 +121,51 @@ foreach end $ends {
 }
 
 # ------------------------------------------------------------------------------
-# Plan: one line a buffer, "net x y load_pin..." (um)
+# Hold misses
+# ------------------------------------------------------------------------------
+# The Vt swaps of eco.tcl slow a hold path only where a cell on it has a
+# slower flavor and setup slack to spare, which an input whose path is its
+# port buffer and the register may lack. Each register data pin whose hold
+# slack is still under ECO_HOLD_MARGIN (ps) gets a delay cell
+# (ECO_HOLD_BUFFER) of its own beside it, where its setup slack is at least
+# ECO_HOLD_GUARD (ps). A pin without that setup slack, or on a net that gets
+# a setup buffer, is reported and left.
+set hold_ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                 -group_path_count 1000 -endpoint_path_count 1]
+utl::info FLW 949 "[llength $hold_ends] endpoints under $::env(ECO_HOLD_MARGIN) ps of hold slack."
+set held_pins {}
+foreach end $hold_ends {
+  set pin [get_property $end endpoint]
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  if { [sta::sta_to_db_pin $pin] == "NULL" } {
+    utl::warn FLW 950 [format "%s: hold %.2f ps at a port, left." $name [get_property $end slack]]
+    continue
+  }
+  if { $setup == "INF" || $setup < $::env(ECO_HOLD_GUARD) } {
+    utl::warn FLW 951 [format "%s: hold %.2f ps, setup %s ps, under the guard; left." \
+                         $name [get_property $end slack] $setup]
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if { [dict exists $chosen $net] } {
+    utl::warn FLW 952 "$name: its net $net gets a setup buffer; the hold miss is left."
+    continue
+  }
+  utl::info FLW 953 [format "%s: hold %.2f ps, setup %.2f ps, a delay cell." \
+                       $name [get_property $end slack] $setup]
+  lappend held_pins [list $net $pin]
+}
+
+# ------------------------------------------------------------------------------
+# Plan: one line a cell, "kind net x y load_pin..." (um), kind setup or hold
 # ------------------------------------------------------------------------------
 set stream [open $::env(RESULTS_DIR)/5_4_setup_plan.txt w]
+foreach pair $held_pins {
+  lassign $pair net pin
+  lassign [pin_xy $pin] x y
+  puts $stream [list hold $net [format %.3f $x] [format %.3f $y] [get_full_name $pin]]
+}
 dict for {net pair} $chosen {
   lassign $pair from to
   lassign [pin_xy $from] from_x from_y
@@ -139,10 +184,10 @@ dict for {net pair} $chosen {
   }
   set x [expr { ($from_x + $sum_x / [llength $loads]) / 2 }]
   set y [expr { ($from_y + $sum_y / [llength $loads]) / 2 }]
-  puts $stream [list $net [format %.3f $x] [format %.3f $y] {*}$loads]
+  puts $stream [list setup $net [format %.3f $x] [format %.3f $y] {*}$loads]
   utl::info FLW 947 [format "%s: a buffer at (%.2f, %.2f) for %d of its loads: %s." $net \
                        $x $y [llength $loads] [join $loads " "]]
 }
 close $stream
-utl::info FLW 945 "[dict size $chosen] nets to buffer in the plan."
+utl::info FLW 945 "[dict size $chosen] nets to buffer and [llength $held_pins] delay cells in the plan."
 file delete $spef

@@ -1,11 +1,13 @@
 # ==============================================================================
-# eco_setup_apply.tcl  The setup buffers of eco_setup.tcl's plan, placed
+# eco_setup_apply.tcl  The setup buffers and hold delay cells of
+#                      eco_setup.tcl's plan, placed
 # ==============================================================================
 
 # The routed database is read as the route left it (no extraction in this
-# session, see eco_setup.tcl). Each line of 5_4_setup_plan.txt gives a net,
-# a location (um) and the loads that move to a new ECO_SETUP_BUFFER there.
-# The buffers are legalized with every other cell locked, and the changed
+# session, see eco_setup.tcl). Each line of 5_4_setup_plan.txt gives a kind,
+# a net, a location (um) and the loads that move to a new cell there: an
+# ECO_SETUP_BUFFER for kind setup, an ECO_HOLD_BUFFER for kind hold.
+# The new cells are legalized with every other cell locked, and the changed
 # nets lose their wires, for eco_slew_route.tcl to route them alone. With an
 # empty plan the database is left as it is.
 
@@ -33,12 +35,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 remove_fillers
-set master [lindex [get_lib_cells */$::env(ECO_SETUP_BUFFER)] 0]
+# The platform bars the HB delay cells with its low-drive cells; the
+# post-tree repair frees them too (flow/common/cts_post.tcl).
+unset_dont_use [get_lib_cells */$::env(ECO_HOLD_BUFFER)]
+set masters [dict create setup [lindex [get_lib_cells */$::env(ECO_SETUP_BUFFER)] 0] \
+                         hold  [lindex [get_lib_cells */$::env(ECO_HOLD_BUFFER)] 0]]
 global_route -start_incremental
 set new_insts {}
 set nets [dict create]
 foreach line $lines {
-  set loads [lassign $line net x y]
+  set loads [lassign $line kind net x y]
+  if { ![dict exists $masters $kind] } {
+    utl::error FLW 933 "Plan line of unknown kind: $line"
+  }
   set db_net [$block findNet $net]
   if { $db_net == "NULL" } {
     utl::error FLW 934 "Planned net $net is not in the block."
@@ -48,15 +57,15 @@ foreach line $lines {
     odb::dbWire_destroy $wire
   }
   # The buffer takes the hierarchy of its loads into its name.
-  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
-                                   -location [list $x $y] -buffer_name eco_setup_buffer \
-                                   -net_name eco_setup_net]]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [dict get $masters $kind] \
+                                   -load_pins [get_pins $loads] -location [list $x $y] \
+                                   -buffer_name eco_${kind}_buffer -net_name eco_${kind}_net]]
   if { $inst == "NULL" } {
     utl::error FLW 946 "No buffer was inserted on $net."
   }
   lappend new_insts $inst
-  utl::info FLW 947 [format "%s: %s at (%.2f, %.2f) for %d of its loads." $net [$inst getName] \
-                       $x $y [llength $loads]]
+  utl::info FLW 947 [format "%s: %s (%s) at (%.2f, %.2f) for %d of its loads." $net [$inst getName] \
+                       $kind $x $y [llength $loads]]
   foreach iterm [$inst getITerms] {
     set other [$iterm getNet]
     if { $other != "NULL" && [$other getSigType] == "SIGNAL" } {
