@@ -34,19 +34,19 @@ dunlin_ra_b0,wire_length_um,242957
 lane_quad,bench_column_rate,1
 lane_quad,bench_cycles,10655
 lane_quad,bench_latency_cycles,21.66
-lane_quad,cell_area_um2,2736.8
+lane_quad,cell_area_um2,2736.49
 lane_quad,core_area_um2,6777.8
 lane_quad,die_area_um2,7182
 lane_quad,excepted_endpoints,444
 lane_quad,exceptions,20
-lane_quad,hold_slack_ns,0.010084
+lane_quad,hold_slack_ns,0.008743
 lane_quad,max_delays_ns,1.5
 lane_quad,period_ns,1
-lane_quad,power_mw,20.0965
-lane_quad,setup_slack_ns,0.011644
+lane_quad,power_mw,20.102
+lane_quad,setup_slack_ns,0.007794
 lane_quad,synth_cells,18258
 lane_quad,timed_endpoints,12495
-lane_quad,wire_length_um,119913
+lane_quad,wire_length_um,120208
 ra_engine,bench_column_rate,1
 ra_engine,bench_cycles,10655
 ra_engine,bench_latency_cycles,21.66

@@ -58,6 +58,25 @@ and realign on one bit error in a marker.
 
 What stays open:
 
+- Sign-off of commit 9b731ed from a clean checkout (`make signoff`) failed
+  four levels on items outside the pending list: the A0 engine's port
+  skew (68.6 ps at SS against 50 ps, u_align/lane_num[38], 77 of 2,391
+  port registers over), the B0 engine's hold at FF (-1.15 ps,
+  q0_col_data[15] to u_input/u_register/g_lane[0].lane_data[15], 10
+  endpoints), and slew at SS on one pin of each top (A0 wire2802/A
+  329.4 ps, B0 u_status_capture/err_count[33] D 327.2 ps, against
+  320 ps). Record L6 gives the causes and the mends: a boundary register
+  on a clock net that feeds leaf buffers now gets a leaf of its own, and
+  overshooting pads are removed (commit 1f4e475; the A0 engine's port
+  registers at the tree within +27.1 ps at SS and +30.1 ps at FF of the
+  mean, from +57.1 ps); the ECO stage adds delay cells on the routed
+  hold misses and swaps the drivers of routed nets within 5% of the slew
+  limit to a faster flavor (commit 436f2a7). In L6 the lane partition
+  passes sign-off with these commits (SIGNOFF PASS, setup +7.79 ps, hold
+  +8.74 ps, 20.10 mW). The engines of L6 were still
+  routing when this was written, so neither engine nor top has been
+  signed off on these commits, and the four misses stand as measured on
+  commit 9b731ed.
 - No release of main. Run L4 (record L4, one `make signoff` of commit
   e012a63 in an empty build folder, not a release run) built every level
   of both revisions on the mended receive rules. The lane partition and
@@ -181,6 +200,12 @@ released and have not been through every level's sign-off:
   the data inputs through the INPUT_DRIVER variable of each mode, because
   its constraint check wants a driving cell at both edges of every input
   and no library cell drives a pin as slowly as 150 ps.
+- The step that gives boundary registers leaves of their own compares the
+  database's escaped names with the timer's for nets that feed no clock
+  buffer, so boundary registers whose names hold brackets stay on leaves
+  shared with internal registers (16 of 2,353 moved in the A0 engine of
+  L6). Not mended: the mend moves most of the engines' boundary registers
+  and needs both engines rebuilt from the tree (record L6).
 - The boundary registers get clock leaves of their own after the tree, each
   padded towards the latest (specification 12.1), and the top's taps of
   quads 0 and 1 hang on a return branch of trunk buffers. The pads brought
