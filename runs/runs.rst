@@ -111,6 +111,7 @@ view is typical only, so partition figures are estimates.
    L5   bc48a43  A0, all    flat       -11     n/a     +6       n/a       n/a  n/a              l5_setup_eco_row_cut.rst
    L5   bc48a43  ra_engine  ECO        +14.1   0.0     +1.4     n/a       0    n/a (B0)         l5_setup_eco_row_cut.rst
    Q1   38977c3  lane_quad  final      +7.1    0.0     +7.1     0         0    n/a              q1_chain_ends.rst
+   L6   436f2a7  lane_quad  sign-off   +7.8    0.0     +8.7     0         0    57.4% (57x126)   l6_port_skew_hold_slew.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -189,4 +190,7 @@ SIGNOFF PASS), that top's own flat timing, and the flow's figures of the
 B0 engine after the setup buffer's third round, which was not signed off. Q1
 builds the lane partition with its scan chains ending at their pins, from
 the floorplan of the release run's build, in a scratch build (record Q1);
-its figures are the flow's final report.
+its figures are the flow's final report. L6 builds the partitions again
+in an empty build folder with the mends of commits 1f4e475 and 436f2a7 for
+the port skew, hold and slew misses of commit 9b731ed's sign-off (record
+L6); its row is the lane partition's whole sign-off run.
