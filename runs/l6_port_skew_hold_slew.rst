@@ -130,3 +130,15 @@ endpoint under 3 ps of hold slack and no net over 304 ps, and sign-off
    ======================  ==================================
 
 The layout picture is runs/lane_quad_routed.png.
+
+Engines and tops: not finished in L6. When the session's time ran out,
+the B0 engine (route of commit 9b731ed's flow) was in the fourth pass of
+its detailed route and the A0 engine (from the tree with commit 1f4e475)
+in the second, on 14 of the 15 cores. So the ECO stage's delay cells and
+slew swaps have not run on an engine or a top, no engine or top of these
+commits has been signed off, and the four misses of commit 9b731ed stand
+as its sign-off measured them. The A0 engine's port skew is known only at
+the tree, by the probe above.
+
+CI (.ci/run on a clean clone of commit 436f2a7, empty HOME): 17 passed,
+0 failed.

@@ -73,10 +73,11 @@ What stays open:
   hold misses and swaps the drivers of routed nets within 5% of the slew
   limit to a faster flavor (commit 436f2a7). In L6 the lane partition
   passes sign-off with these commits (SIGNOFF PASS, setup +7.79 ps, hold
-  +8.74 ps, 20.10 mW). The engines of L6 were still
-  routing when this was written, so neither engine nor top has been
-  signed off on these commits, and the four misses stand as measured on
-  commit 9b731ed.
+  +8.74 ps, 20.10 mW). L6's engines were still in
+  detailed routing when its session ended, so no engine or top has been
+  signed off on these commits, the ECO stage's new steps have run only on
+  the quad (where they found nothing to change), and the four misses
+  stand as measured on commit 9b731ed.
 - No release of main. Run L4 (record L4, one `make signoff` of commit
   e012a63 in an empty build folder, not a release run) built every level
   of both revisions on the mended receive rules. The lane partition and
@@ -264,11 +265,11 @@ register file rest on its typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW, the same in L3 and L4 (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | e012a63, L4; 437b7d8, L3 |
-| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +17.3 ps, hold +6.0 ps, IR 0.302%, DRC 0, clock slew 31.8 ps, worst data slew 294 ps at SS, power 11.27 mW (L4); release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, 11.12 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
-| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | PASS (whole run, no release run): setup +9.5 ps at SS (scan_out[30]; register paths +17.8 ps), hold +10.0 ps (FF), IR 1.767%, 0 router violations, clock slew 30.0 ps, 94.47 mW, with the rows cut above the keep-out, on L4's partitions (L5); L4: FAIL on routing alone, one router violation (a clock leaf wire 15 nm from the keep-out's M3 obstruction): setup +6.9 ps (SS), hold +10.0 ps (FF), IR 1.767%, DRC deck 0, LVS, levels, clock slew 32.0 ps, power 94.47 mW (L4); release 1.0: release PASS, setup +12.6 ps, hold +10.0 ps, 93.65 mW (R4) | bc48a43, L5; e012a63, L4; 9b4ba8c, R4 |
-| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | not signed off since L4: the ECO stage's setup buffer gave +14.14 ps / +1.40 ps in the flow on L4's routing (L5), not signed off; L4: FAIL on setup alone: -3.0 ps at SS on q0_rd_adv and q1_rd_adv, hold +1.4 ps (FF), IR 0.310%, DRC 0, clock slew 27.7 ps, no slew miss, 11.13 mW (L4); release 1.0: PASS and release PASS, setup +3.1 ps, hold +2.5 ps, 11.33 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
-| dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | FAIL on levels alone (the B0 engine's run): setup +8.0 ps (SS), hold +10.1 ps (FF), IR 1.768%, DRC deck 0, router check 0, LVS, clock slew 32.2 ps, power 94.32 mW (L4); release 1.0: release PASS, setup +17.4 ps, hold +10.0 ps, 93.84 mW (R4) | e012a63, L4; 9b4ba8c, R4 |
+| lane_quad sign-off | SIGNOFF PASS, release bars | PASS (whole run, no release run yet): setup +7.79 ps, hold +8.74 ps, IR 0.254%, DRC 0, clock slew 22.9 ps, port skew 9.8 ps, 20.10 mW (L6, ECO stage of commit 436f2a7); L4: setup +11.6 ps, hold +10.1 ps, IR 0.230%, DRC 0, clock slew 21.9 ps, power 20.10 mW, the same in L3 and L4 (L1: PASS, +10.5 / +7.1 ps; release 1.0: PASS and release PASS, setup +0.58 ps, hold +8.6 ps, 19.95 mW, R4) | 436f2a7, L6; e012a63, L4; 437b7d8, L3 |
+| ra_engine sign-off (A0) | SIGNOFF PASS, release bars | FAIL at commit 9b731ed on port skew alone: 68.6 ps at SS against 50 ps, 77 of 2,391 port registers over (sign-off of a clean checkout); mend of commit 1f4e475 not yet signed off, its tree at +27.1 ps (SS) and +30.1 ps (FF) by probe, 0 over (L6); L4: PASS (whole run): setup +17.3 ps, hold +6.0 ps, IR 0.302%, DRC 0, clock slew 31.8 ps, worst data slew 294 ps at SS, power 11.27 mW (L4); release 1.0: PASS and release PASS, setup +5.7 ps, hold +3.4 ps, 11.12 mW (R4) | 9b731ed and 1f4e475, L6; e012a63, L4; 9b4ba8c, R4 |
+| dunlin_ra sign-off (A0) | SIGNOFF PASS, release bars | FAIL at commit 9b731ed on slew alone: wire2802/A 329.4 ps at SS against 320 ps (sign-off of a clean checkout); the ECO stage's slew swaps (commit 436f2a7) not yet run on a top; L5: PASS (whole run, no release run): setup +9.5 ps at SS (scan_out[30]; register paths +17.8 ps), hold +10.0 ps (FF), IR 1.767%, 0 router violations, clock slew 30.0 ps, 94.47 mW, with the rows cut above the keep-out, on L4's partitions (L5); L4: FAIL on routing alone, one router violation (a clock leaf wire 15 nm from the keep-out's M3 obstruction): setup +6.9 ps (SS), hold +10.0 ps (FF), IR 1.767%, DRC deck 0, LVS, levels, clock slew 32.0 ps, power 94.47 mW (L4); release 1.0: release PASS, setup +12.6 ps, hold +10.0 ps, 93.65 mW (R4) | 9b731ed, clean checkout; 436f2a7, L6 (not run); bc48a43, L5; e012a63, L4; 9b4ba8c, R4 |
+| ra_engine sign-off (B0) | SIGNOFF PASS, release bars | FAIL at commit 9b731ed on hold alone: -1.15 ps at FF, q0_col_data[15] to u_input/u_register/g_lane[0].lane_data[15], 10 endpoints (sign-off of a clean checkout); the ECO stage's delay cells (commit 436f2a7) not yet run on it (L6); earlier: the ECO stage's setup buffer gave +14.14 ps / +1.40 ps in the flow on L4's routing (L5), not signed off; L4: FAIL on setup alone: -3.0 ps at SS on q0_rd_adv and q1_rd_adv, hold +1.4 ps (FF), IR 0.310%, DRC 0, clock slew 27.7 ps, no slew miss, 11.13 mW (L4); release 1.0: PASS and release PASS, setup +3.1 ps, hold +2.5 ps, 11.33 mW (R4) | 9b731ed, clean checkout; 436f2a7, L6 (not run); e012a63, L4; 9b4ba8c, R4 |
+| dunlin_ra sign-off (B0) | SIGNOFF PASS, release bars | FAIL at commit 9b731ed on slew (u_status_capture/err_count[33] D 327.2 ps at SS against 320 ps) and on levels (sign-off of a clean checkout); the ECO stage's slew swaps (commit 436f2a7) not yet run on a top; L4: FAIL on levels alone (the B0 engine's run): setup +8.0 ps (SS), hold +10.1 ps (FF), IR 1.768%, DRC deck 0, router check 0, LVS, clock slew 32.2 ps, power 94.32 mW (L4); release 1.0: release PASS, setup +17.4 ps, hold +10.0 ps, 93.84 mW (R4) | 9b731ed, clean checkout; 436f2a7, L6 (not run); e012a63, L4; 9b4ba8c, R4 |
 | top static IR drop | at most 2.5% | 1.767% in A0 and 1.768% in B0 (L4); 1.754% in both (R4) | e012a63, L4 |
 | core_clk latency, top registers' mean (SS / TT / FF) | 520 ps at SS | A0 475.2 / 365.1 / 300.9 ps, B0 459.5 / 352.9 / 290.8 ps (724 / 712 ps at SS / TT in S6) | 9b4ba8c, R4 hand-off |
 | flat timing across the levels (A0) | clean | FAIL: func setup -11 ps at SS (u_quad3/u_status/am_lock_previous[2] to scan_out[30]), hold +6 ps (FF), on L5's top; L4: func setup -10 ps at SS (u_quad3 scan output to scan_out[30], in the functional mode), hold +6 ps (FF); shift setup +115 ps, hold +6 ps; skew (row below) (L4); R4: setup and hold PASS | bc48a43, L5; e012a63, L4; 9b4ba8c, R4 |
