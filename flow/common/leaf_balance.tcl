@@ -12,6 +12,12 @@
 source $::env(FLOW_DIR)/common/boundary.tcl
 source $::env(FLOW_DIR)/common/clock_pads.tcl
 
+# A database instance name as the timer gives it: the database escapes the
+# brackets of a bus bit (avail_q\[24\]), the timer does not.
+proc db_to_timer_name { name } {
+  return [string map {\\ ""} $name]
+}
+
 # ------------------------------------------------------------------------------
 # Leaves of their own
 # ------------------------------------------------------------------------------
@@ -40,35 +46,26 @@ proc split_boundary_leaves { boundary } {
     }
     set outer {}
     set inner 0
-    set branch {}
-    set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      # A buffer that drives a net: the tree's dummy loads drive none.
+      # A buffer that drives a net: the tree's dummy loads drive none. The
+      # padding ahead of a net that feeds clock buffers would delay every
+      # leaf below it, so such buffers count as internal sinks.
       if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
            [$inst findITerm Y] != "NULL" && [[$inst findITerm Y] getNet] != "NULL" } {
-        incr buffers
+        incr inner
       }
       if { ![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
         continue
       }
-      if { [dict exists $boundary [$inst getName]] && [dict exists $core [$inst getName]] } {
+      # The boundary and the register lists hold the timer's names, which
+      # carry no escapes before brackets; the database's names do.
+      set name [db_to_timer_name [$inst getName]]
+      if { [dict exists $boundary $name] && [dict exists $core $name] } {
         lappend outer $iterm
       } else {
         incr inner
       }
-      set name [string map {\\ ""} [$inst getName]]
-      if { [dict exists $boundary $name] && [dict exists $core $name] } {
-        lappend branch $iterm
-      }
-    }
-    # A boundary register on a net that also feeds clock buffers moves
-    # too: the pads ahead of its net would delay every leaf below it. Its
-    # name is matched as the timer gives it, without the database's
-    # escapes.
-    if { $buffers > 0 && [llength $branch] > 0 } {
-      set outer $branch
-      set inner $buffers
     }
     if { [llength $outer] == 0 || $inner == 0 } {
       continue
@@ -96,7 +93,7 @@ proc split_boundary_leaves { boundary } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [dict exists $boundary [[$iterm getInst] getName]] } {
+      if { [$iterm isInputSignal] && [dict exists $boundary [db_to_timer_name [[$iterm getInst] getName]]] } {
         incr gated
       }
     }
