@@ -112,6 +112,8 @@ view is typical only, so partition figures are estimates.
    L5   bc48a43  ra_engine  ECO        +14.1   0.0     +1.4     n/a       0    n/a (B0)         l5_setup_eco_row_cut.rst
    Q1   38977c3  lane_quad  final      +7.1    0.0     +7.1     0         0    n/a              q1_chain_ends.rst
    L6   436f2a7  lane_quad  sign-off   +7.8    0.0     +8.7     0         0    57.4% (57x126)   l6_port_skew_hold_slew.rst
+   L8   444f042  lane_quad  sign-off   +10.4   0.0     +7.2     0         0    57.4% (57x126)   l8_engines_boundary_names.rst
+   L8   444f042  ra_engine  sign-off   +20.7   0.0     +6.0     0         0    56.3% (98x136)   l8_engines_boundary_names.rst
    ===  =======  =========  =========  ======  ======  =======  ========  ===  ===============  =========================
 
 Hold, overflow and DRC are judged only after the clock tree and routing,
@@ -193,4 +195,8 @@ the floorplan of the release run's build, in a scratch build (record Q1);
 its figures are the flow's final report. L6 builds the partitions again
 in an empty build folder with the mends of commits 1f4e475 and 436f2a7 for
 the port skew, hold and slew misses of commit 9b731ed's sign-off (record
-L6); its row is the lane partition's whole sign-off run.
+L6); its row is the lane partition's whole sign-off run. L8 is one ``make
+signoff`` of commit 444f042 in an empty build folder, from a clone of the
+checkout, with the boundary leaves' name match (record L8): its rows are the lane partition's and the A0 engine's whole sign-off runs; its B0
+engine was still in detailed routing and no top had been built when the run
+stopped.

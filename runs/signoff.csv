@@ -34,34 +34,34 @@ dunlin_ra_b0,wire_length_um,242957
 lane_quad,bench_column_rate,1
 lane_quad,bench_cycles,10655
 lane_quad,bench_latency_cycles,21.66
-lane_quad,cell_area_um2,2736.49
+lane_quad,cell_area_um2,2738.04
 lane_quad,core_area_um2,6777.8
 lane_quad,die_area_um2,7182
 lane_quad,excepted_endpoints,444
 lane_quad,exceptions,20
-lane_quad,hold_slack_ns,0.008743
+lane_quad,hold_slack_ns,0.007157
 lane_quad,max_delays_ns,1.5
 lane_quad,period_ns,1
-lane_quad,power_mw,20.102
-lane_quad,setup_slack_ns,0.007794
+lane_quad,power_mw,20.1276
+lane_quad,setup_slack_ns,0.010435
 lane_quad,synth_cells,18258
 lane_quad,timed_endpoints,12495
-lane_quad,wire_length_um,120208
+lane_quad,wire_length_um,120209
 ra_engine,bench_column_rate,1
 ra_engine,bench_cycles,10655
 ra_engine,bench_latency_cycles,21.66
-ra_engine,cell_area_um2,7143.49
+ra_engine,cell_area_um2,7157.92
 ra_engine,core_area_um2,12803.1
 ra_engine,die_area_um2,13328
 ra_engine,excepted_endpoints,0
 ra_engine,exceptions,4
-ra_engine,hold_slack_ns,0.006003
+ra_engine,hold_slack_ns,0.006001
 ra_engine,period_ns,1
-ra_engine,power_mw,11.275
-ra_engine,setup_slack_ns,0.017269
+ra_engine,power_mw,11.1457
+ra_engine,setup_slack_ns,0.020743
 ra_engine,synth_cells,43471
 ra_engine,timed_endpoints,37614
-ra_engine,wire_length_um,485189
+ra_engine,wire_length_um,483948
 ra_engine_b0,bench_column_rate,1
 ra_engine_b0,bench_cycles,10655
 ra_engine_b0,bench_latency_cycles,21.66
